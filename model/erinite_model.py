@@ -1,0 +1,506 @@
+#!/usr/bin/env python3
+# Erinite-MRC reference model
+
+import argparse
+import bisect
+import random
+import sys
+from collections import namedtuple
+
+TILE_SIDE = 16
+TILE_PIXELS = 256
+CHUNK_BITS = 128
+
+LIMIT_RANGE = (16, 32)
+RESET_RANGE = (4, 32)
+
+PixelStep = namedtuple(
+    "PixelStep",
+    "context prediction error k mapped word a_sum bias correction count")
+
+
+# Context quantizers
+
+def quantize8(difference):
+    if difference <= -21:
+        return 0
+    if difference <= -7:
+        return 1
+    if difference <= -3:
+        return 2
+    if difference <= 0:
+        return 3
+    if difference <= 2:
+        return 4
+    if difference <= 6:
+        return 5
+    if difference <= 20:
+        return 6
+    return 7
+
+
+def quantize4(difference):
+    if difference <= -3:
+        return 0
+    if difference <= 0:
+        return 1
+    if difference <= 2:
+        return 2
+    return 3
+
+
+# Neighbourhood and prediction
+
+def neighbours(pixels, row, column):
+    if row == 0:
+        left = pixels[column - 1] if column > 0 else 0
+        return left, 0, 0, 0
+
+    above_start = (row - 1) * TILE_SIDE
+    above = pixels[above_start + column]
+    if column == 0:
+        left = above
+        above_left = above
+    else:
+        left = pixels[row * TILE_SIDE + column - 1]
+        above_left = pixels[above_start + column - 1]
+    if column == TILE_SIDE - 1:
+        above_right = above
+    else:
+        above_right = pixels[above_start + column + 1]
+    return left, above, above_left, above_right
+
+
+def context_of(a, b, c, d):
+    return 32 * quantize8(d - b) + 4 * quantize8(b - c) + quantize4(c - a)
+
+
+def predict(a, b, c):
+    if c >= max(a, b):
+        return min(a, b)
+    if c <= min(a, b):
+        return max(a, b)
+    return a + b - c
+
+
+def tile_contexts(pixels):
+    contexts = []
+    for position in range(TILE_PIXELS):
+        a, b, c, d = neighbours(pixels, position // TILE_SIDE, position % TILE_SIDE)
+        contexts.append(context_of(a, b, c, d))
+    return contexts
+
+
+# Golomb code
+
+def golomb_parameter(a_sum, count):
+    k = 0
+    while (count << k) < a_sum:
+        k += 1
+    return k
+
+
+def map_error(error, k, bias, count):
+    if k == 0 and 2 * bias <= -count:
+        return 2 * error + 1 if error >= 0 else -2 * error - 2
+    return 2 * error if error >= 0 else -2 * error - 1
+
+
+def code_word(mapped, k, limit):
+    unary_limit = limit - 9
+    quotient = mapped >> k
+    if quotient < unary_limit:
+        low_bits = format(mapped & ((1 << k) - 1), "0%db" % k) if k else ""
+        return "0" * quotient + "1" + low_bits
+    return "0" * unary_limit + "1" + format(mapped - 1, "08b")
+
+
+def check_limits(limit, reset):
+    if not LIMIT_RANGE[0] <= limit <= LIMIT_RANGE[1]:
+        raise ValueError("LIMIT %d outside %d to %d" % (limit, *LIMIT_RANGE))
+    if not RESET_RANGE[0] <= reset <= RESET_RANGE[1]:
+        raise ValueError("RESET %d outside %d to %d" % (reset, *RESET_RANGE))
+
+
+# Context statistics
+
+class ContextStatistics:
+    __slots__ = ("a_sum", "bias", "correction", "count")
+
+    def __init__(self):
+        self.a_sum = 4
+        self.bias = 0
+        self.correction = 0
+        self.count = 1
+
+    def update(self, error, reset):
+        self.bias += error
+        self.a_sum += abs(error)
+        if self.count == reset:
+            self.a_sum //= 2
+            self.bias //= 2
+            self.count //= 2
+        self.count += 1
+
+        # Correct the bias
+        if self.bias <= -self.count:
+            self.bias += self.count
+            if self.correction > -128:
+                self.correction -= 1
+            if self.bias <= -self.count:
+                self.bias = -self.count + 1
+        elif self.bias > 0:
+            self.bias -= self.count
+            if self.correction < 127:
+                self.correction += 1
+            if self.bias > 0:
+                self.bias = 0
+
+
+# Tile coder
+
+class TileCoder:
+    def __init__(self, limit, reset):
+        check_limits(limit, reset)
+        self.limit = limit
+        self.reset = reset
+        self.pixels = []
+        self.statistics = {}
+
+    def peek(self):
+        position = len(self.pixels)
+        row, column = divmod(position, TILE_SIDE)
+        padded = self.pixels + [0] * (TILE_PIXELS - position)
+        a, b, c, d = neighbours(padded, row, column)
+        context = context_of(a, b, c, d)
+        statistics = self.statistics.get(context) or ContextStatistics()
+        prediction = min(max(predict(a, b, c) + statistics.correction, 0), 255)
+        return context, prediction, statistics
+
+    def code(self, pixel):
+        context, prediction, statistics = self.peek()
+        self.statistics[context] = statistics
+
+        # Reduce the error into -128 to 127
+        error = (pixel - prediction + 128) % 256 - 128
+
+        # Code with the statistics before the update
+        k = golomb_parameter(statistics.a_sum, statistics.count)
+        mapped = map_error(error, k, statistics.bias, statistics.count)
+        word = code_word(mapped, k, self.limit)
+
+        statistics.update(error, self.reset)
+        self.pixels.append(pixel)
+        return PixelStep(context, prediction, error, k, mapped, word,
+                         statistics.a_sum, statistics.bias,
+                         statistics.correction, statistics.count)
+
+
+def code_tile_steps(pixels, limit, reset):
+    if len(pixels) != TILE_PIXELS:
+        raise ValueError("a tile has %d pixels, not %d" % (TILE_PIXELS, len(pixels)))
+    coder = TileCoder(limit, reset)
+    return [coder.code(pixel) for pixel in pixels]
+
+
+def code_tile(pixels, limit, reset):
+    return "".join(step.word for step in code_tile_steps(pixels, limit, reset))
+
+
+# Chunks
+
+def split_chunks(bits):
+    chunks = []
+    for start in range(0, len(bits), CHUNK_BITS):
+        piece = bits[start:start + CHUNK_BITS]
+        data = int(piece.ljust(CHUNK_BITS, "0"), 2)
+        chunks.append((data, len(piece) % CHUNK_BITS))
+    return chunks
+
+
+# Decoder
+
+# Keep the decoder apart from the coder's helpers so that the two check each other.
+Q8_UPPER_BOUNDS = (-21, -7, -3, 0, 2, 6, 20)
+Q4_UPPER_BOUNDS = (-3, 0, 2)
+
+
+class BitReader:
+    def __init__(self, bits):
+        if set(bits) - {"0", "1"}:
+            raise ValueError("bit string holds characters other than 0 and 1")
+        self.bits = bits
+        self.position = 0
+
+    def take(self, width):
+        if self.position + width > len(self.bits):
+            raise ValueError("code ends inside a code word at bit %d" % self.position)
+        field = self.bits[self.position:self.position + width]
+        self.position += width
+        return int(field, 2) if width else 0
+
+    def zeros_before_one(self, most):
+        zeros = 0
+        while self.take(1) == 0:
+            zeros += 1
+            if zeros > most:
+                raise ValueError("more than %d leading zeros at bit %d" % (most, self.position))
+        return zeros
+
+
+def decode_tile(bits, limit, reset):
+    check_limits(limit, reset)
+    reader = BitReader(bits)
+    a_sums = [4] * 256
+    biases = [0] * 256
+    corrections = [0] * 256
+    counts = [1] * 256
+    unary_limit = limit - 9
+    image = [[0] * TILE_SIDE for _ in range(TILE_SIDE)]
+
+    for row in range(TILE_SIDE):
+        for column in range(TILE_SIDE):
+
+            # Gather the neighbours
+            if row == 0:
+                b = c = d = 0
+                a = image[0][column - 1] if column else 0
+            else:
+                b = image[row - 1][column]
+                d = image[row - 1][min(column + 1, TILE_SIDE - 1)]
+                if column == 0:
+                    a = c = b
+                else:
+                    a = image[row][column - 1]
+                    c = image[row - 1][column - 1]
+
+            # Find the context and the corrected prediction
+            q = (32 * bisect.bisect_left(Q8_UPPER_BOUNDS, d - b)
+                 + 4 * bisect.bisect_left(Q8_UPPER_BOUNDS, b - c)
+                 + bisect.bisect_left(Q4_UPPER_BOUNDS, c - a))
+            median = sorted((a, b, a + b - c))[1]
+            prediction = median + corrections[q]
+            prediction = 0 if prediction < 0 else 255 if prediction > 255 else prediction
+
+            # Read the code word
+            ratio = max(-(-a_sums[q] // counts[q]), 1)
+            k = (ratio - 1).bit_length()
+            zeros = reader.zeros_before_one(unary_limit)
+            if zeros < unary_limit:
+                mapped = (zeros << k) | reader.take(k)
+            else:
+                mapped = reader.take(8) + 1
+
+            # Undo the error mapping
+            if k == 0 and 2 * biases[q] <= -counts[q]:
+                error = (mapped - 1) // 2 if mapped % 2 else -(mapped // 2) - 1
+            else:
+                error = mapped // 2 if mapped % 2 == 0 else -(mapped + 1) // 2
+            if not -128 <= error <= 127:
+                raise ValueError("mapped error %d out of range at row %d column %d"
+                                 % (mapped, row, column))
+            image[row][column] = (prediction + error) % 256
+
+            # Update the statistics
+            biases[q] += error
+            a_sums[q] += abs(error)
+            if counts[q] == reset:
+                a_sums[q] >>= 1
+                biases[q] >>= 1
+                counts[q] >>= 1
+            counts[q] += 1
+            if biases[q] <= -counts[q]:
+                corrections[q] = max(corrections[q] - 1, -128)
+                biases[q] = max(biases[q] + counts[q], 1 - counts[q])
+            elif biases[q] > 0:
+                corrections[q] = min(corrections[q] + 1, 127)
+                biases[q] = min(biases[q] - counts[q], 0)
+
+    if reader.position != len(bits):
+        raise ValueError("%d bits left after the last pixel" % (len(bits) - reader.position))
+    return [pixel for line in image for pixel in line]
+
+
+# Self-test tiles
+
+def random_tile(generator):
+    return [generator.randrange(256) for _ in range(TILE_PIXELS)]
+
+
+def flat_tile(generator):
+    value = generator.randrange(256)
+    return [value] * TILE_PIXELS
+
+
+def gradient_tile(generator):
+    origin = generator.randrange(256)
+    step_x = generator.randint(-12, 12)
+    step_y = generator.randint(-12, 12)
+    return [(origin + step_x * column + step_y * row) % 256
+            for row in range(TILE_SIDE) for column in range(TILE_SIDE)]
+
+
+def periodic_tile(generator):
+    period = generator.randint(2, 5)
+    values = [generator.randrange(256) for _ in range(period)]
+    drift = generator.randint(0, 2)
+    return [(values[column % period] + drift * row) % 256
+            for row in range(TILE_SIDE) for column in range(TILE_SIDE)]
+
+
+def noisy_smooth_tile(generator):
+    origin = generator.randrange(40, 216)
+    return [min(max(origin + (row + column) // 2 + generator.randint(-3, 3), 0), 255)
+            for row in range(TILE_SIDE) for column in range(TILE_SIDE)]
+
+
+def extreme_tile(generator):
+    low = generator.choice((0, 1, 2))
+    high = generator.choice((253, 254, 255))
+    return [high if (row + column + generator.randint(0, 1)) % 2 else low
+            for row in range(TILE_SIDE) for column in range(TILE_SIDE)]
+
+
+# Pick every pixel half the range away from its prediction to drive A to its largest values.
+def adversarial_tile(generator, limit, reset):
+    coder = TileCoder(limit, reset)
+    offset = generator.choice((128, 127, 129))
+    for _ in range(TILE_PIXELS):
+        _, prediction, _ = coder.peek()
+        coder.code((prediction + offset) % 256)
+    return coder.pixels
+
+
+TILE_KINDS = (
+    ("random", random_tile),
+    ("flat", flat_tile),
+    ("gradient", gradient_tile),
+    ("periodic", periodic_tile),
+    ("noisy smooth", noisy_smooth_tile),
+    ("extreme", extreme_tile),
+)
+
+SELFTEST_SETTINGS = ((32, 32), (32, 4), (16, 4), (16, 32), (20, 7), (25, 16), (24, 5), (17, 31))
+
+
+# Self-test
+
+def check_tile(pixels, limit, reset, corrupt):
+    steps = code_tile_steps(pixels, limit, reset)
+    for step in steps:
+        if len(step.word) > limit:
+            return "code word of %d bits" % len(step.word)
+        if not 1 <= step.count <= 32:
+            return "N = %d" % step.count
+        if not 0 <= step.a_sum <= 3972:
+            return "A = %d" % step.a_sum
+        if not -31 <= step.bias <= 0:
+            return "B = %d" % step.bias
+        if not -128 <= step.correction <= 127:
+            return "C = %d" % step.correction
+
+    bits = "".join(step.word for step in steps)
+    if corrupt:
+        middle = len(bits) // 2
+        bits = bits[:middle] + ("1" if bits[middle] == "0" else "0") + bits[middle + 1:]
+
+    rebuilt = "".join(format(data, "0128b") for data, _ in split_chunks(bits))
+    if not rebuilt.startswith(bits) or set(rebuilt[len(bits):]) - {"0"}:
+        return "chunks do not rebuild the code"
+
+    try:
+        decoded = decode_tile(bits, limit, reset)
+    except ValueError as problem:
+        return "decoder: %s" % problem
+    if decoded != pixels:
+        wrong = sum(1 for x, y in zip(decoded, pixels) if x != y)
+        return "%d pixels differ after decoding" % wrong
+    return None
+
+
+def run_selftest(seed, tiles_per_kind, corrupt):
+    generator = random.Random(seed)
+    passed = 0
+    failed = 0
+    largest_a = 0
+    for limit, reset in SELFTEST_SETTINGS:
+        cases = [(name, make(generator)) for name, make in TILE_KINDS
+                 for _ in range(tiles_per_kind)]
+        cases += [("adversarial", adversarial_tile(generator, limit, reset))
+                  for _ in range(tiles_per_kind)]
+
+        setting_failed = 0
+        for name, pixels in cases:
+            problem = check_tile(pixels, limit, reset, corrupt)
+            if problem:
+                failed += 1
+                setting_failed += 1
+                if setting_failed <= 3:
+                    print("FAIL LIMIT %d RESET %d %s tile: %s" % (limit, reset, name, problem))
+            else:
+                passed += 1
+            largest_a = max([largest_a] + [s.a_sum for s in code_tile_steps(pixels, limit, reset)])
+        print("LIMIT %2d RESET %2d: %d tiles, %d failed" % (limit, reset, len(cases), setting_failed))
+
+    print("largest A seen: %d" % largest_a)
+    print("%d passed, %d failed" % (passed, failed))
+    return failed == 0
+
+
+# Command line
+
+def read_pixels(stream):
+    values = []
+    for token in stream.read().split():
+        values.append(int(token, 0) if token.lower().startswith("0x") else int(token, 10))
+    if len(values) != TILE_PIXELS or any(not 0 <= value <= 255 for value in values):
+        raise SystemExit("expected %d pixel values from 0 to 255" % TILE_PIXELS)
+    return values
+
+
+def read_hex_pixels(stream):
+    values = [int(token, 16) for token in stream.read().split()]
+    if len(values) != TILE_PIXELS or any(not 0 <= value <= 255 for value in values):
+        raise SystemExit("expected %d pixel values from 00 to FF" % TILE_PIXELS)
+    return values
+
+
+def command_tile(arguments):
+    pixels = read_hex_pixels(sys.stdin) if arguments.hex else read_pixels(sys.stdin)
+    bits = code_tile(pixels, arguments.limit, arguments.reset)
+    print("bits %d" % len(bits))
+    print(bits)
+    chunks = split_chunks(bits)
+    for index, (data, valid) in enumerate(chunks):
+        print("chunk %2d %032x" % (index, data))
+    print("last chunk code_bits %d" % chunks[-1][1])
+
+
+def command_selftest(arguments):
+    if not run_selftest(arguments.seed, arguments.tiles, arguments.corrupt):
+        sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="erinite_model.py")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    tile = commands.add_parser("tile", help="code one tile read from stdin")
+    tile.add_argument("--limit", type=int, default=32)
+    tile.add_argument("--reset", type=int, default=32)
+    tile.add_argument("--hex", action="store_true", help="read bare hex values")
+    tile.set_defaults(run=command_tile)
+
+    selftest = commands.add_parser("selftest", help="code and decode many tiles")
+    selftest.add_argument("--seed", type=int, default=1)
+    selftest.add_argument("--tiles", type=int, default=12, help="tiles per kind and setting")
+    selftest.add_argument("--corrupt", action="store_true",
+                          help="flip one bit of every code before decoding")
+    selftest.set_defaults(run=command_selftest)
+
+    arguments = parser.parse_args()
+    arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    main()
