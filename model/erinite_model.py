@@ -220,7 +220,7 @@ def split_chunks(bits):
 
 # Decoder
 
-# Keep the decoder apart from the coder's helpers so that the two check each other.
+# Keep the decoder apart from the coder's functions, so that the two check each other.
 Q8_UPPER_BOUNDS = (-21, -7, -3, 0, 2, 6, 20)
 Q4_UPPER_BOUNDS = (-3, 0, 2)
 
@@ -319,6 +319,246 @@ def decode_tile(bits, limit, reset):
     if reader.position != len(bits):
         raise ValueError("%d bits left after the last pixel" % (len(bits) - reader.position))
     return [pixel for line in image for pixel in line]
+
+
+# Stream model
+
+BEAMLETS = 61
+GROUPS = 8
+ALL_BEAMLETS = (1 << BEAMLETS) - 1
+
+ADDRESS_ENABLE = 0x00
+ADDRESS_PITCH = 0x01
+ADDRESS_LIMITS = 0x02
+ADDRESS_ORIGIN = 0x40
+
+KIND_HEADER = 0x01
+KIND_CHUNK = 0x02
+KIND_LAST = 0x03
+KIND_END = 0xFF
+
+
+class Tile:
+    def __init__(self, frame, first_beat, beamlet, slot, index, x, y, drops, limit, reset):
+        self.frame = frame
+        self.first_beat = first_beat
+        self.beamlet = beamlet
+        self.slot = slot
+        self.index = index
+        self.x = x
+        self.y = y
+        self.drops = drops
+        self.limit = limit
+        self.reset = reset
+        self.pixels = []
+        self.bits = None
+
+    @property
+    def sequence(self):
+        return self.index % 65536
+
+    def header(self):
+        return (self.slot
+                | self.beamlet << 8
+                | self.sequence << 16
+                | self.x << 32
+                | self.y << 48
+                | self.drops << 64
+                | self.limit << 72
+                | self.reset << 80)
+
+    def code(self):
+        if self.bits is None:
+            self.bits = code_tile(self.pixels, self.limit, self.reset)
+        return self.bits
+
+    def chunks(self):
+        return split_chunks(self.code())
+
+
+class GroupState:
+    def __init__(self):
+        self.position = 0
+        self.pingpong = 1
+        self.index = None
+        self.column = 0
+        self.row = 0
+
+    def advance(self, pitch):
+        if self.index is None:
+            self.index = 0
+            self.column = 0
+            self.row = 0
+            return
+        self.index += 1
+        self.column += 1
+
+        # Wrap on reaching or passing the pitch, so that a pitch lowered mid-row still ends the row
+        if self.column >= pitch:
+            self.column = 0
+            self.row += 1
+
+
+class StreamModel:
+    def __init__(self, dropped=()):
+        self.dropped = set(dropped)
+        self.enable = ALL_BEAMLETS
+        self.pitch = 0
+        self.limit = 32
+        self.reset = 32
+        self.origin_x = [0] * BEAMLETS
+        self.origin_y = [0] * BEAMLETS
+        self.groups = [GroupState() for _ in range(GROUPS)]
+        self.drop_counts = [0] * BEAMLETS
+        self.filling = [None] * BEAMLETS
+        self.frame = -1
+        self.beats = 0
+        self.taken = []
+        self.dropped_tiles = []
+        self.abandoned_tiles = []
+
+    def beat(self, header, data):
+        number = self.beats
+        self.beats += 1
+        if header & 0x8000:
+            self.configure(header & 0xFF, data)
+            return
+        if header & 0x4000:
+            self.start_frame()
+        if self.frame >= 0:
+            self.pixel_beat(number, header & 0x7, data)
+
+    def configure(self, address, value):
+        if address == ADDRESS_ENABLE:
+            self.enable = value & ALL_BEAMLETS
+        elif address == ADDRESS_PITCH:
+            self.pitch = value & 0xFF
+        elif address == ADDRESS_LIMITS:
+            limit = value & 0x3F
+            reset = (value >> 8) & 0x3F
+            self.limit = limit if LIMIT_RANGE[0] <= limit <= LIMIT_RANGE[1] else 32
+            self.reset = reset if RESET_RANGE[0] <= reset <= RESET_RANGE[1] else 32
+        elif ADDRESS_ORIGIN <= address < ADDRESS_ORIGIN + BEAMLETS:
+            beamlet = address - ADDRESS_ORIGIN
+            self.origin_x[beamlet] = value & 0xFFFF
+            self.origin_y[beamlet] = (value >> 16) & 0xFFFF
+
+    def start_frame(self):
+        self.frame += 1
+        for group in self.groups:
+            group.position = 0
+            group.pingpong = 1
+            group.index = None
+
+        # Abandon partial tiles
+        for beamlet, tile in enumerate(self.filling):
+            if tile is not None:
+                self.abandoned_tiles.append(tile)
+                self.filling[beamlet] = None
+
+    def start_tiles(self, number, group_number):
+        group = self.groups[group_number]
+        group.pingpong ^= 1
+        group.advance(self.pitch or 256)
+
+        for beamlet in range(8 * group_number, min(8 * group_number + 8, BEAMLETS)):
+            if not self.enable >> beamlet & 1:
+                continue
+
+            # Drop a tile named by the caller and count it for the next header
+            if ((self.frame, beamlet, group.index) in self.dropped
+                    or (beamlet, group.index) in self.dropped):
+                self.drop_counts[beamlet] = min(self.drop_counts[beamlet] + 1, 255)
+                self.dropped_tiles.append((self.frame, beamlet, group.index))
+                continue
+
+            self.filling[beamlet] = Tile(
+                self.frame, number, beamlet, 2 * beamlet + group.pingpong, group.index,
+                (self.origin_x[beamlet] + 16 * group.column) % 65536,
+                (self.origin_y[beamlet] + 16 * group.row) % 65536,
+                self.drop_counts[beamlet], self.limit, self.reset)
+            self.drop_counts[beamlet] = 0
+
+    def pixel_beat(self, number, group_number, data):
+        group = self.groups[group_number]
+        if group.position == 0:
+            self.start_tiles(number, group_number)
+
+        # Append one byte to each filling tile of the group
+        for lane in range(8):
+            beamlet = 8 * group_number + lane
+            if beamlet >= BEAMLETS:
+                break
+            tile = self.filling[beamlet]
+            if tile is None:
+                continue
+            tile.pixels.append(data >> (8 * lane) & 0xFF)
+            if len(tile.pixels) == TILE_PIXELS:
+                self.taken.append(tile)
+                self.filling[beamlet] = None
+
+        group.position = (group.position + 1) % TILE_PIXELS
+
+    def tiles(self):
+        return sorted(self.taken, key=lambda tile: (tile.first_beat, tile.beamlet))
+
+
+def run_stream(beats, dropped=()):
+    model = StreamModel(dropped)
+    for header, data in beats:
+        model.beat(header, data)
+    return model
+
+
+# Vector files
+
+def beat_line(valid, header, data):
+    return "%021x" % (valid << 80 | header << 64 | data)
+
+
+def read_beats(path):
+    beats = []
+    with open(path) as lines:
+        for line in lines:
+            text = line.split("//")[0].strip()
+            if not text:
+                continue
+            value = int(text, 16)
+            if value >> 80 & 1:
+                beats.append((value >> 64 & 0xFFFF, value & ((1 << 64) - 1)))
+    return beats
+
+
+def tile_lines(tiles):
+    lines = []
+    for tile in tiles:
+        lines.append("%02x%02x%032x" % (KIND_HEADER, 0, tile.header()))
+        chunks = tile.chunks()
+        for data, _ in chunks[:-1]:
+            lines.append("%02x%02x%032x" % (KIND_CHUNK, 0, data))
+        data, valid = chunks[-1]
+        lines.append("%02x%02x%032x" % (KIND_LAST, valid, data))
+    lines.append("%02x%02x%032x" % (KIND_END, 0, 0))
+    return lines
+
+
+def pixel_lines(tiles):
+    lines = []
+    for tile in tiles:
+        for word in range(32):
+            start = (word // 2) * TILE_SIDE + 8 * (word % 2)
+            value = 0
+            for byte, pixel in enumerate(tile.pixels[start:start + 8]):
+                value |= pixel << (8 * byte)
+            lines.append("%016x" % value)
+    return lines
+
+
+def parse_drop(text):
+    fields = tuple(int(field, 0) for field in text.split(":"))
+    if len(fields) not in (2, 3):
+        raise argparse.ArgumentTypeError("give BEAMLET:INDEX or FRAME:BEAMLET:INDEX")
+    return fields
 
 
 # Self-test tiles
@@ -481,6 +721,28 @@ def command_selftest(arguments):
         sys.exit(1)
 
 
+def command_stream(arguments):
+    beats = read_beats(arguments.beats)
+    model = run_stream(beats, arguments.drop)
+    tiles = model.tiles()
+    print("%d beats, %d frames" % (len(beats), model.frame + 1))
+    print("%d tiles taken, %d dropped, %d abandoned at a frame start, %d still filling"
+          % (len(tiles), len(model.dropped_tiles), len(model.abandoned_tiles),
+             sum(tile is not None for tile in model.filling)))
+    if arguments.list:
+        for tile in tiles:
+            print("frame %d beat %6d beamlet %2d slot %3d sequence %5d x %5d y %5d drops %3d "
+                  "LIMIT %2d RESET %2d bits %5d"
+                  % (tile.frame, tile.first_beat, tile.beamlet, tile.slot, tile.sequence,
+                     tile.x, tile.y, tile.drops, tile.limit, tile.reset, len(tile.code())))
+    if arguments.tiles:
+        with open(arguments.tiles, "w") as output:
+            output.write("\n".join(tile_lines(tiles)) + "\n")
+    if arguments.pixels:
+        with open(arguments.pixels, "w") as output:
+            output.write("\n".join(pixel_lines(tiles)) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(prog="erinite_model.py")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -497,6 +759,15 @@ def main():
     selftest.add_argument("--corrupt", action="store_true",
                           help="flip one bit of every code before decoding")
     selftest.set_defaults(run=command_selftest)
+
+    stream = commands.add_parser("stream", help="run a beat file through the stream model")
+    stream.add_argument("beats", help="beat file in the tests/cases format")
+    stream.add_argument("--drop", type=parse_drop, action="append", default=[],
+                        metavar="[FRAME:]BEAMLET:INDEX", help="treat this tile as dropped")
+    stream.add_argument("--list", action="store_true", help="print one line per tile")
+    stream.add_argument("--tiles", help="write the expected east-port beats here")
+    stream.add_argument("--pixels", help="write the tiles' pixels here")
+    stream.set_defaults(run=command_stream)
 
     arguments = parser.parse_args()
     arguments.run(arguments)
