@@ -1,0 +1,214 @@
+Erinite-MRC integration
+=======================
+
+Erinite-MRC is a flat hard block in ASAP7. It takes the pixel bus of one
+61-beamlet detector group on its west edge and sends coded tiles east on a
+valid/ready stream. The image computer holds eight of them, one per group.
+Port functions, formats and registers are given in *Erinite-MRC
+interface*, and the design in *Erinite-MRC specification*.
+
+Connections
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - Edge
+     - Ports
+     - Connect to
+   * - West
+     - ``clk_in``, ``rst_in_n``, ``pix_valid``, ``pix_header[15:0]``,
+       ``pix_data[63:0]``
+     - detector aggregator, which abuts the west edge
+   * - East
+     - ``code_valid``, ``code_ready``, ``code_data[127:0]``,
+       ``code_tag[6:0]``, ``code_header``, ``code_last``, ``code_bits[6:0]``
+     - detection engine, one block away
+   * - South
+     - ``clk_core``, ``rst_core_n``
+     - chip PLL and core reset
+   * - South
+     - ``clk_scan``, ``test_mode``, ``scan_en``, ``test_capture_sel``,
+       ``scan_in[15:0]``, ``scan_out[15:0]``
+     - test controller
+
+The west and east pins lie on M4 in the middle half of their edge, and the
+south pins on M5. ``clk_core`` enters at the middle of the south edge with
+``clk_scan``, ``rst_core_n`` and the test controls beside it, and each
+chain's ``scan_in`` and ``scan_out`` pins lie under the strip of the block
+that holds the chain. The pin order file gives every position.
+
+Clocks
+------
+
+=============  =========  ===========================================
+Clock          Frequency  Source
+=============  =========  ===========================================
+``clk_in``     1.0 GHz    forwarded by the aggregator with the bus
+``clk_core``   1.41 GHz   chip PLL
+``clk_scan``   100 MHz    test controller
+=============  =========  ===========================================
+
+The three clocks are asynchronous to each other, and you need not relate
+their phases, because the block makes the crossing between ``clk_in`` and
+``clk_core`` inside. ``clk_in`` and ``clk_core`` must run in every mode,
+shift and capture included, because each clock controller works from its
+own fast clock. They must also run while a reset is low, since the logic
+behind the reset synchronizers resets on the clock.
+
+The code stream is timed against the mean arrival of ``clk_core`` at the
+block's registers. Balance your ``clk_core`` tree to the receiver against
+the block's insertion delay, which the Liberty view gives. The
+specification's limit is 380 ps, and the figure is to be measured.
+
+Timing at the ports
+-------------------
+
+Setup budgets hold at the slow corner (SS, 0.63 V, 100 C), and hold is also
+checked at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Reference
+     - Budget
+   * - ``pix_valid``, ``pix_header``, ``pix_data``
+     - ``clk_in`` at its pin
+     - valid from at most 400 ps after the launching edge until at least
+       40 ps after the next edge, a window of 640 ps
+   * - ``code_*`` outputs
+     - mean ``clk_core`` arrival
+     - 280 ps is left to the receiver for wires and setup, so the block
+       drives its outputs within 709 - 280 - 21 = 408 ps. They change no
+       earlier than the mean arrival.
+   * - ``code_ready``
+     - mean ``clk_core`` arrival
+     - may arrive up to 320 ps after the edge, which leaves the block
+       709 - 320 - 21 = 368 ps to its register enables
+   * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``,
+       ``test_capture_sel``
+     - mean ``clk_scan`` arrival
+     - 5 ns in each direction, half the shift period
+   * - ``rst_in_n``, ``rst_core_n``
+     - none
+     - asynchronous, with no timing needed at the pin
+
+Every input is characterized with a ``BUFx4_ASAP7_75t_R`` driver. The code
+stream outputs are characterized into 10 fF and the other outputs into
+4 fF. If your driver is weaker or your load larger, time the port again
+with the block's Liberty view.
+
+The pixel bus is captured in registers beside the west pins. Because the
+bus is timed against ``clk_in`` at the pin, the block's own hold repair
+covers its clock insertion to those registers, and you need not add delay
+on the bus.
+
+Resets
+------
+
+Each reset pin is active low and may be asserted at any time, without a
+clock. A domain is released on its own clock: if R1 is the first rising
+edge at which the pin is seen high, the domain runs from edge R1 + 2.
+
+* Hold each reset low for at least four cycles of both clocks, with both
+  clocks running.
+* At power-up, assert both resets and release them in either order.
+* The first pixel beat that the block takes is the one at edge R1 + 2 of
+  ``clk_in``, and ``code_valid`` stays 0 up to edge R1 + 2 of ``clk_core``.
+* After either reset the block discards pixel beats until a frame-start
+  beat (header bit 14). Send configuration beats first if the frame needs
+  new values, then start the frame.
+* Keep both resets high throughout shift and capture. A controller in reset
+  opens its fast clock gate, which would mix the fast clock into the shift
+  clock.
+
+What a reset of one domain alone keeps and loses is given in *Erinite-MRC
+interface*, section *Resets*.
+
+Test
+----
+
+The block has 16 scan chains. Each lies in one clock domain, and one of
+them holds the ``clk_in`` flops. The chain that each ``scan_in`` bit feeds
+and the chain lengths are given by the stitching report of the hand-off,
+and are to be measured. ``scan_out`` is 0 unless ``scan_en`` is 1.
+
+=========  ===============  ============  ====================================================
+Mode       ``test_mode``    ``scan_en``   ``test_capture_sel``
+=========  ===============  ============  ====================================================
+func       0                0             0
+shift      1                1             any, clk_scan shifts both domains
+capture    1                0             0 pulses ``clk_in``, 1 pulses ``clk_core``
+=========  ===============  ============  ====================================================
+
+Your test controller must keep to these rules for each capture:
+
+1. Set ``test_capture_sel`` before ``scan_en`` falls.
+2. Lower ``scan_en``. Each controller waits 16 of its own cycles after it
+   sees the fall, then gives two pulses in the selected domain only.
+3. Keep ``scan_en`` low and ``test_capture_sel`` stable until the pulses have
+   ended. They end within about 22 cycles of the selected clock (22 ns for
+   ``clk_in``), so wait at least three ``clk_scan`` periods (30 ns) before
+   ``scan_en`` rises again.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout under ``build/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block with the RAMs merged in
+   * - LEF
+     - outline, signal pins on M4 and M5, supply pins on M9 and
+       obstructions
+   * - Liberty
+     - a timing view for the slow and for the fast corner, made from the
+       routed block
+   * - Netlist
+     - the final netlist, with scan chains and hold repair
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - one file per mode (func, shift, capture)
+   * - Pin order
+     - every pin with its edge, layer and position
+   * - Timing summaries
+     - setup and hold slack per mode and corner
+
+Power
+-----
+
+The supply pins are the block's M9 straps, which run to its boundary.
+Connect your VDD and VSS to them. Inside, the grid uses M8 and M9
+straps with via stacks down to the M1 and M2 rails and to the RAMs' M4 power
+pins. No signal is routed above M7.
+
+The block's static IR drop stays within the specification's limit of 3% of
+the supply on each rail, measured from its M9 pins, with each RAM taken at
+2 mW. Drops in a hierarchy add, so this 3% is the block's own share. The drop of your grid
+down to the block's M9 pins must fit in what the chip keeps for itself.
+The block's power on the workload is to be measured.
+
+Estimates
+---------
+
+The RAM macro (``fakeregfile_128x64``) has only a typical timing view, and
+no power view. Every figure that rests on it is an estimate: timing of paths
+into and out of the RAMs, the Liberty arcs that pass through them, hold
+repair at the RAM inputs, the 2 mW per RAM and the IR drop that follows.
+Timing takes a 10% derate on the macro to cover part of this.
+
+These figures are to be measured and are not yet available: clock insertion
+and skew per domain and mode, slack per mode and corner, cell count and area
+after synthesis and routing, the block's power, its IR drop, the scan chain
+lengths and the coded rate on the workload. The table of runs in ``runs/``
+lists them as runs complete.
