@@ -85,8 +85,10 @@ Whether a beamlet takes part is decided at its group's tile start, from the
 ignored and it never drops a tile. A beamlet that is enabled takes the tile
 if slot 2b + p is free. Otherwise the whole tile is dropped: none of its
 pixels is written or counted, and the beamlet's drop count goes up by one
-(saturating at 255). The count is reported in the header of that beamlet's
-next tile that is taken, and cleared there. A tile is never partly written.
+(saturating at 255). The count is recorded at the first beat of that
+beamlet's next tile that is taken, reported in its header, and cleared. A
+frame start does not clear it, and a count recorded in a tile that a frame
+start then abandons is lost with the tile. A tile is never partly written.
 
 A slot becomes pending when its 256th pixel is written, and free again once
 the last code chunk of its tile has entered the output buffer. Its tag can
@@ -99,7 +101,7 @@ Tile position
 Each group keeps a tile index n, a tile column and a tile row. The first
 tile of a group after a frame start has n = 0, column 0 and row 0. Every
 later tile start of the group adds one to n and to the column, and a column
-that reaches ``SCAN_PITCH`` returns to 0 and adds one to the row. The
+that reaches or passes ``SCAN_PITCH`` returns to 0 and adds one to the row. The
 header of beamlet b's tile gives
 
 * sequence = n mod 65536,
