@@ -1,7 +1,7 @@
 Erinite-MRC design review
 =========================
 
-The table lists every fault that the design reviews showed with a concrete
+The table lists each fault that the design reviews showed with a concrete
 case, the fix now in *Erinite-MRC specification* and the test or run that
 covers it. Rows R1 to R13 come from the review of the first plan, and rows
 S1 to S6 from the review of the plan with those fixes.
@@ -29,7 +29,7 @@ S1 to S6 from the review of the plan with those fixes.
        cycle. The bypass keys on context alone, so B's first pixel takes A's
        final statistics.
      - serious
-     - The next tile is taken once word 31 is fetched, every bypass compare
+     - The next tile is taken once word 31 is fetched, each bypass compare
        includes the tile parity, and two valid vectors are used in turn and
        cleared at dispatch.
      - back_to_back
@@ -65,15 +65,15 @@ S1 to S6 from the review of the plan with those fixes.
    * - R7
      - ``code_ready`` stays low while the lanes hold one round, then the
        east port is slow. One entry per round joins a 16-entry queue of
-       full tiles, and the 17th is lost with its slot, which is never
-       released.
+       full tiles, and the 17th is lost with its slot, which is not
+       released again.
      - serious
      - A 128-bit pending vector with a round-robin pick.
      - ready_low
    * - R8
      - Beamlet 0 drops a tile and stays on slot A while beamlet 1 moves to
        slot B. Two rounds later they fill different halves on one beat, one
-       old tile is coded twice and one slot is never released.
+       old tile is coded twice and one slot is not released.
      - serious
      - The ping/pong bit belongs to the group and toggles at every tile
        start, dropped or not.

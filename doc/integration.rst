@@ -4,8 +4,8 @@ Erinite-MRC integration
 Erinite-MRC is a flat hard block in ASAP7. It takes the pixel bus of one
 61-beamlet detector group on its west edge and sends coded tiles east on a
 valid/ready stream. The image computer holds eight of them, one per group.
-Port functions, formats and registers are given in *Erinite-MRC
-interface*, and the design in *Erinite-MRC specification*.
+Port functions, formats and registers are given in *Erinite-MRC interface*,
+and the design in *Erinite-MRC specification*.
 
 Connections
 -----------
@@ -52,10 +52,10 @@ Clock          Frequency  Source
 
 The three clocks are asynchronous to each other, and you need not relate
 their phases, because the block makes the crossing between ``clk_in`` and
-``clk_core`` inside. ``clk_in`` and ``clk_core`` must run in every mode,
+``clk_core`` inside. ``clk_in`` and ``clk_core`` must run in all modes,
 shift and capture included, because each clock controller works from its
-own fast clock. They must also run while a reset is low, since the logic
-behind the reset synchronizers resets on the clock.
+fast clock. They must also run while a reset is low, since the logic behind
+the reset synchronizers resets on the clock.
 
 The code stream is timed against the mean arrival of ``clk_core`` at the
 block's registers. Balance your ``clk_core`` tree to the receiver against
@@ -97,21 +97,20 @@ checked at the fast corner.
      - asynchronous, with no timing needed at the pin
 
 Every input is characterized with a ``BUFx4_ASAP7_75t_R`` driver. The code
-stream outputs are characterized into 10 fF and the other outputs into
-4 fF. If your driver is weaker or your load larger, time the port again
-with the block's Liberty view.
+stream outputs are characterized into 10 fF and the other outputs into 4 fF.
+If your driver is weaker or your load larger, time the port again with the
+block's Liberty view.
 
-The pixel bus is captured in registers beside the west pins. Because the
-bus is timed against ``clk_in`` at the pin, the block's own hold repair
-covers its clock insertion to those registers, and you need not add delay
-on the bus.
+The pixel bus is captured in registers beside the west pins. Because the bus
+is timed against ``clk_in`` at the pin, the block's hold repair covers its
+clock insertion to those registers, and you need not add delay on the bus.
 
 Resets
 ------
 
 Each reset pin is active low and may be asserted at any time, without a
-clock. A domain is released on its own clock: if R1 is the first rising
-edge at which the pin is seen high, the domain runs from edge R1 + 2.
+clock. A domain is released on its own clock: if R1 is the first rising edge
+at which the pin is seen high, the domain runs from edge R1 + 2.
 
 * Hold each reset low for at least four cycles of both clocks, with both
   clocks running.
@@ -131,10 +130,10 @@ interface*, section *Resets*.
 Test
 ----
 
-The block has 16 scan chains. Each lies in one clock domain, and one of
-them holds the ``clk_in`` flops. The chain that each ``scan_in`` bit feeds
-and the chain lengths are given by the stitching report of the hand-off,
-and are to be measured. ``scan_out`` is 0 unless ``scan_en`` is 1.
+The block has 16 scan chains. Each lies in one clock domain, and one of them
+holds the ``clk_in`` flops. The chain that each ``scan_in`` bit feeds and
+the chain lengths are given by the stitching report of the hand-off, and are
+to be measured. ``scan_out`` is 0 unless ``scan_en`` is 1.
 
 =========  ===============  ============  ====================================================
 Mode       ``test_mode``    ``scan_en``   ``test_capture_sel``
@@ -157,7 +156,7 @@ Your test controller must keep to these rules for each capture:
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout under ``build/``.
+The Makefile builds each view from a clean checkout under ``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -188,15 +187,15 @@ Power
 -----
 
 The supply pins are the block's M9 straps, which run to its boundary.
-Connect your VDD and VSS to them. Inside, the grid uses M8 and M9
-straps with via stacks down to the M1 and M2 rails and to the RAMs' M4 power
-pins. No signal is routed above M7.
+Connect your VDD and VSS to them. Inside, the grid uses M8 and M9 straps
+with via stacks down to the M1 and M2 rails and to the RAMs' M4 power pins.
+No signal is routed above M7.
 
 The block's static IR drop stays within the specification's limit of 3% of
-the supply on each rail, measured from its M9 pins, with each RAM taken at
-2 mW. Drops in a hierarchy add, so this 3% is the block's own share. The drop of your grid
-down to the block's M9 pins must fit in what the chip keeps for itself.
-The block's power on the workload is to be measured.
+the supply on each rail, measured from its M9 pins, with each RAM taken at 2
+mW. Drops in a hierarchy add, so this 3% is the block's share. The drop of
+your grid down to the block's M9 pins must fit in what the chip keeps for
+itself. The block's power on the workload is to be measured.
 
 Estimates
 ---------
