@@ -245,11 +245,14 @@ Chunk credit
 ~~~~~~~~~~~~
 
 Stages C to B do not stall, so the loop sees no stall. F issues a pixel only
-when the chunk entries have room for ``LIMIT`` bits for each pixel between F
-and the packer. There are seven such pixels at most, which is 224 bits at
-``LIMIT`` = 32. The last pixel of a tile also flushes a partial chunk, which
-takes a whole entry however few bits it holds. While a tile's last pixel is
-in flight, the credit therefore holds back one more entry.
+when the chunk entries can take every chunk that the pixels between F and
+the packer can complete. There are seven such pixels at most, and at the
+largest ``LIMIT`` of 32 bits they add up to 224 bits to the chunk being
+filled. That completes one chunk, or two once the chunk being filled holds
+32 bits or more. The last pixel of a tile also flushes a partial chunk,
+which takes a whole entry however few bits it holds. While a tile's last
+pixel is in flight, the credit therefore holds back one more entry. A chunk
+of a new tile stays in its entry until that tile's header has been taken.
 
 Three entries keep F at full rate in the steady state while one chunk waits
 for the merger. The flush reserve takes a fourth, so the lane has four chunk
