@@ -235,6 +235,32 @@ for at least four cycles of both clocks.
 After either reset the core discards pixel beats until a frame-start beat
 arrives, and handles configuration beats as usual.
 
+Test modes
+----------
+
+In shift and capture both fast clocks must keep running, because each
+controller counts on its own fast clock, and both reset pins must stay high.
+
+========  =============  ===========  =================================================
+Mode      ``test_mode``  ``scan_en``  Clock of both domains
+========  =============  ===========  =================================================
+func      0              0            their own fast clocks, free-running
+shift     1              1            ``clk_scan``
+capture   1              0            two pulses of the domain that ``test_capture_sel``
+                                      selects, none in the other
+========  =============  ===========  =================================================
+
+A capture starts when ``scan_en`` falls. Each controller waits 16 cycles of
+its own fast clock after it sees the fall, then reads ``test_capture_sel``
+and, if its domain is selected, passes exactly two pulses at the functional
+period and holds its clock low. You must keep ``scan_en`` low and
+``test_capture_sel`` stable from the fall of ``scan_en`` until the pulses
+have ended, which is at most 24 cycles of the slower selected clock later.
+
+Chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds the ``clk_in`` flops and
+chains 1 to 15 the ``clk_core`` flops. ``scan_out`` is 0 unless ``scan_en``
+is 1.
+
 Latency and rate
 ----------------
 
