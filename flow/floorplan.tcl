@@ -1,0 +1,191 @@
+# Erinite floorplan
+
+source [file join [file dirname [info script]] load.tcl]
+
+# Read the synthesized netlist
+puts "Floorplan: reading $netlist"
+read_verilog $netlist
+link_design $design
+read_mode_constraints func
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum the synthesized area
+set cell_area 0.0
+set scan_growth 0.0
+set ram_area 0.0
+set rams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getName] eq $ram_master} {
+    set ram_area [expr {$ram_area + $area}]
+    lappend rams $inst
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQN(x\d+_ASAP7_75t_\w+)$} [$master getName] -> suffix]} {
+    set twin [[ord::get_db] findMaster SDFH$suffix]
+    set scan_growth [expr {$scan_growth + ([$twin getWidth] - [$master getWidth]) * double([$master getHeight]) / $dbu / $dbu}]
+  }
+}
+puts [format "Floorplan: %d standard cells, %.0f um2, scan swap adds %.0f um2, %d RAMs take %.0f um2" \
+  [expr {[llength [$block getInsts]] - [llength $rams]}] $cell_area $scan_growth [llength $rams] $ram_area]
+
+# Size the die
+# The core holds the scanned cells, an allowance for taps and repair buffers, and the RAMs, at the
+# target utilization. The die is 2:1 with the core margin on every side, so the core is
+# 2h + 2m wide for a core height h, and h solves 2h^2 + 2mh = core area. The height is then rounded
+# up to whole groups of eight rows (2.16 um), which puts both RAM rows on the M4 tracks.
+set core_target [expr {(($cell_area + $scan_growth) * (1.0 + $growth_allowance) + $ram_area) / $target_utilization}]
+set m $core_margin
+set height_exact [expr {(-2.0 * $m + sqrt(4.0 * $m * $m + 8.0 * $core_target)) / 4.0}]
+set row_group [expr {8 * $row_height}]
+set core_height [expr {ceil($height_exact / $row_group - 1e-9) * $row_group}]
+set die_height [expr {$core_height + 2 * $m}]
+set die_width [expr {$aspect_ratio * $die_height}]
+set core_width [expr {$die_width - 2 * $m}]
+puts [format "Floorplan: core target %.0f um2 = ((%.0f + %.0f) x %.2f + %.0f) / %.2f" \
+  $core_target $cell_area $scan_growth [expr {1.0 + $growth_allowance}] $ram_area $target_utilization]
+puts [format "Floorplan: core height %.3f rounded to %.3f um, die %.3f x %.3f um, core %.3f x %.3f um" \
+  $height_exact $core_height $die_width $die_height $core_width $core_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
+source [file join $platform_dir openRoad make_tracks.tcl]
+
+# Sort the RAMs by role
+set banks {}
+set stats {}
+foreach inst $rams {
+  set name [$inst getName]
+  if {[regexp {gen_bank\D*(\d+)} $name -> index]} {
+    lappend banks [list $index $name]
+  } elseif {[regexp {gen_lane\D*(\d+)} $name -> index]} {
+    lappend stats [list $index $name]
+  } else {
+    error "Floorplan: RAM $name is neither a tile bank nor a stats RAM"
+  }
+}
+set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
+set stats [lmap entry [lsort -integer -index 0 $stats] {lindex $entry 1}]
+set half_banks [expr {[llength $banks] / 2}]
+set half_stats [expr {([llength $stats] + 1) / 2}]
+set south_row [concat [lrange $banks 0 $half_banks-1] [lrange $stats 0 $half_stats-1]]
+set north_row [concat [lrange $banks $half_banks end] [lrange $stats $half_stats end]]
+puts "Floorplan: [llength $banks] tile banks, [llength $stats] stats RAMs"
+
+# Divide the RAM span into pair slots
+set ram_width [expr {double([[[ord::get_db] findMaster $ram_master] getWidth]) / $dbu}]
+set ram_height [expr {double([[[ord::get_db] findMaster $ram_master] getHeight]) / $dbu}]
+set slots [expr {max(([llength $south_row] + 1) / 2, ([llength $north_row] + 1) / 2)}]
+set span_east [expr {$die_width - $m - $east_gap}]
+set slot_pitch [expr {($span_east - $west_strip) / $slots}]
+set snap 0.432
+set edges {}
+for {set k 0} {$k <= $slots} {incr k} {
+  lappend edges [expr {round(($west_strip + $k * $slot_pitch) / $snap) * $snap}]
+}
+puts [format "Floorplan: %d pair slots of %.2f um from x = %.2f to %.2f" $slots $slot_pitch [lindex $edges 0] [lindex $edges end]]
+
+# Place the RAM rows
+# Each slot holds a mirrored pair: the west RAM is flipped (MY) so that both pin edges face the
+# channel between them. The RAM x positions are multiples of 0.432 um, which is on both the site
+# grid and the M5 tracks.
+set south_y $m
+set north_y [expr {$die_height - $m - $ram_height}]
+set channels {}
+foreach row [list $south_row $north_row] y [list $south_y $north_y] side {south north} {
+  for {set k 0} {$k < $slots} {incr k} {
+    set west_name [lindex $row [expr {2 * $k}]]
+    set east_name [lindex $row [expr {2 * $k + 1}]]
+    if {$west_name eq ""} {
+      continue
+    }
+    set west_x [lindex $edges $k]
+    set east_x [expr {floor(([lindex $edges $k+1] - $ram_width) / $snap) * $snap}]
+    if {$east_name eq ""} {
+      set east_name $west_name
+      set west_name ""
+    }
+    if {$west_name ne ""} {
+      place_macro -macro_name $west_name -location [list $west_x $y] -orientation MY -exact
+      set channel_west [expr {$west_x + $ram_width}]
+    } else {
+      set channel_west $west_x
+    }
+    place_macro -macro_name $east_name -location [list $east_x $y] -orientation R0 -exact
+    lappend channels [list $side $channel_west $east_x $y]
+    puts [format "Floorplan: %s slot %2d  %-40s MY x %.3f   %-40s R0 x %.3f" $side $k $west_name $west_x $east_name $east_x]
+  }
+}
+
+# Block the pin channels
+# Channels are narrower than a tapped row, so they hold wires only.
+foreach channel $channels {
+  lassign $channel side x1 x2 y
+  if {$side eq "south"} {
+    set y1 $m
+    set y2 [expr {$m + $ram_height + $ram_halo}]
+  } else {
+    set y1 [expr {$y - $ram_halo}]
+    set y2 [expr {$die_height - $m}]
+  }
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+}
+puts [format "Floorplan: %d channels of %.2f um, blocked" [llength $channels] [expr {[lindex $channels 0 2] - [lindex $channels 0 1]}]]
+
+# Cut rows and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $ram_halo -halo_width_y $ram_halo -row_min_width $min_row_width
+
+# Set routing layers
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+
+# Place the south pins
+# clk_core enters at the middle of the south edge, with the other test and reset pins beside it.
+# Each chain's scan_in and scan_out pins lie under the west-to-east strip that holds the chain.
+set middle [expr {$die_width / 2}]
+set south_pins [list \
+  clk_core $middle \
+  clk_scan [expr {$middle + $clock_pin_step}] \
+  rst_core_n [expr {$middle - $clock_pin_step}] \
+  test_mode [expr {$middle + 2 * $clock_pin_step}] \
+  scan_en [expr {$middle + 3 * $clock_pin_step}] \
+  test_capture_sel [expr {$middle + 4 * $clock_pin_step}]]
+set chains [expr {$scan_chains_in + $scan_chains_core}]
+set chain_pitch [expr {([lindex $edges end] - [lindex $edges 0]) / $chains}]
+for {set i 0} {$i < $chains} {incr i} {
+  set x [expr {[lindex $edges 0] + $i * $chain_pitch}]
+  lappend south_pins scan_in\[$i\] [expr {$x + 0.2 * $chain_pitch}] scan_out\[$i\] [expr {$x + 0.8 * $chain_pitch}]
+}
+foreach {pin x} $south_pins {
+  place_pin -pin_name $pin -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
+}
+
+# Place the west and east pins
+set pixel_pins [lsort -dictionary [lmap port [get_ports {clk_in rst_in_n pix_*}] {get_name $port}]]
+set code_pins [lsort -dictionary [lmap port [get_ports code_*] {get_name $port}]]
+lassign $west_pin_band low high
+set_io_pin_constraint -pin_names $pixel_pins -region left:[expr {$low * $die_height}]-[expr {$high * $die_height}]
+lassign $east_pin_band low high
+set_io_pin_constraint -pin_names $code_pins -region right:[expr {$low * $die_height}]-[expr {$high * $die_height}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Report the floorplan
+set tap_area 0.0
+set taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    incr taps
+    set tap_area [expr {$tap_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  }
+}
+set core_area [expr {$core_width * $core_height}]
+puts [format "Floorplan: %d taps, %.0f um2" $taps $tap_area]
+puts [format "Floorplan: utilization now %.1f%%, after the scan swap %.1f%%" \
+  [expr {100.0 * ($cell_area + $tap_area + $ram_area) / $core_area}] \
+  [expr {100.0 * ($cell_area + $scan_growth + $tap_area + $ram_area) / $core_area}]]
+save_stage floorplan

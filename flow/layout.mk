@@ -1,0 +1,62 @@
+# Layout stages
+
+ifndef PNR
+$(error PNR is not set: include the tools make file ahead of flow/layout.mk)
+endif
+
+LAYOUT_DIR ?= build/erinite
+LAYOUT_NETLIST ?= build/erinite/synth/erinite.v
+LAYOUT_COMMON := flow/load.tcl flow/settings.tcl
+LAYOUT_MODES := func shift capture
+LAYOUT_ENV := LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST)
+
+# Run one stage script into its own folder and log
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)/$(1)
+	@echo "Layout: $(1)"
+	@$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 || \
+	  (tail -20 $(LAYOUT_DIR)/$(1)/$(1).log; echo "Layout: $(1) failed, see $(LAYOUT_DIR)/$(1)/$(1).log"; exit 1)
+	@grep -h "^Floorplan:\|^Power grid:\|^Scan:\|^Place:\|^Saved" $(LAYOUT_DIR)/$(1)/$(1).log | grep -v "kept plain"
+endef
+
+.PHONY: floorplan pdn scan place place-timing check-floorplan check-floorplan-test
+
+floorplan: $(LAYOUT_DIR)/floorplan/erinite.odb
+pdn: $(LAYOUT_DIR)/pdn/erinite.odb
+scan: $(LAYOUT_DIR)/scan/erinite.odb
+place: $(LAYOUT_DIR)/place/erinite.odb
+
+$(LAYOUT_DIR)/floorplan/erinite.odb: $(LAYOUT_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
+	$(call layout_stage,floorplan)
+
+$(LAYOUT_DIR)/pdn/erinite.odb: $(LAYOUT_DIR)/floorplan/erinite.odb flow/pdn.tcl
+	$(call layout_stage,pdn)
+
+$(LAYOUT_DIR)/scan/erinite.odb: $(LAYOUT_DIR)/pdn/erinite.odb flow/scan.tcl
+	$(call layout_stage,scan)
+
+$(LAYOUT_DIR)/place/erinite.odb: $(LAYOUT_DIR)/scan/erinite.odb flow/place.tcl
+	$(call layout_stage,place)
+
+# Report placed timing in every mode
+place-timing: $(LAYOUT_DIR)/place/erinite.odb
+	@for mode in $(LAYOUT_MODES); do \
+	  $(LAYOUT_ENV) LAYOUT_STAGE=place LAYOUT_MODE=$$mode $(PNR) flow/report_timing.tcl \
+	    > $(LAYOUT_DIR)/place/timing_$$mode.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place/timing_$$mode.log; exit 1; }; \
+	  grep -h "^Timing:" $(LAYOUT_DIR)/place/timing_$$mode.log; \
+	done
+
+# Hold the placed design to the floorplan targets
+check-floorplan: $(LAYOUT_DIR)/place/erinite.odb
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/place/erinite.def --settings flow/settings.tcl
+
+# Show that the check fails on a damaged floorplan
+check-floorplan-test:
+	@mkdir -p $(LAYOUT_DIR)
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+	    > $(LAYOUT_DIR)/floorplan_bad.log; then \
+	  cat $(LAYOUT_DIR)/floorplan_bad.log; echo "Floorplan check passed a bad floorplan"; exit 1; fi
+	@cat $(LAYOUT_DIR)/floorplan_bad.log
+	@grep -q "^0 passed, 10 failed$$" $(LAYOUT_DIR)/floorplan_bad.log || \
+	  { echo "Floorplan check missed a fault of the bad floorplan"; exit 1; }
+	@echo "Floorplan check failed the bad floorplan as expected"

@@ -1,0 +1,43 @@
+# Common layout set-up
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $thread_count
+
+# Read the kit
+read_lef $tech_lef
+foreach flavor $threshold_flavors {
+  read_lef [file join $platform_dir lef asap7sc7p5t_28_${flavor}_1x_220121a.lef]
+}
+read_lef [file join $platform_dir lef $ram_master.lef]
+
+# Read the slow corner
+foreach flavor $threshold_flavors {
+  set vt [string map {R RVT L LVT SL SLVT} $flavor]
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    read_liberty [file join $platform_dir lib NLDM asap7sc7p5t_[format $group $vt]]
+  }
+}
+read_liberty [file join $platform_dir lib NLDM $ram_master.lib]
+
+proc stage_dir {stage} {
+  set folder [file join $::build_root $stage]
+  file mkdir $folder
+  return $folder
+}
+
+proc open_stage {stage} {
+  read_db [file join $::build_root $stage $::design.odb]
+}
+
+proc save_stage {stage} {
+  set folder [stage_dir $stage]
+  write_db [file join $folder $::design.odb]
+  write_def [file join $folder $::design.def]
+  puts "Saved $stage to $folder"
+}
+
+proc read_mode_constraints {mode} {
+  read_sdc [file join $::sdc_dir $mode.sdc]
+  source [file join $::platform_dir setRC.tcl]
+}

@@ -1,0 +1,204 @@
+# Erinite placement and scan stitching
+
+source [file join [file dirname [info script]] load.tcl]
+open_stage scan
+read_mode_constraints func
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+set_dont_use $repair_dont_use
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Place globally
+puts "Place: first global placement"
+global_placement -density $place_density
+
+# Find each scan flop's clock domain
+# The search runs forward from each functional clock port through every cell that is not a
+# register, so it passes the clock controllers and any clock gate, and stops at register pins.
+proc clock_domain_flops {port} {
+  set found {}
+  set seen {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend found $inst
+      } elseif {![[$inst getMaster] isSequential] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set domains [list clk_in $scan_chains_in clk_core $scan_chains_core]
+set domain_of {}
+foreach {clock chains} $domains {
+  set flops($clock) [clock_domain_flops $clock]
+  foreach inst $flops($clock) {
+    if {[dict exists $domain_of $inst]} {
+      error "Place: [$inst getName] is clocked from both [dict get $domain_of $inst] and $clock"
+    }
+    dict set domain_of $inst $clock
+  }
+  puts "Place: [llength $flops($clock)] scan flops in $clock"
+}
+set unclocked 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $domain_of $inst]} {
+    puts "Place: scan flop [$inst getName] has no functional clock"
+    incr unclocked
+  }
+}
+if {$unclocked} {
+  error "Place: $unclocked scan flops have no functional clock"
+}
+
+# Order each domain's flops into chains
+# A domain is cut into west-to-east strips of equal flop count, one chain per strip. Inside a
+# strip the chain climbs and descends narrow columns in turn, so it starts and ends at the south
+# edge next to its scan pins. An even column count brings the last flop back south.
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc order_strip {flops column_width} {
+  set located [lmap inst $flops {concat [flop_center $inst] [list $inst]}]
+  set located [lsort -integer -index 0 $located]
+  set span [expr {[lindex $located end 0] - [lindex $located 0 0]}]
+  set columns [expr {max(2, 2 * int(round($span / (2.0 * $column_width))))}]
+  set per_column [expr {double([llength $located]) / $columns}]
+  set order {}
+  for {set c 0} {$c < $columns} {incr c} {
+    set column [lrange $located [expr {int(round($c * $per_column))}] [expr {int(round(($c + 1) * $per_column)) - 1}]]
+    set column [lsort -integer -index 1 $column]
+    if {$c % 2} {
+      set column [lreverse $column]
+    }
+    lappend order {*}[lmap entry $column {lindex $entry 2}]
+  }
+  return $order
+}
+
+set chain_list {}
+foreach {clock chains} $domains {
+  set located [lsort -integer -index 0 [lmap inst $flops($clock) {concat [flop_center $inst] [list $inst]}]]
+  set per_chain [expr {double([llength $located]) / $chains}]
+  for {set c 0} {$c < $chains} {incr c} {
+    set strip [lrange $located [expr {int(round($c * $per_chain))}] [expr {int(round(($c + 1) * $per_chain)) - 1}]]
+    set order [order_strip [lmap entry $strip {lindex $entry 2}] [expr {round($scan_column_width * $dbu)}]]
+
+    # Keep synchronizer first stages off the chain's end
+    set tail [llength $order]
+    while {$tail > 0} {
+      incr tail -1
+      set bad 0
+      foreach pattern $scan_no_tail {
+        if {[string match $pattern [[lindex $order $tail] getName]]} {
+          set bad 1
+        }
+      }
+      if {!$bad} {
+        break
+      }
+    }
+    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+    lappend chain_list [list $clock $order]
+  }
+}
+
+# Stitch the chains
+# The kit's scan flop has only QN, so every flop inverts the shifted data. scan_out is an AND of
+# the last flop and scan_en, so it stays 0 outside shift.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [$db findMaster $scan_output_gate]
+set chain_file [open [file join [stage_dir place] scan_chains.txt] w]
+puts $chain_file "# chain domain length scan_in scan_out, then the flops from scan_in to scan_out"
+set index 0
+foreach chain $chain_list {
+  lassign $chain clock order
+  set in_term [$block findBTerm scan_in\[$index\]]
+  set out_term [$block findBTerm scan_out\[$index\]]
+  if {[$in_term getNet] eq "NULL"} {
+    [odb::dbNet_create $block scan_in\[$index\]] setSigType SIGNAL
+    $in_term connect [$block findNet scan_in\[$index\]]
+  }
+  set previous [$in_term getNet]
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block [$inst getName]_scan]
+    }
+    set previous [$output getNet]
+  }
+
+  # Drive scan_out through its gate
+  set out_net [$out_term getNet]
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $block scan_out\[$index\]]
+    $out_term connect $out_net
+  }
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out_net
+  lassign [flop_center [lindex $order end]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  puts $chain_file "chain $index $clock [llength $order] scan_in\[$index\] scan_out\[$index\]"
+  foreach inst $order {
+    puts $chain_file "  [string map {\\ {}} [$inst getName]]"
+  }
+  puts "Place: chain $index in $clock, [llength $order] flops"
+  incr index
+}
+close $chain_file
+global_connect
+
+# Place again with timing
+puts "Place: incremental timing-driven placement"
+global_placement -incremental -timing_driven -density $place_density
+
+# Buffer scan_en
+# Every mode holds scan_en constant, so repair would leave its 20,000 loads on the port. The case
+# analysis is lifted for the repair so that the net gets a buffer tree.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $max_fanout [current_design]
+
+# Repair and legalize
+puts "Place: repair"
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+check_placement -verbose
+report_design_area
+save_stage place

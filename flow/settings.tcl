@@ -1,0 +1,75 @@
+# Erinite layout settings
+
+# Design
+set design erinite
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+set build_root [file join $project_root build erinite]
+if {[info exists ::env(LAYOUT_BUILD)]} {
+  set build_root [file normalize $::env(LAYOUT_BUILD)]
+}
+set netlist [file join $project_root build erinite synth erinite.v]
+if {[info exists ::env(LAYOUT_NETLIST)]} {
+  set netlist [file normalize $::env(LAYOUT_NETLIST)]
+}
+set sdc_dir [file join $project_root constraints]
+if {[info exists ::env(LAYOUT_SDC_DIR)]} {
+  set sdc_dir [file normalize $::env(LAYOUT_SDC_DIR)]
+}
+set modes {func shift capture}
+set thread_count 4
+
+# Kit
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set threshold_flavors {R L SL}
+set ram_master fakeregfile_128x64
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Floorplan
+set target_utilization 0.62
+set outline_frozen 0
+set aspect_ratio 2.0
+set growth_allowance 0.04
+set core_margin 2.16
+set west_strip 25.0
+set east_gap 2.0
+set ram_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set min_row_width 14.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_pin_band {0.25 0.75}
+set east_pin_band {0.25 0.75}
+set clock_pin_step 3.0
+
+# Routing layers
+set signal_layer_bottom M2
+set signal_layer_top M7
+set clock_layer_bottom M4
+
+# Power grid
+set rail_width 0.018
+set strap_m8_width 0.08
+set strap_m8_pitch 21.6
+set strap_m8_spacing 10.53
+set strap_m9_width 1.0
+set strap_m9_pitch 7.2
+set via_cut_pitch_m8_m9 0.114
+
+# Scan
+set scan_chains_in 1
+set scan_chains_core 15
+set scan_exclude {*clock_controller* *reset_synchronizer* *rst_*_sync* *rst_*_at_*}
+set scan_no_tail {*stage_first*}
+set scan_output_gate AND2x2_ASAP7_75t_R
+set scan_column_width 3.0
+
+# Placement
+set place_density 0.68
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
+set max_fanout 24
