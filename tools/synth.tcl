@@ -1,0 +1,120 @@
+# Erinite synthesis
+
+set out_dir [lindex $argv 0]
+set top [lindex $argv 1]
+set rtl_files [lrange $argv 2 end]
+set_thread_count 8
+puts "synth: $top from [llength $rtl_files] RTL files into $out_dir"
+
+# Read the slow corner, standard cells first and the RAM last
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  lappend libraries \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend libraries $lib_dir/fakeregfile_128x64.lib
+read_liberty {*}$libraries
+
+# Bar flops without a scan twin and the platform's weak cells
+# Only DFFHQN has a scan twin of the same edge and sense, so the layout can swap every flop for SDFH.
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Keep registers as written
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Group cells by unit while optimising across the borders
+set_keep_hierarchy -all -across
+
+# Read the design
+read_rtl -top $top {*}$rtl_files
+link_design
+
+# Keep the clock gates and OR cells that the RTL instantiates
+set kept_cells [get_cells -hierarchical -filter "ref_name =~ ICG* || ref_name =~ OR*"]
+puts "synth: keeping [llength $kept_cells] instantiated clock cells"
+set_dont_touch $kept_cells
+
+# Read the functional constraints
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# Stop clk_scan at the scan clock gates
+# Synthesis does not carry case analysis through a clock gate, so without this clk_scan reaches every domain in func.
+set scan_gates {}
+foreach cell $kept_cells {
+  if {[string match *u_scan_gate* [get_full_name $cell]]} { lappend scan_gates $cell }
+}
+puts "synth: stopping clk_scan at [llength $scan_gates] scan clock gates"
+set_disable_timing $scan_gates
+
+# Synthesize
+puts "synth: mapping"
+synthesize -stages $out_dir/stages
+report_results
+report_results > $out_dir/results.txt
+
+# Report the worst path of each clock
+file delete $out_dir/worst_paths.txt
+foreach clock {clk_in clk_core clk_scan} {
+  report_checks -path_delay max -to [get_clocks $clock] -format full -digits 1 >> $out_dir/worst_paths.txt
+}
+report_cell_usage > $out_dir/cell_usage.txt
+
+# Count cells per unit and per threshold flavour
+set cells [get_cells *]
+array set unit_count {}
+array set vt_count {RVT 0 LVT 0 SLVT 0 other 0}
+foreach cell $cells {
+  set name [get_full_name $cell]
+  set unit [expr {[string first / $name] < 0 ? $top : [lindex [split $name /] 0]}]
+  incr unit_count($unit)
+  switch -glob -- [get_property $cell ref_name] {
+    *_ASAP7_75t_R { incr vt_count(RVT) }
+    *_ASAP7_75t_L { incr vt_count(LVT) }
+    *_ASAP7_75t_SL { incr vt_count(SLVT) }
+    default { incr vt_count(other) }
+  }
+}
+set total [llength $cells]
+set report [open $out_dir/cells_by_unit.txt w]
+puts $report [format "%-32s %8s" unit cells]
+foreach unit [lsort [array names unit_count]] {
+  puts $report [format "%-32s %8d" $unit $unit_count($unit)]
+}
+puts $report [format "%-32s %8d" total $total]
+puts $report ""
+foreach vt {RVT LVT SLVT other} {
+  puts $report [format "%-32s %8d %6.1f%%" $vt $vt_count($vt) [expr {100.0 * $vt_count($vt) / $total}]]
+}
+close $report
+puts "synth: $total cells, SLVT [format %.1f [expr {100.0 * $vt_count(SLVT) / $total}]]%"
+
+# Write the flat netlist and the reference for equivalence
+write_netlist -flat $out_dir/erinite.v
+write_reference -findings $out_dir/reference_findings.txt $out_dir/reference.v
+
+# Write the equivalence job
+# The checker refuses inputs in its working folder and paths through a link, so the job runs from the real parent folder.
+set run_folder [file tail $out_dir]
+set job [open $out_dir/equiv.yaml w]
+puts $job "input_paths:"
+puts $job "  - \['$run_folder/reference.v', '$run_folder/reference.v.boxes'\]"
+puts $job "  - \['$run_folder/erinite.v', '$run_folder/reference.v.boxes'\]"
+puts $job "verilog_design1_top: '$top'"
+puts $job "verilog_design2_top: '$top'"
+puts $job "liberty_files: \[[join [lmap library $libraries { string cat ' $library ' }] {, }]\]"
+puts $job "mode: replace"
+puts $job "golden_x: free"
+puts $job "coarse_cells: true"
+puts $job "clock: \[clk_in, clk_core, clk_scan\]"
+puts $job "control_rule: off"
+puts $job "hints: \['$run_folder/stages'\]"
+puts $job "budget_wall_s: 1800"
+close $job
+puts "synth: wrote $out_dir/erinite.v"

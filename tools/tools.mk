@@ -1,0 +1,15 @@
+# Tool command lines
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Place-and-route shell, which takes OpenROAD's command line and Tcl
+PNR := laypnr -exit -no_init -no_splash
+
+# Simulator
+SIM := poppy sim --threads 8
+BENCH_RUN := python3 tools/run_bench.py
+
+# Equivalence
+EQUIV := eqcheck
