@@ -1,0 +1,85 @@
+# Erinite-MRC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+ifeq ($(strip $(HOME)),)
+export HOME := $(CURDIR)/build/home
+endif
+
+BUILD := build/erinite
+STAMP := scripts/content_stamp.sh
+SIGNOFF_CONFIG := signoff/erinite.toml
+
+include tools/tools.mk
+LAYOUT_DIR ?= $(BUILD)
+-include flow/layout.mk
+
+# Design sources
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(if $(DESIGN_FILES),$(DESIGN_FILES),$(wildcard rtl/*.v))
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: synth bench controller-sim model-check early check ci FORCE
+
+# Synthesis
+# The published netlist is replaced only when its content changes, so the
+# layout stages behind it, which go by date, are not redone for an identical one.
+SYNTH_TOP ?= erinite
+
+synth: $(BUILD)/synth/erinite.v
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	@$(STAMP) $@ -s top=$(SYNTH_TOP) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(BUILD)/synth/run/erinite.v: $(BUILD)/synth/inputs.sha256
+	@echo "Synthesis: $(SYNTH_TOP) from $(words $(RTL_FILES)) RTL files"
+	@mkdir -p $(@D)
+	@$(SYNTH) $(SYNTH_SCRIPT) $(@D) $(SYNTH_TOP) $(RTL_FILES) 2>&1 | tee $(@D)/synth.log \
+	  | { grep --line-buffered -E '^(synth:|Note: \[FLOW-04[02]\]|Error)' || true; }
+	@cp $(@D)/cells_by_unit.txt $(@D)/worst_paths.txt $(BUILD)/synth/
+
+$(BUILD)/synth/erinite.v: $(BUILD)/synth/run/erinite.v
+	@if cmp -s $< $@; then echo "Synthesis: netlist unchanged"; else cp $< $@; echo "Synthesis: wrote $@"; fi
+
+# Bench runs of design.json
+bench:
+	@echo "Bench: every run of design.json"
+	$(BENCH_RUN) design.json "$(SIM)" $(BUILD)/bench
+
+# Clock controller simulation
+CONTROLLER_SIM_FILES := tb/controller_tb.sv rtl/clock_controller.v rtl/clock_gate.v rtl/synchronizer.v \
+  rtl/reset_synchronizer.v tb/models/ICGx1_ASAP7_75t_R.v tb/models/OR2x2_ASAP7_75t_R.v
+
+controller-sim:
+	@echo "Controller simulation"
+	@mkdir -p $(BUILD)/controller_sim
+	$(SIM) $(CONTROLLER_SIM_FILES) --top controller_tb 2>&1 | tee $(BUILD)/controller_sim/controller_sim.log \
+	  | tail -8
+	@tail -1 $(BUILD)/controller_sim/controller_sim.log | grep -q "controller_tb: PASS"
+
+# Reference model self-test
+model-check:
+	@echo "Model self-test"
+	python3 model/erinite_model.py selftest
+
+# Early sign-off on the placed layout
+early: $(LAYOUT_DIR)/place/erinite.odb
+	@echo "Early sign-off: $(LAYOUT_DIR)/place/erinite.def"
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place/erinite.def
+
+# Floorplan targets
+check: check-floorplan
+
+# Continuous integration
+ci:
+	@echo "CI: sign-off lock, design and bench"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	@echo "CI: flow through placement"
+	$(MAKE) synth floorplan pdn scan place early check model-check controller-sim
+	@echo "CI: passed"
+
+FORCE:

@@ -1,0 +1,19 @@
+# Functional mode
+
+# Hold the test controls at 0
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_capture_sel]
+
+set constraints_dir [file dirname [info script]]
+source [file join $constraints_dir clocks.sdc]
+source [file join $constraints_dir electrical.sdc]
+source [file join $constraints_dir functional_ports.sdc]
+source [file join $constraints_dir test_ports.sdc]
+
+# Domain crossings
+# Bound the FIFO words and Gray pointers to one core period and cut hold, because the pointers pass two-flop synchronizers and only the spread between bits matters.
+set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_in] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_in] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_core] -to [get_clocks clk_in]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_in]
