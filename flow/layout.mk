@@ -16,10 +16,10 @@ define layout_stage
 	@echo "Layout: $(1)"
 	@$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 || \
 	  (tail -20 $(LAYOUT_DIR)/$(1)/$(1).log; echo "Layout: $(1) failed, see $(LAYOUT_DIR)/$(1)/$(1).log"; exit 1)
-	@grep -h "^Floorplan:\|^Power grid:\|^Scan:\|^Place:\|^Saved" $(LAYOUT_DIR)/$(1)/$(1).log | grep -v "kept plain"
+	@grep -h "^Floorplan:\|^Power grid:\|^Scan:\|^Place:\|^Saved" $(LAYOUT_DIR)/$(1)/$(1).log | grep -v "^Scan: plain "
 endef
 
-.PHONY: floorplan pdn scan place place-timing check-floorplan check-floorplan-test
+.PHONY: floorplan pdn scan place place-timing place-picture check-floorplan check-floorplan-test
 
 floorplan: $(LAYOUT_DIR)/floorplan/erinite.odb
 pdn: $(LAYOUT_DIR)/pdn/erinite.odb
@@ -45,6 +45,13 @@ place-timing: $(LAYOUT_DIR)/place/erinite.odb
 	    > $(LAYOUT_DIR)/place/timing_$$mode.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place/timing_$$mode.log; exit 1; }; \
 	  grep -h "^Timing:" $(LAYOUT_DIR)/place/timing_$$mode.log; \
 	done
+
+# Draw the placed design
+place-picture: $(LAYOUT_DIR)/place/erinite.odb
+	@LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_STAGE=place QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(LAYOUT_DIR)/place/picture.log 2>&1 || \
+	  { tail -20 $(LAYOUT_DIR)/place/picture.log; exit 1; }
+	@grep -h "^Picture:" $(LAYOUT_DIR)/place/picture.log
 
 # Hold the placed design to the floorplan targets
 check-floorplan: $(LAYOUT_DIR)/place/erinite.odb

@@ -37,6 +37,44 @@ proc save_stage {stage} {
   puts "Saved $stage to $folder"
 }
 
+# Find the registers that a clock port reaches
+# The search runs forward through every cell that is not a register, so it passes clock
+# controllers, clock gates and buffers, and stops at the clock pins of flops.
+proc clock_registers {port} {
+  set found {}
+  set seen {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        if {[$iterm isClocked]} {
+          lappend found [$iterm getInst]
+        }
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 proc read_mode_constraints {mode} {
   read_sdc [file join $::sdc_dir $mode.sdc]
   source [file join $::platform_dir setRC.tcl]

@@ -14,43 +14,15 @@ puts "Place: first global placement"
 global_placement -density $place_density
 
 # Find each scan flop's clock domain
-# The search runs forward from each functional clock port through every cell that is not a
-# register, so it passes the clock controllers and any clock gate, and stops at register pins.
-proc clock_domain_flops {port} {
-  set found {}
-  set seen {}
-  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend found $inst
-      } elseif {![[$inst getMaster] isSequential] || [string match ICG* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
 set domains [list clk_in $scan_chains_in clk_core $scan_chains_core]
 set domain_of {}
 foreach {clock chains} $domains {
-  set flops($clock) [clock_domain_flops $clock]
+  set flops($clock) {}
+  foreach inst [clock_registers $clock] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops($clock) $inst
+    }
+  }
   foreach inst $flops($clock) {
     if {[dict exists $domain_of $inst]} {
       error "Place: [$inst getName] is clocked from both [dict get $domain_of $inst] and $clock"

@@ -7,30 +7,27 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Find the plain flops
-# Flops under a clock controller stay plain and out of the chains. Flops with an asynchronous
-# reset (the reset synchronizers) have no scan twin in the kit and are left as they are.
+# Find the flops that shift
+# Only flops that clk_scan reaches through a clock controller can shift. The controllers' own
+# flops run on the raw clock ahead of their gates, so they stay plain and out of the chains.
+# Flops with an asynchronous reset (the reset synchronizers) have no scan twin and stay as well.
+set shifting {}
+foreach inst [clock_registers clk_scan] {
+  dict set shifting $inst 1
+}
 set swaps {}
 set kept {}
 set others {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQN(x\d+_ASAP7_75t_\w+)$} $master_name -> suffix]} {
-    if {[[$inst getMaster] isSequential] && [[$inst getMaster] getName] ne $ram_master} {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $master_name]} {
       dict incr others $master_name
     }
-    continue
-  }
-  set excluded 0
-  foreach pattern $scan_exclude {
-    if {[string match $pattern [$inst getName]]} {
-      set excluded 1
-    }
-  }
-  if {$excluded} {
-    lappend kept [$inst getName]
-  } else {
+  } elseif {[dict exists $shifting $inst]} {
     lappend swaps [list $inst SDFH$suffix]
+  } else {
+    lappend kept [$inst getName]
   }
 }
 puts "Scan: [llength $swaps] flops to swap, [llength $kept] kept plain"
@@ -65,7 +62,7 @@ dict for {master count} $swapped {
 
 # List the flops kept plain
 foreach name $kept {
-  puts "Scan: kept plain $name"
+  puts "Scan: plain $name"
 }
 
 # Connect the new flops to the supplies

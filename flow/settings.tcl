@@ -64,7 +64,6 @@ set via_cut_pitch_m8_m9 0.114
 # Scan
 set scan_chains_in 1
 set scan_chains_core 15
-set scan_exclude {*clock_controller* *reset_synchronizer* *rst_*_sync* *rst_*_at_*}
 set scan_no_tail {*stage_first*}
 set scan_output_gate AND2x2_ASAP7_75t_R
 set scan_column_width 3.0
