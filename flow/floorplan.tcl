@@ -91,8 +91,8 @@ puts [format "Floorplan: %d pair slots of %.2f um from x = %.2f to %.2f" $slots 
 
 # Place the RAM rows
 # Each slot holds a mirrored pair: the west RAM is flipped (MY) so that both pin edges face the
-# channel between them. The RAM x positions are multiples of 0.432 um, which is on both the site
-# grid and the M5 tracks.
+# channel between them. Both rows stand at multiples of 0.048 um, which puts the M4 pins on the M4
+# tracks, and the x positions are multiples of 0.432 um, which keeps the RAM edges on the site grid.
 set south_y $m
 set north_y [expr {$die_height - $m - $ram_height}]
 set channels {}
@@ -132,8 +132,8 @@ foreach channel $channels {
     set y1 [expr {$y - $ram_halo}]
     set y2 [expr {$die_height - $m}]
   }
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  odb::dbBlockage_create $block \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
 puts [format "Floorplan: %d channels of %.2f um, blocked" [llength $channels] [expr {[lindex $channels 0 2] - [lindex $channels 0 1]}]]
 
