@@ -4,9 +4,9 @@
 
 module merger_tb;
 
-  localparam int LANES = 12;
+  parameter int LANES = 12;
   localparam int PERIOD = 709;
-  localparam int TILES_PER_LANE = 10;
+  localparam int TILES_PER_LANE = 120 / LANES;
   localparam int MAX_CHUNKS = 6;
   localparam int BEATS_PER_TILE = MAX_CHUNKS + 1;
 

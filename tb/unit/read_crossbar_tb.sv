@@ -4,7 +4,7 @@
 
 module read_crossbar_tb;
 
-  localparam int LANES = 12;
+  parameter int LANES = 12;
   localparam int PERIOD = 709;
   localparam int WORDS_PER_LANE = 400;
   localparam int MAX_OUTSTANDING = 4;
