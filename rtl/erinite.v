@@ -402,8 +402,8 @@ module erinite #(
     .code_bits     (code_bits)
   );
 
-  // Drive the scan outputs low; the layout flow stitches the chains and
-  // gates scan_out with scan_en
+  // Drive the scan outputs low. The layout flow stitches the chains and
+  // gates scan_out with scan_en.
   assign scan_out = 16'd0;
 
 endmodule
