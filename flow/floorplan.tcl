@@ -82,17 +82,18 @@ set ram_height [expr {double([[[ord::get_db] findMaster $ram_master] getHeight])
 set slots [expr {max(([llength $south_row] + 1) / 2, ([llength $north_row] + 1) / 2)}]
 set span_east [expr {$die_width - $m - $east_gap}]
 set slot_pitch [expr {($span_east - $west_strip) / $slots}]
-set snap 0.432
-set edges {}
-for {set k 0} {$k <= $slots} {incr k} {
-  lappend edges [expr {round(($west_strip + $k * $slot_pitch) / $snap) * $snap}]
+set channel [expr {min($pin_channel, $slot_pitch - 2 * $ram_width - 2 * $site_width)}]
+if {$channel < $pin_channel / 2} {
+  error [format "Floorplan: pair slots of %.2f um leave a pin channel of %.2f um" $slot_pitch $channel]
 }
-puts [format "Floorplan: %d pair slots of %.2f um from x = %.2f to %.2f" $slots $slot_pitch [lindex $edges 0] [lindex $edges end]]
+set pair_width [expr {2 * $ram_width + $channel}]
+puts [format "Floorplan: %d pair slots of %.2f um from x = %.2f to %.2f, pin channels of %.2f um" \
+  $slots $slot_pitch $west_strip $span_east $channel]
 
 # Place the RAM rows
-# Each slot holds a mirrored pair: the west RAM is flipped (MY) so that both pin edges face the
-# channel between them. Both rows stand at multiples of 0.048 um, which puts the M4 pins on the M4
-# tracks, and the x positions are multiples of 0.432 um, which keeps the RAM edges on the site grid.
+# Each slot holds a mirrored pair centred in it: the west RAM is flipped (MY) so that both pin
+# edges face the channel between them. Both rows stand at multiples of 0.048 um, which puts the
+# M4 pins on the M4 tracks, and every x position is on the site grid.
 set south_y $m
 set north_y [expr {$die_height - $m - $ram_height}]
 set channels {}
@@ -103,20 +104,18 @@ foreach row [list $south_row $north_row] y [list $south_y $north_y] side {south 
     if {$west_name eq ""} {
       continue
     }
-    set west_x [lindex $edges $k]
-    set east_x [expr {floor(([lindex $edges $k+1] - $ram_width) / $snap) * $snap}]
+    set slot_west [expr {$west_strip + $k * $slot_pitch + ($slot_pitch - $pair_width) / 2}]
+    set west_x [expr {round($slot_west / $site_width) * $site_width}]
+    set east_x [expr {floor(($west_x + $ram_width + $channel) / $site_width) * $site_width}]
     if {$east_name eq ""} {
       set east_name $west_name
       set west_name ""
     }
     if {$west_name ne ""} {
       place_macro -macro_name $west_name -location [list $west_x $y] -orientation MY -exact
-      set channel_west [expr {$west_x + $ram_width}]
-    } else {
-      set channel_west $west_x
     }
     place_macro -macro_name $east_name -location [list $east_x $y] -orientation R0 -exact
-    lappend channels [list $side $channel_west $east_x $y]
+    lappend channels [list $side [expr {$west_name ne "" ? $west_x + $ram_width : $west_x}] $east_x $y]
     puts [format "Floorplan: %s slot %2d  %-40s MY x %.3f   %-40s R0 x %.3f" $side $k $west_name $west_x $east_name $east_x]
   }
 }
@@ -135,7 +134,7 @@ foreach channel $channels {
   odb::dbBlockage_create $block \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
 }
-puts [format "Floorplan: %d channels of %.2f um, blocked" [llength $channels] [expr {[lindex $channels 0 2] - [lindex $channels 0 1]}]]
+puts "Floorplan: [llength $channels] pin channels blocked"
 
 # Cut rows and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -156,9 +155,9 @@ set south_pins [list \
   scan_en [expr {$middle + 3 * $clock_pin_step}] \
   test_capture_sel [expr {$middle + 4 * $clock_pin_step}]]
 set chains [expr {$scan_chains_in + $scan_chains_core}]
-set chain_pitch [expr {([lindex $edges end] - [lindex $edges 0]) / $chains}]
+set chain_pitch [expr {($span_east - $west_strip) / $chains}]
 for {set i 0} {$i < $chains} {incr i} {
-  set x [expr {[lindex $edges 0] + $i * $chain_pitch}]
+  set x [expr {$west_strip + $i * $chain_pitch}]
   lappend south_pins scan_in\[$i\] [expr {$x + 0.2 * $chain_pitch}] scan_out\[$i\] [expr {$x + 0.8 * $chain_pitch}]
 }
 foreach {pin x} $south_pins {

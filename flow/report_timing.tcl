@@ -12,8 +12,8 @@ estimate_parasitics -placement
 # Report each clock
 set folder [stage_dir $stage]
 set report [file join $folder timing_$mode.rpt]
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 >> $report
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set endpoints [file join $folder endpoints_${mode}_$clock.rpt]
   report_checks -path_delay max -path_group $clock -format end -group_path_count 1000000 \

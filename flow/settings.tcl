@@ -35,6 +35,7 @@ set growth_allowance 0.04
 set core_margin 2.16
 set west_strip 25.0
 set east_gap 2.0
+set pin_channel 8.28
 set ram_halo 1.08
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
