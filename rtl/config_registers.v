@@ -1,0 +1,72 @@
+// Configuration registers
+
+module config_registers (
+  input              clk,
+  input              reset,
+  input              beat_valid,
+  input      [15:0]  beat_header,
+  input      [63:0]  beat_data,
+  output reg [60:0]  beamlet_enable,
+  output reg [7:0]   scan_pitch,
+  output reg [5:0]   coder_limit,
+  output reg [5:0]   coder_reset,
+  output     [975:0] origin_x,
+  output     [975:0] origin_y
+);
+
+  localparam BEAMLETS = 61;
+
+  reg  [15:0] origin_x_value [0:BEAMLETS-1];
+  reg  [15:0] origin_y_value [0:BEAMLETS-1];
+
+  wire        config_beat;
+  wire [7:0]  address;
+  wire        limit_in_range;
+  wire        reset_in_range;
+
+  assign config_beat = beat_valid & beat_header[15];
+  assign address = beat_header[7:0];
+
+  // Check the coder limits
+  assign limit_in_range = beat_data[5:0] >= 6'd16 && beat_data[5:0] <= 6'd32;
+  assign reset_in_range = beat_data[13:8] >= 6'd4 && beat_data[13:8] <= 6'd32;
+
+  // Write the common registers
+  always @(posedge clk) begin
+    if (reset) begin
+      beamlet_enable <= {BEAMLETS{1'b1}};
+      scan_pitch <= 8'd0;
+      coder_limit <= 6'd32;
+      coder_reset <= 6'd32;
+    end else if (config_beat) begin
+      if (address == 8'h00)
+        beamlet_enable <= beat_data[60:0];
+      if (address == 8'h01)
+        scan_pitch <= beat_data[7:0];
+      if (address == 8'h02) begin
+        coder_limit <= limit_in_range ? beat_data[5:0] : 6'd32;
+        coder_reset <= reset_in_range ? beat_data[13:8] : 6'd32;
+      end
+    end
+  end
+
+  // Write the beamlet origins
+  genvar b;
+  generate
+    for (b = 0; b < BEAMLETS; b = b + 1) begin : gen_origin
+      always @(posedge clk) begin
+        if (reset) begin
+          origin_x_value[b] <= 16'd0;
+          origin_y_value[b] <= 16'd0;
+        end else if (config_beat && address == 8'h40 + b) begin
+          origin_x_value[b] <= beat_data[15:0];
+          origin_y_value[b] <= beat_data[31:16];
+        end
+      end
+
+      assign origin_x[16*b +: 16] = origin_x_value[b];
+      assign origin_y[16*b +: 16] = origin_y_value[b];
+    end
+  endgenerate
+
+endmodule
