@@ -1,0 +1,221 @@
+// Lane statistics read, update and write
+
+module lane_statistics (
+  input             clk,
+  input             reset,
+  input             context_valid,
+  input             context_parity,
+  input             context_last,
+  input      [7:0]  context_index,
+  input      [7:0]  context_pixel,
+  input      [7:0]  context_prediction,
+  input      [3:0]  context_match,
+  input      [63:0] read_data,
+  input             clear_even,
+  input             clear_odd,
+  input      [5:0]  reset_even,
+  input      [5:0]  reset_odd,
+  output reg        update_valid,
+  output reg        update_parity,
+  output reg [7:0]  update_context,
+  output reg        loop_valid,
+  output reg        loop_parity,
+  output reg [7:0]  loop_context,
+  output reg        store_valid,
+  output reg        store_parity,
+  output reg [7:0]  store_context,
+  output            write_enable,
+  output     [6:0]  write_address,
+  output     [63:0] write_data,
+  output     [63:0] write_mask,
+  output reg        coder_valid,
+  output reg        coder_parity,
+  output reg        coder_last,
+  output reg [11:0] coder_a,
+  output reg [5:0]  coder_b,
+  output reg [5:0]  coder_n,
+  output reg [7:0]  coder_error
+);
+
+  // A = 4, B = 0, C = 0, N = 1
+  localparam [31:0] INITIAL_STATS = {12'd4, 6'd0, 8'd0, 6'd1};
+
+  reg [255:0] seen_even;
+  reg [255:0] seen_odd;
+
+  reg        update_last;
+  reg        update_match;
+  reg [31:0] update_stats;
+  reg [7:0]  update_error;
+  reg [7:0]  update_magnitude;
+  reg        update_halve;
+  reg [5:0]  update_new_n;
+  reg [5:0]  update_step;
+  reg [5:0]  update_reset_count;
+
+  reg [31:0] loop_stats;
+  reg [7:0]  loop_error;
+  reg [7:0]  loop_magnitude;
+  reg        loop_halve;
+  reg [5:0]  loop_new_n;
+  reg [5:0]  loop_step;
+  reg [31:0] store_stats;
+  reg [31:0] stored_stats;
+
+  // Take the context's half of the word, or the initial values
+  wire [31:0] memory_half = context_index[0] ? read_data[63:32] : read_data[31:0];
+  wire        seen = context_parity ? seen_odd[context_index] : seen_even[context_index];
+  wire [31:0] memory_stats = seen ? memory_half : INITIAL_STATS;
+
+  // Bypass the pixels two, three and four ahead
+  wire [31:0] read_stats = context_match[1] ? loop_stats :
+                           context_match[2] ? store_stats :
+                           context_match[3] ? stored_stats :
+                           memory_stats;
+
+  // Find the error and count step from the read statistics
+  wire [5:0] context_reset_count = context_parity ? reset_odd : reset_even;
+  wire [7:0] context_difference = context_pixel - context_prediction;
+  wire [7:0] read_error;
+  wire [7:0] read_magnitude;
+  wire       read_halve;
+  wire [5:0] read_new_n;
+  wire [5:0] read_step;
+
+  lane_halving u_read_halving (
+    .stat_n      (read_stats[5:0]),
+    .reset_count (context_reset_count),
+    .halve       (read_halve),
+    .new_n       (read_new_n),
+    .step        (read_step)
+  );
+
+  lane_error u_read_error (
+    .correction (read_stats[13:6]),
+    .prediction (context_prediction),
+    .pixel      (context_pixel),
+    .difference (context_difference),
+    .error      (read_error),
+    .magnitude  (read_magnitude)
+  );
+
+  always @(posedge clk) begin
+    if (reset)
+      update_valid <= 1'b0;
+    else
+      update_valid <= context_valid;
+  end
+
+  always @(posedge clk) begin
+    update_parity <= context_parity;
+    update_last <= context_last;
+    update_context <= context_index;
+    update_match <= context_match[0];
+    update_stats <= read_stats;
+    update_error <= read_error;
+    update_magnitude <= read_magnitude;
+    update_reset_count <= context_reset_count;
+    update_halve <= read_halve;
+    update_new_n <= read_new_n;
+    update_step <= read_step;
+  end
+
+  // Bypass the pixel one ahead, whose update also prepared this pixel's error and step
+  wire [31:0] current_stats = update_match ? loop_stats : update_stats;
+  wire [7:0]  error = update_match ? loop_error : update_error;
+  wire [7:0]  magnitude = update_match ? loop_magnitude : update_magnitude;
+  wire        halve = update_match ? loop_halve : update_halve;
+  wire [5:0]  new_n = update_match ? loop_new_n : update_new_n;
+  wire [5:0]  step = update_match ? loop_step : update_step;
+  wire [31:0] next_stats;
+  wire [7:0]  following_error;
+  wire [7:0]  following_magnitude;
+  wire        following_halve;
+  wire [5:0]  following_new_n;
+  wire [5:0]  following_step;
+
+  lane_update u_update (
+    .stat_a               (current_stats[31:20]),
+    .stat_b               (current_stats[19:14]),
+    .stat_c               (current_stats[13:6]),
+    .error                (error),
+    .magnitude            (magnitude),
+    .halve                (halve),
+    .new_n                (new_n),
+    .step                 (step),
+    .reset_count          (update_reset_count),
+    .following_pixel      (context_pixel),
+    .following_prediction (context_prediction),
+    .following_difference (context_difference),
+    .next_stats           (next_stats),
+    .following_error      (following_error),
+    .following_magnitude  (following_magnitude),
+    .following_halve      (following_halve),
+    .following_new_n      (following_new_n),
+    .following_step       (following_step)
+  );
+
+  // Close the loop and pass the pre-update values on
+  always @(posedge clk) begin
+    if (reset) begin
+      loop_valid <= 1'b0;
+      coder_valid <= 1'b0;
+    end else begin
+      loop_valid <= update_valid;
+      coder_valid <= update_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    loop_parity <= update_parity;
+    loop_context <= update_context;
+    loop_stats <= next_stats;
+    loop_error <= following_error;
+    loop_magnitude <= following_magnitude;
+    loop_halve <= following_halve;
+    loop_new_n <= following_new_n;
+    loop_step <= following_step;
+    coder_parity <= update_parity;
+    coder_last <= update_last;
+    coder_a <= current_stats[31:20];
+    coder_b <= current_stats[19:14];
+    coder_n <= current_stats[5:0];
+    coder_error <= error;
+  end
+
+  // Write one edge after the loop to keep the RAM pins off it
+  always @(posedge clk) begin
+    if (reset)
+      store_valid <= 1'b0;
+    else
+      store_valid <= loop_valid;
+  end
+
+  always @(posedge clk) begin
+    store_parity <= loop_parity;
+    store_context <= loop_context;
+    store_stats <= loop_stats;
+    stored_stats <= store_stats;
+  end
+
+  assign write_enable = store_valid;
+  assign write_address = store_context[7:1];
+  assign write_data = {store_stats, store_stats};
+  assign write_mask = store_context[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+  // Mark contexts written in each tile
+  always @(posedge clk) begin
+    if (clear_even)
+      seen_even <= 256'd0;
+    else if (store_valid & ~store_parity)
+      seen_even[store_context] <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (clear_odd)
+      seen_odd <= 256'd0;
+    else if (store_valid & store_parity)
+      seen_odd[store_context] <= 1'b1;
+  end
+
+endmodule
