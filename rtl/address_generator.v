@@ -37,6 +37,7 @@ module address_generator (
 
   // Group state
   reg  [7:0]  position [0:GROUPS-1];
+  reg         position_zero [0:GROUPS-1];
   reg         pingpong [0:GROUPS-1];
   reg         fresh [0:GROUPS-1];
   reg  [15:0] tile_index [0:GROUPS-1];
@@ -83,8 +84,10 @@ module address_generator (
 
   // Take the group position
   // A frame-start beat sees every group at position 0 with ping/pong 1.
+  // A flag per group marks position 0, to keep a compare off the path to
+  // the drop decision.
   assign position_now = frame ? 8'd0 : position[group];
-  assign start = position_now == 8'd0;
+  assign start = frame | position_zero[group];
   assign pingpong_now = (frame | pingpong[group]) ^ start;
   assign fresh_now = frame | fresh[group];
 
@@ -121,11 +124,15 @@ module address_generator (
     for (i = 0; i < 8; i = i + 1) begin : gen_lane
       localparam [2:0] PLACE = i;
       wire completing;
+      wire held_ping;
+      wire held_pong;
 
       assign completing = pixel_write[i] & (pixel_position == 8'd255)
                         & (pixel_group == group) & (pixel_pingpong == pingpong_now);
       assign enabled[i] = enable_padded[8*group + i];
-      assign held[i] = slot_held[{group, PLACE, pingpong_now}] | completing;
+      assign held_ping = slot_held[{group, PLACE, 1'b0}];
+      assign held_pong = slot_held[{group, PLACE, 1'b1}];
+      assign held[i] = (pingpong_now ? held_pong : held_ping) | completing;
       assign take[i] = enabled[i] & ~held[i];
       assign drop[i] = start & enabled[i] & held[i];
       assign write[i] = start ? take[i] : active_padded[8*group + i];
@@ -138,6 +145,7 @@ module address_generator (
     if (reset) begin
       for (g = 0; g < GROUPS; g = g + 1) begin
         position[g] <= 8'd0;
+        position_zero[g] <= 1'b1;
         pingpong[g] <= 1'b1;
         fresh[g] <= 1'b1;
       end
@@ -145,12 +153,14 @@ module address_generator (
       if (frame) begin
         for (g = 0; g < GROUPS; g = g + 1) begin
           position[g] <= 8'd0;
+          position_zero[g] <= 1'b1;
           pingpong[g] <= 1'b1;
           fresh[g] <= 1'b1;
         end
       end
 
       position[group] <= position_now + 8'd1;
+      position_zero[group] <= position_now == 8'd255;
       pingpong[group] <= pingpong_now;
 
       if (start) begin
@@ -166,9 +176,11 @@ module address_generator (
   generate
     for (b = 0; b < BEAMLETS; b = b + 1) begin : gen_beamlet
       localparam [5:0] BEAMLET = b;
-      wire selected;
+      wire       selected;
+      wire [7:0] drop_count_up;
 
       assign selected = handled & start & (group == BEAMLET[5:3]);
+      assign drop_count_up = drop_count[b] == 8'd255 ? 8'd255 : drop_count[b] + 8'd1;
 
       always @(posedge clk) begin
         if (reset) begin
@@ -179,8 +191,8 @@ module address_generator (
 
           if (take[BEAMLET[2:0]])
             drop_count[b] <= 8'd0;
-          else if (drop[BEAMLET[2:0]] && drop_count[b] != 8'd255)
-            drop_count[b] <= drop_count[b] + 8'd1;
+          else if (drop[BEAMLET[2:0]])
+            drop_count[b] <= drop_count_up;
         end
       end
     end

@@ -30,14 +30,17 @@ module dispatcher #(
   reg  [LANES-1:0] dispatch_previous;
   reg              chosen_valid;
   reg  [127:0]     chosen;
+  reg  [127:0]     priority_mask;
 
   wire [LANES-1:0] lane_ready;
   wire [LANES-1:0] lane_first;
   wire             advance;
   wire             pick_enable;
-  wire [255:0]     priority_mask;
   wire [127:0]     pending_upper;
+  wire [255:0]     search_vector;
+  wire [255:0]     search_above;
   wire [255:0]     search;
+  wire             upper_any;
   wire [127:0]     candidate;
   wire [6:0]       chosen_slot;
   wire             picked;
@@ -125,25 +128,30 @@ module dispatcher #(
 
   // Pick a pending slot round-robin
   // Slots above the last pick are searched first, as the low half of a
-  // doubled vector, so no wide select follows the search. The last pick is
-  // kept one-hot, so no encoder sits in this loop either.
-  assign priority_mask = above_slot({128'd0, chosen});
-  assign pending_upper = slot_pending & priority_mask[127:0];
-  assign search = lowest_slot({slot_pending, pending_upper});
+  // doubled vector, so no wide select follows the search. The next mask is
+  // taken from the same prefix, so neither a mask decode nor an encoder sits
+  // in this loop.
+  assign pending_upper = slot_pending & priority_mask;
+  assign search_vector = {slot_pending, pending_upper};
+  assign search_above = above_slot(search_vector);
+  assign search = search_vector & ~search_above;
   assign candidate = search[127:0] | search[255:128];
+  assign upper_any = |pending_upper;
   assign picked = |slot_pending;
   assign pick_grant = pick_enable ? candidate : 128'd0;
 
   // Hold the chosen slot until a lane is free
-  // With nothing pending the pick is empty and the search starts again
-  // from slot 0, which starves no slot because none is waiting.
+  // With nothing pending the mask clears and the search starts again from
+  // slot 0, which starves no slot because none is waiting.
   always @(posedge clk) begin
     if (reset) begin
       chosen_valid <= 1'b0;
       chosen <= 128'd0;
+      priority_mask <= 128'd0;
     end else if (pick_enable) begin
       chosen_valid <= picked;
       chosen <= candidate;
+      priority_mask <= upper_any ? search_above[127:0] : search_above[255:128];
     end
   end
 

@@ -619,8 +619,37 @@ module ingress_tiles_tb;
       end
   endtask
 
+  // Check that each pick is the first pending slot after the one before
+  int last_pick = -1;
+  int picks_checked = 0;
+
+  task automatic pick_step;
+    int expected;
+    if (rst_core_sync) begin
+      last_pick = -1;
+      return;
+    end
+    if (!u_dispatcher.pick_enable)
+      return;
+    expected = -1;
+    for (int n = 1; n <= 128 && expected < 0; n++)
+      if (slot_pending[(last_pick + n + 128) % 128])
+        expected = (last_pick + n + 128) % 128;
+    if (expected < 0) begin
+      if (pick_grant != 0)
+        fail("a slot was picked with none pending");
+      last_pick = -1;
+    end else begin
+      if (pick_grant != (128'd1 << expected))
+        fail($sformatf("pick %h, expected slot %0d", pick_grant, expected));
+      last_pick = expected;
+      picks_checked++;
+    end
+  endtask
+
   always @(posedge clk_core) begin
     edge_count++;
+    pick_step();
     model_step();
     lane_step();
   end
@@ -782,8 +811,8 @@ module ingress_tiles_tb;
     if (slot_pending != 0 || slot_held != 0)
       fail($sformatf("slots still held at the end: %h", slot_held));
 
-    $display("tiles: %0d filled, %0d dispatched, %0d read back, %0d dropped, %0d abandoned",
-             tiles_completed, tiles_dispatched, tiles_checked, tiles_dropped, tiles_abandoned);
+    $display("tiles: %0d filled, %0d dispatched, %0d read back, %0d dropped, %0d abandoned, %0d picks checked",
+             tiles_completed, tiles_dispatched, tiles_checked, tiles_dropped, tiles_abandoned, picks_checked);
     if (errors == 0)
       $display("PASS ingress_tiles_tb");
     else
