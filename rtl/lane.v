@@ -162,13 +162,14 @@ module lane (
   wire       store_parity;
   wire [7:0] store_context;
   wire       read_enable;
-  wire [6:0] read_address;
+  wire [7:0] lookup_context;
   wire       context_valid;
   wire       context_parity;
   wire       context_last;
   wire [7:0] context_index;
   wire [7:0] context_pixel;
   wire [7:0] context_prediction;
+  wire [7:0] context_difference;
   wire [3:0] context_match;
 
   lane_context u_context (
@@ -192,13 +193,14 @@ module lane (
     .store_parity       (store_parity),
     .store_context      (store_context),
     .read_enable        (read_enable),
-    .read_address       (read_address),
+    .lookup_context     (lookup_context),
     .context_valid      (context_valid),
     .context_parity     (context_parity),
     .context_last       (context_last),
     .context_index      (context_index),
     .context_pixel      (context_pixel),
     .context_prediction (context_prediction),
+    .context_difference (context_difference),
     .context_match      (context_match)
   );
 
@@ -219,12 +221,15 @@ module lane (
   lane_statistics u_statistics (
     .clk                (clk),
     .reset              (reset),
+    .pixel_parity       (pixel_parity),
+    .lookup_context     (lookup_context),
     .context_valid      (context_valid),
     .context_parity     (context_parity),
     .context_last       (context_last),
     .context_index      (context_index),
     .context_pixel      (context_pixel),
     .context_prediction (context_prediction),
+    .context_difference (context_difference),
     .context_match      (context_match),
     .read_data          (read_data),
     .clear_even         (dispatch_even),
@@ -256,7 +261,7 @@ module lane (
   ram_1r1w_128x64 u_stats (
     .clk           (clk),
     .read_enable   (read_enable),
-    .read_address  (read_address),
+    .read_address  (lookup_context[7:1]),
     .read_data     (read_data),
     .write_enable  (write_enable),
     .write_address (write_address),

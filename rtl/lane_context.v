@@ -21,13 +21,14 @@ module lane_context (
   input            store_parity,
   input      [7:0] store_context,
   output           read_enable,
-  output     [6:0] read_address,
+  output     [7:0] lookup_context,
   output reg       context_valid,
   output reg       context_parity,
   output reg       context_last,
   output reg [7:0] context_index,
   output reg [7:0] context_pixel,
   output reg [7:0] context_prediction,
+  output reg [7:0] context_difference,
   output reg [3:0] context_match
 );
 
@@ -91,9 +92,9 @@ module lane_context (
 
   // Read the statistics word of the context pair
   assign read_enable = pixel_valid;
-  assign read_address = next_context[7:1];
+  assign lookup_context = next_context;
 
-  // Compare with the pixels one to four ahead
+  // Compare with the pixels one to four ahead, keeping the nearest of two to four
   wire match_1 = context_valid & (context_parity == pixel_parity) & (context_index == next_context);
   wire match_2 = update_valid & (update_parity == pixel_parity) & (update_context == next_context);
   wire match_3 = loop_valid & (loop_parity == pixel_parity) & (loop_context == next_context);
@@ -113,7 +114,8 @@ module lane_context (
     context_index <= next_context;
     context_pixel <= pixel_value;
     context_prediction <= prediction;
-    context_match <= {match_4, match_3, match_2, match_1};
+    context_difference <= pixel_value - prediction;
+    context_match <= {match_4 & ~match_3 & ~match_2, match_3 & ~match_2, match_2, match_1};
   end
 
 endmodule

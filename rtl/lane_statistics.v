@@ -3,12 +3,15 @@
 module lane_statistics (
   input             clk,
   input             reset,
+  input             pixel_parity,
+  input      [7:0]  lookup_context,
   input             context_valid,
   input             context_parity,
   input             context_last,
   input      [7:0]  context_index,
   input      [7:0]  context_pixel,
   input      [7:0]  context_prediction,
+  input      [7:0]  context_difference,
   input      [3:0]  context_match,
   input      [63:0] read_data,
   input             clear_even,
@@ -43,8 +46,8 @@ module lane_statistics (
   reg [255:0] seen_even;
   reg [255:0] seen_odd;
 
+  reg        context_seen;
   reg        update_last;
-  reg        update_match;
   reg [31:0] update_stats;
   reg [7:0]  update_error;
   reg [7:0]  update_magnitude;
@@ -54,28 +57,27 @@ module lane_statistics (
   reg [5:0]  update_reset_count;
 
   reg [31:0] loop_stats;
-  reg [7:0]  loop_error;
-  reg [7:0]  loop_magnitude;
-  reg        loop_halve;
-  reg [5:0]  loop_new_n;
-  reg [5:0]  loop_step;
   reg [31:0] store_stats;
   reg [31:0] stored_stats;
 
+  // Look up the seen bit beside the RAM read, so that both miss the same writes
+  always @(posedge clk) begin
+    context_seen <= pixel_parity ? seen_odd[lookup_context] : seen_even[lookup_context];
+  end
+
   // Take the context's half of the word, or the initial values
   wire [31:0] memory_half = context_index[0] ? read_data[63:32] : read_data[31:0];
-  wire        seen = context_parity ? seen_odd[context_index] : seen_even[context_index];
-  wire [31:0] memory_stats = seen ? memory_half : INITIAL_STATS;
+  wire [31:0] memory_stats = context_seen ? memory_half : INITIAL_STATS;
 
   // Bypass the pixels two, three and four ahead
-  wire [31:0] read_stats = context_match[1] ? loop_stats :
-                           context_match[2] ? store_stats :
-                           context_match[3] ? stored_stats :
-                           memory_stats;
+  wire        from_memory = ~|context_match[3:1];
+  wire [31:0] read_stats = ({32{context_match[1]}} & loop_stats) |
+                           ({32{context_match[2]}} & store_stats) |
+                           ({32{context_match[3]}} & stored_stats) |
+                           ({32{from_memory}} & memory_stats);
 
   // Find the error and count step from the read statistics
   wire [5:0] context_reset_count = context_parity ? reset_odd : reset_even;
-  wire [7:0] context_difference = context_pixel - context_prediction;
   wire [7:0] read_error;
   wire [7:0] read_magnitude;
   wire       read_halve;
@@ -106,27 +108,7 @@ module lane_statistics (
       update_valid <= context_valid;
   end
 
-  always @(posedge clk) begin
-    update_parity <= context_parity;
-    update_last <= context_last;
-    update_context <= context_index;
-    update_match <= context_match[0];
-    update_stats <= read_stats;
-    update_error <= read_error;
-    update_magnitude <= read_magnitude;
-    update_reset_count <= context_reset_count;
-    update_halve <= read_halve;
-    update_new_n <= read_new_n;
-    update_step <= read_step;
-  end
-
-  // Bypass the pixel one ahead, whose update also prepared this pixel's error and step
-  wire [31:0] current_stats = update_match ? loop_stats : update_stats;
-  wire [7:0]  error = update_match ? loop_error : update_error;
-  wire [7:0]  magnitude = update_match ? loop_magnitude : update_magnitude;
-  wire        halve = update_match ? loop_halve : update_halve;
-  wire [5:0]  new_n = update_match ? loop_new_n : update_new_n;
-  wire [5:0]  step = update_match ? loop_step : update_step;
+  // Update the statistics
   wire [31:0] next_stats;
   wire [7:0]  following_error;
   wire [7:0]  following_magnitude;
@@ -135,14 +117,14 @@ module lane_statistics (
   wire [5:0]  following_step;
 
   lane_update u_update (
-    .stat_a               (current_stats[31:20]),
-    .stat_b               (current_stats[19:14]),
-    .stat_c               (current_stats[13:6]),
-    .error                (error),
-    .magnitude            (magnitude),
-    .halve                (halve),
-    .new_n                (new_n),
-    .step                 (step),
+    .stat_a               (update_stats[31:20]),
+    .stat_b               (update_stats[19:14]),
+    .stat_c               (update_stats[13:6]),
+    .error                (update_error),
+    .magnitude            (update_magnitude),
+    .halve                (update_halve),
+    .new_n                (update_new_n),
+    .step                 (update_step),
     .reset_count          (update_reset_count),
     .following_pixel      (context_pixel),
     .following_prediction (context_prediction),
@@ -154,6 +136,22 @@ module lane_statistics (
     .following_new_n      (following_new_n),
     .following_step       (following_step)
   );
+
+  // Bypass the pixel one ahead at the stage input, so that the loop ends in one select
+  wire follow = context_match[0];
+
+  always @(posedge clk) begin
+    update_parity <= context_parity;
+    update_last <= context_last;
+    update_context <= context_index;
+    update_reset_count <= context_reset_count;
+    update_stats <= follow ? next_stats : read_stats;
+    update_error <= follow ? following_error : read_error;
+    update_magnitude <= follow ? following_magnitude : read_magnitude;
+    update_halve <= follow ? following_halve : read_halve;
+    update_new_n <= follow ? following_new_n : read_new_n;
+    update_step <= follow ? following_step : read_step;
+  end
 
   // Close the loop and pass the pre-update values on
   always @(posedge clk) begin
@@ -170,17 +168,12 @@ module lane_statistics (
     loop_parity <= update_parity;
     loop_context <= update_context;
     loop_stats <= next_stats;
-    loop_error <= following_error;
-    loop_magnitude <= following_magnitude;
-    loop_halve <= following_halve;
-    loop_new_n <= following_new_n;
-    loop_step <= following_step;
     coder_parity <= update_parity;
     coder_last <= update_last;
-    coder_a <= current_stats[31:20];
-    coder_b <= current_stats[19:14];
-    coder_n <= current_stats[5:0];
-    coder_error <= error;
+    coder_a <= update_stats[31:20];
+    coder_b <= update_stats[19:14];
+    coder_n <= update_stats[5:0];
+    coder_error <= update_error;
   end
 
   // Write one edge after the loop to keep the RAM pins off it

@@ -683,6 +683,28 @@ module lane_tb;
     run_tiles("late header", 20000);
     header_percent = 100;
 
+    // Reset the lane in the middle of a tile, then code fresh tiles
+    for (int i = 0; i < 3; i++)
+      waiting.push_back(noise_tile(255, 32, 32));
+    repeat (400) @(posedge clk);
+    $display("phase reset: reset with %0d tiles dispatched and unfinished", coding.size());
+    reset <= 1'b1;
+    repeat (3) @(posedge clk);
+    waiting.delete();
+    headers.delete();
+    coding.delete();
+    fetching = null;
+    fetch_word = 0;
+    repeat (2) @(posedge clk);
+    reset <= 1'b0;
+    @(posedge clk);
+    #0.1;
+    if (header_valid || chunk_valid || fetch_valid || !lane_free)
+      fail("lane not idle after reset");
+    for (int i = 0; i < 3; i++)
+      waiting.push_back(busy_edge_tile(20, 7));
+    run_tiles("after reset", 4000);
+
     $display("bypass hits: one ahead %0d, two %0d, three %0d, four %0d",
              bypass_hits[0], bypass_hits[1], bypass_hits[2], bypass_hits[3]);
     for (int i = 0; i < 4; i++)
