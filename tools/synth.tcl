@@ -2,9 +2,10 @@
 
 set out_dir [lindex $argv 0]
 set top [lindex $argv 1]
-set rtl_files [lrange $argv 2 end]
+set style [lindex $argv 2]
+set rtl_files [lrange $argv 3 end]
 set_thread_count 8
-puts "synth: $top from [llength $rtl_files] RTL files into $out_dir"
+puts "synth: $top, $style, from [llength $rtl_files] RTL files into $out_dir"
 
 # Read the slow corner, standard cells first and the RAM last
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -29,8 +30,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Group cells by unit while optimising across the borders
-set_keep_hierarchy -all -across
+# Group cells by unit for the count
+# The count run keeps every module and optimises across the borders, which costs about 2% of cells and 40 ps, so the netlist comes from a flat run.
+if {$style eq "units"} {
+  set_keep_hierarchy -all -across
+}
 
 # Read the design
 read_rtl -top $top {*}$rtl_files
@@ -55,9 +59,35 @@ set_disable_timing $scan_gates
 
 # Synthesize
 puts "synth: mapping"
-synthesize -stages $out_dir/stages
+if {$style eq "units"} {
+  synthesize
+} else {
+  synthesize -effort high -stages $out_dir/stages
+}
 report_results
 report_results > $out_dir/results.txt
+report_estimate -path_count 10 > $out_dir/estimate.txt
+
+# Count cells per unit, then stop the count run
+set cells [get_cells *]
+set total [llength $cells]
+if {$style eq "units"} {
+  array set unit_count {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    set unit [expr {[string first / $name] < 0 ? $top : [lindex [split $name /] 0]}]
+    incr unit_count($unit)
+  }
+  set report [open $out_dir/cells_by_unit.txt w]
+  puts $report [format "%-32s %8s" "unit (count run)" cells]
+  foreach unit [lsort -dictionary [array names unit_count]] {
+    puts $report [format "%-32s %8d" $unit $unit_count($unit)]
+  }
+  puts $report [format "%-32s %8d" total $total]
+  close $report
+  puts "synth: counted $total cells in [array size unit_count] units"
+  exit 0
+}
 
 # Report the worst path of each clock
 file delete $out_dir/worst_paths.txt
@@ -66,34 +96,23 @@ foreach clock {clk_in clk_core clk_scan} {
 }
 report_cell_usage > $out_dir/cell_usage.txt
 
-# Count cells per unit and per threshold flavour
-set cells [get_cells *]
-array set unit_count {}
-array set vt_count {RVT 0 LVT 0 SLVT 0 other 0}
+# Count cells per threshold flavour
+array set flavour_count {RVT 0 LVT 0 SLVT 0 other 0}
 foreach cell $cells {
-  set name [get_full_name $cell]
-  set unit [expr {[string first / $name] < 0 ? $top : [lindex [split $name /] 0]}]
-  incr unit_count($unit)
   switch -glob -- [get_property $cell ref_name] {
-    *_ASAP7_75t_R { incr vt_count(RVT) }
-    *_ASAP7_75t_L { incr vt_count(LVT) }
-    *_ASAP7_75t_SL { incr vt_count(SLVT) }
-    default { incr vt_count(other) }
+    *_ASAP7_75t_R { incr flavour_count(RVT) }
+    *_ASAP7_75t_L { incr flavour_count(LVT) }
+    *_ASAP7_75t_SL { incr flavour_count(SLVT) }
+    default { incr flavour_count(other) }
   }
 }
-set total [llength $cells]
-set report [open $out_dir/cells_by_unit.txt w]
-puts $report [format "%-32s %8s" unit cells]
-foreach unit [lsort [array names unit_count]] {
-  puts $report [format "%-32s %8d" $unit $unit_count($unit)]
-}
-puts $report [format "%-32s %8d" total $total]
-puts $report ""
-foreach vt {RVT LVT SLVT other} {
-  puts $report [format "%-32s %8d %6.1f%%" $vt $vt_count($vt) [expr {100.0 * $vt_count($vt) / $total}]]
+set report [open $out_dir/thresholds.txt w]
+puts $report [format "%-32s %8d" "netlist total" $total]
+foreach flavour {RVT LVT SLVT other} {
+  puts $report [format "%-32s %8d %6.1f%%" $flavour $flavour_count($flavour) [expr {100.0 * $flavour_count($flavour) / $total}]]
 }
 close $report
-puts "synth: $total cells, SLVT [format %.1f [expr {100.0 * $vt_count(SLVT) / $total}]]%"
+puts "synth: $total cells, SLVT [format %.1f [expr {100.0 * $flavour_count(SLVT) / $total}]]%"
 
 # Write the flat netlist and the reference for equivalence
 write_netlist -flat $out_dir/erinite.v

@@ -3,6 +3,7 @@
 # Synthesis
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_PROGRESS := ^(synth:|Note: \[FLOW-04[024]\]|Error)
 
 # Place-and-route shell, which takes OpenROAD's command line and Tcl
 PNR := laypnr -exit -no_init -no_splash
