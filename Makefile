@@ -37,10 +37,14 @@ $(BUILD)/synth/inputs.sha256: FORCE
 
 $(BUILD)/synth/run/erinite.v: $(BUILD)/synth/inputs.sha256
 	@echo "Synthesis: $(SYNTH_TOP) from $(words $(RTL_FILES)) RTL files"
-	@mkdir -p $(@D)
-	@$(SYNTH) $(SYNTH_SCRIPT) $(@D) $(SYNTH_TOP) $(RTL_FILES) 2>&1 | tee $(@D)/synth.log \
-	  | { grep --line-buffered -E '^(synth:|Note: \[FLOW-04[02]\]|Error)' || true; }
-	@cp $(@D)/cells_by_unit.txt $(@D)/worst_paths.txt $(BUILD)/synth/
+	@mkdir -p $(BUILD)/synth/run $(BUILD)/synth/units
+	@$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth/run $(SYNTH_TOP) flat $(RTL_FILES) 2>&1 \
+	  | tee $(BUILD)/synth/run/synth.log | { grep --line-buffered -E '$(SYNTH_PROGRESS)' || true; }
+	@echo "Synthesis: cells per unit"
+	@$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth/units $(SYNTH_TOP) units $(RTL_FILES) 2>&1 \
+	  | tee $(BUILD)/synth/units/synth.log | { grep --line-buffered -E '$(SYNTH_PROGRESS)' || true; }
+	@cat $(BUILD)/synth/units/cells_by_unit.txt $(BUILD)/synth/run/thresholds.txt > $(BUILD)/synth/cells_by_unit.txt
+	@cp $(BUILD)/synth/run/worst_paths.txt $(BUILD)/synth/run/estimate.txt $(BUILD)/synth/
 
 $(BUILD)/synth/erinite.v: $(BUILD)/synth/run/erinite.v
 	@if cmp -s $< $@; then echo "Synthesis: netlist unchanged"; else cp $< $@; echo "Synthesis: wrote $@"; fi

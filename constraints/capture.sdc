@@ -10,9 +10,7 @@ source [file join $constraints_dir electrical.sdc]
 source [file join $constraints_dir functional_ports.sdc]
 source [file join $constraints_dir test_ports.sdc]
 
-# Domain crossings
-# Bound the FIFO words and Gray pointers to one core period and cut hold, as in func. No capture launches in one domain and captures in the other, because the controllers never pulse in the same capture.
+# Domain crossing
+# Bound the FIFO's Gray write pointer and data words to one core period and cut hold, as in func. No capture launches in one domain and captures in the other, because the controllers never pulse in the same capture.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_in] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_in] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_core] -to [get_clocks clk_in]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_in]

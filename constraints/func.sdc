@@ -11,9 +11,7 @@ source [file join $constraints_dir electrical.sdc]
 source [file join $constraints_dir functional_ports.sdc]
 source [file join $constraints_dir test_ports.sdc]
 
-# Domain crossings
-# Bound the FIFO words and Gray pointers to one core period and cut hold, because the pointers pass two-flop synchronizers and only the spread between bits matters.
+# Domain crossing
+# Bound the FIFO's Gray write pointer and data words to one core period and cut hold, because the pointer passes a two-flop synchronizer and only the spread between bits matters. No path returns from clk_core to clk_in.
 set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_in] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_in] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_core] -to [get_clocks clk_in]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_in]
