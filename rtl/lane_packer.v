@@ -164,7 +164,9 @@ module lane_packer (
   assign chunk_bits = entry_bits[0];
   assign chunk_tag = entry_tag[0];
 
-  // Admit a pixel only while the queue can take every chunk that the pixels in flight can make
+  // Admit a pixel only while the queue can take every chunk still to come. At most seven
+  // pixels are not yet counted in fill. At 32 bits each they complete one chunk, or two once
+  // fill reaches 32, and a tile end among them adds the partial chunk of its flush.
   wire [2:0] fill_chunks = (fill >= 7'd32) ? 3'd2 : 3'd1;
   wire [3:0] committed = {1'b0, chunk_count} + {3'd0, pack_push} + {3'd0, tile_end_pending} + {1'b0, fill_chunks};
 

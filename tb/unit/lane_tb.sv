@@ -412,7 +412,7 @@ module lane_tb;
           fail($sformatf("chunk of slot %0d before its header", head.slot));
         if (chunk_tag != 7'(head.slot))
           fail($sformatf("chunk tag %0d, expected slot %0d", chunk_tag, head.slot));
-        valid_bits = (chunk_last && chunk_bits != 0) ? chunk_bits : 128;
+        valid_bits = (chunk_last && chunk_bits != 0) ? int'(chunk_bits) : 128;
         if (!chunk_last && chunk_bits != 0)
           fail("code_bits set on a chunk that is not the last");
         for (int i = 0; i < 128; i++) begin
@@ -592,7 +592,6 @@ module lane_tb;
   initial begin
     string dump_name;
     int start;
-    int seed_value;
 
     if ($value$plusargs("latency=%d", latency))
       $display("crossbar latency %0d", latency);
@@ -602,8 +601,10 @@ module lane_tb;
     for (int i = 0; i < 16; i++)
       delay_valid[i] = 1'b0;
 
+    // Change reset between edges
     repeat (4) @(posedge clk);
-    reset <= 1'b0;
+    @(negedge clk);
+    reset = 1'b0;
     repeat (2) @(posedge clk);
 
     // Run flat tiles back to back at full rate
@@ -645,6 +646,7 @@ module lane_tb;
     chunk_percent = 50;
     stall_every = 700;
     stall_length = 300;
+    dispatch_wait = 20;
     for (int i = 0; i < 6; i++) begin
       waiting.push_back(noise_tile(255, 32, 32));
       waiting.push_back(flat_tile($urandom_range(255), 16, 4));
@@ -653,6 +655,7 @@ module lane_tb;
     run_tiles("stalls", 60000);
 
     // Pass tile ends while a slow merger keeps the chunk queue near full
+    dispatch_wait = 0;
     grant_percent = 100;
     header_percent = 100;
     chunk_percent = 30;
@@ -688,7 +691,8 @@ module lane_tb;
       waiting.push_back(noise_tile(255, 32, 32));
     repeat (400) @(posedge clk);
     $display("phase reset: reset with %0d tiles dispatched and unfinished", coding.size());
-    reset <= 1'b1;
+    @(negedge clk);
+    reset = 1'b1;
     repeat (3) @(posedge clk);
     waiting.delete();
     headers.delete();
@@ -696,7 +700,8 @@ module lane_tb;
     fetching = null;
     fetch_word = 0;
     repeat (2) @(posedge clk);
-    reset <= 1'b0;
+    @(negedge clk);
+    reset = 1'b0;
     @(posedge clk);
     #0.1;
     if (header_valid || chunk_valid || fetch_valid || !lane_free)

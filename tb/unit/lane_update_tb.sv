@@ -84,8 +84,9 @@ module lane_update_tb;
 
   // Check one set of inputs against the Coding section
   task automatic check(int a, int b, int c, int n, int reset_value, int x, int px, int fx, int fpx);
-    int e, new_a, new_b, new_c, new_count, half, following, following_count;
-    int expected_halve, expected_new_n, expected_step;
+    int e, new_a, new_b, new_c, new_count, following, following_count;
+    int expected_new_n, expected_step;
+    bit half, expected_halve;
 
     stat_a = 12'(a);
     stat_b = 6'(b);
@@ -154,8 +155,9 @@ module lane_update_tb;
   int resets [5] = '{4, 5, 16, 31, 32};
 
   initial begin
-    int x_step = 3;
+    int x_step;
 
+    x_step = 3;
     if ($value$plusargs("x_step=%d", x_step))
       $display("pixel step %0d", x_step);
 
