@@ -111,58 +111,56 @@ module lane_packer (
       buffer <= buffer | window[159:32];
   end
 
-  // Queue the chunks, head at entry 0
+  // Queue the chunks in a ring
   reg [127:0] entry_data [0:CHUNK_ENTRIES - 1];
   reg         entry_last [0:CHUNK_ENTRIES - 1];
   reg [6:0]   entry_bits [0:CHUNK_ENTRIES - 1];
   reg [6:0]   entry_tag [0:CHUNK_ENTRIES - 1];
   reg         entry_held [0:CHUNK_ENTRIES - 1];
+  reg [1:0]   write_pointer;
+  reg [1:0]   read_pointer;
   reg [2:0]   chunk_count;
-
-  wire [2:0] push_index = chunk_count - {2'd0, chunk_taken};
 
   // Hold a chunk while its tile's header waits for the merger
   wire push_held = header_valid & ~header_taken & (push_parity == newest_parity);
 
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
       chunk_count <= 3'd0;
-    else
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 2'd1;
+      if (chunk_taken)
+        read_pointer <= read_pointer + 2'd1;
       chunk_count <= chunk_count + {2'd0, push} - {2'd0, chunk_taken};
+    end
   end
 
   always @(posedge clk) begin
-    for (i = 0; i < CHUNK_ENTRIES; i = i + 1) begin
-      if (push & (push_index == i[2:0])) begin
-        entry_data[i] <= push_data;
-        entry_last[i] <= push_last;
-        entry_bits[i] <= push_bits;
-        entry_tag[i] <= push_tag;
-      end else if (chunk_taken & (i < CHUNK_ENTRIES - 1)) begin
-        entry_data[i] <= entry_data[i + 1];
-        entry_last[i] <= entry_last[i + 1];
-        entry_bits[i] <= entry_bits[i + 1];
-        entry_tag[i] <= entry_tag[i + 1];
-      end
+    if (push) begin
+      entry_data[write_pointer] <= push_data;
+      entry_last[write_pointer] <= push_last;
+      entry_bits[write_pointer] <= push_bits;
+      entry_tag[write_pointer] <= push_tag;
     end
   end
 
   always @(posedge clk) begin
     for (i = 0; i < CHUNK_ENTRIES; i = i + 1) begin
-      if (push & (push_index == i[2:0]))
+      if (push & (write_pointer == i[1:0]))
         entry_held[i] <= push_held;
-      else if (chunk_taken & (i < CHUNK_ENTRIES - 1))
-        entry_held[i] <= entry_held[i + 1] & ~header_taken;
-      else
-        entry_held[i] <= entry_held[i] & ~header_taken;
+      else if (header_taken)
+        entry_held[i] <= 1'b0;
     end
   end
 
-  assign chunk_valid = (chunk_count != 3'd0) & ~entry_held[0];
-  assign chunk_data = entry_data[0];
-  assign chunk_last = entry_last[0];
-  assign chunk_bits = entry_bits[0];
-  assign chunk_tag = entry_tag[0];
+  assign chunk_valid = (chunk_count != 3'd0) & ~entry_held[read_pointer];
+  assign chunk_data = entry_data[read_pointer];
+  assign chunk_last = entry_last[read_pointer];
+  assign chunk_bits = entry_bits[read_pointer];
+  assign chunk_tag = entry_tag[read_pointer];
 
   // Admit a pixel only while the queue can take every chunk still to come. At most seven
   // pixels are not yet counted in fill. At 32 bits each they complete one chunk, or two once
