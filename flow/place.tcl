@@ -160,17 +160,32 @@ puts "Place: incremental timing-driven placement"
 global_placement -incremental -timing_driven -density $place_density
 
 # Buffer scan_en
-# Every mode holds scan_en constant, so repair would leave its 20,000 loads on the port. The case
-# analysis is lifted for the repair so that the net gets a buffer tree.
-unset_case_analysis [get_ports scan_en]
-set_max_fanout $max_fanout [current_design]
-
-# Repair and legalize
+# Every mode holds scan_en constant, so repair would leave its 40,000 loads on the port. The case
+# analysis is lifted while the electrical repair runs, so that the net gets a buffer tree, and is
+# restored before the timing repair, which would else chase paths from scan_en that no mode has.
 puts "Place: repair"
+set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup and legalize
+repair_timing -setup
 global_connect
 detailed_placement
 check_placement -verbose
 report_design_area
+
+# Count cells by threshold flavour
+set flavors {}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavor] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    dict incr flavors $flavor
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $flavors]]
+dict for {flavor count} $flavors {
+  puts [format "Place: %6d cells in flavour %s, %.1f%%" $count $flavor [expr {100.0 * $count / $total}]]
+}
 save_stage place
