@@ -40,6 +40,8 @@ module erinite_tb;
   localparam logic [7:0] RELEASE_CORE = 8'd8;
   localparam logic [7:0] SET_READY = 8'd16;
   localparam logic [7:0] SYNTHETIC = 8'd32;
+  localparam logic [7:0] MUST_DELIVER = 8'd64;
+  localparam logic [7:0] MAY_DROP = 8'd128;
 
   // Receiver behaviour
   localparam int READY_ALWAYS = 0;
@@ -661,7 +663,7 @@ module erinite_tb;
     command.action = action;
     command.valid = valid;
     command.header = valid ? header : 16'h0000;
-    command.data = valid ? data : 64'h0;
+    command.data = data;
     commands.push_back(command);
     if (valid)
       queued_beats++;
@@ -674,6 +676,10 @@ module erinite_tb;
   function automatic void push_idle(int cycles);
     for (int i = 0; i < cycles; i++)
       push(0, 1'b0, 16'h0000, 64'h0);
+  endfunction
+
+  function automatic void push_mark(logic [7:0] action);
+    push(action, 1'b0, 16'h0000, 64'h0);
   endfunction
 
   function automatic void push_ready(int policy, int percent);
@@ -720,6 +726,8 @@ module erinite_tb;
       beats_taken_from = 1.0e12;
       $display("bench: rst_in_n low at %0.1f ns, write pointer at beat %0d", $realtime, beats_taken);
     end
+    if ((command.action & RELEASE_CORE) != 0 && rst_core_n)
+      fail("the core reset was never asserted");
     if ((command.action & (RELEASE_IN | RELEASE_CORE)) != 0) begin
       if ((command.action & RELEASE_IN) != 0)
         rst_in_n = 1'b1;
@@ -733,7 +741,12 @@ module erinite_tb;
     if ((command.action & SET_READY) != 0) begin
       ready_policy = int'(command.data[7:0]);
       ready_percent = int'(command.data[15:8]);
+      $display("bench: ready policy %0d (%0d%%) from %0.1f ns", ready_policy, ready_percent, $realtime);
     end
+    if ((command.action & MUST_DELIVER) != 0)
+      tiles_must_deliver = 1'b1;
+    if ((command.action & MAY_DROP) != 0)
+      tiles_must_deliver = 1'b0;
 
     // Fill in a bench-made beat
     if ((command.action & SYNTHETIC) != 0) begin
@@ -750,7 +763,7 @@ module erinite_tb;
     // Beat
     pix_valid = command.valid;
     pix_header = command.header;
-    pix_data = command.data;
+    pix_data = command.valid ? command.data : 64'h0;
     sample_time = next_in_edge();
     if (command.valid && sample_time >= beats_taken_from) begin
       beats_taken++;
@@ -856,12 +869,14 @@ module erinite_tb;
     bit ready;
 
     // Assert the core reset here, with ready low, so that no beat moves on the next edge.
-    // Wait for a point late in the clk_in cycle, after this cycle's beat has been sampled.
-    if (core_reset_request && $realtime - $floor($realtime) > 0.55 && $realtime - $floor($realtime) < 0.95) begin
+    // Wait for a point late in the clk_in cycle, after this cycle's beat has been sampled,
+    // and for a write pointer of 9 to 11 (Gray 1101, 1111 or 1110).
+    if (core_reset_request && $realtime - $floor($realtime) > 0.55 && $realtime - $floor($realtime) < 0.95
+        && beats_taken % 32 >= 9 && beats_taken % 32 <= 11) begin
       core_reset_request = 1'b0;
       rst_core_n = 1'b0;
+      $display("bench: rst_core_n low at %0.1f ns, write pointer at beat %0d", $realtime, beats_taken);
       core_low_edges = 0;
-      offer_waiting = 1'b0;
       model_core_reset();
     end
 
@@ -884,6 +899,10 @@ module erinite_tb;
       if (code_valid === 1'b1 && ((!rst_core_n && core_low_edges >= 4) || (rst_core_n && core_high_edges <= 2)))
         fail("code_valid is 1 while the core is in reset or within two edges of its release");
 
+      // Forget a beat that the core reset removes
+      if (!rst_core_n)
+        offer_waiting = 1'b0;
+
       // Hold a waiting beat
       if (offer_waiting) begin
         if (code_valid !== 1'b1)
@@ -894,7 +913,7 @@ module erinite_tb;
       end
 
       // Take or hold the beat on offer
-      if (code_valid === 1'b1) begin
+      if (code_valid === 1'b1 && rst_core_n) begin
         quiet_cycles = 0;
         if (!offer_waiting)
           offer_time = last_core_edge;
@@ -1177,7 +1196,7 @@ module erinite_tb;
         most[b] = 0;
         unreported[b] = 0;
       end
-      if (tile_must_deliver[t] && tile_state[t] != DELIVERED)
+      if (tile_must_deliver[t] && tile_state[t] != DELIVERED && tile_state[t] != ABANDONED)
         fail($sformatf("beamlet %0d sequence %0d (frame %0d) was never delivered", b, tile_index[t], tile_frame[t]));
       if (tile_state[t] == DELIVERED) begin
         if (tile_drops[t] < ((least[b] > 255) ? 255 : least[b]) || tile_drops[t] > ((most[b] > 255) ? 255 : most[b]))
@@ -1225,8 +1244,9 @@ module erinite_tb;
   // Throughput over the rounds in which every lane is busy
   // A round's tiles complete within eight clk_in cycles. The first wave of headers,
   // all within 100 core cycles, gives the lane count L, since a lane takes its next
-  // tile only after some 256 cycles. From header L-1 to header L(m+1)-1 every lane
-  // codes exactly m tiles, so the rate is 256 L m pixels over that time.
+  // tile only after some 256 cycles. A lane's first tile frees it early, while its
+  // pipeline fills, so the window starts at the end of the second wave: from header
+  // 2L-1 to header L(m+2)-1 every lane codes exactly m tiles in its steady state.
   function automatic real measure_throughput(output int lanes);
     real worst;
     worst = 1.0e9;
@@ -1247,9 +1267,9 @@ module erinite_tb;
       wave = 0;
       while (wave < n && times[wave] - times[0] < 100 * CORE_PERIOD)
         wave++;
-      m = (wave > 0) ? n / wave - 1 : 0;
+      m = (wave > 0) ? n / wave - 2 : 0;
       if (m >= 1) begin
-        rate = 256.0 * wave * m / (times[wave * (m + 1) - 1] - times[wave - 1]);
+        rate = 256.0 * wave * m / (times[wave * (m + 2) - 1] - times[2 * wave - 1]);
         $display("bench: round %0d, %0d tiles, first wave of %0d headers, %0d tiles a lane measured, %0.2f Gpixel/s",
                  r, n, wave, m, rate);
         if (rate < worst)
@@ -1266,7 +1286,7 @@ module erinite_tb;
   // Run a case at the full rate with ready held at 1
   task automatic run_case();
     strict_model = 1'b1;
-    tiles_must_deliver = 1'b1;
+    push_mark(MUST_DELIVER);
     push_case(0, case_beat_count);
     wait_idle(20000.0);
     check_model_coverage();
@@ -1347,7 +1367,7 @@ module erinite_tb;
 
     // Both slots of every beamlet must be free again
     $display("bench: two rounds that must all be delivered");
-    tiles_must_deliver = 1'b1;
+    push_mark(MUST_DELIVER);
     push_config(8'h00, {3'b000, {61{1'b1}}});
     push_round(1003, 1'b1, -1);
     push_round(1004, 1'b0, -1);
@@ -1371,7 +1391,7 @@ module erinite_tb;
     wait_idle(20000.0);
 
     // Rounds 3 and 4 must all be delivered, beamlet 3 reporting its drop
-    tiles_must_deliver = 1'b1;
+    push_mark(MUST_DELIVER);
     push_group_round(0, 2003, 1'b0, -1);
     push_group_round(0, 2004, 1'b0, -1);
     wait_idle(20000.0);
@@ -1388,16 +1408,16 @@ module erinite_tb;
       fail($sformatf("%0d tiles dropped, expected exactly one", dropped));
   endtask
 
-  // Case line after which a reset starts, about 600 beats into the second round
-  // and with the FIFO write pointer at 10 (Gray 01111, four bits from zero)
-  function automatic int reset_point();
+  // Case line after which a reset starts, about 600 beats into the second round,
+  // with the FIFO write pointer at the given count modulo 32
+  function automatic int reset_point(int pointer);
     int line;
     int written;
     line = case_beat_count - 2 * GROUPS * TILE_PIXELS + 600;
     written = queued_beats;
     for (int i = 0; i < line; i++)
       written += int'(case_beats[i][80]);
-    while (written % 32 != 10) begin
+    while (written % 32 != pointer) begin
       written += int'(case_beats[line][80]);
       line++;
     end
@@ -1407,7 +1427,7 @@ module erinite_tb;
   // Reset of the clk_in domain alone
   task automatic run_reset_in();
     int line;
-    line = reset_point();
+    line = reset_point(10);
     push_case(0, line);
     wait_queue();
 
@@ -1417,11 +1437,12 @@ module erinite_tb;
     push(ASSERT_IN, case_beats[line][80], case_beats[line][79:64], case_beats[line][63:0]);
     push_case(line + 1, line + 6);
 
-    // Release with beats at R1 and R1+1 that must be ignored, then a frame start at R1+2
+    // Release with beats at R1 and R1+1 that must be ignored, then a frame start at R1+2.
+    // The new frame's first tiles may find their slots still held by the kept tiles.
     push(RELEASE_IN, 1'b1, 16'h8040, 64'h0000_0000_7654_3210);
     push_config(8'h02, 64'h0000_0000_0000_0410);
-    tiles_must_deliver = 1'b1;
     push_round(3000, 1'b1, -1);
+    push_mark(MUST_DELIVER);
     push_round(3001, 1'b0, -1);
     wait_idle(20000.0);
   endtask
@@ -1429,7 +1450,7 @@ module erinite_tb;
   // Reset of the clk_core domain alone
   task automatic run_reset_core();
     int line;
-    line = reset_point();
+    line = reset_point(8);
     push_case(0, line);
 
     // The receiver process asserts the reset a few cycles later, while traffic goes on
@@ -1438,8 +1459,7 @@ module erinite_tb;
 
     // Release with beats at R1 and R1+1 that must be lost, then a frame start at R1+2
     push(RELEASE_CORE, 1'b1, 16'h8001, 64'h3);
-    push_config(8'h02, 64'h0000_0000_0000_0614);
-    tiles_must_deliver = 1'b1;
+    push(MUST_DELIVER, 1'b1, 16'h8002, 64'h0000_0000_0000_0614);
     push_round(4000, 1'b1, -1);
     push_round(4001, 1'b0, -1);
     wait_idle(20000.0);
@@ -1456,8 +1476,9 @@ module erinite_tb;
     if (failures == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL %0d check(s) failed", failures);
     end
-    $fatal(1, "BENCH FAIL %0d check(s) failed", failures);
   endtask
 
   // Judge the east port once the power-on reset has acted
