@@ -121,7 +121,7 @@ module address_generator (
   // tracker, so its slot is taken as held here.
   genvar i;
   generate
-    for (i = 0; i < 8; i = i + 1) begin : gen_lane
+    for (i = 0; i < 8; i = i + 1) begin : gen_place
       localparam [2:0] PLACE = i;
       wire completing;
       wire held_ping;
