@@ -1,7 +1,7 @@
 // Erinite-MRC top
 
 module erinite #(
-  parameter LANES = 12
+  parameter LANES = 7
 ) (
   input          clk_in,
   input          rst_in_n,

@@ -1,0 +1,2 @@
+run,date,commit,stage,wns_core_ps,tns_core_ps,wns_in_ps,hold_ps,overflow,drc,cells,area_um2,note
+synth_01,2026-12-21,8f2f767,synthesis,,,,,,,182865,,LANES=12 first full-size synthesis; far over 85k cells
