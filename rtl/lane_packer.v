@@ -107,7 +107,7 @@ module lane_packer (
       buffer <= window[159:32];
     else if (pack_push)
       buffer <= {window[31:0], 96'd0};
-    else
+    else if (pack_valid)
       buffer <= buffer | window[159:32];
   end
 
