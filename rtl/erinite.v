@@ -233,6 +233,7 @@ module erinite #(
   tile_tracker u_tile_tracker (
     .clk            (clk_core_gated),
     .reset          (rst_core_sync),
+    .scan_enable    (scan_en),
     .pixel_valid    (pixel_valid),
     .pixel_frame    (pixel_frame),
     .pixel_group    (pixel_group),

@@ -3,6 +3,7 @@
 module tile_tracker (
   input              clk,
   input              reset,
+  input              scan_enable,
   input              pixel_valid,
   input              pixel_frame,
   input      [2:0]   pixel_group,
@@ -35,10 +36,16 @@ module tile_tracker (
   localparam SLOTS = 122;
   localparam RECORD = 68;
 
+  // The place part holds x, y and the drop count, the common part the
+  // sequence, LIMIT and RESET.
+  localparam PLACE_BITS = 40;
+  localparam COMMON_BITS = 28;
+
   reg              release_seen;
   reg  [6:0]       release_number;
+  reg  [PLACE_BITS*8-1:0] place_record;
+  reg  [COMMON_BITS-1:0]  common_record;
   reg  [RECORD-1:0] read_record;
-  wire [RECORD*8-1:0] start_record;
   wire [RECORD*SLOTS-1:0] records;
 
   // Register the release
@@ -54,7 +61,10 @@ module tile_tracker (
     release_number <= release_slot;
   end
 
-  // Build the record of each place in the group
+  // Stage the record of each place in the group
+  // Write the record into its slot one edge after the beat, to let each
+  // slot's clock gate take its enable straight from a flop. A slot is not
+  // read until at least 255 beats later.
   genvar i;
   generate
     for (i = 0; i < 8; i = i + 1) begin : gen_place
@@ -67,9 +77,16 @@ module tile_tracker (
       assign origin_y = tile_origin_y[16*i +: 16];
       assign x = {origin_x[15:4] + {4'd0, tile_column}, origin_x[3:0]};
       assign y = {origin_y[15:4] + tile_row, origin_y[3:0]};
-      assign start_record[RECORD*i +: RECORD] = {x, y, tile_drops[8*i +: 8], tile_sequence, tile_limit, tile_reset};
+
+      always @(posedge clk) begin
+        place_record[PLACE_BITS*i +: PLACE_BITS] <= {x, y, tile_drops[8*i +: 8]};
+      end
     end
   endgenerate
+
+  always @(posedge clk) begin
+    common_record <= {tile_sequence, tile_limit, tile_reset};
+  end
 
   genvar s;
   generate
@@ -81,8 +98,10 @@ module tile_tracker (
         reg  [8:0]        count;
         reg               pending;
         reg               coding;
+        reg               hold;
         reg  [RECORD-1:0] record;
 
+        wire              record_clock;
         wire              increment;
         wire              abandon;
         wire              released;
@@ -116,10 +135,24 @@ module tile_tracker (
           end
         end
 
-        // Capture the record at the first beat
+        // Capture the record after the first beat
+        // The flop keeps the inverse of the gate enable, because the only
+        // flop in use drives QN alone, which then meets the enable pin with
+        // no inverter. It needs no reset, because tile_start is low from
+        // the first edge of the domain reset.
         always @(posedge clk) begin
-          if (tile_start & increment)
-            record <= start_record[RECORD*PLACE +: RECORD];
+          hold <= ~(tile_start & increment);
+        end
+
+        clock_gate u_record_gate (
+          .clk         (clk),
+          .enable      (~hold),
+          .test_enable (scan_enable),
+          .clk_gated   (record_clock)
+        );
+
+        always @(posedge record_clock) begin
+          record <= {place_record[PLACE_BITS*PLACE +: PLACE_BITS], common_record};
         end
 
         assign slot_held[s] = count[8] | pending | coding;

@@ -134,7 +134,7 @@ module ingress_tiles_tb;
   );
 
   tile_tracker u_tracker (
-    .clk (clk_core), .reset (rst_core_sync),
+    .clk (clk_core), .reset (rst_core_sync), .scan_enable (1'b0),
     .pixel_valid (pixel_valid), .pixel_frame (pixel_frame), .pixel_group (pixel_group),
     .pixel_pingpong (pixel_pingpong), .pixel_write (pixel_write),
     .tile_start (tile_start), .tile_origin_x (tile_origin_x), .tile_origin_y (tile_origin_y),
