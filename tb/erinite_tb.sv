@@ -952,7 +952,8 @@ module erinite_tb;
     int tag;
     tag = int'(code_tag);
     if ($isunknown({code_data, code_tag, code_header, code_last, code_bits})) begin
-      fail("east port outputs unknown in a valid beat");
+      fail($sformatf("unknown bits in a valid beat: code_data %h code_tag %h code_header %b code_last %b code_bits %h",
+                     code_data, code_tag, code_header, code_last, code_bits));
       return;
     end
 
@@ -1115,27 +1116,25 @@ module erinite_tb;
     end
   endfunction
 
+  function automatic bit model_pixels_equal(int m, int t);
+    for (int p = 0; p < TILE_PIXELS; p++) begin
+      if (case_pixel_words[32 * m + p / 8][8 * (p % 8) +: 8] !== tile_pixels[t][p])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Compare a delivered tile with the model's beats
   function automatic void compare_with_model(int tag, int t, int total_bits);
     logic [127:0] header;
     logic [127:0] drop_field;
     int m;
-    bit same;
     header = tag_header[tag];
     drop_field = {56'h0, 8'hFF, 64'h0};
     m = -1;
     for (int i = 0; i < model_tile_count && m < 0; i++) begin
-      if (!model_used[i] && model_header[i][63:8] == header[63:8]) begin
-        same = 1'b1;
-        for (int w = 0; w < 32 && same; w++) begin
-          for (int j = 0; j < 8; j++) begin
-            if (case_pixel_words[32 * i + w][8 * j +: 8] !== tile_pixels[t][8 * w + j])
-              same = 1'b0;
-          end
-        end
-        if (same)
-          m = i;
-      end
+      if (!model_used[i] && model_header[i][63:8] == header[63:8] && model_pixels_equal(i, t))
+        m = i;
     end
     if (m < 0) begin
       if (strict_model)
@@ -1230,15 +1229,26 @@ module erinite_tb;
              tile_count, delivered_tiles, dropped, lost, abandoned);
   endfunction
 
-  // Check that every model tile arrived
-  function automatic void check_model_coverage();
+  // Check that every model tile arrived, or was dropped where the run allows it
+  function automatic void check_model_coverage(bit allow_drops);
+    int dropped;
+    dropped = 0;
     for (int m = 0; m < model_tile_count; m++) begin
       if (!model_used[m]) begin
-        fail($sformatf("model tile %0d of case %s (%s) was not delivered", m, case_name, tile_name(model_header[m])));
-        return;
+        int sent;
+        sent = -1;
+        for (int t = 0; t < tile_count && sent < 0; t++) begin
+          if (tile_state[t] == COMPLETE && header_names(model_header[m], t) && model_pixels_equal(m, t))
+            sent = t;
+        end
+        if (sent < 0 || !allow_drops) begin
+          fail($sformatf("model tile %0d of case %s (%s) was not delivered", m, case_name, tile_name(model_header[m])));
+          return;
+        end
+        dropped++;
       end
     end
-    $display("bench: all %0d model tiles of case %s matched bit for bit", model_tile_count, case_name);
+    $display("bench: %0d model tiles of case %s matched bit for bit, %0d dropped", model_matches, case_name, dropped);
   endfunction
 
   // Throughput over the rounds in which every lane is busy
@@ -1284,12 +1294,13 @@ module erinite_tb;
   endfunction
 
   // Run a case at the full rate with ready held at 1
-  task automatic run_case();
+  task automatic run_case(bit allow_drops);
     strict_model = 1'b1;
-    push_mark(MUST_DELIVER);
+    if (!allow_drops)
+      push_mark(MUST_DELIVER);
     push_case(0, case_beat_count);
     wait_idle(20000.0);
-    check_model_coverage();
+    check_model_coverage(allow_drops);
   endtask
 
   // Throughput runs
@@ -1299,7 +1310,7 @@ module erinite_tb;
     real bits_per_pixel;
     real port_lanes;
     real expected;
-    run_case();
+    run_case(1'b0);
     rate = measure_throughput(lanes);
     if (lanes == 0) begin
       fail("no round had a window in which every lane was busy");
@@ -1332,7 +1343,7 @@ module erinite_tb;
   task automatic run_latency();
     real worst;
     int cycles;
-    run_case();
+    run_case(1'b0);
     worst = 0.0;
     for (int t = 0; t < tile_count; t++) begin
       if (tile_state[t] == DELIVERED) begin
@@ -1372,6 +1383,15 @@ module erinite_tb;
     push_round(1003, 1'b1, -1);
     push_round(1004, 1'b0, -1);
     wait_idle(20000.0);
+  endtask
+
+  // Model tiles under random backpressure, where drops must be reported
+  task automatic run_random_ready();
+    strict_model = 1'b1;
+    push_ready(READY_RANDOM, 35);
+    push_case(0, case_beat_count);
+    wait_idle(20000.0);
+    check_model_coverage(1'b1);
   endtask
 
   // One beamlet's tile dropped while its group goes on
@@ -1525,6 +1545,7 @@ module erinite_tb;
     queued_beats = 0;
     case (test_name)
       "workload", "noise", "patterns", "config_midstream": load_case(test_name);
+      "random_ready": load_case("config_midstream");
       "latency": load_case("single_beamlet");
       "stall", "reset_in", "reset_core": load_case("stream");
       default: ;
@@ -1532,8 +1553,13 @@ module erinite_tb;
     case (test_name)
       "workload": run_throughput("coded_gpixel_per_s", 1'b1);
       "noise": run_throughput("noise_coded_gpixel_per_s", 1'b0);
-      "patterns", "config_midstream": run_case();
+      "patterns": run_case(1'b0);
+
+      // The second frame starts 1,200 beats after the first frame's last full round,
+      // which leaves fewer than seven lanes too little time to free every slot
+      "config_midstream": run_case(1'b1);
       "latency": run_latency();
+      "random_ready": run_random_ready();
       "stall": run_stall();
       "drop": run_drop();
       "reset_in": run_reset_in();
