@@ -232,8 +232,6 @@ module lane (
     .context_difference (context_difference),
     .context_match      (context_match),
     .read_data          (read_data),
-    .clear_even         (dispatch_even),
-    .clear_odd          (dispatch_odd),
     .reset_even         (reset_even),
     .reset_odd          (reset_odd),
     .update_valid       (update_valid),

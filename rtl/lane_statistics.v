@@ -14,8 +14,6 @@ module lane_statistics (
   input      [7:0]  context_difference,
   input      [3:0]  context_match,
   input      [63:0] read_data,
-  input             clear_even,
-  input             clear_odd,
   input      [5:0]  reset_even,
   input      [5:0]  reset_odd,
   output reg        update_valid,
@@ -43,8 +41,8 @@ module lane_statistics (
   // A = 4, B = 0, C = 0, N = 1
   localparam [31:0] INITIAL_STATS = {12'd4, 6'd0, 8'd0, 6'd1};
 
-  reg [255:0] seen_even;
-  reg [255:0] seen_odd;
+  reg [255:0] seen;
+  reg         seen_parity;
 
   reg        context_seen;
   reg        update_last;
@@ -60,9 +58,20 @@ module lane_statistics (
   reg [31:0] store_stats;
   reg [31:0] stored_stats;
 
+  // Clear the seen vector once stage C holds the next tile's parity. Every pixel of the
+  // older tile has read its bit by then, and the first pixel of the new tile reads 0.
+  wire tile_start = pixel_parity != seen_parity;
+
+  always @(posedge clk) begin
+    if (reset)
+      seen_parity <= 1'b1;
+    else
+      seen_parity <= pixel_parity;
+  end
+
   // Look up the seen bit beside the RAM read, so that both miss the same writes
   always @(posedge clk) begin
-    context_seen <= pixel_parity ? seen_odd[lookup_context] : seen_even[lookup_context];
+    context_seen <= seen[lookup_context] & ~tile_start;
   end
 
   // Take the context's half of the word, or the initial values
@@ -196,19 +205,13 @@ module lane_statistics (
   assign write_data = {store_stats, store_stats};
   assign write_mask = store_context[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
-  // Mark contexts written in each tile
+  // Mark the contexts that the current tile has written
+  // The older tile's last writes arrive after the clear, so the parity compare drops them.
   always @(posedge clk) begin
-    if (clear_even)
-      seen_even <= 256'd0;
-    else if (store_valid & ~store_parity)
-      seen_even[store_context] <= 1'b1;
-  end
-
-  always @(posedge clk) begin
-    if (clear_odd)
-      seen_odd <= 256'd0;
-    else if (store_valid & store_parity)
-      seen_odd[store_context] <= 1'b1;
+    if (tile_start)
+      seen <= 256'd0;
+    else if (store_valid & (store_parity == seen_parity))
+      seen[store_context] <= 1'b1;
   end
 
 endmodule
