@@ -158,9 +158,6 @@ module lane (
   wire       loop_valid;
   wire       loop_parity;
   wire [7:0] loop_context;
-  wire       store_valid;
-  wire       store_parity;
-  wire [7:0] store_context;
   wire       read_enable;
   wire [7:0] lookup_context;
   wire       context_valid;
@@ -170,7 +167,7 @@ module lane (
   wire [7:0] context_pixel;
   wire [7:0] context_prediction;
   wire [7:0] context_difference;
-  wire [3:0] context_match;
+  wire [2:0] context_match;
 
   lane_context u_context (
     .clk                (clk),
@@ -189,9 +186,6 @@ module lane (
     .loop_valid         (loop_valid),
     .loop_parity        (loop_parity),
     .loop_context       (loop_context),
-    .store_valid        (store_valid),
-    .store_parity       (store_parity),
-    .store_context      (store_context),
     .read_enable        (read_enable),
     .lookup_context     (lookup_context),
     .context_valid      (context_valid),
@@ -240,9 +234,6 @@ module lane (
     .loop_valid         (loop_valid),
     .loop_parity        (loop_parity),
     .loop_context       (loop_context),
-    .store_valid        (store_valid),
-    .store_parity       (store_parity),
-    .store_context      (store_context),
     .write_enable       (write_enable),
     .write_address      (write_address),
     .write_data         (write_data),

@@ -17,9 +17,6 @@ module lane_context (
   input            loop_valid,
   input            loop_parity,
   input      [7:0] loop_context,
-  input            store_valid,
-  input            store_parity,
-  input      [7:0] store_context,
   output           read_enable,
   output     [7:0] lookup_context,
   output reg       context_valid,
@@ -29,7 +26,7 @@ module lane_context (
   output reg [7:0] context_pixel,
   output reg [7:0] context_prediction,
   output reg [7:0] context_difference,
-  output reg [3:0] context_match
+  output reg [2:0] context_match
 );
 
   // Form the gradients
@@ -94,11 +91,10 @@ module lane_context (
   assign read_enable = pixel_valid;
   assign lookup_context = next_context;
 
-  // Compare with the pixels one to four ahead, keeping the nearest of two to four
+  // Compare with the pixels one to three ahead, keeping the nearer of two and three
   wire match_1 = context_valid & (context_parity == pixel_parity) & (context_index == next_context);
   wire match_2 = update_valid & (update_parity == pixel_parity) & (update_context == next_context);
   wire match_3 = loop_valid & (loop_parity == pixel_parity) & (loop_context == next_context);
-  wire match_4 = store_valid & (store_parity == pixel_parity) & (store_context == next_context);
 
   // Register the stage output
   always @(posedge clk) begin
@@ -115,7 +111,7 @@ module lane_context (
     context_pixel <= pixel_value;
     context_prediction <= prediction;
     context_difference <= pixel_value - prediction;
-    context_match <= {match_4 & ~match_3 & ~match_2, match_3 & ~match_2, match_2, match_1};
+    context_match <= {match_3 & ~match_2, match_2, match_1};
   end
 
 endmodule

@@ -12,7 +12,7 @@ module lane_statistics (
   input      [7:0]  context_pixel,
   input      [7:0]  context_prediction,
   input      [7:0]  context_difference,
-  input      [3:0]  context_match,
+  input      [2:0]  context_match,
   input      [63:0] read_data,
   input      [5:0]  reset_even,
   input      [5:0]  reset_odd,
@@ -22,9 +22,6 @@ module lane_statistics (
   output reg        loop_valid,
   output reg        loop_parity,
   output reg [7:0]  loop_context,
-  output reg        store_valid,
-  output reg        store_parity,
-  output reg [7:0]  store_context,
   output            write_enable,
   output     [6:0]  write_address,
   output     [63:0] write_data,
@@ -56,7 +53,6 @@ module lane_statistics (
 
   reg [31:0] loop_stats;
   reg [31:0] store_stats;
-  reg [31:0] stored_stats;
 
   // Clear the seen vector once stage C holds the next tile's parity. Every pixel of the
   // older tile has read its bit by then, and the first pixel of the new tile reads 0.
@@ -78,11 +74,10 @@ module lane_statistics (
   wire [31:0] memory_half = context_index[0] ? read_data[63:32] : read_data[31:0];
   wire [31:0] memory_stats = context_seen ? memory_half : INITIAL_STATS;
 
-  // Bypass the pixels two, three and four ahead
-  wire        from_memory = ~|context_match[3:1];
+  // Bypass the pixels two and three ahead
+  wire        from_memory = ~|context_match[2:1];
   wire [31:0] read_stats = ({32{context_match[1]}} & loop_stats) |
                            ({32{context_match[2]}} & store_stats) |
-                           ({32{context_match[3]}} & stored_stats) |
                            ({32{from_memory}} & memory_stats);
 
   // Find the error and count step from the read statistics
@@ -185,33 +180,24 @@ module lane_statistics (
     coder_error <= update_error;
   end
 
-  // Write one edge after the loop to keep the RAM pins off it
-  always @(posedge clk) begin
-    if (reset)
-      store_valid <= 1'b0;
-    else
-      store_valid <= loop_valid;
-  end
+  // Write the RAM from the U output register
+  assign write_enable = loop_valid;
+  assign write_address = loop_context[7:1];
+  assign write_data = {loop_stats, loop_stats};
+  assign write_mask = loop_context[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
+  // Keep the written statistics one more cycle for the pixel three behind, whose read missed them
   always @(posedge clk) begin
-    store_parity <= loop_parity;
-    store_context <= loop_context;
     store_stats <= loop_stats;
-    stored_stats <= store_stats;
   end
-
-  assign write_enable = store_valid;
-  assign write_address = store_context[7:1];
-  assign write_data = {store_stats, store_stats};
-  assign write_mask = store_context[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // Mark the contexts that the current tile has written
   // The older tile's last writes arrive after the clear, so the parity compare drops them.
   always @(posedge clk) begin
     if (tile_start)
       seen <= 256'd0;
-    else if (store_valid & (store_parity == seen_parity))
-      seen[store_context] <= 1'b1;
+    else if (loop_valid & (loop_parity == seen_parity))
+      seen[loop_context] <= 1'b1;
   end
 
 endmodule

@@ -454,7 +454,7 @@ module lane_tb;
   endtask
 
   // Internal checks and coverage
-  int bypass_hits [4];
+  int bypass_hits [3];
   int issue_cycles = 0;
   int credit_stalls = 0;
   int boundary_gap = -1;
@@ -467,7 +467,7 @@ module lane_tb;
       if (dut.u_pixel.word_valid && dut.u_pixel.word_count == 3'd4 && !dut.u_pixel.word_popped)
         fail("word buffer overflow");
       if (dut.u_context.context_valid) begin
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < 3; i++)
           if (dut.u_context.context_match[i])
             bypass_hits[i]++;
       end
@@ -710,9 +710,9 @@ module lane_tb;
       waiting.push_back(busy_edge_tile(20, 7));
     run_tiles("after reset", 4000);
 
-    $display("bypass hits: one ahead %0d, two %0d, three %0d, four %0d",
-             bypass_hits[0], bypass_hits[1], bypass_hits[2], bypass_hits[3]);
-    for (int i = 0; i < 4; i++)
+    $display("bypass hits: one ahead %0d, two %0d, three %0d",
+             bypass_hits[0], bypass_hits[1], bypass_hits[2]);
+    for (int i = 0; i < 3; i++)
       if (bypass_hits[i] == 0)
         fail($sformatf("no pixel used the bypass %0d ahead", i + 1));
 
