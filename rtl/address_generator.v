@@ -22,8 +22,8 @@ module address_generator (
   output reg [7:0]   pixel_write,
   output reg [63:0]  pixel_data,
   output reg         tile_start,
-  output reg [127:0] tile_origin_x,
-  output reg [127:0] tile_origin_y,
+  output     [127:0] tile_origin_x,
+  output     [127:0] tile_origin_y,
   output reg [7:0]   tile_column,
   output reg [11:0]  tile_row,
   output reg [63:0]  tile_drops,
@@ -229,14 +229,17 @@ module address_generator (
 
   // Register the tile record
   // The origins and the tile position are added in the tracker, to keep
-  // the adders off this stage.
+  // the adders off this stage. The origins are selected one edge later,
+  // by the registered group, because a configuration beat writes its
+  // origin one edge late.
   generate
     for (i = 0; i < 8; i = i + 1) begin : gen_record
       always @(posedge clk) begin
-        tile_origin_x[16*i +: 16] <= origin_x_padded[16*(8*group + i) +: 16];
-        tile_origin_y[16*i +: 16] <= origin_y_padded[16*(8*group + i) +: 16];
         tile_drops[8*i +: 8] <= drop_count_flat[8*(8*group + i) +: 8];
       end
+
+      assign tile_origin_x[16*i +: 16] = origin_x_padded[16*(8*pixel_group + i) +: 16];
+      assign tile_origin_y[16*i +: 16] = origin_y_padded[16*(8*pixel_group + i) +: 16];
     end
   endgenerate
 

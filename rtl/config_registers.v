@@ -3,6 +3,7 @@
 module config_registers (
   input              clk,
   input              reset,
+  input              scan_enable,
   input              beat_valid,
   input      [15:0]  beat_header,
   input      [63:0]  beat_data,
@@ -18,6 +19,7 @@ module config_registers (
 
   reg  [15:0] origin_x_value [0:BEAMLETS-1];
   reg  [15:0] origin_y_value [0:BEAMLETS-1];
+  reg  [31:0] origin_staged;
 
   wire        config_beat;
   wire [7:0]  address;
@@ -50,18 +52,39 @@ module config_registers (
     end
   end
 
+  // Stage the origin value
+  // An origin is written one edge after its beat, to let each origin's
+  // clock gate take its enable straight from a flop. The address generator
+  // reads the origins one edge late as well, so the next beat still sees
+  // the new value. A reset writes 0 through the same stage.
+  always @(posedge clk) begin
+    origin_staged <= reset ? 32'd0 : beat_data[31:0];
+  end
+
   // Write the beamlet origins
   genvar b;
   generate
     for (b = 0; b < BEAMLETS; b = b + 1) begin : gen_origin
+      reg  hold;
+      wire origin_clock;
+
+      // Open the gate for a write or a reset
+      // The flop keeps the inverse of the gate enable, so that its QN
+      // drives the enable pin with no inverter.
       always @(posedge clk) begin
-        if (reset) begin
-          origin_x_value[b] <= 16'd0;
-          origin_y_value[b] <= 16'd0;
-        end else if (config_beat && address == 8'h40 + b) begin
-          origin_x_value[b] <= beat_data[15:0];
-          origin_y_value[b] <= beat_data[31:16];
-        end
+        hold <= ~(reset | (config_beat & (address == 8'h40 + b)));
+      end
+
+      clock_gate u_origin_gate (
+        .clk         (clk),
+        .enable      (~hold),
+        .test_enable (scan_enable),
+        .clk_gated   (origin_clock)
+      );
+
+      always @(posedge origin_clock) begin
+        origin_x_value[b] <= origin_staged[15:0];
+        origin_y_value[b] <= origin_staged[31:16];
       end
 
       assign origin_x[16*b +: 16] = origin_x_value[b];

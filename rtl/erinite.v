@@ -125,6 +125,7 @@ module erinite #(
   config_registers u_config_registers (
     .clk            (clk_core_gated),
     .reset          (rst_core_sync),
+    .scan_enable    (scan_en),
     .beat_valid     (beat_valid),
     .beat_header    (beat_header),
     .beat_data      (beat_data),

@@ -104,7 +104,7 @@ module ingress_tiles_tb;
   );
 
   config_registers u_config (
-    .clk (clk_core), .reset (rst_core_sync),
+    .clk (clk_core), .reset (rst_core_sync), .scan_enable (1'b0),
     .beat_valid (beat_valid), .beat_header (beat_header), .beat_data (beat_data),
     .beamlet_enable (beamlet_enable), .scan_pitch (scan_pitch),
     .coder_limit (coder_limit), .coder_reset (coder_reset),
@@ -271,6 +271,9 @@ module ingress_tiles_tb;
   int tiles_checked = 0;
   int worst_latency = 0;
   int bypass_hits = 0;
+  int origin_hits = 0;
+  longint origin_edge = -10;
+  int origin_group = -1;
   bit measure_latency = 1'b0;
 
   // A tile start whose outcome is read from the unit one edge later
@@ -474,10 +477,19 @@ module ingress_tiles_tb;
 
     expected_write = '0;
     if (beat_valid) begin
-      if (beat_header[15])
+      if (beat_header[15]) begin
+        if (beat_header[7:0] >= 8'h40 && beat_header[7:0] < 8'h40 + BEAMLETS) begin
+          origin_edge = edge_count;
+          origin_group = (beat_header[7:0] - 8'h40) / 8;
+        end
         model_config(beat_header[7:0], beat_data);
-      else
+      end else begin
+        // Count origin writes that meet their group's tile start on the next edge
+        if (origin_edge == edge_count - 1 && int'(beat_header[2:0]) == origin_group
+            && !model_waiting && (beat_header[14] || model_position[origin_group] == 0))
+          origin_hits++;
         model_pixel_beat(beat_header, beat_data);
+      end
     end
     if (rst_in_at_core)
       model_waiting = 1'b1;
@@ -722,6 +734,19 @@ module ingress_tiles_tb;
       end
     push_rounds(2, 1'b0);
     wait_queue_empty();
+
+    $display("tiles: origin written on the beat before its group's tile start");
+    for (int r = 0; r < 3; r++)
+      for (int p = 0; p < 256; p++)
+        for (int g = 0; g < 8; g++) begin
+          if (p == 0)
+            push_config(8'h40 + 8'(8 * g + $urandom_range(g == 7 ? 4 : 7)), {32'd0, $urandom});
+          push_pixels(g, 1'b0);
+        end
+    wait_queue_empty();
+    $display("tiles: %0d origin writes met their group's tile start on the next edge", origin_hits);
+    if (origin_hits == 0)
+      fail("no origin write met its group's tile start on the next edge");
 
     $display("tiles: slow slot release, so that tiles are dropped");
     release_delay_max = 9000;
