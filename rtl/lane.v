@@ -67,17 +67,11 @@ module lane (
   assign header_data = {42'd0, header_reset, 2'd0, header_limit, header_drops, header_y,
                         header_x, header_sequence, 2'd0, header_beamlet, 1'b0, header_slot};
 
-  // Keep the slot, LIMIT and RESET of the two newest tiles
+  // Keep the slot, LIMIT and RESET of the tile before the newest
   reg       newest_parity;
-  reg [6:0] slot_even;
-  reg [6:0] slot_odd;
-  reg [5:0] limit_even;
-  reg [5:0] limit_odd;
-  reg [5:0] reset_even;
-  reg [5:0] reset_odd;
-
-  wire dispatch_even = dispatch_valid & newest_parity;
-  wire dispatch_odd = dispatch_valid & ~newest_parity;
+  reg [6:0] older_slot;
+  reg [5:0] older_limit;
+  reg [5:0] older_reset;
 
   always @(posedge clk) begin
     if (reset)
@@ -87,15 +81,10 @@ module lane (
   end
 
   always @(posedge clk) begin
-    if (dispatch_even) begin
-      slot_even <= dispatch_slot;
-      limit_even <= dispatch_limit;
-      reset_even <= dispatch_reset;
-    end
-    if (dispatch_odd) begin
-      slot_odd <= dispatch_slot;
-      limit_odd <= dispatch_limit;
-      reset_odd <= dispatch_reset;
+    if (dispatch_valid) begin
+      older_slot <= header_slot;
+      older_limit <= header_limit;
+      older_reset <= header_reset;
     end
   end
 
@@ -226,8 +215,9 @@ module lane (
     .context_difference (context_difference),
     .context_match      (context_match),
     .read_data          (read_data),
-    .reset_even         (reset_even),
-    .reset_odd          (reset_odd),
+    .newest_parity      (newest_parity),
+    .newest_reset       (header_reset),
+    .older_reset        (older_reset),
     .update_valid       (update_valid),
     .update_parity      (update_parity),
     .update_context     (update_context),
@@ -266,22 +256,23 @@ module lane (
   wire [12:0] code_value;
 
   lane_coder u_coder (
-    .clk          (clk),
-    .reset        (reset),
-    .coder_valid  (coder_valid),
-    .coder_parity (coder_parity),
-    .coder_last   (coder_last),
-    .coder_a      (coder_a),
-    .coder_b      (coder_b),
-    .coder_n      (coder_n),
-    .coder_error  (coder_error),
-    .limit_even   (limit_even),
-    .limit_odd    (limit_odd),
-    .code_valid   (code_valid),
-    .code_parity  (code_parity),
-    .code_last    (code_last),
-    .code_length  (code_length),
-    .code_value   (code_value)
+    .clk           (clk),
+    .reset         (reset),
+    .coder_valid   (coder_valid),
+    .coder_parity  (coder_parity),
+    .coder_last    (coder_last),
+    .coder_a       (coder_a),
+    .coder_b       (coder_b),
+    .coder_n       (coder_n),
+    .coder_error   (coder_error),
+    .newest_parity (newest_parity),
+    .newest_limit  (header_limit),
+    .older_limit   (older_limit),
+    .code_valid    (code_valid),
+    .code_parity   (code_parity),
+    .code_last     (code_last),
+    .code_length   (code_length),
+    .code_value    (code_value)
   );
 
   // Track a tile end between stage F and its last chunk
@@ -306,8 +297,8 @@ module lane (
     .code_last        (code_last),
     .code_length      (code_length),
     .code_value       (code_value),
-    .slot_even        (slot_even),
-    .slot_odd         (slot_odd),
+    .newest_slot      (header_slot),
+    .older_slot       (older_slot),
     .newest_parity    (newest_parity),
     .header_valid     (header_pending),
     .header_taken     (header_taken),

@@ -10,8 +10,9 @@ module lane_coder (
   input      [5:0]  coder_b,
   input      [5:0]  coder_n,
   input      [7:0]  coder_error,
-  input      [5:0]  limit_even,
-  input      [5:0]  limit_odd,
+  input             newest_parity,
+  input      [5:0]  newest_limit,
+  input      [5:0]  older_limit,
   output reg        code_valid,
   output reg        code_parity,
   output reg        code_last,
@@ -63,7 +64,7 @@ module lane_coder (
     split_last <= coder_last;
     split_k <= parameter_k;
     split_mapped <= mapped;
-    split_limit <= coder_parity ? limit_odd : limit_even;
+    split_limit <= (coder_parity == newest_parity) ? newest_limit : older_limit;
   end
 
   // Form the code word, or the escape of LIMIT bits

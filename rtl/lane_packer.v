@@ -8,8 +8,8 @@ module lane_packer (
   input              code_last,
   input      [5:0]   code_length,
   input      [12:0]  code_value,
-  input      [6:0]   slot_even,
-  input      [6:0]   slot_odd,
+  input      [6:0]   newest_slot,
+  input      [6:0]   older_slot,
   input              newest_parity,
   input              header_valid,
   input              header_taken,
@@ -62,7 +62,7 @@ module lane_packer (
     pack_end <= end_position;
     pack_shift <= window_shift;
     pack_value <= code_valid ? code_value : 13'd0;
-    pack_tag <= code_parity ? slot_odd : slot_even;
+    pack_tag <= (code_parity == newest_parity) ? newest_slot : older_slot;
   end
 
   // Place the code word behind the bits already packed

@@ -14,8 +14,9 @@ module lane_statistics (
   input      [7:0]  context_difference,
   input      [2:0]  context_match,
   input      [63:0] read_data,
-  input      [5:0]  reset_even,
-  input      [5:0]  reset_odd,
+  input             newest_parity,
+  input      [5:0]  newest_reset,
+  input      [5:0]  older_reset,
   output reg        update_valid,
   output reg        update_parity,
   output reg [7:0]  update_context,
@@ -81,7 +82,7 @@ module lane_statistics (
                            ({32{from_memory}} & memory_stats);
 
   // Find the error and count step from the read statistics
-  wire [5:0] context_reset_count = context_parity ? reset_odd : reset_even;
+  wire [5:0] context_reset_count = (context_parity == newest_parity) ? newest_reset : older_reset;
   wire [7:0] read_error;
   wire [7:0] read_magnitude;
   wire       read_halve;
