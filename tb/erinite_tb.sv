@@ -41,7 +41,6 @@ module erinite_tb;
   localparam logic [7:0] SET_READY = 8'd16;
   localparam logic [7:0] SYNTHETIC = 8'd32;
   localparam logic [7:0] MUST_DELIVER = 8'd64;
-  localparam logic [7:0] MAY_DROP = 8'd128;
 
   // Receiver behaviour
   localparam int READY_ALWAYS = 0;
@@ -163,7 +162,6 @@ module erinite_tb;
   int filling_tile [BEAMLETS];
   int round_number = -1;
   real last_completion_time = -1.0e6;
-  bit beats_from_case = 1'b0;
   bit tiles_must_deliver = 1'b0;
 
   // Expected tiles
@@ -191,7 +189,6 @@ module erinite_tb;
   int tag_chunk_count [SLOTS];
   logic [127:0] tag_chunks [SLOTS][MAX_CHUNKS];
   int tag_guess [SLOTS];
-  real tag_header_time [SLOTS];
   int open_tiles = 0;
   int back_to_back_headers = 0;
   int header_count = 0;
@@ -745,8 +742,6 @@ module erinite_tb;
     end
     if ((command.action & MUST_DELIVER) != 0)
       tiles_must_deliver = 1'b1;
-    if ((command.action & MAY_DROP) != 0)
-      tiles_must_deliver = 1'b0;
 
     // Fill in a bench-made beat
     if ((command.action & SYNTHETIC) != 0) begin
@@ -970,7 +965,6 @@ module erinite_tb;
       tag_open[tag] = 1'b1;
       tag_header[tag] = code_data;
       tag_chunk_count[tag] = 0;
-      tag_header_time[tag] = valid_time;
       tag_guess[tag] = guess_tile(code_data);
       if (tag_guess[tag] >= 0)
         tile_header_time[tag_guess[tag]] = valid_time;
@@ -1537,6 +1531,7 @@ module erinite_tb;
       "drop": watchdog_ns = 10000.0;
       default: watchdog_ns = 30000.0;
     endcase
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
 
     // Hold both resets for ten clk_in cycles
     push_idle(10);
