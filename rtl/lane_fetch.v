@@ -15,7 +15,7 @@ module lane_fetch (
 );
 
   // Words reserved in the pixel stage buffer
-  localparam WORD_ENTRIES = 3'd4;
+  localparam WORD_ENTRIES = 3'd3;
 
   reg [4:0] request_word;
   reg [2:0] words_reserved;

@@ -21,7 +21,7 @@ module lane_pixel (
 
   integer i;
 
-  reg [63:0] word_buffer [0:3];
+  reg [63:0] word_buffer [0:2];
   reg [1:0]  write_pointer;
   reg [1:0]  read_pointer;
   reg [2:0]  word_count;
@@ -56,9 +56,9 @@ module lane_pixel (
       tile_parity <= 1'b0;
     end else begin
       if (word_valid)
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
       if (word_popped)
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
       word_count <= word_count + {2'd0, word_valid} - {2'd0, word_popped};
       if (issue)
         position <= position + 8'd1;

@@ -464,7 +464,7 @@ module lane_tb;
     if (!reset) begin
       if (dut.u_packer.push && dut.u_packer.chunk_count == 3'd4 && !chunk_taken)
         fail("chunk queue overflow");
-      if (dut.u_pixel.word_valid && dut.u_pixel.word_count == 3'd4 && !dut.u_pixel.word_popped)
+      if (dut.u_pixel.word_valid && dut.u_pixel.word_count == 3'd3 && !dut.u_pixel.word_popped)
         fail("word buffer overflow");
       if (dut.u_context.context_valid) begin
         for (int i = 0; i < 3; i++)
