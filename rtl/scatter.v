@@ -42,40 +42,42 @@ module scatter (
   // Second stage, beside each bank
   // Bank k takes beamlet place i when k = word + 4i mod 32, so only the
   // banks with k mod 4 = word mod 4 are written and i = (k / 4 - word / 4) mod 8.
+  // This stage holds the inverse of each bank input, because every flop in
+  // use drives QN alone, which then meets the bank pins with no inverter.
   genvar k;
   generate
     for (k = 0; k < BANKS; k = k + 1) begin : gen_bank
       localparam [4:0] BANK = k;
 
       wire [2:0] place;
-      reg        enable_second;
-      reg  [6:0] address_second;
-      reg  [7:0] data_second;
-      reg  [7:0] lane_second;
+      reg        enable_inverse;
+      reg  [6:0] address_inverse;
+      reg  [7:0] data_inverse;
+      reg  [7:0] lane_inverse;
 
       assign place = BANK[4:2] - word_first[4:2];
 
       always @(posedge clk) begin
         if (reset)
-          enable_second <= 1'b0;
+          enable_inverse <= 1'b1;
         else
-          enable_second <= write_first[place] & (word_first[1:0] == BANK[1:0]);
+          enable_inverse <= ~(write_first[place] & (word_first[1:0] == BANK[1:0]));
       end
 
       always @(posedge clk) begin
-        address_second <= {group_first, place, pingpong_first};
-        data_second <= data_first[8*place +: 8];
-        lane_second <= 8'd1 << byte_first;
+        address_inverse <= ~{group_first, place, pingpong_first};
+        data_inverse <= ~data_first[8*place +: 8];
+        lane_inverse <= ~(8'd1 << byte_first);
       end
 
       // Replicate the byte and its lane
-      assign bank_write_enable[k] = enable_second;
-      assign bank_write_address[7*k +: 7] = address_second;
-      assign bank_write_data[64*k +: 64] = {8{data_second}};
-      assign bank_write_mask[64*k +: 64] = {{8{lane_second[7]}}, {8{lane_second[6]}},
-                                            {8{lane_second[5]}}, {8{lane_second[4]}},
-                                            {8{lane_second[3]}}, {8{lane_second[2]}},
-                                            {8{lane_second[1]}}, {8{lane_second[0]}}};
+      assign bank_write_enable[k] = ~enable_inverse;
+      assign bank_write_address[7*k +: 7] = ~address_inverse;
+      assign bank_write_data[64*k +: 64] = ~{8{data_inverse}};
+      assign bank_write_mask[64*k +: 64] = ~{{8{lane_inverse[7]}}, {8{lane_inverse[6]}},
+                                             {8{lane_inverse[5]}}, {8{lane_inverse[4]}},
+                                             {8{lane_inverse[3]}}, {8{lane_inverse[2]}},
+                                             {8{lane_inverse[1]}}, {8{lane_inverse[0]}}};
     end
   endgenerate
 
