@@ -17,8 +17,6 @@ module config_registers (
 
   localparam BEAMLETS = 61;
 
-  reg  [15:0] origin_x_value [0:BEAMLETS-1];
-  reg  [15:0] origin_y_value [0:BEAMLETS-1];
   reg  [31:0] origin_staged;
 
   wire        config_beat;
@@ -65,8 +63,10 @@ module config_registers (
   genvar b;
   generate
     for (b = 0; b < BEAMLETS; b = b + 1) begin : gen_origin
-      reg  hold;
-      wire origin_clock;
+      reg         hold;
+      reg  [15:0] x_value;
+      reg  [15:0] y_value;
+      wire        origin_clock;
 
       // Open the gate for a write or a reset
       // The flop keeps the inverse of the gate enable, so that its QN
@@ -83,12 +83,12 @@ module config_registers (
       );
 
       always @(posedge origin_clock) begin
-        origin_x_value[b] <= origin_staged[15:0];
-        origin_y_value[b] <= origin_staged[31:16];
+        x_value <= origin_staged[15:0];
+        y_value <= origin_staged[31:16];
       end
 
-      assign origin_x[16*b +: 16] = origin_x_value[b];
-      assign origin_y[16*b +: 16] = origin_y_value[b];
+      assign origin_x[16*b +: 16] = x_value;
+      assign origin_y[16*b +: 16] = y_value;
     end
   endgenerate
 
