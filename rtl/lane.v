@@ -148,7 +148,7 @@ module lane (
   wire       loop_parity;
   wire [7:0] loop_context;
   wire       read_enable;
-  wire [7:0] lookup_context;
+  wire [6:0] lookup_word;
   wire       context_valid;
   wire       context_parity;
   wire       context_last;
@@ -176,7 +176,7 @@ module lane (
     .loop_parity        (loop_parity),
     .loop_context       (loop_context),
     .read_enable        (read_enable),
-    .lookup_context     (lookup_context),
+    .lookup_word        (lookup_word),
     .context_valid      (context_valid),
     .context_parity     (context_parity),
     .context_last       (context_last),
@@ -205,7 +205,7 @@ module lane (
     .clk                (clk),
     .reset              (reset),
     .pixel_parity       (pixel_parity),
-    .lookup_context     (lookup_context),
+    .lookup_word        (lookup_word),
     .context_valid      (context_valid),
     .context_parity     (context_parity),
     .context_last       (context_last),
@@ -240,7 +240,7 @@ module lane (
   ram_1r1w_128x64 u_stats (
     .clk           (clk),
     .read_enable   (read_enable),
-    .read_address  (lookup_context[7:1]),
+    .read_address  (lookup_word),
     .read_data     (read_data),
     .write_enable  (write_enable),
     .write_address (write_address),

@@ -18,7 +18,7 @@ module lane_context (
   input            loop_parity,
   input      [7:0] loop_context,
   output           read_enable,
-  output     [7:0] lookup_context,
+  output     [6:0] lookup_word,
   output reg       context_valid,
   output reg       context_parity,
   output reg       context_last,
@@ -89,7 +89,7 @@ module lane_context (
 
   // Read the statistics word of the context pair
   assign read_enable = pixel_valid;
-  assign lookup_context = next_context;
+  assign lookup_word = next_context[7:1];
 
   // Compare with the pixels one to three ahead, keeping the nearer of two and three
   wire match_1 = context_valid & (context_parity == pixel_parity) & (context_index == next_context);

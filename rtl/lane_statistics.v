@@ -4,7 +4,7 @@ module lane_statistics (
   input             clk,
   input             reset,
   input             pixel_parity,
-  input      [7:0]  lookup_context,
+  input      [6:0]  lookup_word,
   input             context_valid,
   input             context_parity,
   input             context_last,
@@ -39,7 +39,7 @@ module lane_statistics (
   // A = 4, B = 0, C = 0, N = 1
   localparam [31:0] INITIAL_STATS = {12'd4, 6'd0, 8'd0, 6'd1};
 
-  reg [255:0] seen;
+  reg [127:0] seen;
   reg         seen_parity;
 
   reg        context_seen;
@@ -66,9 +66,9 @@ module lane_statistics (
       seen_parity <= pixel_parity;
   end
 
-  // Look up the seen bit beside the RAM read, so that both miss the same writes
+  // Look up the word's seen bit beside the RAM read, so that both miss the same writes
   always @(posedge clk) begin
-    context_seen <= seen[lookup_context] & ~tile_start;
+    context_seen <= seen[lookup_word] & ~tile_start;
   end
 
   // Take the context's half of the word, or the initial values
@@ -182,23 +182,28 @@ module lane_statistics (
   end
 
   // Write the RAM from the U output register
+  // The first write to a word in a tile also sets the word's other context to the initial
+  // values, so one seen bit covers both contexts of the word.
+  wire        first_write = ~seen[loop_context[7:1]];
+  wire [31:0] other_stats = first_write ? INITIAL_STATS : loop_stats;
+
   assign write_enable = loop_valid;
   assign write_address = loop_context[7:1];
-  assign write_data = {loop_stats, loop_stats};
-  assign write_mask = loop_context[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign write_data = loop_context[0] ? {loop_stats, other_stats} : {other_stats, loop_stats};
+  assign write_mask = {{32{loop_context[0] | first_write}}, {32{~loop_context[0] | first_write}}};
 
   // Keep the written statistics one more cycle for the pixel three behind, whose read missed them
   always @(posedge clk) begin
     store_stats <= loop_stats;
   end
 
-  // Mark the contexts that the current tile has written
+  // Mark the words that the current tile has written
   // The older tile's last writes arrive after the clear, so the parity compare drops them.
   always @(posedge clk) begin
     if (tile_start)
-      seen <= 256'd0;
+      seen <= 128'd0;
     else if (loop_valid & (loop_parity == seen_parity))
-      seen[loop_context] <= 1'b1;
+      seen[loop_context[7:1]] <= 1'b1;
   end
 
 endmodule

@@ -558,6 +558,16 @@ module lane_tb;
     return made;
   endfunction
 
+  // Alternate contexts 108 and 109, which share a statistics word, in every odd row
+  function automatic tile word_pair_tile(int limit, int reset_count);
+    tile made;
+    made = make_tile("word pairs", limit, reset_count);
+    for (int i = 0; i < 256; i++)
+      made.pixels[i] = ((i / 16) % 2 == 1 && (i % 16) % 2 == 1) ? 13 : 10;
+    made.finish();
+    return made;
+  endfunction
+
   // Code fresh contexts with large errors at both ends of the tile, so boundaries carry long words
   function automatic tile busy_edge_tile(int limit, int reset_count);
     tile made;
@@ -627,6 +637,8 @@ module lane_tb;
     waiting.push_back(flat_tile(3, 32, 32));
     waiting.push_back(flat_end_tile(24, 6));
     waiting.push_back(flat_tile(250, 24, 6));
+    waiting.push_back(word_pair_tile(32, 5));
+    waiting.push_back(word_pair_tile(20, 32));
     boundary_gap = -1;
     run_tiles("back to back", 4000);
     if (boundary_gap != 1)
