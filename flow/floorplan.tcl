@@ -136,6 +136,33 @@ foreach channel $channels {
 }
 puts "Floorplan: [llength $channels] pin channels blocked"
 
+# Cut the rows under the channels
+# Rows are cut around every RAM with the taps, but an unpaired RAM faces an open slot whose row
+# pieces are wide enough to keep, so each row is first split around the channel blockages.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= [$box yMax] || [$row_box yMax] <= [$box yMin] ||
+        [$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} {
+      continue
+    }
+    set site_step [$row getSpacing]
+    set pieces [list \
+      [$row_box xMin] [expr {([$box xMin] - [$row_box xMin]) / $site_step}] \
+      [expr {[$row_box xMax] - ([$row_box xMax] - [$box xMax]) / $site_step * $site_step}] [expr {([$row_box xMax] - [$box xMax]) / $site_step}]]
+    set name [$row getName]
+    set row_site [$row getSite]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    foreach {x count} $pieces side {west east} {
+      if {$count > 0} {
+        odb::dbRow_create $block ${name}_$side $row_site $x [$row_box yMin] $orient HORIZONTAL $count $site_step
+      }
+    }
+  }
+}
+
 # Cut rows and insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $ram_halo -halo_width_y $ram_halo -row_min_width $min_row_width
