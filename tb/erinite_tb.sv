@@ -256,7 +256,7 @@ module erinite_tb;
     column = position % 16;
     noise = mix(beamlet * 7919 + serial * 104729 + position * 31 + 1);
     if (style < 0)
-      style = (beamlet + serial) % 5;
+      style = (beamlet + serial) % 6;
     case (style)
       0: value = 40 + (beamlet * 3 + serial * 7) % 80 + row * 4 + column * 3 + int'(noise % 5) - 2;
       1: value = (beamlet * 17 + serial * 29) % 256;
@@ -265,7 +265,10 @@ module erinite_tb;
         period = 1 + (beamlet + serial) % 5;
         value = 50 + 25 * (column % period) + row;
       end
-      default: value = ((column + row * (serial % 3)) % 16 > 7) ? 190 + int'(noise % 4) : 35 + int'(noise % 4);
+      4: value = ((column + row * (serial % 3)) % 16 > 7) ? 190 + int'(noise % 4) : 35 + int'(noise % 4);
+
+      // Bands of four rows just below 255 and just above 0, so that the corrected prediction clamps
+      default: value = ((beamlet + serial + row / 4) % 2 == 0) ? 255 - int'(noise % 6) : int'(noise % 6);
     endcase
     if (value < 0)
       value = 0;
@@ -1422,6 +1425,32 @@ module erinite_tb;
       fail($sformatf("%0d tiles dropped, expected exactly one", dropped));
   endtask
 
+  // Drop counts that saturate at 255
+  task automatic run_saturate();
+    push_ready(READY_LOW, 0);
+
+    // Beamlet 1 alone fills both its slots, which cannot drain while ready is low
+    push_config(8'h00, 64'h2);
+    push_group_round(0, 5000, 1'b1, -1);
+    push_group_round(0, 5001, 1'b0, -1);
+
+    // Drop 260 tiles in a row
+    for (int round = 0; round < 260; round++)
+      push_group_round(0, 5002 + round, 1'b0, 1);
+    wait_queue();
+    $display("bench: 260 tiles of beamlet 1 sent while ready was low, at %0.1f ns", $realtime);
+    wait_idle(20000.0);
+
+    // The next tile reports 255 drops
+    push_mark(MUST_DELIVER);
+    push_group_round(0, 5262, 1'b0, -1);
+    wait_idle(20000.0);
+    for (int t = 0; t < tile_count; t++) begin
+      if (tile_state[t] == DELIVERED && tile_drops[t] > 0)
+        $display("bench: beamlet %0d sequence %0d reports %0d drops", tile_beamlet[t], tile_index[t], tile_drops[t]);
+    end
+  endtask
+
   // Case line after which a reset starts, about 600 beats into the second round,
   // with the FIFO write pointer at the given count modulo 32
   function automatic int reset_point(int pointer);
@@ -1529,6 +1558,7 @@ module erinite_tb;
       "workload", "noise", "patterns", "config_midstream": watchdog_ns = 20000.0;
       "latency": watchdog_ns = 5000.0;
       "drop": watchdog_ns = 10000.0;
+      "saturate": watchdog_ns = 90000.0;
       default: watchdog_ns = 30000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -1557,6 +1587,7 @@ module erinite_tb;
       "random_ready": run_random_ready();
       "stall": run_stall();
       "drop": run_drop();
+      "saturate": run_saturate();
       "reset_in": run_reset_in();
       "reset_core": run_reset_core();
       default: fail($sformatf("unknown run %s", test_name));
