@@ -80,15 +80,18 @@ puts "Floorplan: [llength $banks] tile banks, [llength $stats] stats RAMs"
 set ram_width [expr {double([[[ord::get_db] findMaster $ram_master] getWidth]) / $dbu}]
 set ram_height [expr {double([[[ord::get_db] findMaster $ram_master] getHeight]) / $dbu}]
 set slots [expr {max(([llength $south_row] + 1) / 2, ([llength $north_row] + 1) / 2)}]
+# Pairs are packed with two sites between neighbours from the west strip on, and squeezed only
+# if the rows would run past the core. Room left at the east end of the rows goes to the lanes
+# and the merger.
 set span_east [expr {$die_width - $m - $east_gap}]
-set slot_pitch [expr {($span_east - $west_strip) / $slots}]
+set slot_pitch [expr {min(2 * $ram_width + $pin_channel + 2 * $site_width, ($span_east - $west_strip) / $slots)}]
 set channel [expr {min($pin_channel, $slot_pitch - 2 * $ram_width - 2 * $site_width)}]
 if {$channel < $pin_channel / 2} {
   error [format "Floorplan: pair slots of %.2f um leave a pin channel of %.2f um" $slot_pitch $channel]
 }
 set pair_width [expr {2 * $ram_width + $channel}]
 puts [format "Floorplan: %d pair slots of %.2f um from x = %.2f to %.2f, pin channels of %.2f um" \
-  $slots $slot_pitch $west_strip $span_east $channel]
+  $slots $slot_pitch $west_strip [expr {$west_strip + $slots * $slot_pitch}] $channel]
 
 # Place the RAM rows
 # Each slot holds a mirrored pair centred in it: the west RAM is flipped (MY) so that both pin
@@ -182,9 +185,9 @@ set south_pins [list \
   scan_en [expr {$middle + 3 * $clock_pin_step}] \
   test_capture_sel [expr {$middle + 4 * $clock_pin_step}]]
 set chains [expr {$scan_chains_in + $scan_chains_core}]
-set chain_pitch [expr {($span_east - $west_strip) / $chains}]
+set chain_pitch [expr {($die_width - 2 * $m) / $chains}]
 for {set i 0} {$i < $chains} {incr i} {
-  set x [expr {$west_strip + $i * $chain_pitch}]
+  set x [expr {$m + $i * $chain_pitch}]
   lappend south_pins scan_in\[$i\] [expr {$x + 0.2 * $chain_pitch}] scan_out\[$i\] [expr {$x + 0.8 * $chain_pitch}]
 }
 foreach {pin x} $south_pins {
