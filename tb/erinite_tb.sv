@@ -256,7 +256,7 @@ module erinite_tb;
     column = position % 16;
     noise = mix(beamlet * 7919 + serial * 104729 + position * 31 + 1);
     if (style < 0)
-      style = (beamlet + serial) % 6;
+      style = (beamlet + serial) % 7;
     case (style)
       0: value = 40 + (beamlet * 3 + serial * 7) % 80 + row * 4 + column * 3 + int'(noise % 5) - 2;
       1: value = (beamlet * 17 + serial * 29) % 256;
@@ -268,7 +268,10 @@ module erinite_tb;
       4: value = ((column + row * (serial % 3)) % 16 > 7) ? 190 + int'(noise % 4) : 35 + int'(noise % 4);
 
       // Bands of four rows just below 255 and just above 0, so that the corrected prediction clamps
-      default: value = ((beamlet + serial + row / 4) % 2 == 0) ? 255 - int'(noise % 6) : int'(noise % 6);
+      5: value = ((beamlet + serial + row / 4) % 2 == 0) ? 255 - int'(noise % 6) : int'(noise % 6);
+
+      // Saturated pixels with random dropouts, which lower C in a context whose prediction clamps at 255
+      default: value = (noise % 2 == 0) ? 255 : int'((noise >> 8) % 256);
     endcase
     if (value < 0)
       value = 0;
@@ -1370,7 +1373,7 @@ module erinite_tb;
     push_ready(READY_RANDOM, 50);
     push_round(1001, 1'b0, -1);
     push_ready(READY_RANDOM, 80);
-    push_round(1002, 1'b0, -1);
+    push_round(1002, 1'b0, 6);
     wait_idle(20000.0);
 
     // Both slots of every beamlet must be free again
