@@ -215,7 +215,8 @@ proc endpoint_slacks {scene side count slack_max} {
   set group ""
   set table {}
   foreach line [split $result "\n"] {
-    if {[regexp {^(?:max|min)_delay/(?:setup|hold) group (\S+)} $line -> group]} {
+    if {[regexp {^(?:max|min)_delay/(?:setup|hold) group (.+?)\s*$} $line -> group]} {
+      set group [string map {" " _} $group]
       dict set table $group {}
     } elseif {$group ne "" && [regexp {\s(-?[0-9.]+)\s+\((VIOLATED|MET)\)\s*$} $line -> slack]} {
       dict lappend table $group $slack
