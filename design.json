@@ -31,17 +31,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "clk_in", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    },
+    {
+      "port": "clk_in",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_in_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_in_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "erinite_tb",
-    "files": ["tb/erinite_tb.sv"],
+    "files": [
+      "tb/erinite_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -53,14 +79,31 @@
       "+test=stall",
       "+test=drop",
       "+test=reset_in",
-      "+test=reset_core"
+      "+test=reset_core",
+      "+test=random_ready",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/erinite_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc", "constraints/capture.sdc"]},
-  "goal": {"figure": "bench_coded_gpixel_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc",
+      "constraints/capture.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_coded_gpixel_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
