@@ -21,8 +21,8 @@ foreach vt {RVT LVT SLVT} {
 lappend libraries $lib_dir/fakeregfile_128x64.lib
 read_liberty {*}$libraries
 
-# Bar flops without a scan twin and the platform's weak cells
-# Only DFFHQN has a scan twin of the same edge and sense, so the layout can swap every flop for SDFH.
+# Bar every flop but DFFHQN, and the platform's weak cells
+# The layout swaps each DFFHQN for its scan twin SDFH, and has no swap for the other flops.
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Keep registers as written
@@ -31,7 +31,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Group cells by unit for the count
-# The count run keeps every module and optimises across the borders, which costs about 2% of cells and 40 ps, so the netlist comes from a flat run.
+# The count run keeps every module and optimizes across the borders, which costs about 2% of cells and 40 ps, so the netlist comes from a flat run.
 if {$style eq "units"} {
   set_keep_hierarchy -all -across
 }
