@@ -149,11 +149,12 @@ foreach port {clk_in clk_core} {
 puts "Clock tree: [dict size $ram_leaves] leaf buffers that drive RAMs made $ram_leaf_buffer"
 detailed_placement
 
-# Widen the trunk
-# Nets from the clock pins to the controllers and the tree's upper levels get double width and
-# spacing on M6 and M7, where they are expected to run. A leaf net, whose loads are all registers
-# or RAMs, keeps the default rule.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Space the trunk
+# Nets from the clock pins to the controllers and the tree's upper levels get double spacing on
+# M6 and M7, where they are expected to run. A wider rule does not hold there: the router writes
+# such wires at the least width as taper, because the cuts under them would have to be as wide.
+# A leaf net, whose loads are all registers or RAMs, keeps the default rule.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set trunk_nets {}
 foreach port {clk_in clk_core clk_scan} {
   dict for {net loads} [clock_network [[$block findBTerm $port] getNet]] {
@@ -169,7 +170,7 @@ foreach port {clk_in clk_core clk_scan} {
 foreach net [dict keys $trunk_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "Clock tree: [dict size $trunk_nets] trunk nets on the wide rule"
+puts "Clock tree: [dict size $trunk_nets] trunk nets on the spaced rule"
 
 # Time with the built tree
 # The port budgets count from the mean clock arrival, so the SDC is read again once the tree exists.

@@ -7,7 +7,11 @@ if {[info exists ::env(LAYOUT_THREADS)]} {
 set_thread_count $thread_count
 
 # Fill
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The filler placer matches each gap's threshold implant, so every flavor needs its fillers.
+set filler_cells {}
+foreach flavor $threshold_flavors {
+  lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
 
 # Read the kit
 read_lef $tech_lef
