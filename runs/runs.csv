@@ -1,3 +1,6 @@
 run,date,commit,stage,wns_core_ps,tns_core_ps,wns_in_ps,hold_ps,overflow,drc,cells,area_um2,note
 synth_01,2026-12-21,8f2f767,synthesis,,,,,,,182865,,LANES=12 first full-size synthesis; far over 85k cells
 route_01,2026-12-21,540b21f,cts,17.6,0.0,372.3,6.5,,,119038,20574,clock trees from the pins with RAM pins left on them; RAMs 316-356 ps against flops 327-363 ps at SS
+route_02,2026-12-21,90bf06f,global,,,,,12,,,,10% capacity cut; 12 gcell edges one track over after the repairs; 3982 hold buffers at a 5 ps margin
+route_03,2026-12-21,90bf06f,route,,,,,,4034,,,3516 markers at the M4 pin edges of six RAMs and 415 on the M8 grid; extraction refused 230 shorts
+route_04,2026-12-21,90bf06f,final,12.1,0.0,349.4,5.0,,4034,123161,20818,fill with all three flavors; timing on placement estimates
