@@ -1,0 +1,130 @@
+# Erinite timing ECO
+
+source [file join [file dirname [info script]] load_modes.tcl]
+open_stage final
+set ::clock_tree_built 1
+read_modes
+set_dont_use $repair_dont_use
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+set block [ord::get_db_block]
+set folder [stage_dir eco]
+set rc_rules [file join $platform_dir rcx_patterns.rules]
+
+# Time the routed layout
+# Extraction refuses a layout with shorts, and the repairs then go by placement estimates.
+if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
+  puts "ECO: extraction failed ($message), repairs on placement estimates"
+  estimate_parasitics -placement
+}
+report_stage before
+
+# Record each cell and each net's pins
+proc cell_record {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+proc net_record {net} {
+  lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_record $inst]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_record $net]
+  }
+}
+
+# Repair on the extracted wires
+set hold_margin 2
+global_route -start_incremental
+puts "ECO: repairing design rules"
+repair_design
+puts "ECO: repairing setup"
+repair_timing -setup
+puts "ECO: repairing hold"
+repair_timing -hold -hold_margin $hold_margin
+
+# Place the new and resized cells
+# Unchanged cells are locked while the placer legalizes, so that only new and resized cells move
+# and the wires of every other net stay as routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [cell_record $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the nets to route again
+# A net is routed again when its pins changed, or when one of its cells is new, resized or moved.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_record $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_record $net]} {
+    dict set touched $name $net
+  }
+}
+set new_cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+puts "ECO: $new_cells cells added, [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file [file join $folder congestion.rpt]
+set drc_report [file join $folder drc.rpt]
+puts "ECO: detailed routing"
+detailed_route -output_drc $drc_report -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "ECO: $markers router violations"
+
+# Fill and save
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+save_stage eco
+write_verilog [file join $folder $design.v]
+
+# Time the result
+if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
+  puts "ECO: extraction failed ($message), timing on placement estimates"
+  estimate_parasitics -placement
+}
+report_clock_trees eco
+report_stage eco
