@@ -110,14 +110,10 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set sink_cluster_size 20
 set sink_cluster_diameter 30
-set tree_options {}
-if {[info exists ::env(CTS_ARGS)]} {
-  set tree_options $::env(CTS_ARGS)
-}
-puts "Clock tree: building the trees, extra options: $tree_options"
+puts "Clock tree: building the trees"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
-  -apply_ndr none {*}$tree_options
+  -apply_ndr none
 
 # Build the port trees again
 # The nets from clk_in and clk_core reach only their controllers: the fast gates and the flops
@@ -127,7 +123,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set port_nets [lmap port {clk_in clk_core} {[[$block findBTerm $port] getNet] getName}]
 puts "Clock tree: building the port trees again on $port_nets"
 clock_tree_synthesis -clk_nets $port_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -apply_ndr none -no_insertion_delay {*}$tree_options
+  -apply_ndr none -no_insertion_delay
 
 # Sharpen the RAM clock edges
 # Each RAM clock pin loads 25 fF, so a leaf buffer that drives RAM pins takes the strongest cell

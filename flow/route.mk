@@ -1,8 +1,7 @@
 # Layout stages after placement
 
 ROUTE_THREADS ?= 8
-ROUTE_ENV := LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_THREADS=$(ROUTE_THREADS) \
-  CTS_ARGS="$(CTS_ARGS)"
+ROUTE_ENV := LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_THREADS=$(ROUTE_THREADS)
 ROUTE_COMMON := flow/load_modes.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 ROUTE_PROGRESS := ^Clock tree:\|^Route:\|^Final:\|^ECO:\|^Report:\|^Saved
 
