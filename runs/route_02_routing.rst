@@ -56,7 +56,23 @@ draw the same count, so the cause follows the RAM's x position. Removing the
 4,228 grid vias within 1.5 um of every RAM pin edge from a copy of the global
 checkpoint changed nothing (4,135 violations), so the grid's via stacks are
 not the cause. The x positions come from the floorplan's packing of the RAM
-pairs from the west strip and sit on different offsets to the M4 and M5 tracks.
+pairs from the west strip and sit on different offsets to the M5 tracks (x =
+0.012 + 0.048 k um). At bank 5 the router drops each pin's via on the M5 track
+at x = 91.932, the pin's inner edge, and the via's M4 patch reaches 0.06 um into
+the RAM, onto the supply stripes that start 0.048 um in. By the pin edge's x
+position modulo 0.048 um:
+
+==================  =====================  ==========================
+Orientation         Clean (under 25)       300 to 470 markers
+==================  =====================  ==========================
+R0, pins at west    0.012 0.018 0.024      0.000 0.006 0.036
+                    0.030 0.042
+MY, pins at east    0.002 0.008 0.026      0.014 0.020
+                    0.032 0.038 0.044
+==================  =====================  ==========================
+
+Placing every RAM so that its pin edge falls on a clean offset should cure the
+3,516 markers; that was not tried here, since the floorplan is its own stage.
 The M8 markers are spacing faults of the supply grid alone.
 
 The double-width rule on the clock trunk was written as taper throughout,
