@@ -80,8 +80,8 @@ check: check-floorplan
 
 # Continuous integration
 ci:
-	@echo "CI: sign-off lock, design and bench"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	@echo "CI: sign-off lock, design, bench, coverage and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	@echo "CI: flow through placement"
 	$(MAKE) synth floorplan pdn scan place early check model-check controller-sim
 	@echo "CI: passed"
