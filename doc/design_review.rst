@@ -2,44 +2,51 @@ Erinite-MRC design review
 =========================
 
 The table lists each fault that the design reviews showed with a concrete
-case, the fix now in *Erinite-MRC specification* and the test or run that
-covers it. Rows R1 to R13 come from the review of the first plan, and rows
-S1 to S6 from the review of the plan with those fixes.
+case, the fix as it is built and the test or run that covers it. Rows R1 to
+R13 come from the review of the first plan, and rows S1 to S6 from the
+review of the plan with those fixes. A row is fixed when its fix is in the
+RTL, the constraints or the flow, and open otherwise, with the reason. The
+fixes are described in *Erinite-MRC specification*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 9 31 18
+   :widths: 5 29 8 30 16 12
 
    * - Row
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
+     - Status
    * - R1
      - Pixels n - 3 to n have contexts 5, 9, 17, 5. The RAM write of n - 3
        lands on the edge that reads n, the bypasses compare only with
        n - 2 and n - 1, and pixel n is coded with stale statistics.
      - serious
-     - A bypass in R from the write register, context compares made in C,
-       and a RAM model that returns the old word on a same-address
-       collision.
-     - patterns
+     - The statistics RAM is written from U's output register, and bypasses
+       cover pixels n - 1 to n - 3 with context compares made in C. The RAM
+       model returns the old word on a same-address collision.
+     - patterns, lane unit bench (``tb/unit/lane_tb.sv``)
+     - fixed
    * - R2
      - Tile A ends in context 0 and tile B starts in context 0 in the next
        cycle. The bypass keys on context alone, so B's first pixel takes A's
        final statistics.
      - serious
-     - The next tile is taken once word 31 is fetched, each bypass compare
-       includes the tile parity, and two valid vectors are used in turn and
-       cleared at dispatch.
-     - back_to_back
+     - The next tile is taken once the request for word 31 is granted. One
+       seen bit per RAM word is cleared when stage C first holds the new
+       tile's parity, and the parity is part of every bypass compare and
+       of every seen-bit write.
+     - workload, lane unit bench
+     - fixed
    * - R3
      - A noise tile at 8 bits per pixel with two chunk entries. Seven pixels
        at ``LIMIT`` = 32 need 224 bits of credit, so F stops four pixels
        after every chunk until the merger takes it.
      - serious
-     - Three chunk entries for the steady state.
+     - Four chunk entries (see S3).
      - noise, workload
+     - fixed
    * - R4
      - The eight tiles of a group fill on one beat and one header leaves per
        cycle, so the last of them leaves about 13 cycles after its last
@@ -48,20 +55,25 @@ S1 to S6 from the review of the plan with those fixes.
      - None in the design. The 10-cycle limit is defined without
        contention (no other tile pending, a lane free, the east port idle).
      - latency
+     - fixed
    * - R5
      - At 6 lanes a lane codes 11 of 61 tiles per round, 1.997 us of
        2.048 us, which leaves about 7 cycles per tile for all overhead.
      - minor
-     - LANES is never set below 7.
-     - first synthesis cell count record in runs/
+     - LANES is set to 7 and never below.
+     - run synth_01
+     - fixed
    * - R6
      - In capture both fast clocks run, so the FIFO pointers and data words
        are still crossings. A full false path or clock group removes their
        bound, and the reset crossings had none.
      - serious
-     - Every crossing, resets included, has a maximum delay that ignores
-       clock latency, with hold cut, in every mode, with a written reason.
-     - signoff --early in all three modes
+     - The FIFO's write pointer and data words, both reset pins,
+       ``test_capture_sel`` and ``scan_in`` outside shift each have a
+       maximum delay that ignores clock latency, with hold cut and a
+       written reason, in every mode in which they cross.
+     - ``make early`` in all three modes
+     - fixed
    * - R7
      - ``code_ready`` stays low while the lanes hold one round, then the
        east port is slow. One entry per round joins a 16-entry queue of
@@ -69,7 +81,8 @@ S1 to S6 from the review of the plan with those fixes.
        released again.
      - serious
      - A 128-bit pending vector with a round-robin pick.
-     - ready_low
+     - stall, tile unit bench (``tb/unit/ingress_tiles_tb.sv``)
+     - fixed
    * - R8
      - Beamlet 0 drops a tile and stays on slot A while beamlet 1 moves to
        slot B. Two rounds later they fill different halves on one beat, one
@@ -77,16 +90,18 @@ S1 to S6 from the review of the plan with those fixes.
      - serious
      - The ping/pong bit belongs to the group and toggles at every tile
        start, dropped or not.
-     - forced_drop
+     - drop, tile unit bench
+     - fixed
    * - R9
      - Both FIFO pointers are at 5 (Gray 0111) when ``rst_in_n`` falls. The
        write pointer jumps to 0000, the core's synchronizer can see 13
        entries or 1, and stale beats are popped.
      - serious
      - Pointers are cleared only while both domains are in reset. A reset
-       of one side stops writes and lets the read side step up to the write
-       pointer.
+       of one side stops writes and sets the read pointer to the
+       synchronized write pointer.
      - reset_in, reset_core
+     - fixed
    * - R10
      - A frame-start beat arrives in the two cycles in which the synchronizer
        still holds the ingress in reset. It is lost, and the new frame's
@@ -96,38 +111,44 @@ S1 to S6 from the review of the plan with those fixes.
        beat, configuration beats pass, and the two-cycle release is
        specified.
      - reset_in, reset_core
+     - fixed
    * - R11
      - clk_core in func and capture adds up to 380 to 420 ps at the slow
        corner (trunk 45, controller 80 to 100, tree 255 to 275, then the 5%
        derate), and the clk_in domain in shift to about 400 ps because
        clk_scan crosses 216 um to the west controller.
      - serious
-     - An insertion budget per domain and mode, LVT or SLVT controllers and
-       clock buffers, and clk_scan moved between the controllers if shift
-       misses.
-     - the skew and insertion script on the first clock tree, every mode
+     - An insertion budget per domain and mode, LVT and SLVT clock buffers,
+       the clk_core controller at the die centre and trees built from the
+       pins. clk_scan stays beside clk_core, because shift met its budget.
+     - the skew and insertion script on the clock tree (run route_01)
+     - open, met only on placement estimates and a sample of flops, routed
+       tree not yet measured
    * - R12
      - The read crossbar, 32 x 12 x 64 AND terms with two register stages,
        needs about 16,000 cells and 2,800 flops, not 9,000 cells, which
        raises 12 lanes to about 90,000 cells.
      - minor
-     - Estimate raised, LANES may come down, and the statistics RAM rows
-       allow an odd count.
-     - first synthesis cell count record in runs/
+     - The first synthesis gave 182,865 cells at 12 lanes, LANES was set to
+       7, and the statistics RAM rows allow an odd count.
+     - run synth_01
+     - fixed
    * - R13
      - clk_in holds about 760 flops and clk_core about 22,600, so one clk_in
        chain cannot match the length of fifteen clk_core chains.
      - minor
      - Chains are balanced within each domain.
      - scan shift simulation
+     - fixed
    * - S1
      - The east port stalls while lane 0 holds the unsent header of tile A.
        Lane 0 fetches word 31 of A and counts as free, so tile B is
        dispatched to it and overwrites A's header.
      - serious
-     - A lane is free only when it has fetched word 31 and its tile's header
-       has entered the output buffer.
-     - ready_low
+     - A lane is free only when its request for word 31 has been granted
+       and its tile's header has entered the output buffer.
+     - stall, random_ready, saturate
+     - fixed
    * - S2
      - Slot 6 is released when its lane reads word 31, while chunks of the
        tile are still in the lane. The next tile of beamlet 3 refills slot 6
@@ -136,40 +157,50 @@ S1 to S6 from the review of the plan with those fixes.
      - serious
      - A slot is released when its tile's last chunk enters the output
        buffer.
-     - ready_low
+     - stall, random_ready
+     - fixed
    * - S3
      - At a tile boundary the last pixel flushes a partial chunk that holds
        only a few bits but takes a whole entry. The bit credit did not count
        it, so the next tile's pixels can overrun the chunk entries.
      - serious
-     - While a tile's last pixel is in flight the credit holds back one more
-       entry, and a fourth entry keeps the lane at full rate.
-     - noise
+     - Four chunk entries. F issues only while the entries in use, a chunk
+       entering, one entry for a tile end in flight and the one or two
+       chunks that the unpacked pixels can complete add up to four or less.
+     - noise, lane unit bench
+     - fixed
    * - S4
      - The at-speed pulses start as soon as the synchronized ``scan_en``
        falls, before ``scan_en`` has reached every scan flop. A
        ``test_capture_sel`` that changes together with ``scan_en`` can also
        make both controllers pulse.
      - serious
-     - Each controller waits at least one clk_scan period (16 of its own
-       cycles) before it reads ``test_capture_sel`` and pulses, and the test
+     - Each controller waits 16 of its own cycles, at least one clk_scan
+       period, before it reads ``test_capture_sel`` and pulses, and the test
        controller keeps both pins stable until the pulses end.
-     - controller simulation
+     - controller simulation (``make controller-sim``)
+     - fixed
    * - S5
      - A configuration beat that changes ``ORIGIN[3]`` or ``LIMIT`` arrives
        while beamlet 3's tile is pending. The header and the code of that
        tile take the new values.
      - serious
-     - x, y and the drop count are recorded per slot, and the sequence,
-       ``LIMIT`` and ``RESET`` per group and ping/pong half, at the tile's
-       first beat.
-     - config_midstream
+     - Each slot keeps a 68-bit record (x, y, drop count, sequence,
+       ``LIMIT``, ``RESET``) from its tile's first beat, written through a
+       clock gate per slot. A record per group would be overwritten while
+       an older tile of one beamlet still waits.
+     - config_midstream, random_ready, tile unit bench
+     - fixed
    * - S6
-     - In the pipeline as built, the read of pixel n is taken on the edge
-       that writes pixel n - 4. With contexts repeating at distance 4, the
-       bypasses of n - 1 to n - 3 miss it and pixel n takes stale
-       statistics.
+     - With a write register one edge after U's output register, the read
+       of pixel n is taken on the edge that writes pixel n - 4. With
+       contexts repeating at distance 4, the bypasses of n - 1 to n - 3
+       miss it and pixel n takes stale statistics.
      - serious
-     - A bypass of every update still in flight (n - 1 to n - 4) for the
-       pipeline as built.
-     - patterns, with contexts repeating at distances 1 to 5
+     - The RAM is written from U's output register, so a read misses only
+       pixels n - 1 to n - 3, and the bypasses cover those three.
+     - patterns, with contexts repeating at distances 1 to 5, lane unit
+       bench
+     - fixed, but relies on the RAM keeping the unwritten half of a word
+       at a same-edge read and write (*Erinite-MRC specification*, section
+       *Statistics loop*)

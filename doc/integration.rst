@@ -1,11 +1,12 @@
 Erinite-MRC integration
 =======================
 
-Erinite-MRC is a flat hard block in ASAP7. It takes the pixel bus of one
-61-beamlet detector group on its west edge and sends coded tiles east on a
-valid/ready stream. The image computer holds eight of them, one per group.
-Port functions, formats and registers are given in *Erinite-MRC interface*,
-and the design in *Erinite-MRC specification*.
+Erinite-MRC is a flat hard block in ASAP7, 319.68 x 159.84 um. It takes the
+pixel bus of one 61-beamlet detector group on its west edge and sends coded
+tiles east on a valid/ready stream. The image computer holds eight of them,
+one per group. Port functions, formats and registers are given in
+*Erinite-MRC interface*, and the design in *Erinite-MRC specification*. The
+block is not yet signed off, and the figures below say which results exist.
 
 Connections
 -----------
@@ -34,10 +35,12 @@ Connections
      - test controller
 
 The west and east pins lie on M4 in the middle half of their edge, and the
-south pins on M5. ``clk_core`` enters at the middle of the south edge with
-``clk_scan``, ``rst_core_n`` and the test controls beside it, and each
-chain's ``scan_in`` and ``scan_out`` pins lie under the strip of the block
-that holds the chain. The pin order file gives every position.
+south pins on M5. ``clk_core`` enters at the middle of the south edge, with
+``rst_core_n`` 3 um west of it and ``clk_scan``, ``test_mode``, ``scan_en``
+and ``test_capture_sel`` at steps of 3 um east. The south edge is divided
+into 16 strips, and each chain's ``scan_in`` and ``scan_out`` pins lie in
+the strip of the block that holds the chain. The DEF of the final layout
+gives every position.
 
 Clocks
 ------
@@ -59,8 +62,10 @@ the reset synchronizers resets on the clock.
 
 The code stream is timed against the mean arrival of ``clk_core`` at the
 block's registers. Balance your ``clk_core`` tree to the receiver against
-the block's insertion delay, which the Liberty view gives. The
-specification's limit is 380 ps, and the figure is to be measured.
+the block's insertion delay, whose limit is the specification's 380 ps. On
+placement estimates the clk_core flops see 327 to 363 ps (run route_01).
+The routed figure, and the Liberty view that will carry it, are not yet
+available.
 
 Timing at the ports
 -------------------
@@ -88,13 +93,15 @@ checked at the fast corner.
      - mean ``clk_core`` arrival
      - may arrive up to 320 ps after the edge, which leaves the block
        709 - 320 - 21 = 368 ps to its register enables
-   * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``,
-       ``test_capture_sel``
+   * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
      - mean ``clk_scan`` arrival
      - 5 ns in each direction, half the shift period
+   * - ``test_capture_sel``
+     - none
+     - synchronized inside, bounded to one core period
    * - ``rst_in_n``, ``rst_core_n``
      - none
-     - asynchronous, with no timing needed at the pin
+     - asynchronous, bounded to one core period inside
 
 Every input is characterized with a ``BUFx4_ASAP7_75t_R`` driver. The code
 stream outputs are characterized into 10 fF and the other outputs into 4 fF.
@@ -104,13 +111,14 @@ block's Liberty view.
 The pixel bus is captured in registers beside the west pins. Because the bus
 is timed against ``clk_in`` at the pin, the block's hold repair covers its
 clock insertion to those registers, and you need not add delay on the bus.
+Slack at the ports on the routed layout is not yet measured.
 
 Resets
 ------
 
 Each reset pin is active low and may be asserted at any time, without a
-clock. A domain is released on its own clock: if R1 is the first rising edge
-at which the pin is seen high, the domain runs from edge R1 + 2.
+clock. A domain is released on its own clock. If R1 is the first rising
+edge at which the pin is seen high, the domain runs from edge R1 + 2.
 
 * Hold each reset low for at least four cycles of both clocks, with both
   clocks running.
@@ -130,10 +138,11 @@ interface*, section *Resets*.
 Test
 ----
 
-The block has 16 scan chains. Each lies in one clock domain, and one of them
-holds the ``clk_in`` flops. The chain that each ``scan_in`` bit feeds and
-the chain lengths are given by the stitching report of the hand-off, and are
-to be measured. ``scan_out`` is 0 unless ``scan_en`` is 1.
+The block has 16 scan chains. Chain 0 holds the ``clk_in`` flops and chains
+1 to 15 the ``clk_core`` flops. Each flop inverts the shifted data.
+``scan_out`` is 0 unless ``scan_en`` is 1. The placement behind run route_01
+stitched 675 flops into chain 0 and 2,041 or 2,042 into each of the others.
+The lengths of the hand-off layout come from its chain report.
 
 =========  ===============  ============  ====================================================
 Mode       ``test_mode``    ``scan_en``   ``test_capture_sel``
@@ -148,54 +157,73 @@ Your test controller must keep to these rules for each capture:
 1. Set ``test_capture_sel`` before ``scan_en`` falls.
 2. Lower ``scan_en``. Each controller waits 16 of its own cycles after it
    sees the fall, then gives two pulses in the selected domain only.
-3. Keep ``scan_en`` low and ``test_capture_sel`` stable until the pulses have
-   ended. They end within about 22 cycles of the selected clock (22 ns for
-   ``clk_in``), so wait at least three ``clk_scan`` periods (30 ns) before
-   ``scan_en`` rises again.
+3. Keep ``scan_en`` low and ``test_capture_sel`` stable until the pulses
+   have ended, within the time that *Erinite-MRC interface*, section *Test
+   modes*, gives. That is less than three ``clk_scan`` periods, so wait at
+   least 30 ns before ``scan_en`` rises again.
 
 Hand-off views
 --------------
 
-The Makefile builds each view from a clean checkout under ``build/``.
+The Makefile builds the layout from a clean checkout under ``build/``.
+Not every view is built yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 52 30
 
    * - View
      - Contents
+     - State
    * - GDS
-     - the routed block with the RAMs merged in
+     - the final layout streamed with the kit's cell layouts, the RAMs left
+       as empty cells for you to merge
+     - ``make gds``
+   * - Netlist
+     - the final netlist, with scan chains and hold repair
+     - written by ``make final``
+   * - DEF
+     - the final placement and routing, with every pin position
+     - written by ``make final``
+   * - SDC
+     - one file per mode (func, shift, capture) in ``constraints/``
+     - in the repository
    * - LEF
      - outline, signal pins on M4 and M5, supply pins on M9 and
        obstructions
+     - not yet built
    * - Liberty
      - a timing view for the slow and for the fast corner, made from the
        routed block
-   * - Netlist
-     - the final netlist, with scan chains and hold repair
+     - not yet built
    * - SPEF
      - parasitics extracted from the routed block
-   * - SDC
-     - one file per mode (func, shift, capture)
-   * - Pin order
-     - every pin with its edge, layer and position
+     - not yet built
    * - Timing summaries
      - setup and hold slack per mode and corner
+     - not yet built on the routed layout
+
+The routed layout is not yet clean. Detailed routing left 4,034 violations
+(run route_03), most of them at the M4 pin edges of six RAMs, and extraction
+refused the layout for its shorts. The netlist, DEF and GDS of the final
+stage therefore carry those faults until the RAM positions and the grid are
+corrected.
 
 Power
 -----
 
-The supply pins are the block's M9 straps, which run to its boundary.
-Connect your VDD and VSS to them. Inside, the grid uses M8 and M9 straps
-with via stacks down to the M1 and M2 rails and to the RAMs' M4 power pins.
-No signal is routed above M7.
+The supply pins are the block's M9 straps, 1.0 um wide at a pitch of 7.2 um
+with VDD and VSS in turn, which run to its boundary. Connect your VDD and
+VSS to them. Inside, the grid uses thin M8 straps and via stacks down to the
+M1 and M2 rails and to the RAMs' M4 power pins. No signal is routed above
+M7.
 
-The block's static IR drop stays within the specification's limit of 3% of
-the supply on each rail, measured from its M9 pins, with each RAM taken at 2
-mW. Drops in a hierarchy add, so this 3% is the block's share. The drop of
-your grid down to the block's M9 pins must fit in what the chip keeps for
-itself. The block's power on the workload is to be measured.
+The block's static IR drop must stay within the specification's limit of 3%
+of the supply on each rail, measured from its M9 pins, with each RAM taken
+at 2 mW. Drops in a hierarchy add, so this 3% is the block's share. The drop
+of your grid down to the block's M9 pins must fit in what the chip keeps for
+itself. The block's IR drop and its power on the workload are not yet
+measured.
 
 Estimates
 ---------
@@ -206,8 +234,21 @@ into and out of the RAMs, the Liberty arcs that pass through them, hold
 repair at the RAM inputs, the 2 mW per RAM and the IR drop that follows.
 Timing takes a 10% derate on the macro to cover part of this.
 
-These figures are to be measured and are not yet available: clock insertion
-and skew per domain and mode, slack per mode and corner, cell count and area
-after synthesis and routing, the block's power, its IR drop, the scan chain
-lengths and the coded rate on the workload. The table of runs in ``runs/``
-lists them as runs complete.
+These results exist, with the run that gave them:
+
+==========================================  ======================================  ===========================
+Result                                      Figure                                  Run
+==========================================  ======================================  ===========================
+Synthesized cells and registers             94,971 cells, 29,993 registers          synthesis at commit c75cbf0
+Cells after the final stage                 123,161, 20,818 um2 without fill        route_04
+Utilization after placement                 61.9%                                   placement behind route_01
+Clock insertion, clk_core flops             327 to 363 ps, on placement estimates   route_01
+Setup and hold, func clk_core               +12.1 ps and +5.0 ps, on placement      route_04
+                                            estimates
+Coded rate                                  9.87 Gpixel/s                           workload run of the
+                                                                                    testbench
+==========================================  ======================================  ===========================
+
+These figures are not yet measured: slack per mode and corner on the routed
+layout, clock insertion and skew on the routed layout, the block's power,
+its IR drop and the SLVT share of the final netlist.

@@ -7,15 +7,16 @@ sorts each beamlet's pixels into 16x16 tiles, codes each full tile without
 loss (median-edge prediction, 256 contexts with bias correction and
 length-limited Golomb-Rice codes) and sends it east as a header beat
 followed by 128-bit code chunks. The block is one flat level named
-``erinite`` in ASAP7, with a 1.41 GHz core clock. What you see at the ports,
-the beat and header formats, the registers and the coding steps are given in
-*Erinite-MRC interface* and are not repeated here.
+``erinite`` in ASAP7, with a 1.41 GHz core clock and seven compressor
+lanes. What you see at the ports, the beat and header formats, the
+registers and the coding steps are given in *Erinite-MRC interface* and are
+not repeated here.
 
 Data flow
 ---------
 
 Pixels enter on the west edge and code leaves on the east edge. The units
-are placed along that line in the order of the table.
+are listed in the order in which a pixel passes them.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ are placed along that line in the order of the table.
    * - Input capture, FIFO write side
      - clk_in
      - registers each beat at the pins and writes it into the FIFO
-     - FIFO of 8 beats in flops
+     - FIFO of 8 entries of 74 bits in flops
    * - FIFO read side
      - clk_core
      - synchronizes the Gray write pointer and pops one beat per cycle at most
@@ -36,33 +37,35 @@ are placed along that line in the order of the table.
    * - Configuration
      - clk_core
      - decodes configuration beats in stream order
-     - beamlet enable, scan pitch, coder limits, 61 origins
+     - beamlet enable, scan pitch, coder limits, 61 origins of 32 bits
    * - Address generator
      - clk_core
-     - gives each pixel its slot, bank, address and byte lane
+     - gives each pixel its slot, word and byte lane, and decides which
+       tiles are taken or dropped
      - per-group position, ping/pong bit, tile index, column and row,
        per-beamlet drop count
    * - Scatter
      - clk_core
      - writes the eight pixels of a beat as masked bytes into eight banks
-     -
+     - two register stages
    * - Tile banks
      - clk_core
-     - hold the 128 slots
+     - hold the slots
      - 32 RAMs of 128 x 64
-   * - Tracker
+   * - Tracker and dispatcher
      - clk_core
-     - counts pixels per slot, keeps the tile records, marks full tiles
-       pending, dispatches them and releases slots
-     - 122 counters of 9 bits, pending bits, 122 slot records, 16 group records
+     - count pixels per slot, keep the tile records, mark full tiles
+       pending, dispatch them and release slots
+     - 122 counters of 9 bits, pending and coding bits, 122 records of 68 bits
    * - Read crossbar
      - clk_core
      - arbitrates each bank among the lanes and returns the words
-     -
-   * - Compressor lanes (LANES)
+     - request, grant and return registers
+   * - Compressor lanes (LANES = 7)
      - clk_core
      - each codes one pixel per cycle
-     - one statistics RAM of 128 x 64 and two 256-bit valid vectors per lane
+     - per lane one statistics RAM of 128 x 64, 128 seen bits, three
+       fetched words and four chunk entries
    * - Merger
      - clk_core
      - sends pending headers, then chunks round-robin over the lanes
@@ -72,8 +75,9 @@ are placed along that line in the order of the table.
      - pass the functional clock, clk_scan in shift, or two pulses in capture
      -
 
-LANES is the sizing parameter. Its range is 7 to 16 (see `Throughput`_), and
-the block holds 32 + LANES RAMs.
+LANES is the sizing parameter of the top. Its range is 7 to 16 (see
+`Throughput`_), it is set to 7 (see `Size and area`_), and the block holds
+32 + LANES RAMs, which is 39.
 
 Beats, beamlets and slots
 -------------------------
@@ -90,7 +94,8 @@ while its other slot is pending or being coded. The rules for frame start,
 beamlet enable and dropped tiles are in *Erinite-MRC interface*, section
 *Pixel order and tiles*.
 
-The FIFO needs no flow control. A written beat is visible to the read side
+The FIFO keeps header bits 15, 14 and 7:0 and the 64 data bits of each
+beat. It needs no flow control. A written beat is visible to the read side
 after one clk_in cycle and at most three core cycles (2.1 ns), and the read
 side pops one beat per core cycle, faster than beats arrive. At most four
 beats are therefore in the FIFO, and eight entries hold twice that.
@@ -109,72 +114,120 @@ so a beat cannot meet a conflict and the scatter needs no arbiter. A lane
 reads its tile's words in order, which steps through the banks one at a time
 and spreads the lanes over the banks.
 
-The scatter writes the pixel byte on all eight byte lanes of the write data
-and sets one byte lane of the mask. Each bank input then has few distinct
-nets, which keeps hold repair small (see `Memories`_). A bank is not read
-and written at one address in the same cycle, because a slot being coded is
-not written.
+The scatter has one register stage beside the address generator and one
+beside each bank. It writes the pixel byte on all eight byte lanes of the
+write data and sets one byte lane of the mask. Each bank input then has few
+distinct nets, which keeps hold repair small (see `Memories`_). The
+bank-side stage holds the inverse of each bank input, because the only flop
+in use drives QN alone, and QN then meets the bank pins with no inverter. A
+bank is not read and written at one address in the same cycle, because a
+slot being coded is not written.
 
 Tracker and dispatch
 --------------------
 
-Each counter belongs to one slot. A beat increments up to eight counters,
-all in one group and one half, so the increment decode is a group compare
-and the group's ping/pong bit. The eight slots of a group fill on the same
-beat. A counter that reaches 256 sets its slot's bit in a 128-bit pending
-vector, which cannot overflow because it has one bit per slot. Positions 61
-to 63 carry no beamlet, so their six slots are unused and are not built.
+Only slots 0 to 121 are built, because positions 61 to 63 carry no
+beamlet. Each slot has a pixel counter, a pending bit and a coding bit. A
+beat increments up to eight counters, all in one group and one half, so the
+increment decode is a group compare and the group's ping/pong bit. The
+eight slots of a group fill on the same beat. A counter that reaches 256
+sets its slot's pending bit, and a slot is held from then until its release.
 
-At a tile's first beat the tracker stores the tile record. The per-slot part
-is x, y and the beamlet's drop count. The per-group part, kept for each
-group and ping/pong half, is the sequence number, ``LIMIT`` and ``RESET``. A
-configuration beat that arrives later changes none of them, so a pending or
-running tile is coded with the values in force at its first beat.
+Each slot keeps its own tile record of 68 bits: x, y, the drop count, the
+sequence number, ``LIMIT`` and ``RESET``, all as they stood at the tile's
+first beat. A record shared by the eight slots of a group half would not
+work. When beamlet b's tile is still pending and its group starts another
+tile in the same half, b drops the new tile but the other beamlets take
+theirs, and a shared record would give b's waiting tile the newer sequence
+and coder limits.
+
+The record is staged one edge after the tile's first beat and written
+through a clock gate per slot. The gate's enable comes straight from
+a flop, which holds the inverse so that its QN drives the enable pin. A slot
+is not read until 255 beats later, so the extra edge costs nothing. The
+configuration's 61 origin registers are written in the same way, one edge
+after their beat, each through its own gate. The address generator selects
+the origins one edge late as well, so a pixel beat right behind an origin
+write still sees the new value. That gives 183 functional clock gates in
+clk_core:
+
+=====================  =====  ===============
+Registers              Gates  Flops per gate
+=====================  =====  ===============
+Tile records           122    68
+Origins                61     32
+=====================  =====  ===============
+
+Each gate is an ``ICGx1`` cell behind the ``clock_gate`` wrapper, with its
+test enable on ``scan_en`` so that it passes clk_scan in shift.
 
 Dispatch picks one pending slot per cycle, round-robin over the 128 bits,
 and sends it with its record to the lowest-numbered free lane. A lane is
 free when both of these hold:
 
-* it has fetched word 31 of its current tile, or it is idle,
+* its request for word 31 of its current tile has been granted, or it is
+  idle,
 * the header of its current tile has entered the output buffer.
 
 The second condition keeps a stalled east port from letting a new tile
-overwrite a header that has not been sent. A slot is released when its
-tile's last chunk enters the output buffer, not when its lane has read it.
-This keeps the slot's tag from being reused while chunks of the old tile are
-still waiting in a lane.
+overwrite a header that has not been sent. The dispatcher takes the lanes'
+free bits through a register and masks the lanes of its last two dispatches.
 
-The bank write of a tile's last pixel lands within the two scatter stages,
-which run alongside the count and full detect. The first read of that tile
-must pass dispatch and the crossbar's request register before it reaches a
-bank, and word 31 is read last, so a lane cannot read a word before it is
-written.
+A slot is released when its tile's last chunk enters the output buffer, not
+when its lane has read it. This keeps the slot's tag from being reused while
+chunks of the old tile are still waiting in a lane.
+
+The last pixel of a tile is written to its bank four cycles after it leaves
+the FIFO. The first read of the tile reaches a bank at the earliest ten
+cycles after that pixel left the FIFO, and word 31 is read last, so a lane
+cannot read a word before it is written.
 
 Latency budget
 --------------
 
 *Erinite-MRC interface* (section *Latency and rate*) allows 10 core cycles
 from the cycle in which a tile's last pixel beat leaves the FIFO to the
-cycle in which its header is valid east. Six are planned.
+cycle in which its header is valid east. The design takes eight.
 
 ========================================  ======
 Stage                                     Cycles
 ========================================  ======
 Address generator                         1
-Scatter decode and count                  1
-Full detect, pending bit set              1
-Dispatch                                  1
-Lane header and merger pick               1
-Output register                           1
-Planned total                             6
-Left for distance stages                  4
+Pixel count reaches 256                   1
+Pending bit set                           1
+Round-robin pick                          1
+Dispatch to the lane                      1
+Lane header register                      1
+Merger pick                               1
+Output buffer                             1
+Total                                     8
 ========================================  ======
 
 The limit holds without contention, which means that no other tile is
 pending, a lane is free and the east port is idle. The eight tiles of one
 group fill on the same beat and one header leaves per cycle, so the k-th of
-them (k from 0 to 7) leaves about k cycles after the first. The latency test
-therefore enables a single beamlet.
+them (k from 0 to 7) leaves about k cycles after the first. The latency run
+of the testbench therefore enables a single beamlet.
+
+Read crossbar
+-------------
+
+The crossbar registers each lane's request (bank and address) beside the
+banks before it arbitrates. Each bank has a round-robin arbiter over the
+lanes, whose priority moves past a grant one cycle late to keep the update
+off the request path. The grant is registered and passed to the lane a cycle
+later, so without contention ``fetch_grant`` comes three cycles after the
+lane raises ``fetch_valid``.
+
+A granted bank reads its address on two consecutive cycles. The first read
+gives the low 32 bits of the word and the second the high 32 bits, and the
+halves travel to the lane over a 32-bit AND-OR select, which halves the
+return wiring. The lane's word is assembled beside the lane, and
+``word_valid`` comes four cycles after the grant. A bank takes no new
+request in the cycle after a grant, and a lane takes none in the two cycles
+after its grant, until its next request has passed the request register. A
+lane therefore gets at most one word every four cycles, twice the rate at
+which it uses them.
 
 Compressor lane
 ---------------
@@ -184,86 +237,115 @@ Each lane codes one pixel per core cycle through the stages below.
 =====  ====================================================================
 Stage  Work
 =====  ====================================================================
-F      pixel and neighbours a, b, c, d from the fetched words and a
-       16-pixel previous-row buffer, credit check
-C      gradients, context q, median-edge prediction, statistics RAM read
-       of word q / 2, context compares against the pixels in flight
-R      RAM data, half selected by q mod 2, bypass of the older in-flight
-       updates, initial values where the context's valid bit is clear
-U      bypass from the previous pixel, corrected prediction, error and its
-       modulo reduction, update of A, B, C, N with halving
+F      pixel and neighbours a, b, c, d from three buffered words and a
+       17-pixel history, credit check
+C      gradients, context q, median-edge prediction, pixel difference,
+       statistics RAM read of word q / 2 and its seen bit, context compares
+       against pixels n - 1 to n - 3
+R      RAM data, half selected by q mod 2, initial values where the seen bit
+       is clear, bypass of pixels n - 2 and n - 3
+U      bypass of pixel n - 1 at the stage input, corrected prediction, error
+       and its modulo reduction, update of A, B, C, N with halving
 K, P   Golomb parameter from the A and N before the update, mapped error,
        code word of up to ``LIMIT`` bits
-B      bit packer into 128-bit chunks, chunk entries
+B      bit packer into 128-bit chunks, four chunk entries
 =====  ====================================================================
+
+The lane requests a word only when its buffer has room for it. A word
+requested in the cycle in which F finishes a word arrives about eight
+cycles later (grant after three cycles, word four cycles after that). Three buffered words leave two
+words, or 16 pixels, to cover that wait and any bank contention, and the
+next tile's first word is requested two words before the current tile ends.
 
 Statistics loop
 ~~~~~~~~~~~~~~~
 
-Stage U is the only one-cycle loop in the lane. Its output register feeds
-the next pixel's U input when the two pixels have the same context, and
-nothing else may enter that loop. The context compares are made in C and
-registered, so only the final select sits in the loop.
+Stage U is the only one-cycle loop in the lane. The next pixel's statistics
+are selected at U's input, from U's own result when the two pixels have the
+same context, so the loop ends in one 2:1 select. The context compares are
+made in C and registered, and U also prepares the next pixel's error for
+C - 1, C and C + 1, so the loop holds only compares, three-operand sums and
+the final selects.
 
-The U output register loads a write register, and the write register writes
-the RAM at the next edge. The read address of pixel n is taken at the end of
-its C cycle, and the write of pixel n - 4 is made at that same edge, so the
-RAM data of pixel n can miss the updates of pixels n - 1 to n - 4. The
-bypasses therefore cover every update still in flight:
+The statistics RAM is written from U's output register. The read address of
+pixel n is taken at the end of its C cycle, and the write of pixel n - 3 is
+made at that same edge, so the RAM data of pixel n can miss the updates of
+pixels n - 1 to n - 3. The bypasses cover every update still in flight:
 
-=========  ====================================  =====
-Pixel      Where its update is taken from        Stage
-=========  ====================================  =====
-n - 1      U output register (the loop)          U
-n - 2      U output register                     R
-n - 3      write register                        R
-n - 4      register holding the last RAM write   R
-=========  ====================================  =====
+=========  =============================================  =====
+Pixel      Where its update is taken from                 Stage
+=========  =============================================  =====
+n - 1      U result, selected at U's input (the loop)     U
+n - 2      U output register                              R
+n - 3      register that keeps the last written update    R
+=========  =============================================  =====
 
-The nearest matching pixel wins. The lane does not rely on the RAM's
-behaviour for a read and a write of one address at one edge, and the RAM
-model returns the old word there. If you add or remove a register between C
+The nearest matching pixel wins. If you add or remove a register between C
 and the RAM write, the distances above change and the bypass list must be
-recounted. The patterns test uses contexts that repeat at distances 1 to 5.
+recounted. The patterns run uses contexts that repeat at distances 1 to 5.
+
+When pixel n - 3 wrote the other context of the word that pixel n reads,
+the read and the write meet at one edge. The write mask then covers only
+n - 3's half, so pixel n depends on the RAM returning the unwritten half of
+the word as it was. The RAM model returns the old word there, but the
+macro's typical view does not state what it does (see `Memories`_). On the
+first write of a word in a tile, the write covers both halves, and pixel n
+takes the initial values from its seen bit instead of the RAM data.
 
 Tiles back to back
 ~~~~~~~~~~~~~~~~~~
 
 Two contexts share a 64-bit word, so a context has 32 bits (A 12, B 6, C 8,
 N 6, from the bounds in *Erinite-MRC interface*, section *Coding*). Every
-tile starts from fresh statistics. A lane keeps two 256-bit valid vectors
-and uses them in turn by tile parity. The vector of a new tile is cleared at
-its dispatch, when the tile before the previous one has left the pipeline,
-so no clearing pass through the RAM is needed.
+tile starts from fresh statistics without a clearing pass through the RAM.
+The lane keeps one seen bit per RAM word, 128 in all. The first write to a
+word in a tile writes both halves, the pixel's update in its own half and
+the initial values in the other, and sets the word's seen bit. A later
+write in the same tile finds the bit set and writes its own half alone. A
+read that finds the bit clear takes the initial values for either context.
+The seen bit is looked up in C beside the RAM read, so both miss the same
+writes.
 
-A lane takes its next tile as soon as it has fetched word 31 of the current
-one, so pixels of two tiles are in the pipeline together. Every pixel
-carries its tile's parity bit, and each bypass compare includes it, so the
-statistics of one tile cannot reach the next.
+A lane takes its next tile as soon as its request for word 31 of the
+current one is granted, so pixels of two tiles are in the pipeline together.
+Every pixel carries its tile's parity bit. The seen bits are cleared in the
+cycle in which stage C first holds the new tile's parity. Every pixel of the
+older tile has read its bit by then, and the first pixel of the new tile
+reads 0. The older tile's last writes arrive after the clear, and the parity
+compare keeps them from setting seen bits. Each bypass compare includes the
+parity as well, so the statistics of one tile cannot reach the next.
 
 Chunk credit
 ~~~~~~~~~~~~
 
 Stages C to B do not stall, so the loop sees no stall. F issues a pixel only
-when the chunk entries can take every chunk that the pixels between F and
-the packer can complete. There are seven such pixels at most, and at the
-largest ``LIMIT`` of 32 bits they add up to 224 bits to the chunk being
-filled. That completes one chunk, or two once the chunk being filled holds
-32 bits or more. The last pixel of a tile also flushes a partial chunk,
-which takes a whole entry however few bits it holds. While a tile's last
-pixel is in flight, the credit therefore holds back one more entry. A chunk
-of a new tile stays in its entry until that tile's header has been taken.
+while the chunk entries can take every chunk still to come, which the packer
+counts as the sum of
+
+* the entries in use,
+* a chunk that enters an entry in this cycle,
+* one entry while a tile's last pixel is between F and its last chunk,
+  because the tile end flushes a partial chunk that takes a whole entry,
+* the chunks that the pixels not yet packed can complete, one while fewer
+  than 32 bits wait in the chunk being filled and two from 32 bits on.
+
+F issues when that sum is at most four. At most seven pixels are not yet
+packed, and at the largest ``LIMIT`` of 32 bits they add 224 bits, which
+completes one chunk, or two once the chunk being filled holds 32 bits. A
+chunk of a new tile stays in its entry until that tile's header has been
+taken.
 
 Three entries keep F at full rate in the steady state while one chunk waits
-for the merger. The flush reserve takes a fourth, so the lane has four chunk
-entries and keeps its rate across tile boundaries. The noise test checks it.
+for the merger. The flush reserve takes a fourth, so the lane has four
+chunk entries and keeps its rate across tile boundaries. The noise run
+checks the rate at about 8 code bits per pixel.
 
 Throughput
 ----------
 
 Each lane codes one pixel per cycle, so the block codes LANES x 1.41
-Gpixel/s while every lane is busy. The input peaks at 8 pixels per clk_in
-cycle, or 8 Gpixel/s.
+Gpixel/s while every lane is busy. The input
+peaks at 8 pixels per clk_in cycle, or 8 Gpixel/s.
 
 The margin that matters is per round. A round of 61 tiles takes 2,048 beats
 at 1.0 GHz, or 2.048 us. A tile takes 256 core cycles, or 181.5 ns. Tiles
@@ -281,50 +363,59 @@ LANES   Tiles per lane   Lane time     Slack per tile
 At six lanes the slack of about seven cycles per tile is less than the
 overhead of a tile (dispatch, the header, the last chunk and any wait at the
 east port), and a slot would not be free when its beamlet needs it again.
-LANES is therefore not set below 7.
+LANES is therefore not set below 7. The workload run of the testbench
+measures 9.87 Gpixel/s at seven lanes, and the noise run the same.
 
 Merger and east port
 --------------------
 
-A dispatched tile leaves a pending header in its lane. The merger sends
-pending headers first and then chunks, round-robin over the lanes, and does
-not send a lane's chunk before that tile's header. It reports a slot release
-when a tile's last chunk enters the output buffer. ``code_ready`` drives
-only the register enables of the two-entry skid buffer, which keeps its
-input path short.
+A dispatched tile leaves a pending header in its lane. The merger registers
+its pick. It sends pending headers first and then chunks, each round-robin
+over the lanes, and does not send a lane's chunk before that tile's header.
+The picked beat stays in its lane until the output buffer takes it. The merger reports a slot
+release one cycle after a tile's last chunk enters the output buffer, and
+the tracker registers the release once more because it lies at the far end
+of the block. ``code_ready`` drives only the final select of the two-entry
+skid buffer's registers, which keeps its input path short.
 
 Memories
 --------
 
-All 32 + LANES RAMs are ``fakeregfile_128x64`` (one read and one write port,
-128 words of 64 bits, a write mask per bit), instantiated through one
-wrapper, ``ram_1r1w_128x64``, with both port clocks on clk_core. The macro
-is 8.36 x 33.6 um (281 um2) with all signal pins on its left edge on M4.
+All 39 RAMs are ``fakeregfile_128x64`` (one read and one write port, 128
+words of 64 bits, a write mask per bit), instantiated through one wrapper,
+``ram_1r1w_128x64``, with both port clocks on clk_core. The macro is 8.36 x
+33.6 um (281 um2 in its LEF) with all signal pins on its left edge on M4.
 
 The macro has only a typical timing view. Every figure that rests on it is
 an estimate, and timing takes a 10% derate on it. Its inputs need 50 ps
 setup and 50 ps hold (estimate). The kit's Verilog model has other ports, so
 the project keeps a behavioural model with the LEF's pins. It returns the
-old word for a read and write of one address at one edge.
+old word for a read and write of one address at one edge. The statistics
+RAMs rely on that for the half of the word that is not written (see
+`Statistics loop`_), which the macro's views do not confirm.
 
 Hold into the RAMs is the largest hold job in the block, about five buffers
 on each distinct input net at the fast corner (estimate). Each macro has 144
-input pins, or about 6,300 over the block, but far fewer distinct nets:
+input pins, or 5,616 over the block, but far fewer distinct nets:
 
-=================  ===============================================  =================
+=================  ===============================================  ============
 RAM                Distinct input nets                              Nets per RAM
-=================  ===============================================  =================
-Tile bank          8 data bytes, 8 byte-lane masks, 16 address       32
+=================  ===============================================  ============
+Tile bank          8 data bits, 8 byte-lane masks, 16 address        32
                    and enable
-Statistics RAM     32 data bits (the context on both halves),        50
-                   2 half-word masks, 16 address and enable
-=================  ===============================================  =================
+Statistics RAM     64 data bits, 2 half-word masks, 16 address       82
+                   and enable
+=================  ===============================================  ============
 
-That comes to 32 x 32 + 12 x 50, about 1,600 nets at 12 lanes, or about
-8,000 hold cells instead of 32,000. The sign-off run handles up to about
-110,000 cells on the build machine, so hold repair should prefer delay cells
-over chains of buffers. Keep the replicated data and masks as single nets up
-to each macro to preserve this.
+The statistics RAM's two data halves differ on the first write of a word,
+when one half carries the initial values, so all 64 data bits are distinct
+nets. That comes to 32 x 32 + 7 x 82, about 1,600 nets, or about 8,000 hold
+cells instead of 28,000. The clock tree stage of run route_01 added 2,676
+hold buffers, most of them delay cells, and global routing in run route_02
+added 3,982 more at a 5 ps margin, which is now 2 ps. Sign-off fits the
+build machine up to about 110,000 synthesized cells, so hold repair should
+prefer delay cells over chains of buffers. Keep the replicated data and
+masks as single nets up to each macro to preserve this.
 
 Clocks, modes and resets
 ------------------------
@@ -339,27 +430,30 @@ clk_scan     10.0 ns      south pin, test controller            300 / 8 ps
 ===========  ===========  ===================================  ==============
 
 The three clocks are asynchronous to each other. The constraints create
-clocks only on these three ports and under these names.
+clocks only on these three ports and under these names. In shift, clk_core
+clocks only its controller and takes 30 ps of setup uncertainty.
 
 Clock controllers
 ~~~~~~~~~~~~~~~~~
 
 Each fast clock has a controller (``clock_controller``). It holds one clock
-gate for the fast clock and one for clk_scan, and an OR gate merges their
-outputs. Only one gate is open at a time and a closed gate holds its output
-low, so the merge gives no glitch. In functional mode the controller passes
-the fast clock, in shift it passes clk_scan, and in capture it passes two
-pulses of the fast clock at the functional period and then holds the clock
-low. The clk_scan gate is enabled by ``test_mode`` and ``scan_en`` straight
-from the pins, which are timed on clk_scan. The fast gate is enabled from a
-flop that the controller clocks from the fast clock, after it has
-synchronized ``test_mode``, ``scan_en`` and ``test_capture_sel`` into that
-clock. Both fast clocks must therefore run in all three modes.
+gate for the fast clock and one for clk_scan, and an ``OR2x2`` cell merges
+their outputs. Only one gate is open at a time and a closed gate holds its
+output low, so the merge gives no glitch. In functional mode the controller
+passes the fast clock, in shift it passes clk_scan, and in capture it passes
+two pulses of the fast clock at the functional period and then holds the
+clock low. The clk_scan gate is enabled by ``test_mode`` and ``scan_en``
+straight from the pins, which are timed on clk_scan. The fast gate is
+enabled from a flop that runs on the raw fast clock, after a two-flop
+synchronizer has brought ``test_mode``, ``scan_en`` and
+``test_capture_sel`` into that clock. Both fast clocks must therefore run in
+all three modes. The enable flop resets to 1, so a domain's clock runs
+while its reset is asserted.
 
-The flop that drives the fast gate's enable is clocked ahead of the gate and
-placed next to it. A gate at the root has almost no insertion delay, and an
-enable launched from a leaf would lose most of the period. For the same
-reason, a functional clock gate that drives a large branch takes its enable
+The flop that drives the fast gate's enable is clocked level with the gate
+and is placed next to it. A gate at the root has almost no
+insertion delay, and an enable launched from a leaf would lose most of the
+period. For the same reason, every functional clock gate takes its enable
 straight from a flop.
 
 A capture runs as follows in each controller:
@@ -374,12 +468,10 @@ A capture runs as follows in each controller:
    controller of the selected domain opens its gate for two pulses.
 
 A rising ``scan_en`` or a falling ``test_mode`` during the wait cancels the
-capture.
-
-The test controller must keep ``scan_en`` low and ``test_capture_sel``
-stable until the pulses have ended. Reading the select only after the wait
-keeps a select that changes together with ``scan_en`` from pulsing both
-domains. The two controllers therefore cannot pulse in the same capture.
+capture. Reading the select only after the wait keeps a select that changes
+together with ``scan_en`` from pulsing both domains, so the two controllers
+cannot pulse in the same capture. The test controller's part is given in
+*Erinite-MRC interface*, section *Test modes*.
 
 Modes
 ~~~~~
@@ -392,25 +484,31 @@ shift      1                1             clk_scan through both controllers
 capture    1                0             two pulses of clk_in or of clk_core
 =========  ===============  ============  =============================================
 
+The shift constraints also hold the fast gates' enables at 0, since the
+controllers clear them while the synchronized ``scan_en`` is high.
+
 Crossings
 ~~~~~~~~~
 
 These paths cross between clock domains or start at an asynchronous pin:
 
-* the FIFO's Gray write pointer into clk_core and Gray read pointer into
-  clk_in, each through a two-flop synchronizer,
+* the FIFO's Gray write pointer into clk_core, through a two-flop
+  synchronizer,
 * the FIFO's data words, read in clk_core at least two core cycles after
   the write pointer that announces them has moved,
-* each reset into the other domain, through a reset synchronizer there,
-* ``scan_en`` and ``test_capture_sel`` into each controller.
+* both reset pins into the reset synchronizers of both domains,
+* ``test_capture_sel`` into the synchronizer of each controller,
+* ``scan_in`` into the first flop of each chain, outside shift.
 
-Each crossing keeps a bound in all three modes, a maximum delay of one
-clk_core period (0.709 ns) that ignores clock latency, with hold cut. A full
-false path or clock group would remove the bound, which the sign-off run
-requires. The bound keeps the bits of a Gray pointer within one period of
-each other, and the data words settled before their pointer is seen. In
-capture the written reason adds that the controllers do not pulse in the
-same capture.
+No path runs from clk_core back to clk_in, because the FIFO has no read
+pointer there (see `Resets`_). Each crossing keeps a bound in every mode in
+which it exists, a maximum delay of one clk_core period (0.709 ns) that
+ignores clock latency, with hold cut. A full false path or clock group would
+remove the bound, which sign-off requires. The bound keeps the bits of a
+Gray pointer within one period of each other, and the data words settled
+before their pointer is seen. In capture the written reason adds that the
+controllers do not pulse in the same capture. ``test_mode`` and ``scan_en``
+are timed on clk_scan at half the shift period.
 
 Resets
 ~~~~~~
@@ -425,15 +523,15 @@ the reset synchronizers and the controller flops have asynchronous resets,
 because the ASAP7 scan flops have none. No port accepts a transfer while the
 logic behind it is in reset.
 
-The FIFO pointers are cleared only while both domains are in reset. During a
-reset of one domain alone, the write side stops writing and the read side
-steps its pointer up to the write pointer, which empties the FIFO. A Gray
-pointer thus moves by one step at a time, and the other domain sees no false
-count. What each reset does to the tiles is given in *Erinite-MRC
+The FIFO pointers are cleared only while both domains are in reset. While
+either domain alone is in reset, the write side stops writing and the read
+side sets its pointer to the synchronized write pointer, which empties the
+FIFO. The Gray pointer thus moves by one step at a time, and the core sees
+no false count. What each reset does to the tiles is given in *Erinite-MRC
 interface*, section *Resets*.
 
-Clock tree budget
------------------
+Clock trees
+-----------
 
 Every tree must have at most 60 ps of skew within its domain, RAM clock pins
 included, and at most 380 ps of insertion delay from the clock pin,
@@ -444,10 +542,10 @@ A first estimate with ordinary cells gave 380 to 420 ps for clk_core (trunk
 45, controller 80 to 100, four buffer levels with their arms 255 to 275) and
 about 400 ps for the clk_in domain in shift, where clk_scan crosses 216 um
 from the south pin to the west controller. The controllers and clock buffers
-are therefore LVT or SLVT cells (about 1,500 cells), and clock nets are
-routed on M4 to M7. A buffer level with its arm is budgeted at 45 ps. The
-budget below is what the tree must meet. The tree behind each controller is
-the same in all modes, so only the trunk changes.
+are therefore LVT or SLVT cells, and clock nets are routed on M4 to M7. The
+plan's budget per domain and mode, with a buffer level and its arm at 45 ps,
+is below. The tree behind each controller is the same in all modes, so only
+the trunk changes.
 
 =====================  ============  =====  ==========  ==============  ====  =====  =======
 Domain and mode        Trunk length  Trunk  Controller  Buffer levels   Leaf  Total  Derated
@@ -460,14 +558,37 @@ clk_core, shift        about 85 um   50     60          180 (4)         30    32
 clk_in, shift          216 um        115    60          135 (3)         30    340    357
 =====================  ============  =====  ==========  ==============  ====  =====  =======
 
-All figures are in ps at the slow corner. The clk_in domain in shift has the
-least margin (23 ps). If it misses, clk_scan moves to about x = 75 um,
-between the two controllers. That shortens the clk_in trunk to about 139 um
-(about 75 ps) and lengthens the clk_core trunk to about 153 um (about 85
-ps), which leaves the clk_core domain in shift at about 373 ps derated. The
-move is made only if the measured clk_core figure in shift leaves that room.
-Measured insertion and skew per domain and mode are to be measured on the
-first clock tree.
+All figures are in ps at the slow corner. The plan kept a move of clk_scan to
+about x = 75 um, between the two controllers, in case the clk_in domain
+missed in shift. The measured figures below leave room, so clk_scan stays
+beside clk_core.
+
+The clock tree stage moves the clk_core controller to the die centre and
+the clk_in controller into the west strip at the height of its pin. It
+builds the trees from the clock pins with SLVT buffers and two LVT sizes,
+which balances the branches behind the 183 functional clock gates against
+the rest of each domain. The RAM clock pins stay on the tree as sinks, and
+the leaf buffers that drive them are made ``BUFx16f`` to keep their slew
+near that of the flops. Each controller's enable flops are then clocked
+level with its fast gate, so an enable is launched when its gate samples it
+and has the whole period. Trunk nets take double spacing on M6 and M7, and
+leaf nets keep the default rule.
+
+Run route_01 gave these insertion delays on placement estimates at the slow
+corner with the late derate. The skew limit was checked on a sample of
+about 200 flops per domain.
+
+=======================================  =============
+Sinks                                    Insertion
+=======================================  =============
+clk_core flops                           327 to 363 ps
+clk_core RAM clock pins                  316 to 356 ps
+clk_core, whole domain (spread)          47 ps
+clk_core in shift                        336 ps
+clk_in in shift                          322 ps
+=======================================  =============
+
+Insertion and skew on the routed layout are not yet measured.
 
 Ports
 -----
@@ -491,60 +612,79 @@ loads are given in *Erinite-MRC integration*, section *Timing at the ports*.
 Size and area
 -------------
 
-The estimates below are for 12 lanes. The tile records hold 122 x 40 bits
-(x, y, drop count) and 16 x 28 bits (sequence, ``LIMIT``, ``RESET``) in
-flops, because a tile keeps the configuration of its first beat.
+The plan estimated 97,200 cells and 29,700 flops at 12 lanes, about 5,670
+cells and 1,430 flops for each lane with its share of the crossbar, and
+expected the first synthesis to choose 10 lanes to come nearest 85,000
+cells. The first synthesis at 12 lanes gave 182,865 cells (run synth_01).
+The lanes came to 9,007 cells each instead of about 4,300, and the tracker
+with its per-slot records to 30,722 cells. Even seven lanes of that size would have
+given about 130,000 cells, above the 110,000 at which sign-off fits the
+build machine. LANES was therefore set to 7, the smallest value that keeps
+slack per tile, and the lane, the tracker and the configuration were
+reduced. The largest changes were one seen bit per statistics word, a chunk
+queue kept in a ring, three fetched words instead of four, and a clock gate
+per tracker record and per origin in place of a hold multiplexer.
 
-=======================================  ==========  ==================
-Unit                                     Flops       Cells (estimate)
-=======================================  ==========  ==================
-Ingress, FIFO                            800         2,500
-Configuration, address generator         3,300       7,000
-Tile records                             5,300       7,700
-Scatter                                  900         3,500
-Tracker, dispatch                        1,700       5,000
-Read crossbar                            2,800       16,000
-12 lanes                                 14,400      52,000
-Merger, output                           500         3,500
-Total                                    29,700      97,200
-=======================================  ==========  ==================
+The flat synthesis of the RTL at commit c75cbf0, with LANES = 7, gives
+94,971 cells (39 of them RAMs) and 29,993 registers, in 26,362 um2, and
+meets clk_core by its layout estimate. The RAMs take 10,732 um2 of that in
+their Liberty view, which leaves 15,630 um2 of standard cells. A second
+synthesis keeps the hierarchy only to count cells per unit, and its total
+comes out a few percent above the flat netlist's. The table compares that
+count with the first synthesis.
 
-Each lane, with its share of the crossbar (32 x 12 x 64 AND terms and their
-registers in all), costs about 1,430 flops and 5,670 cells. LANES is set at
-the first synthesis to come nearest 85,000 cells, and not below 7.
+=================================  ====================  ====================
+Unit                               Run synth_01,         Commit c75cbf0,
+                                   12 lanes              7 lanes
+=================================  ====================  ====================
+Lanes                              108,084 (9,007 each)  51,422 (7,346 each)
+Tile tracker                       30,722                16,704
+Read crossbar                      17,760                11,004
+Address generator                  6,245                 5,239
+Dispatcher                         4,283                 4,515
+Configuration registers            6,144                 2,508
+Ingress write and read             2,469                 2,483
+Top and reset synchronizers        2,541                 1,868
+Merger                             2,364                 1,723
+Scatter                            1,261                 1,266
+Tile bank wrappers                 about 900             177
+Clock controllers                  88                    85
+Total                              182,865               98,994
+=================================  ====================  ====================
 
-======  ===============  ==========  =====
-LANES   Cells            Flops       RAMs
-======  ===============  ==========  =====
-12      97,200           29,700      44
-11      91,500           28,300      43
-10      85,900           26,800      42
-======  ===============  ==========  =====
+The area follows from the netlist in these steps, which the floorplan stage
+repeats on the netlist that it reads, with the cell sizes of the LEF:
 
-By this estimate the first synthesis will choose 10 lanes. The area follows
-for that count, step by step.
+1. Take the standard cell area of the synthesized netlist.
+2. Add the growth of the scan swap, about 0.073 um2 per flop.
+3. Allow 4% for taps and repair buffers.
+4. Add the RAMs, 39 x 281 = 10,955 um2.
+5. Divide by the target utilization of 62% to get the core area.
+6. Solve for a 2:1 die with a 2.16 um margin on every side, and round the
+   core height up to whole groups of eight rows (2.16 um), which puts both
+   RAM rows on the M4 tracks.
 
-1. Flops take about 0.36 um2 each as scan flops, 26,800 x 0.36 = 9,650 um2.
-2. The other 59,100 cells take about 0.09 um2 each, 5,320 um2.
-3. The clock tree, hold repair and taps add 15%, which gives about
-   17,200 um2 of standard cells.
-4. The RAMs take 42 x 281 = 11,800 um2 (44 x 281 = 12,360 um2 at 12 lanes).
-5. Placed area is about 29,000 um2, and at 62% utilization the core is
-   about 46,800 um2.
-6. A 2:1 outline with the long side west to east gives about 306 x 153 um.
-
-The first floorplan is planned at about 305 x 152 um (46,360 um2), which is
-62.6% at 10 lanes. At 12 lanes the same steps give about 320 x 160 um.
+For the layout of run route_01 the floorplan stage read a netlist with
+16,238 um2 of standard cells, and these steps gave a core area of
+((16,238 + 2,283) x 1.04 + 10,955) / 0.62 = 48,736 um2 and a core height of
+155.03 um, rounded to 155.52 um. The die is therefore 319.68 x 159.84 um,
+with a core of 315.36 x 155.52 um (49,045 um2). After placement the
+standard cells, taps and RAMs took 30,366 um2, or 61.9% of the core.
 Utilization here means placed standard cells (scan, taps and repair
-included, fill excluded) plus RAMs, over the core. The floorplan script
-repeats this sum on the synthesized netlist, the outline is fixed from the
-placed area at RTL freeze, and the cell count per unit is to be measured at
-the first synthesis.
+included, fill excluded) plus RAMs, over the core. That netlist was larger
+than the current one, and the outline is fixed from the placed area at RTL
+freeze.
+
+The layout had 119,038 cells after the clock trees (run route_01) and
+123,161 cells in 20,818 um2 without fill after the final stage (run
+route_04).
 
 Floorplan
 ---------
 
-The floorplan follows the data flow from west to east.
+The floorplan follows the data flow from west to east. The scripts place the
+RAMs, the pins and the two clock controllers, and the placer puts the logic
+between them.
 
 .. list-table::
    :header-rows: 1
@@ -552,84 +692,129 @@ The floorplan follows the data flow from west to east.
 
    * - Region
      - Contents
-   * - West strip, about 25 um wide, full height
+   * - West strip, 25 um wide, full height
      - pixel pins, clk_in controller, input capture, FIFO, configuration,
        address generator
-   * - North and south rows, flush with the edge
-     - tile banks from x = 25 to 225 um and statistics RAMs east of them,
-       in mirrored pairs whose pin edges face a common channel
-   * - Central band, about 85 um tall
-     - scatter, tracker and tile records in the west, crossbar in the
-       middle, lanes in two rows in the east beside their statistics RAMs,
-       merger at the east edge
+   * - South RAM row, flush with the core edge
+     - tile banks 0 to 15 from x = 25 um, then the statistics RAMs of lanes
+       0 to 3
+   * - North RAM row, flush with the core edge
+     - tile banks 16 to 31 from x = 25 um, then the statistics RAMs of lanes
+       4 to 6
+   * - Central band, about 88 um tall
+     - scatter, tracker, crossbar, lanes and merger
+   * - East end of the rows, from about x = 276 um
+     - lanes and merger
    * - East edge
-     - code stream pins, centred on the merger
+     - code stream pins
    * - South edge
-     - clk_core at the middle, clk_scan beside it, test pins along the edge
-       on M5 over the south row
+     - clk_core and the test pins
 
-Each row holds 16 tile banks as 8 mirrored pairs. A pair is two macros of
-8.36 um with an 8.28 um pin channel between them, 25 um in all, so the 8
-pairs take 200 um. The statistics RAMs follow at the same pitch, LANES / 2
-per row, and an odd count leaves one unpaired. The two rows are 33.6 um
-tall, which leaves 152 - 2 x 33.6 = 84.8 um for the central band.
+Each RAM row is packed from the west strip in pair slots of 25.11 um, which
+is two macros of 8.36 um, an 8.28 um pin channel between them and two
+sites. The west RAM of each pair is flipped, so both pin edges face the
+channel. The 32 banks and 7 statistics RAMs take ten slots per row, up to
+x = 276.08 um. Lane 6's RAM has no partner and stands in the east position
+of the last north slot. Both rows stand on multiples of 0.048 um, which puts
+the M4 pins on the M4 tracks.
 
 A pin channel is narrower than the 14 um that a tapped row needs, so it
-carries wires only and has a hard placement blockage. The scatter and the
-crossbar each reach across up to 200 um of banks, so each is registered at
-both ends. The scatter has one stage beside the address generator and one
-beside the banks. The crossbar registers its requests and the read data
-beside the banks, and the words again beside the lanes. The clk_core
-controller sits at the centre of the die and is fed by a trunk from the
-south pin.
+carries wires only and has a hard placement blockage that reaches 1.08 um
+past the RAMs into the core. The rows are split around each blockage before
+the taps go in, and taps stand every 25 um. The scatter and the crossbar
+each reach across about 200 um of banks, so each is registered at both
+ends.
+
+The west and east pins lie on M4 in the middle half of their edge. The
+south pins lie on M5. ``clk_core`` is at the middle of the south edge, with
+``rst_core_n`` 3 um west of it and ``clk_scan``, ``test_mode``, ``scan_en``
+and ``test_capture_sel`` at steps of 3 um east. The south edge is divided
+into 16 equal strips, one per scan chain, and each chain's ``scan_in`` and
+``scan_out`` pins lie in its strip.
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Detailed routing of
+run route_03 left 4,034 violations, 3,516 of them at the M4 pin edges of six
+RAMs whose x positions fall on certain offsets to the M5 tracks, and 415 on
+the M8 straps. The layout is therefore not yet routed clean.
 
 Power grid
 ----------
 
-Signals use M1 to M7. The grid uses the M1 and M2 rails and straps on M8 and
-M9 only, with via stacks down to the rails and to the RAMs' M4 power pins,
-and it is fed from the block's M9 pins. Static IR drop must stay within 3%
-of the supply on each rail, with each RAM taken at 2 mW. That figure is an
-assumption, since the RAM has no power view beyond the typical one.
+The grid uses the M1 and M2 rails and straps on M8 and M9 only, and it is
+fed from the block's M9 pins.
 
-In a hierarchy the drops of the levels add, so the limit is divided between
-them. The 3% is this block's share, from its M9 pins to the cell rails. The
-drop of the chip grid down to those pins must fit in the share that the chip
-keeps for itself. The standard-cell power comes from the workload test and
-is to be measured.
+=======  ===========  ============  =======================================
+Layer    Width        Pitch         Use
+=======  ===========  ============  =======================================
+M1, M2   0.018 um     row height    rails on the cell rows
+M8       0.08 um      21.6 um       thin straps, VDD and VSS 10.53 um apart
+M9       1.0 um       7.2 um        straps, VDD and VSS in turn, extended
+                                    to the boundary as the block's pins
+=======  ===========  ============  =======================================
+
+Via stacks from M2 to M9 are at most two cuts wide, which leaves most of
+the M3 to M7 tracks free. The RAMs' M4 supply pins run under the M9 straps
+and take stacks straight up. The M9 pitch lets every RAM be crossed by at
+least one strap of each net.
+
+Static IR drop must stay within 3% of the supply on each rail, with each RAM
+taken at 2 mW. That figure is an assumption, since the RAM has no power
+view beyond the typical one. In a hierarchy the drops of the levels add, so
+the limit is divided between them. The 3% is this block's share, from its
+M9 pins to the cell rails. The drop of the chip grid down to those pins must
+fit in the share that the chip keeps for itself. The standard-cell power
+from the workload run and the IR drop are not yet measured.
 
 Test
 ----
 
-The block has 16 scan chains, each inside one domain and balanced within it.
-One chain holds the clk_in flops (about 760). Fifteen hold the clk_core
-flops, about 1,740 each at 10 lanes by the estimate above, and the lengths
-are to be measured from the stitching report. The flops are replaced by scan
-flops after the floorplan, and the chains are stitched by location after the
-first global placement. The flops of the clock controllers and the reset
-synchronizers are not scanned, and no chain ends on the first stage of a
-synchronizer. ``scan_out`` is gated by ``scan_en`` and is constant in func
-and capture.
+The block has 16 scan chains, each inside one domain and balanced within
+it. The flops are swapped for their scan twins after the power grid, and the
+chains are stitched by location after the first global placement. Each
+domain is cut into west-to-east strips of equal flop count, one chain per
+strip. Inside a strip the chain climbs and descends columns 3 um wide in
+turn, so it starts and ends at the south edge next to its pins. No chain
+ends on the first stage of a synchronizer. The flops of the clock
+controllers run on the raw clock ahead of their gates, and the reset
+synchronizers have asynchronous resets, so neither is scanned.
+
+The placement behind run route_01 has these chains:
+
+=========  ========  ==========================
+Chain      Domain    Flops
+=========  ========  ==========================
+0          clk_in    675
+1 to 15    clk_core  2,041 or 2,042 each
+=========  ========  ==========================
+
+The kit's scan flop has only QN, so each flop inverts the shifted data.
+``scan_out`` is an AND of the chain's last flop and ``scan_en``, so it is
+constant in func and capture.
 
 Three simulations cover test and reset:
 
-* the scan shift simulation flushes a pattern through every chain and
-  reports each chain's length,
-* the controller simulation shows the free-running clock in func, clk_scan
-  in shift, two pulses at the functional period per capture and no glitch
-  at any switch, for each controller,
+* the scan shift simulation flushes a pattern through every chain of the
+  stitched netlist and reports each chain's length and sense,
+* the controller simulation (``make controller-sim``) shows the
+  free-running clock in func, clk_scan in shift, two pulses at the
+  functional period per capture and no glitch at any switch, for each
+  controller,
 * the four-state simulation shows that no control output is unknown after
-  reset.
+  reset, in func, shift and capture and with a stream.
 
 Verification
 ------------
 
-The reference model in ``model/`` implements *Erinite-MRC interface* and
-comes before the RTL. The self-checking testbench drives the pins, decodes
-every tile from its chunks and compares the pixels with those sent, and
-compares the code bits with the model's. Its runs are listed below. Each
-also runs in Verilator, because sign-off runs the testbench there. Coverage
-and mutants are judged by the sign-off run against its thresholds.
+The reference model in ``model/`` implements *Erinite-MRC interface*. The
+self-checking testbench drives the pins, follows the stream with its own
+model of tiles, slots and configuration, decodes every tile from its chunks
+and compares the pixels with those sent and the header with the one
+expected. Where the case lists them, it compares the beats bit for bit with
+the reference model's. Every run checks the valid/ready hold, headers before
+chunks, the beat formats, tag reuse, duplicate delivery, drop counts and the
+reset windows. Each run also builds in Verilator, because sign-off runs the
+testbench there. Coverage and mutants are judged by the sign-off run against
+its thresholds.
 
 .. list-table::
    :header-rows: 1
@@ -640,71 +825,120 @@ and mutants are judged by the sign-off run against its thresholds.
    * - workload
      - full-rate pixel bus with image-like tiles, prints
        ``FIGURE coded_gpixel_per_s`` over a window in which all lanes are
-       busy, and gives the activity for power
+       busy, requires a lane to take its next tile before the last chunk of
+       the one before, and gives the activity for power
    * - noise
      - noise tiles of about 8 bits per pixel, which load the chunk credit
-       and the flush reserve at full rate
+       and the flush reserve at full rate, prints
+       ``FIGURE noise_coded_gpixel_per_s``
    * - patterns
      - flat tiles and periodic tiles whose contexts repeat at distances 1
        to 5, compared bit for bit with the model
-   * - back_to_back
-     - two tiles back to back in one lane, the last pixel of one and the
-       first of the next in one context
-   * - ready_low
-     - ``code_ready`` low for several rounds, then released, checking that
-       every tile is delivered or reported dropped, no header is lost and no
-       tag is reused while its old tile is unsent
-   * - forced_drop
-     - one beamlet drops a tile while its group goes on, checking that no
-       tile is coded twice or from stale data
-   * - reset_in, reset_core
-     - each reset alone in mid-traffic, at a FIFO pointer several Gray bits
-       from zero, and a beat in the first cycle after the reset ends
    * - config_midstream
-     - configuration beats while tiles are pending and being coded
+     - configuration beats while tiles are pending and being coded, and a
+       second frame whose first tiles may find their slots busy and be
+       dropped and reported
    * - latency
-     - one enabled beamlet, fails if a header comes later than 10 core
-       cycles
+     - one enabled beamlet, fails if a header comes later than 2 clk_in
+       cycles plus 14 core cycles after the tile's last beat at the pins
+   * - stall
+     - ``code_ready`` low for several rounds, then random, then two rounds
+       that must all be delivered, which shows that every slot is free
+       again, with a round of saturated tiles with dropouts
+   * - drop
+     - one beamlet drops a tile while its group goes on, checking that
+       exactly that tile is dropped and reported, and none is coded twice or
+       from stale data
+   * - reset_in, reset_core
+     - each reset alone in mid-traffic, at FIFO write pointer 10 and 8
+       (modulo 32), beats at R1 and R1 + 1 that must be ignored and a frame
+       start at R1 + 2
+   * - random_ready
+     - the config_midstream stream with ``code_ready`` at 35%, every
+       delivered tile compared bit for bit with the model
+   * - saturate
+     - one beamlet drops 260 tiles in a row while ``code_ready`` is low,
+       and its next header must report 255
+
+The units have their own testbenches:
+
+=====================================  ========================================================
+Testbench                              What it covers
+=====================================  ========================================================
+``tb/unit/lane_tb.sv``                 one lane against its own reference coder, with flat,
+                                       periodic, noise and extreme tiles, tiles back to back
+                                       whose contexts share a statistics word, a stalling
+                                       merger and a reset in mid-tile
+``tb/unit/lane_update_tb.sv``          the statistics update, error and count step against the
+                                       coding steps over 2.1 million cases
+``tb/unit/ingress_fifo_tb.sv``         the FIFO across each reset
+``tb/unit/ingress_tiles_tb.sv``        tiles, records, drops and every dispatch pick against a
+                                       model, and an origin written on the beat before its
+                                       group's tile start
+``tb/unit/read_crossbar_tb.sv``        words, order, fixed latency, bank and lane hold-off and
+                                       the wait bound
+``tb/unit/merger_tb.sv``               tile order, stable east beats, releases and a full-rate
+                                       east port
+=====================================  ========================================================
 
 Sign-off targets
 ----------------
 
 Every target is met at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and
-hold also at the fast corner.
+hold also at the fast corner. Figures on placement estimates are not routed
+results, and figures that rest on the RAM model are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 34 36 30
 
    * - Target
+     - Result
      - Where it is measured
    * - Uncertainty: setup 30 ps on clk_in, 21 ps on clk_core, 300 ps on
        clk_scan, hold 8 ps
-     - constraints of each mode, sign-off constraint and slack checks
+     - in the constraints of each mode
+     - sign-off constraint and slack checks
+   * - Setup and hold in every mode
+     - func clk_core setup +12.1 ps, hold +5.0 ps, on placement estimates
+       (run route_04), routed not yet measured
+     - sign-off slack checks on extracted parasitics
    * - Pixel bus valid 400 ps after clk_in at the pin, held 40 ps
+     - not yet measured
      - sign-off port budget and slack checks
    * - Code outputs 280 ps, ``code_ready`` 320 ps, against the mean
        clk_core arrival
+     - not yet measured
      - sign-off port budget and slack checks
    * - Test pins 50% of the shift period
+     - not yet measured
      - sign-off port budget and slack checks
    * - Skew at most 60 ps per domain, insertion at most 380 ps, controller
        included, all modes
+     - at most 363 ps with a spread of 47 ps, on placement estimates (run
+       route_01), routed not yet measured
      - the skew and insertion script, on every clock tree
    * - SLVT at most 32% of cells
-     - the threshold-voltage count script, on the final netlist
+     - not yet measured on the final netlist
+     - the threshold-voltage count script
    * - 2:1 outline, long side west to east, 62% utilization at RTL freeze
+     - 319.68 x 159.84 um, 61.9% after placement (run route_01)
      - the floorplan check in CI, and the sign-off placement areas
    * - Pixel bus west, code stream east, clk_core and test pins south
+     - placed so by the floorplan stage
      - the floorplan check in CI
    * - Signal on M1 to M7, power on M8 and M9
+     - 4,034 router violations left (run route_03)
      - the floorplan check in CI, and the sign-off routing check
    * - Static IR drop at most 3% per rail, 2 mW per RAM
+     - not yet measured
      - sign-off IR check
    * - Header within 10 core cycles of the last pixel, without contention
+     - 8 cycles by design, 12 core cycles from the pins in the latency run
      - the latency run of the testbench
    * - Coded rate at least 8 Gpixel/s
+     - 9.87 Gpixel/s in the workload run
      - the workload run of the testbench, sign-off goals
-
-Results are to be measured. Figures for paths into or out of the RAMs, their
-power and their clock pins are estimates.
+   * - At most about 110,000 synthesized cells
+     - 94,971 (commit c75cbf0)
+     - sign-off size check
