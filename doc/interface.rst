@@ -255,7 +255,7 @@ its own fast clock after it sees the fall, then reads ``test_capture_sel``
 and, if its domain is selected, passes exactly two pulses at the functional
 period and holds its clock low. You must keep ``scan_en`` low and
 ``test_capture_sel`` stable from the fall of ``scan_en`` until the pulses
-have ended, which is at most 24 cycles of the slower selected clock later.
+have ended, which is at most 24 cycles of the selected domain's clock later.
 
 Chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds the ``clk_in`` flops and
 chains 1 to 15 the ``clk_core`` flops. ``scan_out`` is 0 unless ``scan_en``
@@ -288,9 +288,9 @@ Bank read and write at one address          Cannot happen: a slot being coded is
 Dispatch                                    One pending slot per cycle, round-robin over the 128
                                             slots, goes to the lowest-numbered free lane. Which
                                             pending tile goes first is otherwise free.
-Lane free                                   A lane takes a new tile once it has fetched word 31 of
-                                            its current tile and that tile's header has entered the
-                                            output buffer.
+Lane free                                   A lane takes a new tile once its read of word 31 of its
+                                            current tile has been granted and that tile's header has
+                                            entered the output buffer.
 East port                                   Pending headers go before chunks. Chunks go
                                             round-robin over the lanes. A tile's chunks leave in
                                             order, after its header. The interleaving of different
