@@ -4,3 +4,4 @@ route_01,2026-12-21,540b21f,cts,17.6,0.0,372.3,6.5,,,119038,20574,clock trees fr
 route_02,2026-12-21,90bf06f,global,,,,,12,,,,10% capacity cut; 12 gcell edges one track over after the repairs; 3982 hold buffers at a 5 ps margin
 route_03,2026-12-21,90bf06f,route,,,,,,4034,,,3516 markers at the M4 pin edges of six RAMs and 415 on the M8 grid; extraction refused 230 shorts
 route_04,2026-12-21,90bf06f,final,12.1,0.0,349.4,5.0,,4034,123161,20818,fill with all three flavors; timing on placement estimates
+synth_02,2026-12-21,c75cbf0,synthesis,1,0,208.6,,,,94971,26362,LANES=7 with gated tracker and origin records and smaller lanes

@@ -38,9 +38,11 @@ overhead (review finding R5), and the two largest units are being reduced:
 * the lane, by one seen vector with a flash clear in place of two used in
   turn, and a packer that assembles 32-bit words instead of shifting across
   a 128-bit window;
-* the tile tracker, by keeping the sequence, ``LIMIT`` and ``RESET`` per
-  group and ping/pong half (a group's eight tiles start on one beat), which
-  leaves 40 record bits per slot.
+* the tile tracker, whose per-slot record had a hold mux on every bit.
+
+Keeping part of the record per group and ping/pong half was considered and
+dropped, because a shared record is overwritten while an older tile of one
+beamlet still waits. Run synth_02 gives what was done instead.
 
 At 7 lanes the crossbar scales to about 10,400 cells. The next synthesis
 record gives the counts after these changes and the final LANES.
