@@ -36,19 +36,20 @@ puts [format "Floorplan: %d standard cells, %.0f um2, scan swap adds %.0f um2, %
 # The core holds the scanned cells, an allowance for taps and repair buffers, and the RAMs, at the
 # target utilization. The die is 2:1 with the core margin on every side, so the core is
 # 2h + 2m wide for a core height h, and h solves 2h^2 + 2mh = core area. The height is then rounded
-# up to whole groups of eight rows (2.16 um), which puts both RAM rows on the M4 tracks.
+# up to whole groups of eight rows (2.16 um) plus four rows. That puts the core top half an M4
+# pitch off the M4 tracks, so the north row, which is mirrored about x, keeps its pins on them.
 set core_target [expr {(($cell_area + $scan_growth) * (1.0 + $growth_allowance) + $ram_area) / $target_utilization}]
 set m $core_margin
 set height_exact [expr {(-2.0 * $m + sqrt(4.0 * $m * $m + 8.0 * $core_target)) / 4.0}]
-set row_group [expr {8 * $row_height}]
-set core_height [expr {ceil($height_exact / $row_group - 1e-9) * $row_group}]
+set core_rows [expr {8 * int(ceil(($height_exact / $row_height - 4) / 8 - 1e-9)) + 4}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $m}]
 set die_width [expr {$aspect_ratio * $die_height}]
 set core_width [expr {$die_width - 2 * $m}]
 puts [format "Floorplan: core target %.0f um2 = ((%.0f + %.0f) x %.2f + %.0f) / %.2f" \
   $core_target $cell_area $scan_growth [expr {1.0 + $growth_allowance}] $ram_area $target_utilization]
-puts [format "Floorplan: core height %.3f rounded to %.3f um, die %.3f x %.3f um, core %.3f x %.3f um" \
-  $height_exact $core_height $die_width $die_height $core_width $core_height]
+puts [format "Floorplan: core height %.3f rounded to %d rows, %.3f um, die %.3f x %.3f um, core %.3f x %.3f um" \
+  $height_exact $core_rows $core_height $die_width $die_height $core_width $core_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -89,39 +90,121 @@ set channel [expr {min($pin_channel, $slot_pitch - 2 * $ram_width - 2 * $site_wi
 if {$channel < $pin_channel / 2} {
   error [format "Floorplan: pair slots of %.2f um leave a pin channel of %.2f um" $slot_pitch $channel]
 }
+set pair_sites [expr {int(floor(($ram_width + $channel) / $site_width + 1e-9))}]
+set channel [expr {$pair_sites * $site_width - $ram_width}]
 set pair_width [expr {2 * $ram_width + $channel}]
-puts [format "Floorplan: %d pair slots of %.2f um from x = %.2f to %.2f, pin channels of %.2f um" \
+puts [format "Floorplan: %d pair slots of %.2f um from x = %.2f to %.2f, pin channels of %.3f um" \
   $slots $slot_pitch $west_strip [expr {$west_strip + $slots * $slot_pitch}] $channel]
 
+# Read the M5 track grid
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+set m5_tracks [$m5_grid getGridX]
+set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+lassign $ram_pin_track_grid measured_origin measured_pitch
+if {$m5_pitch != round($measured_pitch * $dbu) ||
+    [lindex $m5_tracks 0] % $m5_pitch != round($measured_origin * $dbu) % $m5_pitch} {
+  error "Floorplan: M5 tracks start at [lindex $m5_tracks 0] with pitch $m5_pitch dbu, not on the grid the pin offsets were measured on"
+}
+puts [format "Floorplan: M5 tracks at x = %.3f + %.3f k um" [expr {double([lindex $m5_tracks 0]) / $dbu}] [expr {double($m5_pitch) / $dbu}]]
+
+# Judge a pin edge against the M5 tracks
+# The router drops each RAM pin's via on the M5 track nearest the pin edge, and on some offsets
+# of the edge to that grid the via's M4 patch clashes with the RAM's own M4 supply stripes.
+# An offset is the edge's x modulo the M5 pitch, in database units.
+proc edge_offset {x} {
+  expr {round($x * $::dbu) % $::m5_pitch}
+}
+proc edge_clean {side x} {
+  set clean [lmap offset [set ::ram_clean_offsets_$side] {expr {round($offset * $::dbu)}}]
+  expr {[edge_offset $x] in $clean}
+}
+
 # Place the RAM rows
-# Each slot holds a mirrored pair centred in it: the west RAM is flipped (MY) so that both pin
-# edges face the channel between them. Both rows stand at multiples of 0.048 um, which puts the
-# M4 pins on the M4 tracks, and every x position is on the site grid.
+# Each slot holds a mirrored pair: the west RAM has its pins at east and the east RAM at west, so
+# both pin edges face the channel between them. The pair moves from the slot centre by up to four
+# sites until both pin edges land on clean offsets. The north row is also mirrored about x, which
+# brings the clock and control pins at the RAMs' top end next to the core rows. Both rows stand
+# flush with the core edge and on the M4 tracks, and every x position is on the site grid.
 set south_y $m
 set north_y [expr {$die_height - $m - $ram_height}]
+set orients {south {MY R0} north {R180 MX}}
 set channels {}
 foreach row [list $south_row $north_row] y [list $south_y $north_y] side {south north} {
+  lassign [dict get $orients $side] west_orient east_orient
   for {set k 0} {$k < $slots} {incr k} {
     set west_name [lindex $row [expr {2 * $k}]]
     set east_name [lindex $row [expr {2 * $k + 1}]]
     if {$west_name eq ""} {
       continue
     }
-    set slot_west [expr {$west_strip + $k * $slot_pitch + ($slot_pitch - $pair_width) / 2}]
-    set west_x [expr {round($slot_west / $site_width) * $site_width}]
-    set east_x [expr {floor(($west_x + $ram_width + $channel) / $site_width) * $site_width}]
     if {$east_name eq ""} {
       set east_name $west_name
       set west_name ""
     }
-    if {$west_name ne ""} {
-      place_macro -macro_name $west_name -location [list $west_x $y] -orientation MY -exact
+    set slot_west [expr {$west_strip + $k * $slot_pitch + ($slot_pitch - $pair_width) / 2}]
+    set nominal [expr {round($slot_west / $site_width)}]
+    set west_x ""
+    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+      set x [expr {($nominal + $step) * $site_width}]
+      set east_x [expr {($nominal + $step + $pair_sites) * $site_width}]
+      if {[edge_clean west $east_x] && ($west_name eq "" || [edge_clean east [expr {$x + $ram_width}]])} {
+        set west_x $x
+        break
+      }
     }
-    place_macro -macro_name $east_name -location [list $east_x $y] -orientation R0 -exact
+    if {$west_x eq ""} {
+      error "Floorplan: no clean pin offsets within four sites of $side slot $k"
+    }
+    if {$west_name ne ""} {
+      place_macro -macro_name $west_name -location [list $west_x $y] -orientation $west_orient -exact
+    }
+    place_macro -macro_name $east_name -location [list $east_x $y] -orientation $east_orient -exact
     lappend channels [list $side [expr {$west_name ne "" ? $west_x + $ram_width : $west_x}] $east_x $y]
-    puts [format "Floorplan: %s slot %2d  %-40s MY x %.3f   %-40s R0 x %.3f" $side $k $west_name $west_x $east_name $east_x]
+    puts [format "Floorplan: %s slot %2d  %-38s %-4s x %.3f   %-38s %-3s x %.3f" \
+      $side $k $west_name $west_orient $west_x $east_name $east_orient $east_x]
   }
 }
+
+# Check every RAM's pin edge and pin rows
+# The pin edge is found from the signal pins themselves, so a wrong orientation shows as well.
+set m4_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_tracks 0]
+set m4_pitch [expr {[lindex $m4_tracks 1] - $m4_origin}]
+set bad_edges 0
+set off_track 0
+foreach inst $rams {
+  set box [$inst getBBox]
+  set pin_x_min [$box xMax]
+  set pin_x_max [$box xMin]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x_min [expr {min($pin_x_min, [$pin xMin])}]
+    set pin_x_max [expr {max($pin_x_max, [$pin xMax])}]
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch} {
+      incr off_track
+    }
+  }
+  if {$pin_x_min == [$box xMin]} {
+    set side west
+    set edge [expr {double($pin_x_min) / $dbu}]
+  } else {
+    set side east
+    set edge [expr {double($pin_x_max) / $dbu}]
+  }
+  set clean [edge_clean $side $edge]
+  if {!$clean} {
+    incr bad_edges
+  }
+  puts [format "Floorplan: pin edge %-38s %-4s pins at %s, x %8.3f, offset %.3f %s" [$inst getName] [$inst getOrient] \
+    $side $edge [expr {double([edge_offset $edge]) / $dbu}] [expr {$clean ? "clean" : "BAD"}]]
+}
+if {$bad_edges || $off_track} {
+  error "Floorplan: $bad_edges RAM pin edges on offsets that do not route, $off_track RAM pins off the M4 tracks"
+}
+puts "Floorplan: [llength $rams] RAM pin edges on clean offsets, every RAM pin on an M4 track"
 
 # Block the pin channels
 # Channels are narrower than a tapped row, so they hold wires only.

@@ -41,6 +41,13 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set min_row_width 14.0
 
+# RAM pin edges
+# Pin edge offsets (x modulo the M5 pitch) that routed clean on M5 tracks at 0.012 + 0.048 k um.
+# With pins at west, 0.024 left 12 to 17 markers at three of four RAMs and is not used.
+set ram_pin_track_grid {0.012 0.048}
+set ram_clean_offsets_west {0.012 0.018 0.030 0.042}
+set ram_clean_offsets_east {0.002 0.008 0.026 0.032 0.038 0.044}
+
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
