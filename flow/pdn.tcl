@@ -17,8 +17,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# Centre each M8 strap between two rails. Every stack from M2 to M9 leaves a 0.04 um M8 patch on
+# its rail, and a strap nearer than 0.04 um to one breaks the M8 spacing. The offset gives the
+# strap's centre line.
 add_pdn_stripe -grid core -layer M8 -width $strap_m8_width -pitch $strap_m8_pitch -starts_with POWER \
-  -spacing [expr {$strap_m8_spacing - $strap_m8_width}] -offset [expr {1.5 * $row_height - $strap_m8_width / 2}]
+  -spacing [expr {$strap_m8_spacing - $strap_m8_width}] -offset [expr {1.5 * $row_height}]
 add_pdn_stripe -grid core -layer M9 -width $strap_m9_width -pitch $strap_m9_pitch \
   -spacing [expr {$strap_m9_pitch / 2 - $strap_m9_width}] -offset [expr {$strap_m9_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
