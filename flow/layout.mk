@@ -64,6 +64,6 @@ check-floorplan-test:
 	    > $(LAYOUT_DIR)/floorplan_bad.log; then \
 	  cat $(LAYOUT_DIR)/floorplan_bad.log; echo "Floorplan check passed a bad floorplan"; exit 1; fi
 	@cat $(LAYOUT_DIR)/floorplan_bad.log
-	@grep -q "^0 passed, 10 failed$$" $(LAYOUT_DIR)/floorplan_bad.log || \
+	@grep -q "^0 passed, 11 failed$$" $(LAYOUT_DIR)/floorplan_bad.log || \
 	  { echo "Floorplan check missed a fault of the bad floorplan"; exit 1; }
 	@echo "Floorplan check failed the bad floorplan as expected"

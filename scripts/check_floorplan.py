@@ -16,6 +16,11 @@ PIN_SIDES = [
     ("south", ["clk_core", "clk_scan", "rst_core_n", "test_*", "scan_*"]),
 ]
 SOUTH_TEST_LAYER = "M5"
+# RAM orientations of a pair, west then east. The north row is mirrored about x, so that the
+# clock pins at the RAM's top end face the core rows.
+SOUTH_PAIR = ("FN", "N")
+NORTH_PAIR = ("S", "FS")
+PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 ASPECT_TOLERANCE = 0.01
 # The core height moves in steps of eight rows (2.16 um), about 0.9 points of utilization at this
 # size, and repair adds up to another half point between runs, so 1.5 points is the band.
@@ -183,16 +188,16 @@ def main():
     report.item(bool(rams) and not loose, "macro rows",
                 f"{len(rams)} RAMs flush with the north or south core edge" if not loose else f"not flush: {', '.join(loose[:4])}")
     pairs, unpaired, wrong = [], [], []
-    for row in (south, north):
+    for row, (west, east) in ((south, SOUTH_PAIR), (north, NORTH_PAIR)):
         members = sorted((c for c in rams if c["y"] == row), key=lambda c: c["x"])
         index = 0
         while index < len(members):
             first = members[index]
             second = members[index + 1] if index + 1 < len(members) else None
-            if first["orient"] == "FN" and second and second["orient"] == "N":
+            if first["orient"] == west and second and second["orient"] == east:
                 pairs.append((first, second))
                 index += 2
-            elif first["orient"] == "N":
+            elif first["orient"] == east:
                 unpaired.append(first)
                 index += 1
             else:
@@ -202,6 +207,19 @@ def main():
     report.item(ok, "macro orientation",
                 f"{len(pairs)} mirrored pairs facing their channels, {len(unpaired)} unpaired"
                 + (f", wrong: {', '.join(wrong[:4])}" if wrong else ""))
+
+    # RAM pin edges
+    origin, pitch = (round(float(v) * dbu) for v in settings["ram_pin_track_grid"])
+    clean = {side: {round(float(v) * dbu) for v in settings[f"ram_clean_offsets_{side}"]} for side in ("west", "east")}
+    bad = []
+    for c in rams:
+        side = PIN_SIDE.get(c["orient"])
+        edge = c["x"] + (ram_width if side == "east" else 0)
+        if side is None or edge % pitch not in clean[side]:
+            bad.append(f"{c['name']} {c['orient']} at {(edge % pitch) / dbu:.3f}")
+    report.item(bool(rams) and not bad, "RAM pin edges",
+                f"{len(rams)} pin edges on clean offsets to the M5 tracks at {origin / dbu:g} + {pitch / dbu:g} k um"
+                if not bad else f"{len(bad)} on other offsets: {', '.join(bad[:4])}")
 
     # Keep-outs
     min_row = float(settings["min_row_width"])
