@@ -9,6 +9,7 @@ LAYOUT_NETLIST ?= build/erinite/synth/erinite.v
 LAYOUT_COMMON := flow/load.tcl flow/settings.tcl
 LAYOUT_MODES := func shift capture
 LAYOUT_ENV := LAYOUT_BUILD=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST)
+LAYOUT_STAMP := scripts/content_stamp.sh
 
 # Run one stage script into its own folder and log
 define layout_stage
@@ -19,24 +20,43 @@ define layout_stage
 	@grep -h "^Floorplan:\|^Power grid:\|^Scan:\|^Place:\|^Saved" $(LAYOUT_DIR)/$(1)/$(1).log | grep -v "^Scan: plain "
 endef
 
-.PHONY: floorplan pdn scan place place-timing place-picture check-floorplan check-floorplan-test
+.PHONY: floorplan pdn scan place place-timing place-picture check-floorplan check-floorplan-test FORCE
 
 floorplan: $(LAYOUT_DIR)/floorplan/erinite.odb
 pdn: $(LAYOUT_DIR)/pdn/erinite.odb
 scan: $(LAYOUT_DIR)/scan/erinite.odb
 place: $(LAYOUT_DIR)/place/erinite.odb
 
-$(LAYOUT_DIR)/floorplan/erinite.odb: $(LAYOUT_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
+# Stamp each stage's inputs
+# A stamp is rewritten only when the content of the stage's inputs changes, so a stage is redone
+# for new content and not for a new date. Each stage after the floorplan hashes the database of
+# the stage before it.
+$(LAYOUT_DIR)/floorplan/inputs.sha256: $(LAYOUT_NETLIST) FORCE
+	@$(LAYOUT_STAMP) $@ $(LAYOUT_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
+
+$(LAYOUT_DIR)/pdn/inputs.sha256: $(LAYOUT_DIR)/floorplan/erinite.odb FORCE
+	@$(LAYOUT_STAMP) $@ $< flow/pdn.tcl $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/scan/inputs.sha256: $(LAYOUT_DIR)/pdn/erinite.odb FORCE
+	@$(LAYOUT_STAMP) $@ $< flow/scan.tcl $(LAYOUT_COMMON)
+
+$(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/scan/erinite.odb FORCE
+	@$(LAYOUT_STAMP) $@ $< flow/place.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
+
+# Run the stages
+$(LAYOUT_DIR)/floorplan/erinite.odb: $(LAYOUT_DIR)/floorplan/inputs.sha256
 	$(call layout_stage,floorplan)
 
-$(LAYOUT_DIR)/pdn/erinite.odb: $(LAYOUT_DIR)/floorplan/erinite.odb flow/pdn.tcl
+$(LAYOUT_DIR)/pdn/erinite.odb: $(LAYOUT_DIR)/pdn/inputs.sha256
 	$(call layout_stage,pdn)
 
-$(LAYOUT_DIR)/scan/erinite.odb: $(LAYOUT_DIR)/pdn/erinite.odb flow/scan.tcl
+$(LAYOUT_DIR)/scan/erinite.odb: $(LAYOUT_DIR)/scan/inputs.sha256
 	$(call layout_stage,scan)
 
-$(LAYOUT_DIR)/place/erinite.odb: $(LAYOUT_DIR)/scan/erinite.odb flow/place.tcl
+$(LAYOUT_DIR)/place/erinite.odb: $(LAYOUT_DIR)/place/inputs.sha256
 	$(call layout_stage,place)
+
+FORCE:
 
 # Report placed timing in every mode
 place-timing: $(LAYOUT_DIR)/place/erinite.odb
