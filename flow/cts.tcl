@@ -8,6 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set_dont_use $repair_dont_use
 
+# Convert between microns and database units
 proc microns {value} {
   expr {double($value) / $::dbu}
 }
@@ -16,6 +17,7 @@ proc dbu {value} {
   expr {round($value * $::dbu)}
 }
 
+# Find a cell's centre
 proc center_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -99,7 +101,7 @@ foreach {port target} [list clk_core $core_target clk_in $in_target] {
 detailed_placement
 
 # Build the trees
-# Buffers are LVT and SLVT. The first build starts from the clock pins and balances every branch,
+# Buffers are LVT and SLVT. The build starts from the clock pins and balances every branch,
 # the 180 or so functional clock gates of clk_core included, against the rest of its tree; with
 # only the domain roots listed, the nets behind those gates would get no tree at all. The RAM
 # clock pins stay on the tree as sinks, and the builder balances them with the flops, the wire
@@ -115,15 +117,60 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
   -apply_ndr none
 
-# Build the port trees again
-# The nets from clk_in and clk_core reach only their controllers: the fast gates and the flops
-# that drive the gate enables. The first build clocks those flops as late as the domain flops.
-# Built again without the time behind the gates, they are balanced against their gate alone, so
-# an enable is launched when its gate samples it and has the whole period.
-set port_nets [lmap port {clk_in clk_core} {[[$block findBTerm $port] getNet] getName}]
-puts "Clock tree: building the port trees again on $port_nets"
-clock_tree_synthesis -clk_nets $port_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -apply_ndr none -no_insertion_delay
+# Clock the controller flops with their gates
+# The tree builder balances a controller's flops against the domain behind its fast gate, which
+# launches the gate enable about 250 ps after the gate samples it. Each of these flops is moved
+# onto the net that clocks its gate, and the buffers left without a load go. Building the port
+# trees again for this added about 30 ps to every domain flop.
+foreach port {clk_in clk_core} {
+  set gate [dict get $controllers $port gate]
+  set gate_net [[$gate findITerm CLK] getNet]
+  set port_buffers {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![dict exists $port_buffers $inst]} {
+        dict set port_buffers $inst 1
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set moved 0
+  foreach inst [dict get $controllers $port members] {
+    if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq $gate_net} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+    incr moved
+  }
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach buffer [dict keys $port_buffers] {
+      set output [[$buffer findITerm Y] getNet]
+      if {$output ne "NULL" && [llength [lmap iterm [$output getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]} {
+        continue
+      }
+      dict unset port_buffers $buffer
+      odb::dbInst_destroy $buffer
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "Clock tree: $port controller, $moved flops moved onto the clock of [$gate getName], $removed buffers removed"
+}
 
 # Sharpen the RAM clock edges
 # Each RAM clock pin loads 25 fF, so a leaf buffer that drives RAM pins takes the strongest cell
