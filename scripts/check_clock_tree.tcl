@@ -108,6 +108,8 @@ dict for {domain pins} $domain_sinks {
   set clock $clock_of($domain)
   set latest ""
   set earliest ""
+  set flop_arrivals {}
+  set ram_arrivals {}
   set stray 0
   foreach name $pins {
     set pin [sta::find_pin $name]
@@ -120,6 +122,11 @@ dict for {domain pins} $domain_sinks {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
+    if {[string match *u_macro/* $name]} {
+      lappend ram_arrivals $arrival
+    } else {
+      lappend flop_arrivals $arrival
+    }
     if {$latest eq "" || $arrival > [lindex $latest 0]} {
       set latest [list $arrival $name]
     }
@@ -146,6 +153,15 @@ dict for {domain pins} $domain_sinks {
   puts [format "Clock tree: %-8s %-8s %-8s sinks %6d  insertion %6.1f ps  skew %6.1f ps  %s" \
     $mode $domain $clock [expr {[llength $pins] - $stray}] $insertion $skew $verdict]
   puts "Clock tree:   latest [lindex $latest 1], earliest [lindex $earliest 1]"
+
+  # Show the flops and the RAMs apart
+  foreach {group arrivals} [list flops $flop_arrivals RAMs $ram_arrivals] {
+    if {[llength $arrivals]} {
+      set sorted [lsort -real $arrivals]
+      puts [format "Clock tree:   %-5s %6d  from %6.1f to %6.1f ps" $group [llength $arrivals] \
+        [lindex $sorted 0] [lindex $sorted end]]
+    }
+  }
 }
 
 # Judge the mode
