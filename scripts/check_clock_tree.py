@@ -46,9 +46,9 @@ def main():
         for line in lines[1:]:
             print(f"  {line}")
         passed = returncode == 0 and f"Clock tree: PASS in {mode}" in lines
-        if not lines:
-            for line in output.splitlines()[-5:]:
-                print(f"  {line}")
+        if not passed and not any("FAIL" in line for line in lines):
+            for line in output.splitlines()[-3:]:
+                print(f"  {line[:300]}")
         print(f"clock_tree: {mode:<8} {'pass' if passed else 'FAIL'} in {time.time() - started:.0f} s, log {log_path}")
         if not passed:
             failed.append(mode)

@@ -13,10 +13,13 @@ set ::clock_tree_built 1
 read_mode_constraints $mode
 puts "Clock tree: $stage in $mode mode at the slow corner"
 
-# Estimate the wires, or read them once extracted
+# Estimate the wires, extract them once routed, or read them
 if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
   read_spef $::env(CLOCK_TREE_SPEF)
   puts "Clock tree: parasitics from $::env(CLOCK_TREE_SPEF)"
+} elseif {[[[[ord::get_db_block] findBTerm clk_core] getNet] getWire] ne "NULL"} {
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  puts "Clock tree: parasitics extracted from the routed wires"
 } else {
   estimate_parasitics -placement
   puts "Clock tree: parasitics estimated from placement"
