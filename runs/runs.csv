@@ -5,3 +5,4 @@ route_02,2026-12-21,90bf06f,global,,,,,12,,,,10% capacity cut; 12 gcell edges on
 route_03,2026-12-21,90bf06f,route,,,,,,4034,,,3516 markers at the M4 pin edges of six RAMs and 415 on the M8 grid; extraction refused 230 shorts
 route_04,2026-12-21,90bf06f,final,12.1,0.0,349.4,5.0,,4034,123161,20818,fill with all three flavors; timing on placement estimates
 synth_02,2026-12-21,c75cbf0,synthesis,1,0,208.6,,,,94971,26362,LANES=7 with gated tracker and origin records and smaller lanes
+floor_01,2026-12-21,cdf6508,route,10.1,0.0,412.5,,33,270,,29675,RAM pin edges on clean M5 offsets and M8 straps centred between rails; RAM-edge markers 3542 to 13 and M8 365 to 0 against a control on the same netlist; 209 left at the tile tracker clock gates; timing and area from placement
