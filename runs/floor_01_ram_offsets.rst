@@ -116,7 +116,20 @@ Design area, utilization            29,843 um2    29,675 um2
                                     63%           61%
 ==================================  ============  ============
 
-The worst clk_core path now runs inside the statistics of lane 0 and touches no
+With the north row mirrored, the north RAMs' clock pins lie about 2 um from
+the core rows instead of 32 um up the channel. After the clock trees, at SS on
+placement estimates:
+
+==================================  ============  ============
+Clock trees, func clk_core          Control       Fixed
+==================================  ============  ============
+Flop latency (ps)                   322 to 350    310 to 339
+RAM clock pin latency (ps)          318 to 340    305 to 317
+Setup WNS                           +6.6 ps       +20.7 ps
+Hold WNS                            +5.9 ps       +5.4 ps
+==================================  ============  ============
+
+The worst clk_core path after placement runs inside the statistics of lane 0 and touches no
 RAM. The scan chains are stitched as before (one of 675 flops in clk_in, 15 of
 1,952 or 1,953 in clk_core). The earlier +17.8 ps came from an older netlist.
 
