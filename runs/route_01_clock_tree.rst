@@ -44,10 +44,13 @@ without a tree:
 
    [INFO CTS-0901]  Latency 719.6 - 909.8 ps, skew 190.2 ps, largest slew at a register 1726.3 ps
 
-The trees are now built from the clock pins, which balances the gated branches,
-and the two port trees are then built again without the time behind the gates,
-so that each controller's enable flops are clocked with its fast gate (45 and
-75 ps) and not with the domain flops.
+The trees are now built from the clock pins, which balances the gated branches.
+The builder then clocks each controller's flops as late as the domain behind the
+controller's fast gate. Building the two port trees again without the time
+behind the gates clocked those flops with their gate (45 and 75 ps), but made
+the path to the gate slower and added about 30 ps to every domain flop. The
+flops are now moved onto the net that clocks their gate, and the 21 port-tree
+buffers left without a load are removed.
 
 Results
 -------
@@ -59,13 +62,16 @@ Run                                 clk_core flops (ps)  RAM clock pins (ps)  No
 3, LANES = 12, RAMs on leaf nets    323 to 364           352 to 411           RAMs late
 5, LANES = 7, domain roots only     about 860            823 to 909           gated nets unbuffered
 7, LANES = 7, from the pins         327 to 363           316 to 356           spread 47 ps
+9, as 7, controller flops moved     332 to 347           313 to 337           spread 34 ps
 ==================================  ===================  ===================  =====================
 
-In run 7 the insertion in shift mode is 336 ps for clk_core and 322 ps for
-clk_in, against the limit of 380 ps. After the repairs every mode meets setup
-and hold on placement estimates (func clk_core setup +17.6 ps, hold +6.5 ps;
-shift clk_scan hold +6.5 ps), with 1,509 buffers for setup and 2,676 for hold,
-most of the latter delay cells.
+Run 8, the same as run 7 with the trunk rule changed to double spacing, came
+out at 337 to 373 ps, 7 ps under the insertion limit of 380 ps, which led to
+run 9. In run 9 the insertion is 347 ps for clk_core in every mode, 165 ps for
+clk_in in func and 339 ps for clk_in in shift. After the repairs every mode
+meets setup and hold on placement estimates (func clk_core setup +6.5 ps, hold
++6.0 ps). Run 7 needed 1,509 buffers for setup and 2,676 for hold, most of the
+latter delay cells.
 
 Open points
 -----------

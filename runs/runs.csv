@@ -6,3 +6,7 @@ route_03,2026-12-21,90bf06f,route,,,,,,4034,,,3516 markers at the M4 pin edges o
 route_04,2026-12-21,90bf06f,final,12.1,0.0,349.4,5.0,,4034,123161,20818,fill with all three flavors; timing on placement estimates
 synth_02,2026-12-21,c75cbf0,synthesis,1,0,208.6,,,,94971,26362,LANES=7 with gated tracker and origin records and smaller lanes
 floor_01,2026-12-21,cdf6508,route,10.1,0.0,412.5,,33,270,,29675,RAM pin edges on clean M5 offsets and M8 straps centred between rails; RAM-edge markers 3542 to 13 and M8 365 to 0 against a control on the same netlist; 209 left at the tile tracker clock gates; timing and area from placement
+route_05,2026-12-21,deee018,cts,6.5,0.0,307.3,6.0,,,121010,20204,controller flops moved onto their gate's clock; clk_core flops 332-347 ps and RAMs 313-337 ps at SS
+route_06,2026-12-21,deee018,global,10.9,0.0,,5.3,0,,124272,20387,0 congested gcell edges at a 10% cut; 2 ps hold margin
+route_07,2026-12-21,deee018,route,,,,,,4155,,,3553 markers at the M4 pin edges of six RAMs and 415 on the M8 grid; extraction refused the shorts
+route_08,2026-12-21,deee018,final,2.7,0.0,294.6,6.0,0,4155,124272,20387,timing on placement estimates; GDS merged with the RAM left empty
