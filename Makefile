@@ -17,6 +17,7 @@ SIGNOFF_CONFIG := signoff/erinite.toml
 include tools/tools.mk
 LAYOUT_DIR ?= $(BUILD)
 -include flow/layout.mk
+-include flow/route.mk
 
 # Design sources
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -26,8 +27,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 .PHONY: synth bench controller-sim model-check early check ci FORCE
 
 # Synthesis
-# The published netlist is replaced only when its content changes, so the
-# layout stages behind it, which go by date, are not redone for an identical one.
+# The published netlist is replaced only when its content changes, so an
+# identical netlist leaves the layout stages behind it as they are.
 SYNTH_TOP ?= erinite
 
 synth: $(BUILD)/synth/erinite.v

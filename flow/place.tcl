@@ -9,6 +9,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Pad the functional clock gates
+# The 122 record gates of the tracker sit among their own flops, and the small trees that the
+# clock tree stage hangs on them then crowded one column of gcells two tracks over capacity.
+# Spreading the gates spreads those trees.
+set_placement_padding -masters [get_lib_cells ICGx1_ASAP7_75t_R] -left $clock_gate_padding -right $clock_gate_padding
+
 # Place globally
 puts "Place: first global placement"
 global_placement -density $place_density
