@@ -12,6 +12,7 @@ import sys
 import time
 
 STAGES = ["final", "route", "cts", "place"]
+STAGE_ORDER = ["floorplan", "pdn", "scan", "place", "cts", "global", "route", "final"]
 PNR = ["laypnr", "-exit", "-no_init", "-no_splash"]
 LIBRARY_DIR = "platforms/asap7/lib/NLDM"
 LIBRARY_GROUPS = ["SIMPLE_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.gz",
@@ -64,6 +65,8 @@ def main():
     parser.add_argument("--reference", choices=["synthesis", "rtl"], default="synthesis",
                         help="take the reference that synthesis wrote, or write one from the RTL as it is now")
     parser.add_argument("--out", default="build/checks/equivalence", help="run folder")
+    parser.add_argument("--mode", choices=["replace", "settled"], default="replace",
+                        help="replace proves from both resets; settled pairs registers freely and answers sooner")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     arguments = parser.parse_args()
@@ -98,9 +101,20 @@ def main():
         if stage is None:
             step("FAIL, no layout database to check")
             return 1
-        if os.path.getmtime(os.path.join(build, stage, "erinite.odb")) < synthesis_time:
-            step(f"FAIL, the {stage} database is older than the synthesized netlist")
-            return 1
+
+        # Check that each stage up to this one was built after the one before it, starting from
+        # the floorplan, where the synthesized netlist enters the layout
+        previous_time = synthesis_time
+        previous_name = "synthesis"
+        for name in STAGE_ORDER[:STAGE_ORDER.index(stage) + 1]:
+            database = os.path.join(build, name, "erinite.odb")
+            if not os.path.exists(database):
+                continue
+            if os.path.getmtime(database) < previous_time:
+                step(f"FAIL, the {name} database is older than the {previous_name} output it should follow")
+                return 1
+            previous_time = os.path.getmtime(database)
+            previous_name = name
         step(f"writing the {stage} netlist")
         environment = dict(os.environ, LAYOUT_BUILD=build, SCAN_NETLIST_STAGE=stage, SCAN_NETLIST=full_netlist)
         with open(os.path.join(run_folder, "write_netlist.log"), "w") as log:
@@ -175,10 +189,10 @@ def main():
 
     # Write the job
     # Several clocks need control_rule off, so glitches and crossings are left to the timing and
-    # crossing checks. scan_en is held at 0, which compares the functional mode alone. Both resets
-    # are named, and registers that no reset sets may start from any value after it, because data
-    # beside a valid bit has no partner state to start from and the search otherwise ends with no
-    # answer.
+    # crossing checks. scan_en is held at 0, which compares the functional mode alone. In replace
+    # mode both resets are named, and registers that no reset sets may start from any value after
+    # it, because data beside a valid bit has no partner state to start from and the search
+    # otherwise ends with no answer.
     quoted_libraries = ", ".join(f"'{path}'" for path in library_paths)
     job_lines = [
         "input_paths:",
@@ -187,15 +201,16 @@ def main():
         "verilog_design1_top: 'erinite'",
         "verilog_design2_top: 'erinite'",
         f"liberty_files: [{quoted_libraries}]",
-        "mode: replace",
+        f"mode: {arguments.mode}",
         "golden_x: free",
         "coarse_cells: true",
         "clock: [clk_in, clk_core, clk_scan]",
         "control_rule: off",
         "constants: {scan_en: 0}",
-        "reset: {rst_core_n: 0, rst_in_n: 0}",
-        "reset_cycles: 8",
-        "unset_registers: chosen_after_reset",
+    ]
+    if arguments.mode == "replace":
+        job_lines += ["reset: {rst_core_n: 0, rst_in_n: 0}", "reset_cycles: 8", "unset_registers: chosen_after_reset"]
+    job_lines += [
         f"hints: [{', '.join(repr(hint) for hint in hints)}]",
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.budget}",
@@ -206,7 +221,7 @@ def main():
         handle.write("\n".join(job_lines) + "\n")
 
     # Prove
-    step(f"proving, budget {arguments.budget} s")
+    step(f"proving in {arguments.mode} mode, budget {arguments.budget} s")
     started = time.time()
     with open(os.path.join(run_folder, "eqcheck.out"), "w") as log:
         result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=run_folder, stdout=log,
