@@ -57,11 +57,15 @@ module scatter (
 
       assign place = BANK[4:2] - word_first[4:2];
 
+      // Select the write by AND-OR rather than by index
+      // word_first has no reset, and an index that is still unknown after
+      // reset would make the enable unknown although no write is pending.
+
       always @(posedge clk) begin
         if (reset)
           enable_inverse <= 1'b1;
         else
-          enable_inverse <= ~(write_first[place] & (word_first[1:0] == BANK[1:0]));
+          enable_inverse <= ~(|(write_first & (8'd1 << place)) & (word_first[1:0] == BANK[1:0]));
       end
 
       always @(posedge clk) begin
