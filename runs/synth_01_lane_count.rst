@@ -6,23 +6,23 @@ plus the lane and front units as they stood, flat, ASAP7 SS libraries, RVT,
 LVT and SLVT mixed, registers kept). It gave 182,865 cells, more than twice
 the 85,000 planned.
 
-==============================  ========  =====================================
-Unit                            Cells     Note
-==============================  ========  =====================================
-12 lanes                        108,084   9,007 each, against about 4,300 planned
-Tile tracker                    30,722    68-bit record per slot, 122 slots
-Read crossbar                   17,760    12 lanes
-Address generator               6,245
-Configuration registers         6,144     61 origins of 32 bits
-Dispatcher                      4,283
-Top glue and reset synchronizers  2,541
-Merger                          2,364
-Ingress write and read          2,469
-Scatter                         1,261
-Tile bank wrappers              about 900
-Clock controllers               88
-Total                           182,865   RVT 84.5%, LVT 7.7%, SLVT 7.8%
-==============================  ========  =====================================
+==================================  ========  =========================================
+Unit                                Cells     Note
+==================================  ========  =========================================
+12 lanes                            108,084   9,007 each, against about 4,300 planned
+Tile tracker                        30,722    68-bit record per slot, 122 slots
+Read crossbar                       17,760    12 lanes
+Address generator                   6,245
+Configuration registers             6,144     61 origins of 32 bits
+Dispatcher                          4,283
+Top glue and reset synchronizers    2,541
+Merger                              2,364
+Ingress write and read              2,469
+Scatter                             1,261
+Tile bank wrappers                  900
+Clock controllers                   88
+Total                               182,865   RVT 84.5%, LVT 7.7%, SLVT 7.8%
+==================================  ========  =========================================
 
 Everything outside the lanes comes to about 74,800 cells, so even the
 smallest lane count of the specification's range (7) would give about

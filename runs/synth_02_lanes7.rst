@@ -28,19 +28,19 @@ buffers are expected to cost.
 Result
 ------
 
-==============================  ============  ============
-Figure                          synth_01      synth_02
-==============================  ============  ============
-LANES                           12            7
-Cells, flat netlist             about 178,000  94,971
-Registers                       not recorded  29,993
-Cell area (um2)                 not recorded  26,362
-Cells per lane                  9,007         7,346
-Tracker                         30,722        16,704
-Read crossbar                   17,760        11,004
-SLVT share                      7.8%          3.9%
-Worst clk_core slack            not recorded  +1 ps (layout estimate)
-==============================  ============  ============
+==============================  ==============  ========================
+Figure                          synth_01        synth_02
+==============================  ==============  ========================
+LANES                           12              7
+Cells, flat netlist             about 178,000   94,971
+Registers                       not recorded    29,993
+Cell area (um2)                 not recorded    26,362
+Cells per lane                  9,007           7,346
+Tracker                         30,722          16,704
+Read crossbar                   17,760          11,004
+SLVT share                      7.8%            3.9%
+Worst clk_core slack            not recorded    +1 ps (layout estimate)
+==============================  ==============  ========================
 
 The per-unit figures come from a second run that keeps every module, which
 counts 98,994 cells in all.
