@@ -79,12 +79,55 @@ early: $(LAYOUT_DIR)/place/erinite.odb
 # Floorplan targets
 check: check-floorplan
 
+# Project checks on the layout and the RTL
+.PHONY: four-state scan-shift check-clock-tree check-vt check-slack check-slack-test equivalence checks-bad-cases
+
+four-state:
+	@echo "Four-state simulation"
+	python3 scripts/run_four_state.py --simulator "$(SIM)"
+
+scan-shift: $(LAYOUT_DIR)/final/erinite.odb
+	@echo "Scan shift simulation"
+	python3 scripts/run_scan_shift.py --simulator "$(SIM) -nospecify" --netlist $(LAYOUT_DIR)/final/erinite.v \
+	  --chains $(LAYOUT_DIR)/place/scan_chains.txt
+
+check-clock-tree: $(LAYOUT_DIR)/final/erinite.odb
+	@echo "Clock skew and insertion"
+	python3 scripts/check_clock_tree.py --pnr "$(PNR)" --build $(LAYOUT_DIR) --stage final
+
+check-vt: $(LAYOUT_DIR)/final/erinite.odb
+	@echo "Threshold flavour shares"
+	python3 scripts/check_vt_share.py $(LAYOUT_DIR)/final/erinite.v
+
+check-slack: $(LAYOUT_DIR)/eco/erinite.odb
+	@echo "Slack after the ECO"
+	python3 scripts/check_stage_slack.py $(LAYOUT_DIR)/eco/eco.log --stage eco
+
+check-slack-test:
+	@echo "Slack check on a routed stage with hold misses, which must fail"
+	@if python3 scripts/check_stage_slack.py tests/cases/checks/stage_slack_negative.log --stage eco --pending /dev/null; \
+	  then echo "slack check passed a bad input"; exit 1; else echo "slack check failed the bad input, as it must"; fi
+
+equivalence:
+	@echo "Equivalence of the last layout netlist with the RTL"
+	python3 tools/run_equivalence.py
+
+checks-bad-cases:
+	@echo "Project checks on bad inputs"
+	python3 tests/cases/checks/run_bad_cases.py --simulator "$(SIM)" --pnr "$(PNR)" \
+	  --scan-netlist $(LAYOUT_DIR)/final/erinite.v --scan-chains $(LAYOUT_DIR)/place/scan_chains.txt \
+	  --clock-tree-build $(LAYOUT_DIR)
+
 # Continuous integration
 ci:
 	@echo "CI: sign-off lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	@echo "CI: flow through placement"
-	$(MAKE) synth floorplan pdn scan place early check model-check controller-sim
+	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test model-check controller-sim four-state
+	@echo "CI: flow through routing, the ECO and the GDS"
+	$(MAKE) eco
+	@echo "CI: checks on the routed layout"
+	$(MAKE) check-slack check-slack-test scan-shift check-clock-tree check-vt
 	@echo "CI: passed"
 
 FORCE:

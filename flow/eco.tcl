@@ -43,8 +43,11 @@ foreach net [$block getNets] {
 # Repair on the extracted wires
 set hold_margin 2
 global_route -start_incremental
+# Repair design rules, scan_en too
+# Every mode holds scan_en constant, and its nets, which reach 183 clock gates besides the flops,
+# would else keep the slew they had at placement.
 puts "ECO: repairing design rules"
-repair_design
+repair_design -case_ports
 puts "ECO: repairing setup"
 repair_timing -setup
 puts "ECO: repairing hold"

@@ -55,8 +55,11 @@ report_stage global
 # failing endpoints, and the last misses after extraction are left to the ECO.
 set hold_margin 2
 global_route -start_incremental
+# Repair design rules, scan_en too
+# Every mode holds scan_en constant, and its nets, which reach 183 clock gates besides the flops,
+# would else keep the slew they had at placement.
 puts "Route: repairing design rules"
-repair_design
+repair_design -case_ports
 puts "Route: repairing setup"
 repair_timing -setup
 puts "Route: repairing hold"

@@ -161,6 +161,14 @@ foreach chain $chain_list {
 close $chain_file
 global_connect
 
+# Buffer the ports
+# The chains' scan_out gates and some inputs meet logic straight at the pin. The capture select is
+# constant in func, which buffer_ports would skip, so its case analysis is lifted meanwhile.
+puts "Place: buffering the ports"
+unset_case_analysis [get_ports test_capture_sel]
+buffer_ports -inputs -outputs -max_utilization 0
+set_case_analysis 0 [get_ports test_capture_sel]
+
 # Place again with timing
 puts "Place: incremental timing-driven placement"
 global_placement -incremental -timing_driven -density $place_density
