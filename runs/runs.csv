@@ -14,3 +14,4 @@ route_09,2026-12-21,1153ebb,cts,20.7,0.0,290.3,5.4,,,117549,19451,floorplan with
 route_10,2026-12-21,1153ebb,global,9.7,0.0,327.0,4.1,33,,120919,19649,gate stopped on 33 gcell edges up to 2 tracks over; hot spot at x 75-83 um y 86-92 um
 route_11,2026-12-21,1153ebb,route,12.6,0.0,373.8,6.1,33,270,120919,19649,routed past the gate; 209 of 270 markers in the hot spot; timing on placement estimates
 route_12,2026-12-21,ee6274b,eco,11.5,0.0,346.2,7.0,32,0,121728,19775,ICGs padded by 6 sites; 0 router violations; timing on extracted wires after the hold ECO
+route_13,2026-12-21,5208eef,eco,15.9,0.0,316.9,6.6,7,0,123579,19895,RTL freeze cbc875f; ports buffered and scan_en nets repaired in every stage; clean route; hold mended by the ECO
