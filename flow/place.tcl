@@ -107,7 +107,6 @@ foreach {clock chains} $domains {
 # the last flop and scan_en, so it stays 0 outside shift.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set gate_master [$db findMaster $scan_output_gate]
-set buffer_master [$db findMaster $scan_output_buffer]
 set chain_file [open [file join [stage_dir place] scan_chains.txt] w]
 puts $chain_file "# chain domain length scan_in scan_out, then the flops from scan_in to scan_out"
 set index 0
@@ -147,19 +146,10 @@ foreach chain $chain_list {
   set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out_net
   lassign [flop_center [lindex $order end]] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-
-  # Buffer scan_out
-  # The gate's output is constant in every mode but shift, so buffer_ports leaves it out.
-  set gated_net [odb::dbNet_create $block scan_out_gated_$index]
-  [$gate findITerm Y] connect $gated_net
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-  [$buffer findITerm A] connect $gated_net
-  [$buffer findITerm Y] connect $out_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
 
   puts $chain_file "chain $index $clock [llength $order] scan_in\[$index\] scan_out\[$index\]"
   foreach inst $order {

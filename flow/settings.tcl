@@ -74,7 +74,6 @@ set scan_chains_in 1
 set scan_chains_core 15
 set scan_no_tail {*stage_first*}
 set scan_output_gate AND2x2_ASAP7_75t_R
-set scan_output_buffer BUFx2_ASAP7_75t_R
 set scan_column_width 3.0
 
 # Placement
