@@ -15,3 +15,5 @@ route_10,2026-12-21,1153ebb,global,9.7,0.0,327.0,4.1,33,,120919,19649,gate stopp
 route_11,2026-12-21,1153ebb,route,12.6,0.0,373.8,6.1,33,270,120919,19649,routed past the gate; 209 of 270 markers in the hot spot; timing on placement estimates
 route_12,2026-12-21,ee6274b,eco,11.5,0.0,346.2,7.0,32,0,121728,19775,ICGs padded by 6 sites; 0 router violations; timing on extracted wires after the hold ECO
 route_13,2026-12-21,5208eef,eco,15.9,0.0,316.9,6.6,7,0,123579,19895,RTL freeze cbc875f; ports buffered and scan_en nets repaired in every stage; clean route; hold mended by the ECO
+route_14,2026-12-21,a456f23,eco,,,,,,0,123430,19912,trial with a buffer on each scan_out; clean route but clk_core skew 69.7 ps on extracted wires against 60; taken out again
+signoff_01,2026-12-21,5208eef,signoff,21.0,0.0,,5.8,,,123579,19895,full sign-off on route_13: slack and hold pass in all modes and corners; electrical fails (scan_en slew, scan_out port buffers); drc and later checks had not finished when recorded
