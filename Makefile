@@ -118,6 +118,13 @@ checks-bad-cases:
 	  --scan-netlist $(LAYOUT_DIR)/final/erinite.v --scan-chains $(LAYOUT_DIR)/place/scan_chains.txt \
 	  --clock-tree-build $(LAYOUT_DIR)
 
+# Full sign-off from a clean checkout, outside CI
+.PHONY: signoff
+signoff: eco
+	$(MAKE) four-state check-slack scan-shift check-clock-tree check-vt
+	@echo "Sign-off: every check on the final layout"
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
 # Continuous integration
 ci:
 	@echo "CI: sign-off lock, design, bench, coverage and mutants"
