@@ -30,6 +30,7 @@ constrained and exceptions in all three modes with ``--early``, and mutants.
    PASS  corners      14 of 14 items passed, 2133 s
    PASS  ir           2 of 2 items passed, 2258 s
    PASS  gatesim      22 of 22 items passed, 3386 s
+   PASS  routing      6 of 6 items passed, 3721 s
 
 An earlier run on route_12 (before the port buffers and the scan_en repair of
 commit 5208eef) had 18 ports without a buffer and 82 clock gate SE pins at

@@ -42,7 +42,7 @@ except electrical. Open items and their figures are in `signoff/pending`.
 Sign-off checks that passed in signoff_01: size, placement, structure, grid,
 coverage (99.4% of lines, 98.3% of branches in an earlier run), bench,
 crossings, lvs, equiv, power, rtl, parasitics, slack (63 of 63 items),
-corners, ir and gatesim. Mutants (28 of 30 caught, 2 survivors) and the
+corners, ir, gatesim and routing. Mutants (28 of 30 caught, 2 survivors) and the
 early checks of the constraints pass in CI. Per mode and corner the figures
 are in `doc/timing.rst`.
 
