@@ -18,6 +18,7 @@ LIBRARY_DIR = "platforms/asap7/lib/NLDM"
 LIBRARY_GROUPS = ["SIMPLE_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.gz",
                   "AO_{vt}_SS_nldm_211120.lib.gz", "OA_{vt}_SS_nldm_211120.lib.gz", "SEQ_{vt}_SS_nldm_220123.lib"]
 PHYSICAL_ONLY = re.compile(r"^\s*(TAPCELL|FILLER|FILLCELL|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$", re.M)
+OPEN_VALUE_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 EXIT_MEANING = {0: "equivalent", 1: "not equivalent", 2: "no answer", 3: "netlist refused",
                 4: "job, library or reference refused", 5: "the checker could not run"}
 
@@ -61,14 +62,17 @@ def main():
     parser.add_argument("--root", default=".", help="project root")
     parser.add_argument("--stage", choices=STAGES, help="layout stage, else the last one built")
     parser.add_argument("--netlist", help="take this netlist in place of one written from the layout")
+    parser.add_argument("--layout", default="build/erinite", help="layout build folder")
     parser.add_argument("--synthesis", default="build/erinite/synth/run", help="synthesis run folder")
     parser.add_argument("--reference", choices=["synthesis", "rtl"], default="synthesis",
                         help="take the reference that synthesis wrote, or write one from the RTL as it is now")
     parser.add_argument("--out", default="build/checks/equivalence", help="run folder")
     parser.add_argument("--mode", choices=["replace", "settled"], default="replace",
-                        help="replace proves from both resets; settled pairs registers freely and answers sooner")
+                        help="replace proves from any power-up of the netlist; settled lets registers merge or move")
+    parser.add_argument("--reset", action="store_true",
+                        help="in replace mode, prove only from both resets held for 8 clocks")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
+    parser.add_argument("--budget", type=int, default=600, help="wall-clock budget in seconds")
     arguments = parser.parse_args()
 
     # Work in real paths, because the checker refuses a path through a link
@@ -95,7 +99,7 @@ def main():
         shutil.copyfile(arguments.netlist, full_netlist)
         step(f"netlist {arguments.netlist}")
     else:
-        build = os.path.realpath(os.path.join(root, "build", "erinite"))
+        build = os.path.realpath(os.path.join(root, arguments.layout))
         stage = arguments.stage or next((name for name in STAGES
                                          if os.path.exists(os.path.join(build, name, "erinite.odb"))), None)
         if stage is None:
@@ -177,6 +181,13 @@ def main():
     kinds = {kind: findings.count(kind) for kind in sorted(set(findings))}
     step(f"reference findings: {', '.join(f'{count} {kind}' for kind, count in kinds.items())}")
 
+    # Let an x of the reference take any value where the RTL leaves values open
+    # Under golden_x free the netlist has to match every value of such an x, which no netlist
+    # can, and the search then runs out of budget with no relation between the registers.
+    open_values = sorted(set(kinds) & OPEN_VALUE_FINDINGS)
+    golden_x = "dont_care" if open_values else "free"
+    step(f"golden_x {golden_x}" + (f", because the reference has {', '.join(open_values)}" if open_values else ""))
+
     # Copy the synthesis stages as hints
     hints = []
     stages_path = os.path.join(synthesis, "stages")
@@ -189,10 +200,8 @@ def main():
 
     # Write the job
     # Several clocks need control_rule off, so glitches and crossings are left to the timing and
-    # crossing checks. scan_en is held at 0, which compares the functional mode alone. In replace
-    # mode both resets are named, and registers that no reset sets may start from any value after
-    # it, because data beside a valid bit has no partner state to start from and the search
-    # otherwise ends with no answer.
+    # crossing checks. scan_en is held at 0, which compares the functional mode alone. Replace
+    # mode without a reset claims that every power-up of the netlist acts as one of the RTL.
     quoted_libraries = ", ".join(f"'{path}'" for path in library_paths)
     job_lines = [
         "input_paths:",
@@ -202,14 +211,14 @@ def main():
         "verilog_design2_top: 'erinite'",
         f"liberty_files: [{quoted_libraries}]",
         f"mode: {arguments.mode}",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         "clock: [clk_in, clk_core, clk_scan]",
         "control_rule: off",
         "constants: {scan_en: 0}",
     ]
-    if arguments.mode == "replace":
-        job_lines += ["reset: {rst_core_n: 0, rst_in_n: 0}", "reset_cycles: 8", "unset_registers: chosen_after_reset"]
+    if arguments.mode == "replace" and arguments.reset:
+        job_lines += ["reset: {rst_core_n: 0, rst_in_n: 0}", "reset_cycles: 8"]
     job_lines += [
         f"hints: [{', '.join(repr(hint) for hint in hints)}]",
         f"threads: {arguments.threads}",
@@ -227,12 +236,13 @@ def main():
         result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=run_folder, stdout=log,
                                 stderr=subprocess.STDOUT)
     output = open(os.path.join(run_folder, "eqcheck.out")).read().splitlines()
-    for line in output[-6:]:
+    verdicts = [line for line in output if "Verdict:" in line]
+    for line in (verdicts or output)[-6:]:
         print(f"  {line}")
     meaning = EXIT_MEANING.get(result.returncode, "unknown exit")
     step(f"exit {result.returncode} ({meaning}) after {time.time() - started:.0f} s")
     if result.returncode == 0:
-        step("PASS, the layout netlist equals the RTL in functional mode")
+        step("PASS, the netlist equals the RTL in functional mode")
         return 0
     step(f"FAIL, see {run_folder}")
     return 1
