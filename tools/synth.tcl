@@ -129,10 +129,13 @@ puts $job "verilog_design1_top: '$top'"
 puts $job "verilog_design2_top: '$top'"
 puts $job "liberty_files: \[[join [lmap library $libraries { string cat ' $library ' }] {, }]\]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+# The reference leaves a few values undefined (x), such as a lane's word_buffer read past its last
+# entry, which the read pointer never reaches. Matching them as free values leaves the search with no answer.
+puts $job "golden_x: dont_care"
 puts $job "coarse_cells: true"
 puts $job "clock: \[clk_in, clk_core, clk_scan\]"
 puts $job "control_rule: off"
+puts $job "constants: {scan_en: 0}"
 puts $job "hints: \['$run_folder/stages'\]"
 puts $job "budget_wall_s: 1800"
 close $job

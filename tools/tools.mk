@@ -14,3 +14,4 @@ BENCH_RUN := python3 tools/run_bench.py
 
 # Equivalence
 EQUIV := eqcheck
+EQUIV_RUN := python3 tools/run_equivalence.py
