@@ -12,8 +12,10 @@ set folder [stage_dir eco]
 set rc_rules [file join $platform_dir rcx_patterns.rules]
 
 # Time the routed layout
+# The extraction goes to the timer at once (-for_timing); without it, timing and the repairs below
+# would go by placement estimates, which priced the longest scan_en nets at half their slew.
 # Extraction refuses a layout with shorts, and the repairs then go by placement estimates.
-if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
+if {[catch {extract_parasitics -ext_model_file $rc_rules -for_timing} message]} {
   puts "ECO: extraction failed ($message), repairs on placement estimates"
   estimate_parasitics -placement
 }
@@ -44,14 +46,52 @@ foreach net [$block getNets] {
 set hold_margin 2
 global_route -start_incremental
 # Repair design rules, scan_en too
-# Every mode holds scan_en constant, and its nets, which reach 183 clock gates besides the flops,
-# would else keep the slew they had at placement.
+# Every mode holds scan_en constant, and the timer gives a constant net no slew to repair, while
+# sign-off judges the slew of its nets. So its case analysis is lifted in every mode meanwhile.
 puts "ECO: repairing design rules"
-repair_design -case_ports
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+repair_design -slew_margin 5
+foreach mode $modes value {0 1 0} {
+  set_mode $mode
+  set_case_analysis $value [get_ports scan_en]
+}
+set_mode [lindex $modes 0]
 puts "ECO: repairing setup"
 repair_timing -setup
 puts "ECO: repairing hold"
 repair_timing -hold -hold_margin $hold_margin
+
+# Buffer the scan outputs
+# Each scan_out is the AND of its chain's last flop and scan_en, and so constant outside shift, which
+# the port buffering at placement leaves out. A buffer at the pin keeps the port off logic. It is
+# added here rather than at placement, where the moves it caused raised clk_core skew over its limit.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+    }
+  }
+  if {$driver eq "" || [string match BUF* [$driver getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+  set y [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [ord::dbu_to_microns [$core xMin]] + 1.0), [ord::dbu_to_microns [$core xMax]] - 1.0)}]
+  set y [expr {min(max($y, [ord::dbu_to_microns [$core yMin]] + 1.0), [ord::dbu_to_microns [$core yMax]] - 1.0)}]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name scan_out_buffer
+}
 
 # Place the new and resized cells
 # Unchanged cells are locked while the placer legalizes, so that only new and resized cells move
@@ -125,7 +165,7 @@ save_stage eco
 write_verilog [file join $folder $design.v]
 
 # Time the result
-if {[catch {extract_parasitics -ext_model_file $rc_rules} message]} {
+if {[catch {extract_parasitics -ext_model_file $rc_rules -for_timing} message]} {
   puts "ECO: extraction failed ($message), timing on placement estimates"
   estimate_parasitics -placement
 }
