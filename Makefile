@@ -80,7 +80,8 @@ early: $(LAYOUT_DIR)/place/erinite.odb
 check: check-floorplan
 
 # Project checks on the layout and the RTL
-.PHONY: four-state scan-shift check-clock-tree check-vt check-slack check-slack-test equivalence checks-bad-cases
+.PHONY: four-state scan-shift check-clock-tree check-vt check-slack check-slack-test equivalence equivalence-test \
+  checks-bad-cases
 
 four-state:
 	@echo "Four-state simulation"
@@ -108,9 +109,20 @@ check-slack-test:
 	@if python3 scripts/check_stage_slack.py tests/cases/checks/stage_slack_negative.log --stage eco --pending /dev/null; \
 	  then echo "slack check passed a bad input"; exit 1; else echo "slack check failed the bad input, as it must"; fi
 
-equivalence:
+equivalence: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Equivalence of the last layout netlist with the RTL"
-	python3 tools/run_equivalence.py
+	$(EQUIV_RUN) --layout $(LAYOUT_DIR) --synthesis $(BUILD)/synth/run --threads 4 --budget 600
+
+# The same proof on a copy of the netlist with its first AND2 changed to an OR2, which must fail
+equivalence-test: $(LAYOUT_DIR)/final/erinite.odb
+	@echo "Equivalence on a netlist with one gate changed, which must fail"
+	@mkdir -p build/checks/equivalence_bad
+	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(LAYOUT_DIR)/final/erinite.v > build/checks/equivalence_bad/erinite.v
+	@cmp -s $(LAYOUT_DIR)/final/erinite.v build/checks/equivalence_bad/erinite.v && { echo "no gate was changed"; exit 1; } || true
+	$(EQUIV_RUN) --netlist build/checks/equivalence_bad/erinite.v --synthesis $(BUILD)/synth/run \
+	  --out build/checks/equivalence_bad/run --threads 4 --budget 600 | tee build/checks/equivalence_bad/run.log || true
+	@grep -q "exit 1 (not equivalent)" build/checks/equivalence_bad/run.log && \
+	  echo "equivalence check failed the bad input, as it must"
 
 checks-bad-cases:
 	@echo "Project checks on bad inputs"
@@ -121,9 +133,9 @@ checks-bad-cases:
 # Full sign-off from a clean checkout, outside CI
 .PHONY: signoff
 signoff: eco
-	$(MAKE) four-state check-slack scan-shift check-clock-tree check-vt
+	$(MAKE) four-state check-slack scan-shift check-clock-tree check-vt equivalence
 	@echo "Sign-off: every check on the final layout"
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)
 
 # Continuous integration
 ci:
@@ -135,6 +147,8 @@ ci:
 	$(MAKE) eco
 	@echo "CI: checks on the routed layout"
 	$(MAKE) check-slack check-slack-test scan-shift check-clock-tree check-vt
+	@echo "CI: equivalence of the last layout netlist with the RTL"
+	$(MAKE) equivalence equivalence-test
 	@echo "CI: passed"
 
 FORCE:

@@ -3,10 +3,13 @@ include = "signoff/erinite.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/erinite"
+
 [files]
-synth = "build/erinite/synth/erinite.v"
-def = "build/erinite/final/erinite.def"
-gds = "build/erinite/final/erinite.gds"
+synth = "$layout/synth/erinite.v"
+def = "$layout/final/erinite.def"
+gds = "$layout/final/erinite.gds"
 
 [[mode]]
 name = "func"
