@@ -233,6 +233,8 @@ module lane_tb;
   int stall_length = 0;
   int boundary_stall = 0;
   int chunk_wait = 0;
+  int header_delay = 0;
+  bit headers_first = 0;
   int dispatch_wait = 0;
   int latency = 4;
   int errors = 0;
@@ -353,12 +355,15 @@ module lane_tb;
   int cycle = 0;
   logic take_header = 1'b0;
   logic take_chunk = 1'b0;
+  logic head_header_seen = 1'b0;
 
+  // With headers_first, take a chunk only once its tile's header is in, as the merger does
   assign header_taken = header_valid && take_header;
-  assign chunk_taken = chunk_valid && take_chunk;
+  assign chunk_taken = chunk_valid && take_chunk && (!headers_first || head_header_seen);
 
   int boundary_stalled = 0;
   int chunk_waited = 0;
+  int header_waited = 0;
 
   always @(posedge clk) begin
     bit stalled;
@@ -374,10 +379,23 @@ module lane_tb;
     end else if (!near_boundary) begin
       boundary_stalled <= 0;
     end
-    take_header <= ($urandom_range(99) < header_percent);
+    take_header <= ($urandom_range(99) < header_percent) && header_waited + 1 >= header_delay;
+    header_waited <= (header_valid && !header_taken) ? header_waited + 1 : 0;
     take_chunk <= !stalled && ($urandom_range(99) < chunk_percent) &&
                   chunk_waited + 1 >= chunk_wait;
     chunk_waited <= (chunk_valid && !chunk_taken) ? chunk_waited + 1 : 0;
+
+    // Check the offered chunk before this cycle's header is counted
+    if (!reset && chunk_valid) begin
+      if (coding.size() == 0)
+        fail("chunk offered with no tile dispatched");
+      else if (!coding[0].header_seen)
+        fail($sformatf("chunk of slot %0d offered before its header was taken", coding[0].slot));
+      else if (chunk_tag != 7'(coding[0].slot))
+        fail($sformatf("chunk offered with tag %0d, expected slot %0d", chunk_tag, coding[0].slot));
+    end
+    if (!reset && !chunk_valid && dut.u_packer.chunk_count != 3'd0 && coding.size() > 0 && coding[0].header_seen)
+      fail($sformatf("queued chunk of slot %0d still held after its header was taken", coding[0].slot));
 
     if (!reset && header_taken) begin
       tile head;
@@ -427,6 +445,8 @@ module lane_tb;
         end
       end
     end
+
+    head_header_seen <= coding.size() > 0 && coding[0].header_seen;
   end
 
   task automatic check_tile(tile done);
@@ -459,11 +479,14 @@ module lane_tb;
   int credit_stalls = 0;
   int boundary_gap = -1;
   int last_issue_cycle = 0;
+  int held_pushes = 0;
 
   always @(posedge clk) begin
     if (!reset) begin
       if (dut.u_packer.push && dut.u_packer.chunk_count == 3'd4 && !chunk_taken)
         fail("chunk queue overflow");
+      if (dut.u_packer.push && header_valid && !header_taken && dut.u_packer.push_tag == header_data[6:0])
+        held_pushes++;
       if (dut.u_pixel.word_valid && dut.u_pixel.word_count == 3'd3 && !dut.u_pixel.word_popped)
         fail("word buffer overflow");
       if (dut.u_context.context_valid) begin
@@ -598,6 +621,7 @@ module lane_tb;
 
   int limits [5] = '{32, 16, 20, 25, 17};
   int resets [5] = '{32, 4, 7, 16, 31};
+  int header_delays [4] = '{400, 3, 150, 40};
 
   initial begin
     string dump_name;
@@ -651,6 +675,23 @@ module lane_tb;
       waiting.push_back(extreme_tile(limits[i], resets[i]));
     end
     run_tiles("noise", 20000);
+
+    // Delay every header while the lane codes on, and take chunks only behind their header
+    headers_first = 1;
+    foreach (header_delays[i]) begin
+      header_delay = header_delays[i];
+      held_pushes = 0;
+      waiting.push_back(noise_tile(255, 32, 32));
+      waiting.push_back(flat_tile($urandom_range(255), 32, 32));
+      waiting.push_back(busy_edge_tile(20, 7));
+      waiting.push_back(noise_tile(15, 25, 16));
+      run_tiles($sformatf("held header %0d", header_delay), 20000);
+      $display("phase held header %0d: %0d chunks queued while their header waited", header_delay, held_pushes);
+      if (header_delay >= 150 && held_pushes < 8)
+        fail($sformatf("only %0d chunks queued behind a header held %0d cycles", held_pushes, header_delay));
+    end
+    header_delay = 0;
+    headers_first = 0;
 
     // Stall the merger and the crossbar
     grant_percent = 40;
