@@ -66,6 +66,26 @@ controller-sim:
 	  | tail -8
 	@tail -1 $(BUILD)/controller_sim/controller_sim.log | grep -q "controller_tb: PASS"
 
+# Lane unit bench
+LANE_BENCH_FILES := tb/unit/lane_tb.sv rtl/lane_fetch.v rtl/lane_pixel.v rtl/lane_context.v rtl/lane_statistics.v \
+  rtl/lane_error.v rtl/lane_update.v rtl/lane_halving.v rtl/lane_coder.v rtl/lane_packer.v rtl/lane.v \
+  rtl/ram_1r1w_128x64.v
+
+.PHONY: lane-bench lane-mutant-test
+
+lane-bench:
+	@echo "Lane unit bench"
+	@mkdir -p build/unit_lane
+	$(SIM) $(LANE_BENCH_FILES) -v tb/models/fakeregfile_128x64.v --top lane_tb +dump=build/unit_lane/tiles.txt 2>&1 \
+	  | tee build/unit_lane/lane_tb.log | grep -E '^(phase|ERROR|PASS|FAIL)'
+	@tail -1 build/unit_lane/lane_tb.log | grep -q '^PASS:'
+	python3 tb/unit/lane_model_check.py build/unit_lane/tiles.txt
+
+# The lane bench on a chunk queue whose header hold is inverted, which must fail
+lane-mutant-test:
+	@echo "Lane bench on a chunk queue that offers chunks before their header, which must fail"
+	python3 tests/cases/checks/lane_mutant_held.py --simulator "$(SIM)" --out build/checks/mutant12
+
 # Reference model self-test
 model-check:
 	@echo "Model self-test"
@@ -142,7 +162,8 @@ ci:
 	@echo "CI: sign-off lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	@echo "CI: flow through placement"
-	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test model-check controller-sim four-state
+	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test model-check controller-sim four-state \
+	  lane-bench lane-mutant-test
 	@echo "CI: flow through routing, the ECO and the GDS"
 	$(MAKE) eco
 	@echo "CI: checks on the routed layout"
