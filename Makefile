@@ -150,10 +150,26 @@ checks-bad-cases:
 	  --scan-netlist $(LAYOUT_DIR)/final/erinite.v --scan-chains $(LAYOUT_DIR)/place/scan_chains.txt \
 	  --clock-tree-build $(LAYOUT_DIR)
 
+# Hand-off views
+# Liberty at SS and FF, each from a session of its own, the LEF abstract, SPEF, netlist, GDS and
+# the SDC of every mode, all from the final layout.
+.PHONY: views
+views: $(LAYOUT_DIR)/final/erinite.odb $(LAYOUT_DIR)/final/erinite.gds
+	@echo "Views: hand-off views in $(LAYOUT_DIR)/views"
+	@mkdir -p $(LAYOUT_DIR)/views/sdc
+	@for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(LAYOUT_DIR)/views LAYOUT_BUILD=$(LAYOUT_DIR) $(PNR) flow/views.tcl \
+	    > $(LAYOUT_DIR)/views/views_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/views/views_$$corner.log; exit 1; }; \
+	  grep -h "^Views:" $(LAYOUT_DIR)/views/views_$$corner.log; \
+	done
+	@cp $(LAYOUT_DIR)/final/erinite.gds $(LAYOUT_DIR)/final/erinite.v $(LAYOUT_DIR)/place/scan_chains.txt $(LAYOUT_DIR)/views/
+	@cp $(SDC_FILES) $(LAYOUT_DIR)/views/sdc/
+	@echo "Views: copied the GDS, the netlist, the scan chains and the SDC"
+
 # Full sign-off from a clean checkout, outside CI
 .PHONY: signoff
 signoff: eco
-	$(MAKE) four-state check-slack scan-shift check-clock-tree check-vt equivalence
+	$(MAKE) four-state check-slack scan-shift check-clock-tree check-vt equivalence views
 	@echo "Sign-off: every check on the final layout"
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)
 
