@@ -17,3 +17,4 @@ route_12,2026-12-21,ee6274b,eco,11.5,0.0,346.2,7.0,32,0,121728,19775,ICGs padded
 route_13,2026-12-21,5208eef,eco,15.9,0.0,316.9,6.6,7,0,123579,19895,RTL freeze cbc875f; ports buffered and scan_en nets repaired in every stage; clean route; hold mended by the ECO
 route_14,2026-12-21,a456f23,eco,,,,,,0,123430,19912,trial with a buffer on each scan_out; clean route but clk_core skew 69.7 ps on extracted wires against 60; taken out again
 signoff_01,2026-12-21,5208eef,signoff,21.0,0.0,,5.8,,,123579,19895,full sign-off on route_13: slack and hold pass in all modes and corners; electrical fails (scan_en slew, scan_out port buffers); drc and later checks had not finished when recorded
+route_15,2026-12-21,f2ee28a,eco,12.7,0.0,296.2,8.5,,0,125460,20005,ECO on extracted wires; scan_en slew repaired with its case analysis lifted; scan_out buffered at the pins; electrical passes
