@@ -867,8 +867,9 @@ Testbench                              What it covers
 =====================================  ========================================================
 ``tb/unit/lane_tb.sv``                 one lane against its own reference coder, with flat,
                                        periodic, noise and extreme tiles, tiles back to back
-                                       whose contexts share a statistics word, a stalling
-                                       merger and a reset in mid-tile
+                                       whose contexts share a statistics word, headers taken
+                                       up to 400 cycles late while chunks queue, a stalling
+                                       merger and a reset in mid-tile (``make lane-bench``)
 ``tb/unit/lane_update_tb.sv``          the statistics update, error and count step against the
                                        coding steps over 2.1 million cases
 ``tb/unit/ingress_fifo_tb.sv``         the FIFO across each reset
