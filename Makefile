@@ -86,6 +86,12 @@ lane-mutant-test:
 	@echo "Lane bench on a chunk queue that offers chunks before their header, which must fail"
 	python3 tests/cases/checks/lane_mutant_held.py --simulator "$(SIM)" --out build/checks/mutant12
 
+# The latency run on a copy of the RTL whose dispatcher waits 8 more core cycles per tile, which must fail
+.PHONY: latency-test
+latency-test:
+	@echo "Bench latency run on a dispatcher that waits before each dispatch, which must fail"
+	python3 tests/cases/checks/latency_slow.py --simulator "$(SIM)" --out build/checks/latency_slow
+
 # Reference model self-test
 model-check:
 	@echo "Model self-test"
@@ -179,7 +185,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	@echo "CI: flow through placement"
 	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test model-check controller-sim four-state \
-	  lane-bench lane-mutant-test
+	  lane-bench lane-mutant-test latency-test
 	@echo "CI: flow through routing, the ECO and the GDS"
 	$(MAKE) eco
 	@echo "CI: checks on the routed layout"
