@@ -18,3 +18,4 @@ route_13,2026-12-21,5208eef,eco,15.9,0.0,316.9,6.6,7,0,123579,19895,RTL freeze c
 route_14,2026-12-21,a456f23,eco,,,,,,0,123430,19912,trial with a buffer on each scan_out; clean route but clk_core skew 69.7 ps on extracted wires against 60; taken out again
 signoff_01,2026-12-21,5208eef,signoff,21.0,0.0,,5.8,,,123579,19895,full sign-off on route_13: slack and hold pass in all modes and corners; electrical fails (scan_en slew, scan_out port buffers); drc and later checks had not finished when recorded
 route_15,2026-12-21,f2ee28a,eco,12.7,0.0,296.2,8.5,,0,125460,20005,ECO on extracted wires; scan_en slew repaired with its case analysis lifted; scan_out buffered at the pins; electrical passes
+signoff_02,2026-12-21,f2ee28a,signoff,21.0,0.0,,8.2,,0,121774,19898,SIGNOFF PASS on route_15 in all three modes; figures recorded in runs/signoff.csv
