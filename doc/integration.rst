@@ -1,12 +1,13 @@
 Erinite-MRC integration
 =======================
 
-Erinite-MRC is a flat hard block in ASAP7, 319.68 x 159.84 um. It takes the
+Erinite-MRC is a flat hard block in ASAP7, 317.52 x 158.76 um. It takes the
 pixel bus of one 61-beamlet detector group on its west edge and sends coded
 tiles east on a valid/ready stream. The image computer holds eight of them,
 one per group. Port functions, formats and registers are given in
 *Erinite-MRC interface*, and the design in *Erinite-MRC specification*. The
-block is not yet signed off, and the figures below say which results exist.
+block passed its full sign-off in run signoff_02 (commit f2ee28a), and the
+figures below come from that run and its layout, route_15.
 
 Connections
 -----------
@@ -63,9 +64,11 @@ the reset synchronizers resets on the clock.
 The code stream is timed against the mean arrival of ``clk_core`` at the
 block's registers. Balance your ``clk_core`` tree to the receiver against
 the block's insertion delay, whose limit is the specification's 380 ps. On
-placement estimates the clk_core flops see 327 to 363 ps (run route_01).
-The routed figure, and the Liberty view that will carry it, are not yet
-available.
+the routed layout at SS with the late derate, clk_core reaches the flops in
+187 to 242 ps and the RAMs in 185 to 210 ps, and clk_in reaches its flops in
+136 to 137 ps (run route_15, ``make check-clock-tree``). The registers at the
+code ports see clk_core at 291 ps on average at SS, 216 ps at TT and 175 ps
+at FF. The block's Liberty views carry these latencies.
 
 Timing at the ports
 -------------------
@@ -111,7 +114,9 @@ block's Liberty view.
 The pixel bus is captured in registers beside the west pins. Because the bus
 is timed against ``clk_in`` at the pin, the block's hold repair covers its
 clock insertion to those registers, and you need not add delay on the bus.
-Slack at the ports on the routed layout is not yet measured.
+On the routed layout every port meets its budget in every mode and corner.
+The code outputs have 107 ps of setup margin at SS and 53 ps of hold margin
+at FF (run signoff_02).
 
 Resets
 ------
@@ -165,8 +170,8 @@ Your test controller must keep to these rules for each capture:
 Hand-off views
 --------------
 
-The Makefile builds the layout from a clean checkout under ``build/``.
-Not every view is built yet.
+The Makefile builds the layout from a clean checkout under ``build/``, and
+``make views`` writes every view into ``build/erinite/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -178,36 +183,35 @@ Not every view is built yet.
    * - GDS
      - the final layout streamed with the kit's cell layouts, the RAMs left
        as empty cells for you to merge
-     - ``make gds``
+     - ``erinite.gds``
    * - Netlist
-     - the final netlist, with scan chains and hold repair
-     - written by ``make final``
+     - the final netlist, with scan chains and hold repair, and the chain
+       order
+     - ``erinite.v``, ``scan_chains.txt``
    * - DEF
      - the final placement and routing, with every pin position
-     - written by ``make final``
+     - ``build/erinite/final/erinite.def``
    * - SDC
-     - one file per mode (func, shift, capture) in ``constraints/``
-     - in the repository
+     - one file per mode (func, shift, capture) and the files they read
+     - ``sdc/``
    * - LEF
      - outline, signal pins on M4 and M5, supply pins on M9 and
-       obstructions
-     - not yet built
+       obstructions over every layer in use
+     - ``erinite.lef``
    * - Liberty
-     - a timing view for the slow and for the fast corner, made from the
-       routed block
-     - not yet built
+     - a timing view of func mode for the slow and for the fast corner, each
+       written in a session with only that corner loaded, and without the
+       SDC's input drivers, so that your own drivers count once
+     - ``erinite_slow.lib``, ``erinite_fast.lib``
    * - SPEF
      - parasitics extracted from the routed block
-     - not yet built
+     - ``erinite.spef``
    * - Timing summaries
      - setup and hold slack per mode and corner
-     - not yet built on the routed layout
+     - *Erinite-MRC timing summary*
 
-The routed layout is not yet clean. Detailed routing left 4,034 violations
-(run route_03), most of them at the M4 pin edges of six RAMs, and extraction
-refused the layout for its shorts. The netlist, DEF and GDS of the final
-stage therefore carry those faults until the RAM positions and the grid are
-corrected.
+The routed layout has no router violation, and it passes the kit's DRC deck
+and the layout-to-database comparison of sign-off (run signoff_02).
 
 Power
 -----
@@ -222,8 +226,9 @@ The block's static IR drop must stay within the specification's limit of 3%
 of the supply on each rail, measured from its M9 pins, with each RAM taken
 at 2 mW. Drops in a hierarchy add, so this 3% is the block's share. The drop
 of your grid down to the block's M9 pins must fit in what the chip keeps for
-itself. The block's IR drop and its power on the workload are not yet
-measured.
+itself. The block's static drop is 1.83% on VDD and 1.84% on VSS, worst at
+the RAMs of the north row, and its power on the workload is 439.4 mW at TT,
+of which 379.2 mW is the RAMs' (run signoff_02).
 
 Estimates
 ---------
@@ -239,16 +244,16 @@ These results exist, with the run that gave them:
 ==========================================  ======================================  ===========================
 Result                                      Figure                                  Run
 ==========================================  ======================================  ===========================
-Synthesized cells and registers             94,971 cells, 29,993 registers          synthesis at commit c75cbf0
-Cells after the final stage                 123,161, 20,818 um2 without fill        route_04
-Utilization after placement                 61.9%                                   placement behind route_01
-Clock insertion, clk_core flops             327 to 363 ps, on placement estimates   route_01
-Setup and hold, func clk_core               +12.1 ps and +5.0 ps, on placement      route_04
-                                            estimates
+Synthesized cells                           95,111                                  signoff_02
+Placed cells, standard cell area            121,774 cells, 19,898 um2               signoff_02
+Utilization of the core                     64.0%                                   signoff_02
+Clock insertion, clk_core flops             187 to 242 ps at SS, extracted          route_15
+Skew, clk_core and clk_in                   57.4 ps and 1.5 ps                      route_15
+Worst setup, func SS                        +21.0 ps                                signoff_02
+Worst hold, func FF                         +8.2 ps                                 signoff_02
+Power on the workload, TT                   439.4 mW                                signoff_02
+Static IR drop                              1.84%                                   signoff_02
+SLVT share of the final netlist             8.4%                                    route_15, ``make check-vt``
 Coded rate                                  9.87 Gpixel/s                           workload run of the
                                                                                     testbench
 ==========================================  ======================================  ===========================
-
-These figures are not yet measured: slack per mode and corner on the routed
-layout, clock insertion and skew on the routed layout, the block's power,
-its IR drop and the SLVT share of the final netlist.
