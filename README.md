@@ -7,44 +7,59 @@ beamlet's pixels into 16x16 tiles in 32 tile banks, codes each full tile
 losslessly in seven compressor lanes (median-edge prediction, 256 contexts
 with bias correction, length-limited Golomb-Rice codes) and sends it east as
 a header beat and 128-bit code chunks. It is one flat block in ASAP7 with a
-1.41 GHz core clock, about 95,000 synthesized cells (123,600 after scan, the
+1.41 GHz core clock, about 95,000 synthesized cells (121,800 after scan, the
 clock trees and repair) and 39 RAMs.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run route_13 (commit 5208eef).
+The picture is the routed layout of run route_15 (commit f2ee28a).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit cbc875f. The
-flow runs from a clean checkout through synthesis, placement, clock trees,
-routing with 0 router violations, the hold ECO and the GDS, and the first
-full sign-off (run signoff_01, on route_13) passed every check that finished
-except electrical. Open items and their figures are in `signoff/pending`.
+The design is **signed off**: the full sign-off (run signoff_02, on the
+layout of route_15, commit f2ee28a) ended in **SIGNOFF PASS** in all three
+modes, func, shift and capture, with 28 checks passed and six that do not
+apply (frozen, antenna, rebuilt, levels, faults, record). Its figures are
+recorded in `runs/signoff.csv`, and `signoff/pending` is empty. The RTL is
+frozen at commit cbc875f.
 
 | Target (the specification's) | Measured | Run, commit | State |
 |---|---|---|---|
-| Coded rate at least 8 Gpixel/s | 9.87 Gpixel/s at 7 lanes | bench workload, 5208eef | met |
-| Header latency at most 10 core cycles after the FIFO | 8 cycles from the pop by design, 12 measured from the pins | bench latency, 5208eef | met |
-| clk_core 0.709 ns, setup at SS with OCV | WNS +21.0 ps, extracted | signoff_01, 5208eef | met (estimate, typical-only RAM view) |
-| clk_in 1.0 ns, setup at SS with OCV | met | signoff_01, 5208eef | met |
-| Hold at FF, 8 ps uncertainty | WNS +5.8 ps, extracted | signoff_01, 5208eef | met (estimate) |
-| Skew at most 60 ps, insertion at most 380 ps | clk_core 57.4 ps, 242.3 ps; clk_in 1.5 ps, 137.0 ps; shift 240.0 ps | route_13, `make check-clock-tree` | met |
-| SLVT at most 32% of cells | 8.5% of the final netlist | route_13, `make check-vt` | met |
-| 2:1 outline, 62% utilization | 317.52 x 158.76 um die, 61.7% | route_13, `make check` | met |
-| Pins: pixel bus west, code east, clk_core and test south | on their edges | route_13, `make check` | met |
-| Signal M1 to M7, supply M8 and M9 | routing check passes with top layers M7 and M9 | signoff_01 | met |
-| Static IR drop at most 3% per rail, 2 mW per RAM | ir check passes | signoff_01 | met (estimate) |
-| Slew, capacitance, port buffers | scan_en slew 0.607 ns against 0.32 at 81 SE pins; 16 scan_out ports unbuffered | signoff_01 | open |
-| DRC | not finished in signoff_01 | | open |
-| Sign-off in func, shift and capture | SIGNOFF PASS not reached | signoff_01 | open |
+| Coded rate at least 8 Gpixel/s | 9.87 Gpixel/s at 7 lanes | signoff_02 bench, f2ee28a | met |
+| Header latency at most 10 core cycles after the FIFO | 8 cycles from the pop by design, 12 measured from the pins | signoff_02 bench, f2ee28a | met |
+| clk_core 0.709 ns, setup at SS with OCV | WNS +21.0 ps, extracted | signoff_02, f2ee28a | met (estimate, typical-only RAM view) |
+| clk_in 1.0 ns, setup at SS with OCV | met | signoff_02, f2ee28a | met |
+| Hold at FF, 8 ps uncertainty | WNS +8.2 ps, extracted | signoff_02, f2ee28a | met (estimate) |
+| Skew at most 60 ps, insertion at most 380 ps | clk_core 57.4 ps, 242.3 ps; clk_in 1.5 ps, 137.0 ps; shift 240.0 ps | route_15, `make check-clock-tree` | met |
+| SLVT at most 32% of cells | 8.4% of the final netlist | route_15, `make check-vt` | met |
+| 2:1 outline, 62% utilization | 317.52 x 158.76 um die; 61.7% placed, 64.0% after the hold ECO | freeze_01, signoff_02 | met |
+| Pins: pixel bus west, code east, clk_core and test south | on their edges | `make check` | met |
+| Signal M1 to M7, supply M8 and M9 | routing check passes with top layers M7 and M9 | signoff_02 | met |
+| Slew, capacitance, port buffers | 0 pins over, worst 0.305 ns of 0.32; every port buffered | signoff_02 | met |
+| Static IR drop at most 3% per rail, 2 mW per RAM | 1.83% VDD, 1.84% VSS | signoff_02 | met (estimate) |
+| DRC, LVS | no marker beyond a stock block's (103 of 512 windows); no open or short | signoff_02 | met |
+| Sign-off in func, shift and capture | SIGNOFF PASS | signoff_02, f2ee28a | met |
 
-Sign-off checks that passed in signoff_01: size, placement, structure, grid,
-coverage (99.4% of lines, 98.3% of branches in an earlier run), bench,
-crossings, lvs, equiv, power, rtl, parasitics, slack (63 of 63 items),
-corners, ir, gatesim and routing. Mutants (28 of 30 caught, 2 survivors) and the
-early checks of the constraints pass in CI. Per mode and corner the figures
-are in `doc/timing.rst`.
+Power on the workload is 439.4 mW at TT, 379.2 mW of it in the RAMs (an
+estimate, since the RAM has no power view). Coverage is 99.4% of lines and
+98.3% of branches, and the bench catches 28 of 30 drawn mutants and 20 of 20
+in control logic. The two survivors are a chunk-queue flag that the merger
+masks at the top, which the lane bench catches (`make lane-mutant-test`),
+and a clamp bound whose change gives the same outputs at the one input where
+it acts. Per mode and corner the figures are in `doc/timing.rst`, and the
+runs are in `runs/`.
+
+What is still open or only estimated:
+
+- Every timing, power and IR figure that touches the RAMs rests on the
+  macro's typical-only view and is an estimate.
+- The final netlist has 121,774 placed cells, above the 110,000 at which
+  sign-off is said to fit the machine. The whole run fitted at five cores
+  (53 minutes).
+- clk_core skew is 57.4 ps against 60, a thin margin that a change of
+  placement can use up.
+- The deck check reads 103 of the die's 512 windows, as sign-off draws
+  them.
 
 ### RTL freeze
 
@@ -68,7 +83,7 @@ review or a failing test, written in its commit.
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table and a record of each run that decided something |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Building and testing
 
@@ -83,26 +98,29 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/erinite.toml --only lock,design,bench,coverage,mutants`,
 the flow at full size through placement, `signoff run --early` on the placed
 layout, the floorplan target check and its bad-input test, the model
-self-test, the controller simulation and the four-state simulation; then the
-flow through routing, the hold ECO and the GDS, which fails on any router
+self-test, the controller and four-state simulations, the lane unit bench,
+and the lane bench and header latency checks on their bad inputs; then the
+flow through routing, the ECO and the GDS, which fails on any router
 violation, and on the routed layout the slack check (negative slack that
 `signoff/pending` does not list fails it), the scan shift simulation, the
-skew and insertion check and the threshold share check. It took 32 minutes
-on this machine. The equivalence job of the last layout netlist (`make
-equivalence`) is not in CI yet, because it gives no answer within its budget
-(see `signoff/pending`). Other targets:
+skew and insertion check and the threshold share check. Last, it proves the
+routed netlist equal to the RTL and sees the same proof fail on a netlist
+with one gate changed. It took about 35 minutes on this machine. Other
+targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis into `build/erinite/synth/` |
 | `make place` | floorplan, power grid, scan swap and placement |
-| `make eco` | clock trees, routing, fill, the hold ECO and the GDS |
-| `make signoff` | the whole flow, the project's checks and the full sign-off (over an hour, outside CI) |
+| `make eco` | clock trees, routing, fill, the ECO and the GDS |
+| `make views` | the hand-off views: Liberty at SS and FF, LEF, SPEF, netlist, GDS, scan chains and SDC |
+| `make equivalence` | the routed netlist proved equal to the RTL |
+| `make signoff` | the whole flow, the project's checks, the views and the full sign-off (about an hour, outside CI; `SIGNOFF_ARGS=--record` records the figures) |
 | `make bench` | every testbench run of `design.json` in the simulator |
 | `make controller-sim` | the clock controller simulation |
 | `make check` | the floorplan target check |
 | `make early` | early sign-off on the placed layout |
-| `make four-state`, `make scan-shift`, `make check-clock-tree`, `make check-vt`, `make check-slack` | the project's own checks |
+| `make four-state`, `make scan-shift`, `make check-clock-tree`, `make check-vt`, `make check-slack`, `make lane-bench` | the project's own checks |
 
 `build/` is a plain folder in a fresh checkout; every result rebuilds from
 the committed files.
