@@ -116,7 +116,7 @@ four-state:
 scan-shift: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Scan shift simulation"
 	python3 scripts/run_scan_shift.py --simulator "$(SIM) -nospecify" --netlist $(LAYOUT_DIR)/final/erinite.v \
-	  --chains $(LAYOUT_DIR)/place/scan_chains.txt
+	  --chains $(LAYOUT_DIR)/cts/scan_chains.txt
 
 check-clock-tree: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Clock skew and insertion"
@@ -153,7 +153,7 @@ equivalence-test: $(LAYOUT_DIR)/final/erinite.odb
 checks-bad-cases:
 	@echo "Project checks on bad inputs"
 	python3 tests/cases/checks/run_bad_cases.py --simulator "$(SIM)" --pnr "$(PNR)" \
-	  --scan-netlist $(LAYOUT_DIR)/final/erinite.v --scan-chains $(LAYOUT_DIR)/place/scan_chains.txt \
+	  --scan-netlist $(LAYOUT_DIR)/final/erinite.v --scan-chains $(LAYOUT_DIR)/cts/scan_chains.txt \
 	  --clock-tree-build $(LAYOUT_DIR)
 
 # Hand-off views
@@ -168,7 +168,7 @@ views: $(LAYOUT_DIR)/final/erinite.odb $(LAYOUT_DIR)/final/erinite.gds
 	    > $(LAYOUT_DIR)/views/views_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/views/views_$$corner.log; exit 1; }; \
 	  grep -h "^Views:" $(LAYOUT_DIR)/views/views_$$corner.log; \
 	done
-	@cp $(LAYOUT_DIR)/final/erinite.gds $(LAYOUT_DIR)/final/erinite.v $(LAYOUT_DIR)/place/scan_chains.txt $(LAYOUT_DIR)/views/
+	@cp $(LAYOUT_DIR)/final/erinite.gds $(LAYOUT_DIR)/final/erinite.v $(LAYOUT_DIR)/cts/scan_chains.txt $(LAYOUT_DIR)/views/
 	@cp $(SDC_FILES) $(LAYOUT_DIR)/views/sdc/
 	@echo "Views: copied the GDS, the netlist, the scan chains and the SDC"
 

@@ -220,6 +220,255 @@ puts "Clock tree: [dict size $trunk_nets] trunk nets on the spaced rule"
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# Restitch each chain by clock leaf
+# Chains stitched by location before the tree hop between leaves of the tree at most flops. Each
+# such hop is timed from one leaf to another, with the derate on the branches that the two do not
+# share and the full hold uncertainty, and took hold buffers at about half of them (10,224 of
+# 11,272 hold buffers of run route_15 sat on scan inputs). So once the tree is built, each chain
+# takes the flops of one leaf in a row, walked by nearest neighbour. At the end of a leaf the chain
+# goes on to the flop that is nearest when each picosecond by which that flop's leaf is clocked
+# later than the current one, beyond an allowance, counts as some microns more. The arrivals are
+# the built tree's, at the fast corner in shift mode, where the chains shift.
+set restitch_um_per_ps 2.0
+set restitch_allowance_ps 3.0
+
+proc leaf_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 1 [get_pins $pin]]
+  set values {}
+  foreach {match late} [regexp -all -inline {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text] {
+    lappend values $late
+  }
+  if {![llength $values]} {
+    error "Clock tree: no clock arrival at $pin"
+  }
+  tcl::mathfunc::max {*}$values
+}
+
+set chains_in [open [file join [stage_dir place] scan_chains.txt]]
+set chain_orders {}
+foreach line [split [read $chains_in] "\n"] {
+  if {[regexp {^chain (\d+)} $line -> index]} {
+    dict set chain_orders $index {}
+  } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "Clock tree: chain $index names $name, which the layout does not have"
+    }
+    dict lappend chain_orders $index $inst
+  }
+}
+close $chains_in
+
+# Clock arrival of each leaf, from one of its flops
+set arrivals {}
+dict for {index order} $chain_orders {
+  foreach inst $order {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $arrivals $leaf]} {
+      dict set arrivals $leaf [leaf_arrival [$inst getName]/CLK shift_fast]
+    }
+  }
+}
+set arrival_values [dict values $arrivals]
+puts [format "Clock tree: %d leaves of the chains, shift clock at the fast corner from %.1f to %.1f ps" \
+  [dict size $arrivals] [tcl::mathfunc::min {*}$arrival_values] \
+  [tcl::mathfunc::max {*}$arrival_values]]
+
+set chain_file [open [file join [stage_dir cts] scan_chains.txt] w]
+puts $chain_file "# chain domain length scan_in scan_out, then the flops from scan_in to scan_out"
+set hops_before 0
+set hops_after 0
+set later_before 0
+set later_after 0
+set total_before 0
+set total_after 0
+proc chain_length {order} {
+  set length 0
+  lassign [center_of [lindex $order 0]] x y
+  foreach inst $order {
+    lassign [center_of $inst] next_x next_y
+    incr length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+    set x $next_x
+    set y $next_y
+  }
+  return $length
+}
+
+# Count the hops between leaves, and those onto a leaf clocked later than the allowance
+proc count_hops {order hops_name later_name} {
+  upvar $hops_name hops
+  upvar $later_name later
+  set previous ""
+  foreach inst $order {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr hops
+      if {[dict get $::arrivals $leaf] - [dict get $::arrivals $previous] > $::restitch_allowance_ps} {
+        incr later
+      }
+    }
+    set previous $leaf
+  }
+}
+
+# Deal the leaves out to the chains of each domain
+# A leaf split between two chains costs each of them a hop. The flops of a domain are taken in the
+# order of its chains, gathered leaf by leaf in the order in which the leaves first appear, and
+# dealt back to the chains in runs of their old lengths. Each chain then keeps its length and
+# its part of the die, and at most one leaf is split where two chains meet.
+set chain_members {}
+foreach domain_chains [list [lrange [dict keys $chain_orders] 0 [expr {$scan_chains_in - 1}]] \
+    [lrange [dict keys $chain_orders] $scan_chains_in end]] {
+  set leaf_flops {}
+  foreach index $domain_chains {
+    foreach inst [dict get $chain_orders $index] {
+      dict lappend leaf_flops [[$inst findITerm CLK] getNet] $inst
+    }
+  }
+  set flops [concat {*}[dict values $leaf_flops]]
+  set start 0
+  foreach index $domain_chains {
+    set length [llength [dict get $chain_orders $index]]
+    dict set chain_members $index [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+}
+
+# The net from each scan_in, taken before any chain is connected again, since a chain's first
+# flop may now belong to another chain
+set head_nets {}
+dict for {index order} $chain_orders {
+  dict set head_nets $index [[[lindex $order 0] findITerm SI] getNet]
+}
+
+set penalty_dbu [expr {$restitch_um_per_ps * $dbu}]
+dict for {index order} $chain_orders {
+  set head_net [dict get $head_nets $index]
+  set gate [$block findInst scan_out_gate_$index]
+  count_hops $order hops_before later_before
+  set length_before [chain_length $order]
+
+  # The flops left, each with its centre and leaf, and the walk from the chain's first flop
+  set left {}
+  foreach inst [dict get $chain_members $index] {
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend left $leaf [concat [center_of $inst] [list $inst]]
+  }
+  lassign [center_of [lindex $order 0]] x y
+  set leaf [[[lindex $order 0] findITerm CLK] getNet]
+  if {![dict exists $left $leaf]} {
+    set leaf ""
+  }
+  set order {}
+  while {[dict size $left]} {
+    if {[dict exists $left $leaf]} {
+      # Nearest flop of the current leaf
+      set best ""
+      set best_cost inf
+      foreach entry [dict get $left $leaf] {
+        set cost [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $entry
+        }
+      }
+      set best_leaf $leaf
+    } else {
+      # Nearest flop of another leaf, a later clock counting as distance
+      set from [expr {$leaf eq "" ? inf : [dict get $arrivals $leaf]}]
+      set best ""
+      set best_cost inf
+      dict for {other entries} $left {
+        set later [expr {[dict get $arrivals $other] - $from - $restitch_allowance_ps}]
+        set penalty [expr {$later > 0 && $later < inf ? $later * $penalty_dbu : 0}]
+        foreach entry $entries {
+          set cost [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y) + $penalty}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $entry
+            set best_leaf $other
+          }
+        }
+      }
+    }
+    lassign $best x y inst
+    lappend order $inst
+    set leaf $best_leaf
+    set entries [dict get $left $leaf]
+    set position [lsearch -exact $entries $best]
+    set entries [lreplace $entries $position $position]
+    if {[llength $entries]} {
+      dict set left $leaf $entries
+    } else {
+      dict unset left $leaf
+    }
+  }
+
+  # Keep synchronizer first stages off the chain's end
+  set tail [llength $order]
+  while {$tail > 0} {
+    incr tail -1
+    set bad 0
+    foreach pattern $scan_no_tail {
+      if {[string match $pattern [[lindex $order $tail] getName]]} {
+        set bad 1
+      }
+    }
+    if {!$bad} {
+      break
+    }
+  }
+  set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+  count_hops $order hops_after later_after
+  set length_after [chain_length $order]
+  incr total_before $length_before
+  incr total_after $length_after
+
+  # Connect the new order
+  set previous $head_net
+  foreach inst $order {
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  [$gate findITerm A] disconnect
+  [$gate findITerm A] connect $previous
+
+  set clock [expr {$index < $scan_chains_in ? "clk_in" : "clk_core"}]
+  puts $chain_file "chain $index $clock [llength $order] scan_in\[$index\] scan_out\[$index\]"
+  foreach inst $order {
+    puts $chain_file "  [string map {\\ {}} [$inst getName]]"
+  }
+}
+close $chain_file
+puts "Clock tree: [dict size $chain_orders] chains restitched by clock leaf, [join [lmap {index members} $chain_members {llength $members}] {, }] flops, $hops_before hops between leaves\
+  before and $hops_after after, $later_before and $later_after of them onto a later clock"
+puts [format "Clock tree: scan wiring %.0f um before the restitch and %.0f um after, by cell centres" \
+  [microns $total_before] [microns $total_after]]
+
+# Remove the repair buffers that no longer drive anything
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]] || [llength [lmap iterm [$output getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]]} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    set found 1
+  }
+}
+puts "Clock tree: $removed buffers left without a load by the restitch removed"
+
+estimate_parasitics -placement
 report_stage tree
 
 # Repair setup and hold
