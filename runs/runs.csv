@@ -19,3 +19,8 @@ route_14,2026-12-21,a456f23,eco,,,,,,0,123430,19912,trial with a buffer on each 
 signoff_01,2026-12-21,5208eef,signoff,21.0,0.0,,5.8,,,123579,19895,full sign-off on route_13: slack and hold pass in all modes and corners; electrical fails (scan_en slew, scan_out port buffers); drc and later checks had not finished when recorded
 route_15,2026-12-21,f2ee28a,eco,12.7,0.0,296.2,8.5,,0,125460,20005,ECO on extracted wires; scan_en slew repaired with its case analysis lifted; scan_out buffered at the pins; electrical passes
 signoff_02,2026-12-21,f2ee28a,signoff,21.0,0.0,,8.2,,0,121774,19898,SIGNOFF PASS on route_15 in all three modes; figures recorded in runs/signoff.csv
+route_16,2026-12-21,aa6e165,eco,2.8,0.0,250.4,7.0,20,0,119034,19574,uncommitted trial of flow/cts.tcl: chains restitched by clock leaf in the order the leaves first appear; 4226 hops; partial sign-off stopped after rtl
+route_17,2026-12-21,aa6e165,global,9.0,0.0,,7.3,28,,117932,19482,uncommitted trial: next leaf by distance with a later shift clock counted as 2 um/ps beyond 3 ps; 244 of 4226 hops onto a later clock; not routed
+route_18,2026-12-21,aa6e165,eco,18.9,0.0,275.6,7.8,15,0,116591,19406,uncommitted trial: each leaf whole to the chain with most of its flops; 2538 hops; chain lengths 1872 to 2031; scan shift not run
+route_19,2026-12-21,aa6e165,eco,8.5,0.0,276.5,7.5,21,0,116526,19394,uncommitted trial: leaves dealt to the chains in runs of their old lengths; scan shift FAIL on chains 2 7 9 (scan_in net read after another chain was reconnected)
+route_20,2026-12-21,d3d86da,eco,19.7,0.0,122.9,8.3,20,0,116238,19400,chains restitched by clock leaf after the tree; 2552 hops; 3887 hold cells in place of 11272; scan shift and skew pass
