@@ -17,8 +17,9 @@ any clock tree existed. Of the 29,957 hops from one scan flop to the next,
 18,040 went from one leaf net of the tree to another. Such a hop is timed at
 the fast corner from one leaf to another, with the 5% derate on every branch
 that the two leaves do not share and the full 8 ps of hold uncertainty, and
-the short QN-to-SI path then fails hold at about half of them. Inside one
-leaf no hop needed a buffer.
+the short QN-to-SI path then fails hold at about half of them. In route_16
+and route_20, whose netlists were read string by string, every string of hold
+cells toward a scan input sat on a hop between two leaves, none inside one.
 
 The clock-tree stage now restitches the chains once the tree is built
 (commit d3d86da): the flops of a domain are gathered leaf by leaf and dealt
@@ -100,6 +101,7 @@ Chain lengths                       675, 1952-3   675, 1952-3
 ==================================  ============  ============
 
 The final netlist is still above 110,000 cells by 2,591. Of the hold cells
-left, 2,241 sit on the 2,552 hops between leaves, which need the derate on
-unshared branches and the uncertainty covered whatever the order. Fewer hops
+left, 2,241 sit in 1,433 strings on 1,433 of the 2,552 hops between leaves,
+which need the derate on unshared branches and the uncertainty covered
+whatever the order. Fewer hops
 would need longer leaves or chains that follow the tree rather than the die.
