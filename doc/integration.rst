@@ -145,9 +145,11 @@ Test
 
 The block has 16 scan chains. Chain 0 holds the ``clk_in`` flops and chains
 1 to 15 the ``clk_core`` flops. Each flop inverts the shifted data.
-``scan_out`` is 0 unless ``scan_en`` is 1. The placement behind run route_01
-stitched 675 flops into chain 0 and 2,041 or 2,042 into each of the others.
-The lengths of the hand-off layout come from its chain report.
+``scan_out`` is 0 unless ``scan_en`` is 1. The layout of run route_20 has
+675 flops in chain 0 and 1,952 or 1,953 in each of the others. The chains
+are stitched by location after placement and again by clock leaf after the
+clock trees, so the order of the hand-off layout is the one in
+``scan_chains.txt`` among the views, which the clock-tree stage writes.
 
 =========  ===============  ============  ====================================================
 Mode       ``test_mode``    ``scan_en``   ``test_capture_sel``

@@ -773,18 +773,31 @@ it. The flops are swapped for their scan twins after the power grid, and the
 chains are stitched by location after the first global placement. Each
 domain is cut into west-to-east strips of equal flop count, one chain per
 strip. Inside a strip the chain climbs and descends columns 3 um wide in
-turn, so it starts and ends at the south edge next to its pins. No chain
-ends on the first stage of a synchronizer. The flops of the clock
-controllers run on the raw clock ahead of their gates, and the reset
-synchronizers have asynchronous resets, so neither is scanned.
+turn, so it starts at the south edge next to its pins. No chain ends on the
+first stage of a synchronizer. The flops of the clock controllers run on the
+raw clock ahead of their gates, and the reset synchronizers have
+asynchronous resets, so neither is scanned.
 
-The placement behind run route_01 has these chains:
+Once the clock trees are built, the chains are stitched again by clock leaf,
+since a hop from one leaf of the tree to another needs hold margin for the
+derate on the branches that the two leaves do not share, and one inside a
+leaf does not. The flops of each domain are gathered leaf by leaf and dealt
+back to its chains in runs of their old lengths, so each chain keeps its
+length and its strip, and at most one leaf is split where two chains meet.
+Each chain takes the flops of one leaf in a row, nearest first, and then
+goes on to the nearest flop of another leaf, a leaf whose shift clock comes
+more than 3 ps later at the fast corner counting 2 um further away for each
+picosecond. The chains of run route_20 cross between leaves 2,552 times,
+against 18,040 before, and carry 3,887 hold cells, against 11,272 (runs
+route_15 and route_20).
+
+The layout of run route_20 has these chains:
 
 =========  ========  ==========================
 Chain      Domain    Flops
 =========  ========  ==========================
 0          clk_in    675
-1 to 15    clk_core  2,041 or 2,042 each
+1 to 15    clk_core  1,952 or 1,953 each
 =========  ========  ==========================
 
 The kit's scan flop has only QN, so each flop inverts the shifted data.
