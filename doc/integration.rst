@@ -6,8 +6,8 @@ pixel bus of one 61-beamlet detector group on its west edge and sends coded
 tiles east on a valid/ready stream. The image computer holds eight of them,
 one per group. Port functions, formats and registers are given in
 *Erinite-MRC interface*, and the design in *Erinite-MRC specification*. The
-block passed its full sign-off in run signoff_02 (commit f2ee28a), and the
-figures below come from that run and its layout, route_15.
+block passed its full sign-off in run signoff_03 (commit d3d86da), and the
+figures below come from that run and its layout, route_20.
 
 Connections
 -----------
@@ -66,8 +66,8 @@ block's registers. Balance your ``clk_core`` tree to the receiver against
 the block's insertion delay, whose limit is the specification's 380 ps. On
 the routed layout at SS with the late derate, clk_core reaches the flops in
 187 to 242 ps and the RAMs in 185 to 210 ps, and clk_in reaches its flops in
-136 to 137 ps (run route_15, ``make check-clock-tree``). The registers at the
-code ports see clk_core at 291 ps on average at SS, 216 ps at TT and 175 ps
+136 to 137 ps (run route_20, ``make check-clock-tree``). The registers at the
+code ports see clk_core at 289 ps on average at SS, 214 ps at TT and 174 ps
 at FF. The block's Liberty views carry these latencies.
 
 Timing at the ports
@@ -115,8 +115,8 @@ The pixel bus is captured in registers beside the west pins. Because the bus
 is timed against ``clk_in`` at the pin, the block's hold repair covers its
 clock insertion to those registers, and you need not add delay on the bus.
 On the routed layout every port meets its budget in every mode and corner.
-The code outputs have 107 ps of setup margin at SS and 53 ps of hold margin
-at FF (run signoff_02).
+The code outputs have 111 ps of setup margin at SS and 53 ps of hold margin
+at FF (run signoff_03).
 
 Resets
 ------
@@ -213,7 +213,7 @@ The Makefile builds the layout from a clean checkout under ``build/``, and
      - *Erinite-MRC timing summary*
 
 The routed layout has no router violation, and it passes the kit's DRC deck
-and the layout-to-database comparison of sign-off (run signoff_02).
+and the layout-to-database comparison of sign-off (run signoff_03).
 
 Power
 -----
@@ -229,8 +229,8 @@ of the supply on each rail, measured from its M9 pins, with each RAM taken
 at 2 mW. Drops in a hierarchy add, so this 3% is the block's share. The drop
 of your grid down to the block's M9 pins must fit in what the chip keeps for
 itself. The block's static drop is 1.83% on VDD and 1.84% on VSS, worst at
-the RAMs of the north row, and its power on the workload is 439.4 mW at TT,
-of which 379.2 mW is the RAMs' (run signoff_02).
+the RAMs of the north row, and its power on the workload is 439.3 mW at TT,
+of which 379.2 mW is the RAMs' (run signoff_03).
 
 Estimates
 ---------
@@ -246,16 +246,16 @@ These results exist, with the run that gave them:
 ==========================================  ======================================  ===========================
 Result                                      Figure                                  Run
 ==========================================  ======================================  ===========================
-Synthesized cells                           95,111                                  signoff_02
-Placed cells, standard cell area            121,774 cells, 19,898 um2               signoff_02
-Utilization of the core                     64.0%                                   signoff_02
-Clock insertion, clk_core flops             187 to 242 ps at SS, extracted          route_15
-Skew, clk_core and clk_in                   57.4 ps and 1.5 ps                      route_15
-Worst setup, func SS                        +21.0 ps                                signoff_02
-Worst hold, func FF                         +8.2 ps                                 signoff_02
-Power on the workload, TT                   439.4 mW                                signoff_02
-Static IR drop                              1.84%                                   signoff_02
-SLVT share of the final netlist             8.4%                                    route_15, ``make check-vt``
+Synthesized cells                           95,111                                  signoff_03
+Placed cells, standard cell area            112,552 cells, 19,292 um2               signoff_03
+Utilization of the core                     62.8%                                   signoff_03
+Clock insertion, clk_core flops             187 to 242 ps at SS, extracted          route_20
+Skew, clk_core and clk_in                   57.4 ps and 1.5 ps                      route_20
+Worst setup, func SS                        +22.3 ps                                signoff_03
+Worst hold, func FF                         +8.2 ps                                 signoff_03
+Power on the workload, TT                   439.3 mW                                signoff_03
+Static IR drop                              1.84%                                   signoff_03
+SLVT share of the final netlist             9.4%                                    route_20, ``make check-vt``
 Coded rate                                  9.87 Gpixel/s                           workload run of the
                                                                                     testbench
 ==========================================  ======================================  ===========================

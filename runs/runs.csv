@@ -24,3 +24,4 @@ route_17,2026-12-21,aa6e165,global,9.0,0.0,,7.3,28,,117932,19482,uncommitted tri
 route_18,2026-12-21,aa6e165,eco,18.9,0.0,275.6,7.8,15,0,116591,19406,uncommitted trial: each leaf whole to the chain with most of its flops; 2538 hops; chain lengths 1872 to 2031; scan shift not run
 route_19,2026-12-21,aa6e165,eco,8.5,0.0,276.5,7.5,21,0,116526,19394,uncommitted trial: leaves dealt to the chains in runs of their old lengths; scan shift FAIL on chains 2 7 9 (scan_in net read after another chain was reconnected)
 route_20,2026-12-21,d3d86da,eco,19.7,0.0,122.9,8.3,20,0,116238,19400,chains restitched by clock leaf after the tree; 2552 hops; 3887 hold cells in place of 11272; scan shift and skew pass
+signoff_03,2026-12-21,d3d86da,signoff,22.3,0.0,,8.2,,0,112552,19292,SIGNOFF PASS on route_20 (chains restitched by clock leaf) in all three modes; figures recorded in runs/signoff.csv

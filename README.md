@@ -7,40 +7,42 @@ beamlet's pixels into 16x16 tiles in 32 tile banks, codes each full tile
 losslessly in seven compressor lanes (median-edge prediction, 256 contexts
 with bias correction, length-limited Golomb-Rice codes) and sends it east as
 a header beat and 128-bit code chunks. It is one flat block in ASAP7 with a
-1.41 GHz core clock, about 95,000 synthesized cells (121,800 after scan, the
+1.41 GHz core clock, about 95,000 synthesized cells (112,600 after scan, the
 clock trees and repair) and 39 RAMs.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run route_15 (commit f2ee28a).
+The picture is the routed layout of run route_20 (commit d3d86da).
 
 ## Status
 
-The design is **signed off**: the full sign-off (run signoff_02, on the
-layout of route_15, commit f2ee28a) ended in **SIGNOFF PASS** in all three
+The design is **signed off**: the full sign-off (run signoff_03, on the
+layout of route_20, commit d3d86da) ended in **SIGNOFF PASS** in all three
 modes, func, shift and capture, with 28 checks passed and six that do not
 apply (frozen, antenna, rebuilt, levels, faults, record). Its figures are
 recorded in `runs/signoff.csv`, and `signoff/pending` is empty. The RTL is
-frozen at commit cbc875f.
+frozen at commit cbc875f. Since signoff_02 the scan chains are stitched
+again by clock leaf after the clock trees, which cut the hold cells from
+11,272 to 3,887 (`runs/route_20_scan_restitch.rst`).
 
 | Target (the specification's) | Measured | Run, commit | State |
 |---|---|---|---|
-| Coded rate at least 8 Gpixel/s | 9.87 Gpixel/s at 7 lanes | signoff_02 bench, f2ee28a | met |
-| Header latency at most 10 core cycles after the FIFO | 8 cycles from the pop by design, 12 measured from the pins | signoff_02 bench, f2ee28a | met |
-| clk_core 0.709 ns, setup at SS with OCV | WNS +21.0 ps, extracted | signoff_02, f2ee28a | met (estimate, typical-only RAM view) |
-| clk_in 1.0 ns, setup at SS with OCV | met | signoff_02, f2ee28a | met |
-| Hold at FF, 8 ps uncertainty | WNS +8.2 ps, extracted | signoff_02, f2ee28a | met (estimate) |
-| Skew at most 60 ps, insertion at most 380 ps | clk_core 57.4 ps, 242.3 ps; clk_in 1.5 ps, 137.0 ps; shift 240.0 ps | route_15, `make check-clock-tree` | met |
-| SLVT at most 32% of cells | 8.4% of the final netlist | route_15, `make check-vt` | met |
-| 2:1 outline, 62% utilization | 317.52 x 158.76 um die; 61.7% placed, 64.0% after the hold ECO | freeze_01, signoff_02 | met |
+| Coded rate at least 8 Gpixel/s | 9.87 Gpixel/s at 7 lanes | signoff_03 bench, d3d86da | met |
+| Header latency at most 10 core cycles after the FIFO | 8 cycles from the pop by design, 12 measured from the pins | signoff_03 bench, d3d86da | met |
+| clk_core 0.709 ns, setup at SS with OCV | WNS +22.3 ps, extracted | signoff_03, d3d86da | met (estimate, typical-only RAM view) |
+| clk_in 1.0 ns, setup at SS with OCV | met | signoff_03, d3d86da | met |
+| Hold at FF, 8 ps uncertainty | WNS +8.2 ps, extracted | signoff_03, d3d86da | met (estimate) |
+| Skew at most 60 ps, insertion at most 380 ps | clk_core 57.4 ps, 242.3 ps; clk_in 1.5 ps, 137.0 ps; shift 240.0 ps | route_20, `make check-clock-tree` | met |
+| SLVT at most 32% of cells | 9.4% of the final netlist | route_20, `make check-vt` | met |
+| 2:1 outline, 62% utilization | 317.52 x 158.76 um die; 61.7% placed, 62.8% after the hold ECO | freeze_01, signoff_03 | met |
 | Pins: pixel bus west, code east, clk_core and test south | on their edges | `make check` | met |
-| Signal M1 to M7, supply M8 and M9 | routing check passes with top layers M7 and M9 | signoff_02 | met |
-| Slew, capacitance, port buffers | 0 pins over, worst 0.305 ns of 0.32; every port buffered | signoff_02 | met |
-| Static IR drop at most 3% per rail, 2 mW per RAM | 1.83% VDD, 1.84% VSS | signoff_02 | met (estimate) |
-| DRC, LVS | no marker beyond a stock block's (103 of 512 windows); no open or short | signoff_02 | met |
-| Sign-off in func, shift and capture | SIGNOFF PASS | signoff_02, f2ee28a | met |
+| Signal M1 to M7, supply M8 and M9 | routing check passes with top layers M7 and M9 | signoff_03 | met |
+| Slew, capacitance, port buffers | 0 pins over, worst 0.281 ns of 0.32; every port buffered | signoff_03 | met |
+| Static IR drop at most 3% per rail, 2 mW per RAM | 1.83% VDD, 1.84% VSS | signoff_03 | met (estimate) |
+| DRC, LVS | no marker beyond a stock block's (103 of 512 windows); no open or short | signoff_03 | met |
+| Sign-off in func, shift and capture | SIGNOFF PASS | signoff_03, d3d86da | met |
 
-Power on the workload is 439.4 mW at TT, 379.2 mW of it in the RAMs (an
+Power on the workload is 439.3 mW at TT, 379.2 mW of it in the RAMs (an
 estimate, since the RAM has no power view). Coverage is 99.4% of lines and
 98.3% of branches, and the bench catches 28 of 30 drawn mutants and 20 of 20
 in control logic. The two survivors are a chunk-queue flag that the merger
@@ -53,9 +55,10 @@ What is still open or only estimated:
 
 - Every timing, power and IR figure that touches the RAMs rests on the
   macro's typical-only view and is an estimate.
-- The final netlist has 121,774 placed cells, above the 110,000 at which
-  sign-off is said to fit the machine. The whole run fitted at five cores
-  (53 minutes).
+- The final netlist has 112,552 placed cells, still above the 110,000 at
+  which sign-off is said to fit the machine (the synthesized netlist has
+  95,111). The whole run fitted at five cores (68 minutes beside a CI run).
+  Of its 3,887 hold cells, 2,241 sit on scan hops between clock leaves.
 - clk_core skew is 57.4 ps against 60, a thin margin that a change of
   placement can use up.
 - The deck check reads 103 of the die's 512 windows, as sign-off draws
