@@ -105,3 +105,17 @@ left, 2,241 sit in 1,433 strings on 1,433 of the 2,552 hops between leaves,
 which need the derate on unshared branches and the uncertainty covered
 whatever the order. Fewer hops
 would need longer leaves or chains that follow the tree rather than the die.
+
+A later trial
+-------------
+
+route_21 (from commit 0291193, uncommitted) priced the next leaf by the hold
+that a hop needs: the later arrival of the capturing leaf plus the 5% derate
+on both branches below the last clock net that the two leaves share, so that
+a leaf of the same branch would come first. By that estimate 13,484 of the
+18,040 hops of the placement's chains, and still 1,762 of its own 2,552, need
+more than 3 ps, since most leaves of one strip share only the upper levels of
+the tree. The clock-tree stage ended with 114,648 cells (113,979 in route_20),
+the chains grew to 80,730 um, and global route left 52 congested edges, two
+tracks over, which stopped the run at its gate before detailed routing. The
+trial was dropped; route_20 stands.
