@@ -26,3 +26,4 @@ route_19,2026-12-21,aa6e165,eco,8.5,0.0,276.5,7.5,21,0,116526,19394,uncommitted 
 route_20,2026-12-21,d3d86da,eco,19.7,0.0,122.9,8.3,20,0,116238,19400,chains restitched by clock leaf after the tree; 2552 hops; 3887 hold cells in place of 11272; scan shift and skew pass
 signoff_03,2026-12-21,d3d86da,signoff,22.3,0.0,,8.2,,0,112552,19292,SIGNOFF PASS on route_20 (chains restitched by clock leaf) in all three modes; figures recorded in runs/signoff.csv
 route_21,2026-12-21,0291193,global,8.6,0.0,292.4,7.4,52,,116366,19427,uncommitted trial: next leaf priced by the hold a hop needs with the derate below the last shared clock net; 1762 of 2552 hops still over 3 ps; global route over its congestion gate (2 tracks over); dropped
+signoff_03_drc7,2026-12-21,962adb6,drc,,,,,,0,112552,19292,deck check alone on route_20 with another draw of 103 windows (--seed 7); passes

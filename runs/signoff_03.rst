@@ -57,3 +57,17 @@ view and are estimates. The mutant survivors are the same two as before
 (``lane_packer.v`` line 125, which the lane bench catches, and
 ``lane_error.v`` line 20, whose change gives the same outputs at the one
 input where it acts).
+
+Since the deck check reads 103 of the die's 512 windows, it was run once more
+on the same layout with another draw of windows::
+
+    signoff run signoff/erinite.toml -D layout=build/lead20 -j 4 --only drc --seed 7 --out /var/cache/erinite/so_drc_seed7
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1406 s
+           note: the deck ran on 103 of the die's 512 windows; --seed draws others
+           note: 73865 markers lie in 18 rules that stock blocks break too, and are not judged
+
+How far the two draws overlap was not read, so at least 103 and at most 206
+of the 512 windows have been checked.

@@ -62,7 +62,8 @@ What is still open or only estimated:
 - clk_core skew is 57.4 ps against 60, a thin margin that a change of
   placement can use up.
 - The deck check reads 103 of the die's 512 windows, as sign-off draws
-  them.
+  them. A second draw (`--seed 7`) on the same layout passed too; how far
+  the two overlap was not read (`runs/signoff_03.rst`).
 
 ### RTL freeze
 
