@@ -80,3 +80,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_coded_gpixel_per_s"
 min = 8.0
+
+# outline at RTL freeze: a 2:1 die at 62% utilization, 317.52 x 158.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 50410
