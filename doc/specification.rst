@@ -664,16 +664,20 @@ repeats on the netlist that it reads, with the cell sizes of the LEF:
    core height up to whole groups of eight rows (2.16 um), which puts both
    RAM rows on the M4 tracks.
 
-For the layout of run route_01 the floorplan stage read a netlist with
-16,238 um2 of standard cells, and these steps gave a core area of
-((16,238 + 2,283) x 1.04 + 10,955) / 0.62 = 48,736 um2 and a core height of
-155.03 um, rounded to 155.52 um. The die is therefore 319.68 x 159.84 um,
-with a core of 315.36 x 155.52 um (49,045 um2). After placement the
-standard cells, taps and RAMs took 30,366 um2, or 61.9% of the core.
-Utilization here means placed standard cells (scan, taps and repair
-included, fill excluded) plus RAMs, over the core. That netlist was larger
-than the current one, and the outline is fixed from the placed area at RTL
-freeze.
+At RTL freeze (run freeze_01) the netlist held 15,635 um2 of standard cells
+and the scan swap added 2,185 um2, so these steps give a core area of
+((15,635 + 2,185) x 1.04 + 10,955) / 0.62 = 47,560 um2 and a core height of
+153.13 um, rounded to 572 rows or 154.44 um. The die is therefore 317.52 x
+158.76 um (50,410 um2), with a core of 313.20 x 154.44 um. Utilization here
+means placed standard cells (scan, taps and repair included, fill excluded)
+plus RAMs, over the core.
+
+From RTL freeze on, the outline is an input. The layout settings hold the
+die as constants (``die_width_frozen``, ``die_height_frozen``), and the
+floorplan stage still works through the steps above on the netlist that it
+reads. It stops with an error when the netlist would fill the frozen core to
+more than 1.5 points away from 62%, the band of the floorplan check
+(``utilization_band``). For the frozen netlist the steps give 61.0%.
 
 The layout had 119,038 cells after the clock trees (run route_01) and
 123,161 cells in 20,818 um2 without fill after the final stage (run
@@ -725,17 +729,46 @@ the taps go in, and taps stand every 25 um. The scatter and the crossbar
 each reach across about 200 um of banks, so each is registered at both
 ends.
 
-The west and east pins lie on M4 in the middle half of their edge. The
-south pins lie on M5. ``clk_core`` is at the middle of the south edge, with
-``rst_core_n`` 3 um west of it and ``clk_scan``, ``test_mode``, ``scan_en``
-and ``test_capture_sel`` at steps of 3 um east. The south edge is divided
-into 16 equal strips, one per scan chain, and each chain's ``scan_in`` and
-``scan_out`` pins lie in its strip.
+The west edge carries 83 pins and the east edge 146, all on M4, whose
+horizontal tracks lie at y = 0.012 + 0.048 k um. A pin stands on every sixth
+track, 0.288 um apart. That is the smallest multiple of the track pitch above
+the 0.27 um row height, so each pin faces a cell row of its own, and the
+register behind it can sit level with it. The pixel bus has 75 capture
+registers (valid, ten used header bits and 64 data bits) of 1.35 x 0.27 um,
+which fill 20.3 um of rows in one column, and its 83 pins span
+82 x 0.288 = 23.6 um. The code stream has 145 launch registers, which fill
+39.2 um of rows, and its 146 pins span 41.8 um. Both groups are centred on
+the die's middle at y = 79.38 um.
 
-Signals are routed on M2 to M7 and clocks on M4 to M7. Detailed routing of
-run route_03 left 4,034 violations, 3,516 of them at the M4 pin edges of six
-RAMs whose x positions fall on certain offsets to the M5 tracks, and 415 on
-the M8 straps. The layout is therefore not yet routed clean.
+Each bus is placed in index order from south to north. ``clk_in`` stands at
+the middle of the pixel bus with ``rst_in_n`` and ``pix_valid`` on either
+side, so the forwarded clock runs beside its data bits on both sides of the
+edge and the ``clk_in`` tree reaches both ends of the bus equally. The
+handshake of the code stream is at the middle of the east group.
+
+=====  =====================================================================
+Edge   Order from south to north
+=====  =====================================================================
+West   ``pix_data[0:31]``, ``pix_header[0:7]``, ``pix_valid``, ``clk_in``,
+       ``rst_in_n``, ``pix_header[8:15]``, ``pix_data[32:63]``
+East   ``code_data[0:63]``, ``code_tag[0:6]``, ``code_valid``,
+       ``code_ready``, ``code_header``, ``code_last``, ``code_bits[0:6]``,
+       ``code_data[64:127]``
+=====  =====================================================================
+
+The south pins lie on M5. ``clk_core`` is at the middle of the south edge,
+with ``rst_core_n`` 3 um west of it and ``clk_scan``, ``test_mode``,
+``scan_en`` and ``test_capture_sel`` at steps of 3 um east. The south edge
+is divided into 16 equal strips, one per scan chain, and each chain's
+``scan_in`` and ``scan_out`` pins lie in its strip.
+
+The floorplan stage places every pin at its track with ``place_pin``, and
+``doc/pin_order.txt`` lists the result (name, edge, layer, offset along the
+edge and order index). The file is written from the final DEF by
+``scripts/write_pin_order.py``, and the floorplan check holds the placed
+DEF to it, so a pin that moves fails CI.
+
+Signals are routed on M2 to M7 and clocks on M4 to M7.
 
 Power grid
 ----------

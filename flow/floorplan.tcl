@@ -51,6 +51,27 @@ puts [format "Floorplan: core target %.0f um2 = ((%.0f + %.0f) x %.2f + %.0f) / 
 puts [format "Floorplan: core height %.3f rounded to %d rows, %.3f um, die %.3f x %.3f um, core %.3f x %.3f um" \
   $height_exact $core_rows $core_height $die_width $die_height $core_width $core_height]
 
+# Take the frozen outline
+# From RTL freeze on the die is an input. The netlist must still fit it at the target utilization,
+# within the band that the floorplan check allows.
+if {$outline_frozen} {
+  set die_width $die_width_frozen
+  set die_height $die_height_frozen
+  set core_width [expr {$die_width - 2 * $m}]
+  set core_height [expr {$die_height - 2 * $m}]
+  set core_rows [expr {round($core_height / $row_height)}]
+  if {abs($core_rows * $row_height - $core_height) > 1e-6} {
+    error [format "Floorplan: frozen core height %.3f um is not a whole number of rows" $core_height]
+  }
+  set fit [expr {100.0 * $core_target * $target_utilization / ($core_width * $core_height)}]
+  puts [format "Floorplan: frozen outline, die %.3f x %.3f um, core %.3f x %.3f um, the netlist fills %.1f%%" \
+    $die_width $die_height $core_width $core_height $fit]
+  if {abs($fit - 100.0 * $target_utilization) > $utilization_band} {
+    error [format "Floorplan: the netlist fills %.1f%% of the frozen core, outside %.0f%% +- %.1f points" \
+      $fit [expr {100.0 * $target_utilization}] $utilization_band]
+  }
+}
+
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
@@ -278,13 +299,46 @@ foreach {pin x} $south_pins {
 }
 
 # Place the west and east pins
-set pixel_pins [lsort -dictionary [lmap port [get_ports {clk_in rst_in_n pix_*}] {get_name $port}]]
-set code_pins [lsort -dictionary [lmap port [get_ports code_*] {get_name $port}]]
-lassign $west_pin_band low high
-set_io_pin_constraint -pin_names $pixel_pins -region left:[expr {$low * $die_height}]-[expr {$high * $die_height}]
-lassign $east_pin_band low high
-set_io_pin_constraint -pin_names $code_pins -region right:[expr {$low * $die_height}]-[expr {$high * $die_height}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Each edge is filled from south to north in the order below, one pin every few M4 tracks, and
+# the group is centred on the die's middle row. clk_in stands at the middle of the pixel bus and
+# the code stream's handshake at the middle of the code bus.
+proc bus_pins {port low high} {
+  set names {}
+  for {set i $low} {$i <= $high} {incr i} {
+    lappend names "$port\[$i\]"
+  }
+  return $names
+}
+set west_order [concat [bus_pins pix_data 0 31] [bus_pins pix_header 0 7] pix_valid clk_in rst_in_n \
+  [bus_pins pix_header 8 15] [bus_pins pix_data 32 63]]
+set east_order [concat [bus_pins code_data 0 63] [bus_pins code_tag 0 6] code_valid code_ready code_header \
+  code_last [bus_pins code_bits 0 6] [bus_pins code_data 64 127]]
+
+# Check the order against the ports
+set edge_ports [lsort [lmap port [get_ports {clk_in rst_in_n pix_* code_*}] {get_name $port}]]
+if {$edge_ports ne [lsort [concat $west_order $east_order]]} {
+  error "Floorplan: the west and east pin order does not name each pixel and code port once"
+}
+
+# Put each pin on its track
+set m4_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $pin_layer_horizontal]]
+set m4_rows [$m4_grid getGridY]
+set m4_first [lindex $m4_rows 0]
+set m4_step [expr {[lindex $m4_rows 1] - $m4_first}]
+set pin_step [expr {$edge_pin_pitch_tracks * $m4_step}]
+foreach edge {west east} order [list $west_order $east_order] x [list 0 $die_width] {
+  set span [expr {([llength $order] - 1) * $pin_step}]
+  set first_track [expr {round((round($die_height / 2 * $dbu) - $span / 2 - $m4_first) / double($m4_step))}]
+  set first [expr {$m4_first + $first_track * $m4_step}]
+  foreach pin $order {
+    set y [expr {double($first) / $dbu}]
+    place_pin -pin_name $pin -layer $pin_layer_horizontal -location [list $x $y] -force_to_die_boundary
+    set first [expr {$first + $pin_step}]
+  }
+  puts [format "Floorplan: %d %s pins on %s tracks %d to %d, pitch %.3f um, y %.3f to %.3f um" \
+    [llength $order] $edge $pin_layer_horizontal $first_track [expr {$first_track + ([llength $order] - 1) * $edge_pin_pitch_tracks}] \
+    [expr {double($pin_step) / $dbu}] [expr {double($first - $pin_step - $span) / $dbu}] [expr {double($first - $pin_step) / $dbu}]]
+}
 
 # Report the floorplan
 set tap_area 0.0

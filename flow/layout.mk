@@ -20,7 +20,7 @@ define layout_stage
 	@grep -h "^Floorplan:\|^Power grid:\|^Scan:\|^Place:\|^Saved" $(LAYOUT_DIR)/$(1)/$(1).log | grep -v "^Scan: plain "
 endef
 
-.PHONY: floorplan pdn scan place place-timing place-picture check-floorplan check-floorplan-test FORCE
+.PHONY: floorplan pdn scan place place-timing place-picture check-floorplan check-floorplan-test check-pin-order-test FORCE
 
 floorplan: $(LAYOUT_DIR)/floorplan/erinite.odb
 pdn: $(LAYOUT_DIR)/pdn/erinite.odb
@@ -73,17 +73,25 @@ place-picture: $(LAYOUT_DIR)/place/erinite.odb
 	  { tail -20 $(LAYOUT_DIR)/place/picture.log; exit 1; }
 	@grep -h "^Picture:" $(LAYOUT_DIR)/place/picture.log
 
-# Hold the placed design to the floorplan targets
+# Hold the placed design to the floorplan targets, the frozen outline and the committed pin order
+PIN_ORDER := doc/pin_order.txt
+FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.tcl --frozen --pin-order $(PIN_ORDER)
+
 check-floorplan: $(LAYOUT_DIR)/place/erinite.odb
-	python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/place/erinite.def --settings flow/settings.tcl
+	$(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/place/erinite.def
 
 # Show that the check fails on a damaged floorplan
 check-floorplan-test:
 	@mkdir -p $(LAYOUT_DIR)
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
-	    > $(LAYOUT_DIR)/floorplan_bad.log; then \
+	@if $(FLOORPLAN_CHECK) --def tests/cases/floorplan_bad.def > $(LAYOUT_DIR)/floorplan_bad.log; then \
 	  cat $(LAYOUT_DIR)/floorplan_bad.log; echo "Floorplan check passed a bad floorplan"; exit 1; fi
 	@cat $(LAYOUT_DIR)/floorplan_bad.log
-	@grep -q "^0 passed, 11 failed$$" $(LAYOUT_DIR)/floorplan_bad.log || \
+	@grep -q "^0 passed, 13 failed$$" $(LAYOUT_DIR)/floorplan_bad.log || \
 	  { echo "Floorplan check missed a fault of the bad floorplan"; exit 1; }
 	@echo "Floorplan check failed the bad floorplan as expected"
+
+# Show that the check fails on the placed DEF with two pins swapped
+check-pin-order-test: $(LAYOUT_DIR)/place/erinite.odb
+	@echo "Floorplan check on the placed DEF with two pins swapped, which must fail"
+	python3 tests/cases/checks/pin_order_swapped.py --def $(LAYOUT_DIR)/place/erinite.def --settings flow/settings.tcl \
+	  --pin-order $(PIN_ORDER) --out $(LAYOUT_DIR)/checks/pin_order

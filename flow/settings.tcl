@@ -29,10 +29,15 @@ set site_width 0.054
 
 # Floorplan
 set target_utilization 0.62
-set outline_frozen 0
+set utilization_band 1.5
 set aspect_ratio 2.0
 set growth_allowance 0.04
 set core_margin 2.16
+
+# Outline fixed at RTL freeze
+set outline_frozen 1
+set die_width_frozen 317.52
+set die_height_frozen 158.76
 set west_strip 25.0
 set east_gap 2.0
 set pin_channel 8.28
@@ -51,8 +56,7 @@ set ram_clean_offsets_east {0.002 0.008 0.026 0.032 0.038 0.044}
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set west_pin_band {0.25 0.75}
-set east_pin_band {0.25 0.75}
+set edge_pin_pitch_tracks 6
 set clock_pin_step 3.0
 
 # Routing layers

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+from write_pin_order import pin_rows, read_order
+
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 RAIL_LAYERS = {"M1", "M2"}
 STRAP_LAYERS = {"M8", "M9"}
@@ -22,10 +24,9 @@ SOUTH_PAIR = ("FN", "N")
 NORTH_PAIR = ("S", "FS")
 PIN_SIDE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 ASPECT_TOLERANCE = 0.01
-# The core height moves in steps of eight rows (2.16 um), about 0.9 points of utilization at this
-# size, and repair adds up to another half point between runs, so 1.5 points is the band.
-UTILIZATION_TOLERANCE = 1.5
 UTILIZATION_UNFROZEN = (55.0, 70.0)
+# A pin may stand this far from its committed offset, which is written to 1 nm.
+PIN_TOLERANCE = 0.0015
 # A special wire longer than this off M1, M2, M8 and M9 is a strap, not a via stack's patch.
 STRAP_LENGTH = 2.0
 
@@ -142,6 +143,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="*", help="cell and RAM LEF files; default the kit's")
+    parser.add_argument("--frozen", action="store_true", help="hold the die to the outline frozen in the settings")
+    parser.add_argument("--pin-order", help="committed pin-order file that every signal pin must match")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -161,6 +164,13 @@ def main():
     ratio = width / height
     report.item(abs(ratio / aspect - 1) <= ASPECT_TOLERANCE and width > height, "outline",
                 f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1 west to east, target {aspect:g}:1 within 1%")
+    frozen = settings.get("outline_frozen", "0") == "1"
+    if args.frozen and not frozen:
+        report.item(False, "frozen outline", "the settings do not freeze the outline (outline_frozen is not 1)")
+    elif args.frozen:
+        frozen_die = (float(settings["die_width_frozen"]), float(settings["die_height_frozen"]))
+        report.item(die[0] == 0 and die[1] == 0 and (die[2], die[3]) == tuple(round(v * dbu) for v in frozen_die),
+                    "frozen outline", f"die {width:.3f} x {height:.3f} um, frozen at {frozen_die[0]:.3f} x {frozen_die[1]:.3f} um")
 
     # Utilization
     unknown = sorted({c["master"] for c in design["components"] if c["master"] not in sizes})
@@ -168,11 +178,11 @@ def main():
     core = (width - 2 * margin) * (height - 2 * margin)
     utilization = 100.0 * area / core
     target = 100.0 * float(settings["target_utilization"])
-    frozen = settings.get("outline_frozen", "0") == "1"
-    detail = f"{utilization:.1f}% of a {core:.0f} um2 core, target {target:.0f}% within {UTILIZATION_TOLERANCE} points"
+    band = float(settings["utilization_band"])
+    detail = f"{utilization:.1f}% of a {core:.0f} um2 core, target {target:.0f}% within {band:g} points"
     if unknown:
         report.item(False, "utilization", f"no LEF size for {', '.join(unknown[:5])}")
-    elif abs(utilization - target) <= UTILIZATION_TOLERANCE:
+    elif abs(utilization - target) <= band:
         report.item(True, "utilization", detail)
     elif not frozen and UTILIZATION_UNFROZEN[0] <= utilization <= UTILIZATION_UNFROZEN[1]:
         report.item(True, "utilization", detail + ", outside the band but the outline is not frozen yet", warn=True)
@@ -258,6 +268,19 @@ def main():
             astray += [n for n in names if matches(n, ["test_*", "scan_*"]) and signal_pins[n]["layer"] != SOUTH_TEST_LAYER]
         report.item(bool(names) and not astray, f"{edge} pins",
                     f"{len(names)} pins ({', '.join(patterns)})" + (f", astray: {', '.join(sorted(set(astray))[:5])}" if astray else ""))
+
+    # Pin order
+    if args.pin_order:
+        committed = {row[0]: row for row in read_order(args.pin_order)}
+        placed = {row[0]: row for row in pin_rows(args.def_file)}
+        faults = sorted(set(committed) ^ set(placed))
+        for name in sorted(set(committed) & set(placed)):
+            want, got = committed[name], placed[name]
+            if want[1:3] != got[1:3] or abs(want[3] - got[3]) > PIN_TOLERANCE or want[4] != got[4]:
+                faults.append(f"{name} at {got[1]} {got[2]} {got[3]:.3f} #{got[4]}, committed {want[1]} {want[2]} {want[3]:.3f} #{want[4]}")
+        report.item(bool(committed) and not faults, "pin order",
+                    f"{len(placed)} signal pins at their committed edge, layer, offset and index"
+                    if not faults else f"{len(faults)} pins differ from {args.pin_order}: {'; '.join(faults[:4])}")
 
     # Routing layers
     signal = [settings.get("signal_layer_bottom"), settings.get("signal_layer_top"), settings.get("clock_layer_bottom")]
