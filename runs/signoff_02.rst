@@ -5,9 +5,9 @@ The full sign-off ran on the layout of run route_15 (commit f2ee28a, the RTL
 at its freeze, the ECO on extracted wires) with every check and the figures
 recorded::
 
-    signoff run signoff/erinite.toml -D layout=build/lead5 -j 5 --record
+    signoff run signoff/erinite.toml -D layout=build/route_15 -j 5 --record
 
-``build/lead5`` holds the stages of route_15, which a clean checkout of
+``build/route_15`` holds the stages of route_15 (the folder had another name at the time of the run), which a clean checkout of
 commit 834998b rebuilt in CI with the same ECO, cell for cell. The run took
 53 minutes at five cores and up to about 27 GB of memory, with 121,774
 placed cells (125,460 with taps).

@@ -5,9 +5,9 @@ The full sign-off ran on the layout of run route_20 (commit d3d86da, the
 chains restitched by clock leaf after the clock trees) with every check and
 the figures recorded::
 
-    signoff run signoff/erinite.toml -D layout=build/lead20 -j 5 --record --out build/signoff/full
+    signoff run signoff/erinite.toml -D layout=build/route_20 -j 5 --record --out build/signoff/full
 
-``build/lead20`` holds the stages of route_20. A clean checkout of commit
+``build/route_20`` holds the stages of route_20. The layout folder and the output folder of the second draw below had other names at the time of the runs. A clean checkout of commit
 d3d86da rebuilt them in CI (``.ci/run``, 34 minutes) with the same final
 netlist, DEF and chain file, byte for byte. The sign-off took 68 minutes at
 five cores, beside that CI run.
@@ -61,7 +61,7 @@ input where it acts).
 Since the deck check reads 103 of the die's 512 windows, it was run once more
 on the same layout with another draw of windows::
 
-    signoff run signoff/erinite.toml -D layout=build/lead20 -j 4 --only drc --seed 7 --out /var/cache/erinite/so_drc_seed7
+    signoff run signoff/erinite.toml -D layout=build/route_20 -j 4 --only drc --seed 7 --out build/signoff/drc_seed7
 
 .. code-block:: text
 
