@@ -15,3 +15,4 @@ BENCH_RUN := python3 tools/run_bench.py
 # Equivalence
 EQUIV := eqcheck
 EQUIV_RUN := python3 tools/run_equivalence.py
+EQUIV_MODULES := python3 tools/prove_module_equal.py
