@@ -92,6 +92,32 @@ latency-test:
 	@echo "Bench latency run on a dispatcher that waits before each dispatch, which must fail"
 	python3 tests/cases/checks/latency_slow.py --simulator "$(SIM)" --out build/checks/latency_slow
 
+# Header latency from the ingress FIFO pop to the header beat, with a monitor bound into the RTL
+.PHONY: latency-fifo latency-fifo-test
+latency-fifo:
+	@echo "Header latency from the FIFO pop"
+	python3 scripts/run_latency_fifo.py --simulator "$(SIM)" --out build/latency_fifo
+
+# The same run on the dispatcher that waits 8 more core cycles, which must fail on the bound
+latency-fifo-test:
+	@echo "Header latency from the FIFO pop on a dispatcher that waits before each dispatch, which must fail"
+	python3 tests/cases/checks/latency_fifo_slow.py --simulator "$(SIM)" --out build/latency_fifo/slow
+
+# The surviving lane_error mutant, which must differ alone and be proved equal in the lane
+.PHONY: lane-error-proof lane-error-proof-test
+lane-error-proof:
+	@echo "Proof of the lane_error mutant alone and in the lane"
+	python3 scripts/prove_lane_error_mutant.py --prover "$(EQUIV_MODULES)" --threads 2 --out build/lane_error_proof
+
+# The same proof on a neighbouring change that the lane does see, which must be found not equivalent
+lane-error-proof-test:
+	@echo "Proof of a lane_error change that is not equivalent in the lane, which must fail"
+	@mkdir -p build/lane_error_proof
+	python3 scripts/prove_lane_error_mutant.py --prover "$(EQUIV_MODULES)" --threads 2 --mutant neighbour \
+	  --out build/lane_error_proof/neighbour | tee build/lane_error_proof/neighbour.log || true
+	@grep -q "^lane_error_proof: in context: exit 1 (not equivalent)" build/lane_error_proof/neighbour.log && \
+	  echo "lane_error proof found the neighbouring change not equivalent, as it must"
+
 # Reference model self-test
 model-check:
 	@echo "Model self-test"
@@ -171,21 +197,34 @@ views: $(LAYOUT_DIR)/final/erinite.odb $(LAYOUT_DIR)/final/erinite.gds
 	@cp $(LAYOUT_DIR)/final/erinite.gds $(LAYOUT_DIR)/final/erinite.v $(LAYOUT_DIR)/cts/scan_chains.txt $(LAYOUT_DIR)/views/
 	@cp $(SDC_FILES) $(LAYOUT_DIR)/views/sdc/
 	@echo "Views: copied the GDS, the netlist, the scan chains and the SDC"
+	python3 scripts/write_pin_order.py --def $(LAYOUT_DIR)/final/erinite.def --out $(LAYOUT_DIR)/views/pin_order.txt
+	@cmp -s $(LAYOUT_DIR)/views/pin_order.txt $(PIN_ORDER) || \
+	  { diff $(PIN_ORDER) $(LAYOUT_DIR)/views/pin_order.txt | head -10; echo "Views: the final pins differ from $(PIN_ORDER)"; exit 1; }
+	@echo "Views: the pin order equals $(PIN_ORDER)"
 
 # Full sign-off from a clean checkout, outside CI
+# The sign-off runs in the background while every project check runs on the final layout, each
+# into a log of its own, and the run ends with one line per check and the verdict.
+SIGNOFF_CHECKS := model-check controller-sim four-state lane-bench lane-mutant-test latency-test latency-fifo \
+  latency-fifo-test lane-error-proof lane-error-proof-test \
+  check-floorplan check-floorplan-test check-pin-order-test check-slack check-slack-test scan-shift \
+  check-clock-tree check-vt checks-bad-cases equivalence equivalence-test views
+
 .PHONY: signoff
 signoff: eco
-	$(MAKE) four-state check-slack scan-shift check-clock-tree check-vt equivalence views
-	@echo "Sign-off: every check on the final layout"
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)
+	@echo "Sign-off: every project check and the full sign-off on $(LAYOUT_DIR)"
+	python3 scripts/run_signoff.py --layout $(LAYOUT_DIR) --logs $(LAYOUT_DIR)/signoff_checks \
+	  --signoff "signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS)
 
 # Continuous integration
 ci:
 	@echo "CI: sign-off lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	@echo "CI: flow through placement"
-	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test model-check controller-sim four-state \
+	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test check-pin-order-test model-check controller-sim four-state \
 	  lane-bench lane-mutant-test latency-test
+	@echo "CI: header latency from the FIFO pop and the lane_error mutant proof"
+	$(MAKE) latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test
 	@echo "CI: flow through routing, the ECO and the GDS"
 	$(MAKE) eco
 	@echo "CI: checks on the routed layout"
