@@ -574,6 +574,17 @@ level with its fast gate, so an enable is launched when its gate samples it
 and has the whole period. Trunk nets take double spacing on M6 and M7, and
 leaf nets keep the default rule.
 
+The tree builder hangs two or three levels of buffers under each functional
+clock gate, even for the 32 flops of a configuration origin or the 68 of a
+tracker slot record, and balances them on estimated wires. Once routed,
+those branches came out late. In run route_20 the flops behind the gates were
+clocked at 224 ps in the median and up to 242 ps, against 197 ps and 219 ps
+for the flops on ungated leaves, and they set the 57.4 ps of clk_core skew.
+The clock tree stage therefore takes one level out under the first buffer
+of each gate, whose loads then hang on that buffer (``BUFx16f``). That saves
+one buffer delay of about 20 ps on every gated branch and leaves the lanes,
+whose worst setup path starts at the statistics RAM, as they were.
+
 Run route_01 gave these insertion delays on placement estimates at the slow
 corner with the late derate. The skew limit was checked on a sample of
 about 200 flops per domain.
@@ -733,12 +744,19 @@ The west edge carries 83 pins and the east edge 146, all on M4, whose
 horizontal tracks lie at y = 0.012 + 0.048 k um. A pin stands on every sixth
 track, 0.288 um apart. That is the smallest multiple of the track pitch above
 the 0.27 um row height, so each pin faces a cell row of its own, and the
-register behind it can sit level with it. The pixel bus has 75 capture
+register behind it sits level with it. The pixel bus has 75 capture
 registers (valid, ten used header bits and 64 data bits) of 1.35 x 0.27 um,
 which fill 20.3 um of rows in one column, and its 83 pins span
 82 x 0.288 = 23.6 um. The code stream has 145 launch registers, which fill
 39.2 um of rows, and its 146 pins span 41.8 um. Both groups are centred on
 the die's middle at y = 79.38 um.
+
+The placement stage finds each port register from its pin (at D for an
+input, or behind the inverter after QN for an output), places it in the row
+level with the pin, 0.54 um in from the core edge, and fixes it there. Of the
+219 found, 74 are on the pixel bus (``pix_valid`` and the unused header bits
+reach no register directly) and 145 on the code stream. Every port path then
+runs straight from its pin, and all have about the same length.
 
 Each bus is placed in index order from south to north. ``clk_in`` stands at
 the middle of the pixel bus with ``rst_in_n`` and ``pix_valid`` on either
@@ -767,6 +785,13 @@ The floorplan stage places every pin at its track with ``place_pin``, and
 edge and order index). The file is written from the final DEF by
 ``scripts/write_pin_order.py``, and the floorplan check holds the placed
 DEF to it, so a pin that moves fails CI.
+
+The placer pads each functional clock gate by six sites on each side, and
+each of the 10,248 flops behind those gates by one site. The tracker's slot
+records and the configuration origins otherwise packed their part of the
+die to about 80% against the placement density of 68%, and global routing
+found gcell edges over capacity there, where most of the gates' clock nets
+run.
 
 Signals are routed on M2 to M7 and clocks on M4 to M7.
 

@@ -221,6 +221,79 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
+# Take a level out of the gated branches
+# The tree builder hangs two or three levels of buffers under each functional clock gate, even
+# for a few dozen flops, and balances them on estimated wires. Once routed, those branches came
+# out late: in run route_20 the flops behind the tracker's and the configuration registers' gates
+# were clocked at 224 ps in the median and up to 242 ps, against 197 ps and 219 ps for the flops
+# on ungated leaves, and they set the 57.4 ps of clk_core skew. So under each gate's first
+# buffer the next level is taken out, and its loads move onto the first buffer, which saves one
+# buffer delay of about 20 ps. A gate whose first buffer would then drive too many pins is kept.
+set flatten_max_loads 80
+set flatten_buffer BUFx16f_ASAP7_75t_SL
+
+proc load_pins {net} {
+  lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}
+}
+
+set core_network [clock_network [dict get $controllers clk_core root]]
+set gates [lmap inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_clock_*_controller* [$inst getName]]} continue
+  set inst
+}]
+set flattened 0
+set moved_loads 0
+set kept 0
+foreach gate $gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  if {$gate_net eq "NULL" || ![dict exists $core_network $gate_net]} {
+    continue
+  }
+
+  # Find the first buffer and the level under it
+  set first [load_pins $gate_net]
+  if {[llength $first] != 1 || ![string match BUF* [[[[lindex $first 0] getInst] getMaster] getName]]} {
+    incr kept
+    continue
+  }
+  set head [[lindex $first 0] getInst]
+  set head_net [[$head findITerm Y] getNet]
+  set middle {}
+  set loads {}
+  foreach iterm [load_pins $head_net] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      set middle {}
+      break
+    }
+    set middle_net [[$inst findITerm Y] getNet]
+    lappend middle [list $inst $middle_net]
+    lappend loads {*}[load_pins $middle_net]
+  }
+  if {![llength $middle] || [llength $loads] > $flatten_max_loads} {
+    incr kept
+    continue
+  }
+
+  # Move the loads onto the first buffer
+  foreach load $loads {
+    $load disconnect
+    $load connect $head_net
+  }
+  foreach entry $middle {
+    lassign $entry inst middle_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $middle_net
+  }
+  $head swapMaster [[ord::get_db] findMaster $flatten_buffer]
+  incr flattened
+  incr moved_loads [llength $loads]
+}
+puts "Clock tree: a level taken out under $flattened clock gates, $moved_loads loads moved onto their first buffer,\
+  $kept gates kept"
+detailed_placement
+estimate_parasitics -placement
+
 # Restitch each chain by clock leaf
 # Chains stitched by location before the tree hop between leaves of the tree at most flops. Each
 # such hop is timed from one leaf to another, with the derate on the branches that the two do not

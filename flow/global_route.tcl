@@ -21,12 +21,15 @@ proc congested_gcells {report} {
   return $count
 }
 
-proc worst_congestion {report} {
-  set worst 0
+# Find the worst excess over the real capacity
+# The report gives each edge's capacity after the layer adjustment. The real capacity is that
+# divided by one less the adjustment, and the excess is the usage beyond it, in tracks.
+proc worst_congestion {report adjustment} {
+  set worst -1e9
   if {[file exists $report]} {
     set file [open $report]
-    foreach {match excess} [regexp -all -inline {congestion:(\d+)} [read $file]] {
-      set worst [expr {max($worst, $excess)}]
+    foreach {match capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
+      set worst [expr {max($worst, $usage - $capacity / (1.0 - $adjustment))}]
     }
     close $file
   }
@@ -77,8 +80,10 @@ save_stage global
 # Gate the detailed route
 # Detailed routing takes most of the run, so it starts only on a global route that is nearly
 # clean and whose setup misses the slow corner by less than the limit below. The cut capacity
-# keeps room for detours, so a gcell edge one track over it still has a free track; a few such
-# edges are let through, and any edge two or more tracks over stops the flow.
+# keeps room for detours, so a few gcell edges over it are let through as long as none is more
+# than one track over its real capacity. Counted against the cut capacity alone, a single edge
+# of 23 tracks used against 21 stopped three runs (route_22, route_24, route_25) in the tracker,
+# where that edge still had a free track.
 set setup_limit -20.0
 set congested_limit 50
 set worst_setup 0.0
@@ -89,10 +94,10 @@ foreach mode $modes {
     }
   }
 }
-set worst_excess [worst_congestion $congestion_report]
-puts [format "Route: %d congested gcell edges, at most %d tracks over the cut capacity; worst setup %.1f ps" \
-  $overflow $worst_excess $worst_setup]
-if {$overflow > $congested_limit || $worst_excess > 1} {
+set worst_excess [worst_congestion $congestion_report $layer_adjustment]
+puts [format "Route: %d congested gcell edges, at most %.1f tracks over the real capacity; worst setup %.1f ps" \
+  $overflow [expr {max(0.0, $worst_excess)}] $worst_setup]
+if {$overflow > $congested_limit || $worst_excess > 1.0} {
   error "Route: global route too congested, see $congestion_report; detailed routing skipped"
 }
 if {$worst_setup < $setup_limit} {

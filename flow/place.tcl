@@ -15,6 +15,98 @@ set dbu [$block getDbUnitsPerMicron]
 # Spreading the gates spreads those trees.
 set_placement_padding -masters [get_lib_cells ICGx1_ASAP7_75t_R] -left $clock_gate_padding -right $clock_gate_padding
 
+# Pad the gated flops
+# The tracker's slot records and the configuration origins, about 10,000 flops behind functional
+# clock gates, packed their part of the die to about 80% against the placement density of 68%,
+# and global routing then found gcell edges two tracks over there, where most of the clock
+# nets of those gates run. A site of padding on each side spreads them.
+set gated_flops {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gated_flops [$iterm getInst]
+    }
+  }
+}
+set_placement_padding -instances [lmap inst $gated_flops {get_cells [$inst getName]}] -left $gated_flop_padding -right $gated_flop_padding
+puts "Place: [llength $gated_flops] flops behind clock gates padded by $gated_flop_padding sites"
+
+# Find the register behind each west and east pin
+# An input pin's register takes it straight at D. An output pin is driven by its register or by
+# an inverter after the register's QN.
+proc port_register {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+      return [$iterm getInst]
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[$master isSequential]} {
+        return [$iterm getInst]
+      }
+      if {[string match INV* [$master getName]] || [string match BUF* [$master getName]]} {
+        set input [[[$iterm getInst] findITerm A] getNet]
+        foreach driver [$input getITerms] {
+          if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+            return [$driver getInst]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Place the port registers
+# Each port register stands in the row level with its pin, a few sites in from the core edge, and
+# is fixed there, so that every port path runs straight from its pin and all are about equally
+# long. The pins are one row or more apart, so no two registers share a row.
+set port_register_inset 0.54
+set fixed_registers 0
+set rows_by_y {}
+foreach row [$block getRows] {
+  dict set rows_by_y [[$row getBBox] yMin] $row
+}
+foreach bterm [$block getBTerms] {
+  set register [port_register [$bterm getName]]
+  set pin_box [lindex [$bterm getBPins] 0]
+  if {$register eq "" || $pin_box eq ""} {
+    continue
+  }
+  set box [$pin_box getBBox]
+  set die_box [$block getDieArea]
+  if {[$box xMin] <= [$die_box xMin]} {
+    set edge west
+  } elseif {[$box xMax] >= [$die_box xMax]} {
+    set edge east
+  } else {
+    continue
+  }
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row_y [expr {round($core_margin * $dbu) + ($pin_y - round($core_margin * $dbu)) / round($row_height * $dbu) * round($row_height * $dbu)}]
+  if {![dict exists $rows_by_y $row_y]} {
+    error "Place: no row at y = [expr {double($row_y) / $dbu}] um for the register of [$bterm getName]"
+  }
+  set row [dict get $rows_by_y $row_y]
+  set width [[$register getMaster] getWidth]
+  set inset [expr {round($port_register_inset * $dbu)}]
+  if {$edge eq "west"} {
+    set x [expr {[[$row getBBox] xMin] + $inset}]
+  } else {
+    set x [expr {[[$row getBBox] xMax] - $inset - $width}]
+    set x [expr {[[$row getBBox] xMin] + ($x - [[$row getBBox] xMin]) / [$row getSpacing] * [$row getSpacing]}]
+  }
+  $register setOrient [$row getOrient]
+  $register setLocation $x $row_y
+  $register setPlacementStatus FIRM
+  incr fixed_registers
+}
+puts "Place: $fixed_registers port registers placed level with their pins"
+
 # Place globally
 puts "Place: first global placement"
 global_placement -density $place_density

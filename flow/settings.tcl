@@ -85,5 +85,6 @@ set place_density 0.68
 
 # Sites of padding on each side of a functional clock gate
 set clock_gate_padding 6
+set gated_flop_padding 1
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
 set max_fanout 24
