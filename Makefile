@@ -18,6 +18,8 @@ include tools/tools.mk
 LAYOUT_DIR ?= $(BUILD)
 -include flow/layout.mk
 -include flow/route.mk
+-include flow/timing_summary.mk
+-include flow/handoff.mk
 
 # Design sources
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -183,10 +185,10 @@ checks-bad-cases:
 	  --clock-tree-build $(LAYOUT_DIR)
 
 # Hand-off views
-# Liberty at SS and FF, each from a session of its own, the LEF abstract, SPEF, netlist, GDS and
-# the SDC of every mode, all from the final layout.
+# Liberty at SS and FF, each from a session of its own, the LEF abstract, SPEF, netlist, GDS, the
+# pin order and one self-contained SDC per mode and corner, all from the final layout.
 .PHONY: views
-views: $(LAYOUT_DIR)/final/erinite.odb $(LAYOUT_DIR)/final/erinite.gds
+views: $(LAYOUT_DIR)/final/erinite.odb $(LAYOUT_DIR)/final/erinite.gds $(HANDOFF_SDC_FILES)
 	@echo "Views: hand-off views in $(LAYOUT_DIR)/views"
 	@mkdir -p $(LAYOUT_DIR)/views/sdc
 	@for corner in slow fast; do \
@@ -195,8 +197,7 @@ views: $(LAYOUT_DIR)/final/erinite.odb $(LAYOUT_DIR)/final/erinite.gds
 	  grep -h "^Views:" $(LAYOUT_DIR)/views/views_$$corner.log; \
 	done
 	@cp $(LAYOUT_DIR)/final/erinite.gds $(LAYOUT_DIR)/final/erinite.v $(LAYOUT_DIR)/cts/scan_chains.txt $(LAYOUT_DIR)/views/
-	@cp $(SDC_FILES) $(LAYOUT_DIR)/views/sdc/
-	@echo "Views: copied the GDS, the netlist, the scan chains and the SDC"
+	@echo "Views: copied the GDS, the netlist and the scan chains; one SDC per mode and corner in $(HANDOFF_SDC_DIR)"
 	python3 scripts/write_pin_order.py --def $(LAYOUT_DIR)/final/erinite.def --out $(LAYOUT_DIR)/views/pin_order.txt
 	@cmp -s $(LAYOUT_DIR)/views/pin_order.txt $(PIN_ORDER) || \
 	  { diff $(PIN_ORDER) $(LAYOUT_DIR)/views/pin_order.txt | head -10; echo "Views: the final pins differ from $(PIN_ORDER)"; exit 1; }
@@ -208,7 +209,8 @@ views: $(LAYOUT_DIR)/final/erinite.odb $(LAYOUT_DIR)/final/erinite.gds
 SIGNOFF_CHECKS := model-check controller-sim four-state lane-bench lane-mutant-test latency-test latency-fifo \
   latency-fifo-test lane-error-proof lane-error-proof-test \
   check-floorplan check-floorplan-test check-pin-order-test check-slack check-slack-test scan-shift \
-  check-clock-tree check-vt checks-bad-cases equivalence equivalence-test views
+  check-clock-tree check-vt checks-bad-cases equivalence equivalence-test views handoff-sdc-check handoff-sdc-test \
+  timing-summary timing-summary-test
 
 .PHONY: signoff
 signoff: eco

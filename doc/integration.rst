@@ -35,13 +35,79 @@ Connections
        ``scan_in[15:0]``, ``scan_out[15:0]``
      - test controller
 
-The west and east pins lie on M4 in the middle half of their edge, and the
-south pins on M5. ``clk_core`` enters at the middle of the south edge, with
-``rst_core_n`` 3 um west of it and ``clk_scan``, ``test_mode``, ``scan_en``
-and ``test_capture_sel`` at steps of 3 um east. The south edge is divided
-into 16 strips, and each chain's ``scan_in`` and ``scan_out`` pins lie in
-the strip of the block that holds the chain. The DEF of the final layout
-gives every position.
+Every signal pin is placed at a fixed track, and ``pin_order.txt`` in the
+hand-off views lists each one (name, edge, layer, offset along the edge in
+um, and order index from the south or west end). The table below gives the
+same order by bus. The west and east pins stand on every sixth M4 track, so
+their pitch is 0.288 um, and each bus runs in index order from south to
+north. ``clk_in`` stands at the middle of the pixel bus, so the aggregator's
+forwarded clock and its data bits run side by side across the edge. Each
+chain's ``scan_in`` and ``scan_out`` pins lie in its strip of the south edge.
+
+..
+   Written by scripts/write_pin_order.py from the final DEF. Do not edit.
+
+=====  =====================  =====  ==========  =========  ==========
+Edge   Pins                   Layer  First (um)  Last (um)  Pitch (um)
+=====  =====================  =====  ==========  =========  ==========
+west   ``pix_data[0:31]``     M4     67.596      76.524     0.288
+west   ``pix_header[0:7]``    M4     76.812      78.828     0.288
+west   ``pix_valid``          M4     79.116      79.116
+west   ``clk_in``             M4     79.404      79.404
+west   ``rst_in_n``           M4     79.692      79.692
+west   ``pix_header[8:15]``   M4     79.980      81.996     0.288
+west   ``pix_data[32:63]``    M4     82.284      91.212     0.288
+south  ``scan_in[0]``         M5     6.060       6.060
+south  ``scan_out[0]``        M5     17.820      17.820
+south  ``scan_in[1]``         M5     25.644      25.644
+south  ``scan_out[1]``        M5     37.404      37.404
+south  ``scan_in[2]``         M5     45.228      45.228
+south  ``scan_out[2]``        M5     56.988      56.988
+south  ``scan_in[3]``         M5     64.812      64.812
+south  ``scan_out[3]``        M5     76.524      76.524
+south  ``scan_in[4]``         M5     84.396      84.396
+south  ``scan_out[4]``        M5     96.108      96.108
+south  ``scan_in[5]``         M5     103.932     103.932
+south  ``scan_out[5]``        M5     115.692     115.692
+south  ``scan_in[6]``         M5     123.516     123.516
+south  ``scan_out[6]``        M5     135.276     135.276
+south  ``scan_in[7]``         M5     143.100     143.100
+south  ``scan_out[7]``        M5     154.860     154.860
+south  ``rst_core_n``         M5     155.772     155.772
+south  ``clk_core``           M5     158.748     158.748
+south  ``clk_scan``           M5     161.772     161.772
+south  ``scan_in[8]``         M5     162.684     162.684
+south  ``test_mode``          M5     164.748     164.748
+south  ``scan_en``            M5     167.772     167.772
+south  ``test_capture_sel``   M5     170.748     170.748
+south  ``scan_out[8]``        M5     174.444     174.444
+south  ``scan_in[9]``         M5     182.268     182.268
+south  ``scan_out[9]``        M5     193.980     193.980
+south  ``scan_in[10]``        M5     201.804     201.804
+south  ``scan_out[10]``       M5     213.564     213.564
+south  ``scan_in[11]``        M5     221.388     221.388
+south  ``scan_out[11]``       M5     233.148     233.148
+south  ``scan_in[12]``        M5     240.972     240.972
+south  ``scan_out[12]``       M5     252.732     252.732
+south  ``scan_in[13]``        M5     260.556     260.556
+south  ``scan_out[13]``       M5     272.316     272.316
+south  ``scan_in[14]``        M5     280.140     280.140
+south  ``scan_out[14]``       M5     291.852     291.852
+south  ``scan_in[15]``        M5     299.724     299.724
+south  ``scan_out[15]``       M5     311.436     311.436
+east   ``code_data[0:63]``    M4     58.524      76.668     0.288
+east   ``code_tag[0:6]``      M4     76.956      78.684     0.288
+east   ``code_valid``         M4     78.972      78.972
+east   ``code_ready``         M4     79.260      79.260
+east   ``code_header``        M4     79.548      79.548
+east   ``code_last``          M4     79.836      79.836
+east   ``code_bits[0:6]``     M4     80.124      81.852     0.288
+east   ``code_data[64:127]``  M4     82.140      100.284    0.288
+=====  =====================  =====  ==========  =========  ==========
+
+Offsets are pin centres, from the south end for the west and east edges and
+from the west end for the south edge. The DEF of the final layout gives
+every pin shape.
 
 Clocks
 ------

@@ -15,7 +15,7 @@ define route_stage
 	@grep -h "$(ROUTE_PROGRESS)" $(LAYOUT_DIR)/$(1)/$(2).log
 endef
 
-.PHONY: cts global route final gds eco layout-picture
+.PHONY: cts global route final gds eco layout-picture floorplan-picture
 
 cts: $(LAYOUT_DIR)/cts/erinite.odb
 global: $(LAYOUT_DIR)/global/erinite.odb
@@ -50,3 +50,7 @@ eco: $(LAYOUT_DIR)/final/erinite.odb
 # Draw the final layout for the documentation
 layout-picture: $(LAYOUT_DIR)/final/erinite.gds
 	@python3 flow/picture.py --gds $< --out doc/layout.png
+
+# Draw the final floorplan by unit for the README
+floorplan-picture: $(LAYOUT_DIR)/final/erinite.def
+	@python3 flow/floorplan_picture.py --def $< --out doc/floorplan.png
