@@ -27,3 +27,9 @@ route_20,2026-12-21,d3d86da,eco,19.7,0.0,122.9,8.3,20,0,116238,19400,chains rest
 signoff_03,2026-12-21,d3d86da,signoff,22.3,0.0,,8.2,,0,112552,19292,SIGNOFF PASS on route_20 (chains restitched by clock leaf) in all three modes; figures recorded in runs/signoff.csv
 route_21,2026-12-21,0291193,global,8.6,0.0,292.4,7.4,52,,116366,19427,uncommitted trial: next leaf priced by the hold a hop needs with the derate below the last shared clock net; 1762 of 2552 hops still over 3 ps; global route over its congestion gate (2 tracks over); dropped
 signoff_03_drc7,2026-12-21,962adb6,drc,,,,,,0,112552,19292,deck check alone on route_20 with another draw of 103 windows (--seed 7); passes
+route_22,2026-12-21,6a89cb3,global,7.7,0.0,289.3,7.4,20,,118335,19533,pins at fixed M4 tracks in bus order on the frozen outline; one gcell edge 2 tracks over the cut capacity in the tracker area; stopped at the gate
+route_23,2026-12-21,6a89cb3,cts,,,,,,,,,uncommitted trial: a level out only where the estimated arrival passed the earliest by 48 ps; estimates spread 28 ps so nothing qualified; stopped
+route_24,2026-12-21,6a89cb3,global,8.1,0.0,310.3,9.6,56,,118494,19608,uncommitted trial: port registers fixed level with their pins and configuration gate branches flattened; 56 edges over the cut capacity in the tracker area; stopped at the gate
+route_25,2026-12-21,6a89cb3,eco,2.2,0.0,322.8,9.3,16,0,118173,19583,uncommitted trial: gated flops padded by a site; gate counted against the real capacity; clk_core skew 54.6 ps; setup +30.0 ps with one scene; scan shift passes
+route_26,2026-12-21,6a89cb3,route,,,,,13,0,,,uncommitted trial: 91 gated branches of two levels flattened; flops up to 239 ps at the route stage; stopped before a final result
+route_27,2026-12-21,3de01f7,eco,5.2,0.0,264.3,9.3,10,0,117712,19511,one clock level out under each of the 183 gates; clk_core skew 42.7 ps and insertion 228.3 ps; setup +31.0 ps with one scene at SS
