@@ -201,9 +201,15 @@ def shared_notes(rows, mode):
     return notes
 
 
+def project_path(text):
+    # Keep machine folders out of the document: a layout from build/ on, the rules by file name
+    text = re.sub(r"\S*/(build/\S+)", r"\1", text)
+    return re.sub(r"\S*/(rcx_patterns\.rules)", r"the kit's \1", text)
+
+
 def write_tables(rows, run, sources, path):
     lines = [f".. Written by scripts/write_timing_summary.py from the timing tables of run {run}; do not edit.",
-             f".. Tables: {'; '.join(sources)}", ""]
+             f".. Tables: {'; '.join(project_path(source) for source in sources)}", ""]
     for mode in MODES:
         groups = []
         for group, label in GROUPS:
