@@ -26,8 +26,9 @@ read_liberty [file join $platform_dir lib NLDM $ram_master.lib]
 
 # Copy the constraints without the input drivers
 # The SDC's driving cell would be counted into every arc of the view, the clock port's too, so the
-# integrator's own drivers would be counted twice.
-set sdc_copy [file join $folder constraints_$corner]
+# integrator's own drivers would be counted twice. The copies read the flow's own files, so they
+# are kept out of the views folder.
+set sdc_copy [file join $build_root views_constraints $corner]
 file mkdir $sdc_copy
 foreach path [glob [file join $sdc_dir *.sdc]] {
   set file [open $path]
