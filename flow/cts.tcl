@@ -228,8 +228,10 @@ estimate_parasitics -placement
 # were clocked at 224 ps in the median and up to 242 ps, against 197 ps and 219 ps for the flops
 # on ungated leaves, and they set the 57.4 ps of clk_core skew. So under each gate's first
 # buffer the next level is taken out, and its loads move onto the first buffer, which saves one
-# buffer delay of about 20 ps. A gate whose first buffer would then drive too many pins is kept.
-set flatten_max_loads 80
+# buffer delay of about 20 ps. A gate whose first buffer would then drive more than 40 pins is
+# kept: with the 68 flops of a tracker slot record on one BUFx16f, the clock slew at those flops
+# reached 174 ps at TT in run signoff_04, against 60 ps.
+set flatten_max_loads 40
 set flatten_buffer BUFx16f_ASAP7_75t_SL
 
 proc load_pins {net} {
