@@ -33,3 +33,4 @@ route_24,2026-12-21,6a89cb3,global,8.1,0.0,310.3,9.6,56,,118494,19608,uncommitte
 route_25,2026-12-21,6a89cb3,eco,2.2,0.0,322.8,9.3,16,0,118173,19583,uncommitted trial: gated flops padded by a site; gate counted against the real capacity; clk_core skew 54.6 ps; setup +30.0 ps with one scene; scan shift passes
 route_26,2026-12-21,6a89cb3,route,,,,,13,0,,,uncommitted trial: 91 gated branches of two levels flattened; flops up to 239 ps at the route stage; stopped before a final result
 route_27,2026-12-21,3de01f7,eco,5.2,0.0,264.3,9.3,10,0,117712,19511,one clock level out under each of the 183 gates; clk_core skew 42.7 ps and insertion 228.3 ps; setup +31.0 ps with one scene at SS
+signoff_04,2026-12-21,568c7ce,signoff,11.8,0.0,,8.8,,0,114026,19404,clean checkout of route_27; SIGNOFF FAIL on clock slew at TT (173.6 ps at tracker record flops whose 68 loads hung on one buffer; limit 60); every project check passed
