@@ -6,8 +6,8 @@ pixel bus of one 61-beamlet detector group on its west edge and sends coded
 tiles east on a valid/ready stream. The image computer holds eight of them,
 one per group. Port functions, formats and registers are given in
 *Erinite-MRC interface*, and the design in *Erinite-MRC specification*. The
-block passed its full sign-off in run signoff_03 (commit d3d86da), and the
-figures below come from that run and its layout, route_20.
+block passed its full sign-off from a clean checkout in run signoff_05
+(commit 93d83bc), and the figures below come from that run and its layout.
 
 Connections
 -----------
@@ -131,10 +131,11 @@ The code stream is timed against the mean arrival of ``clk_core`` at the
 block's registers. Balance your ``clk_core`` tree to the receiver against
 the block's insertion delay, whose limit is the specification's 380 ps. On
 the routed layout at SS with the late derate, clk_core reaches the flops in
-187 to 242 ps and the RAMs in 185 to 210 ps, and clk_in reaches its flops in
-136 to 137 ps (run route_20, ``make check-clock-tree``). The registers at the
-code ports see clk_core at 289 ps on average at SS, 214 ps at TT and 174 ps
-at FF. The block's Liberty views carry these latencies.
+185.6 to 240.2 ps and the RAMs in 186.3 to 218.0 ps, and clk_in reaches its
+flops in 136.6 to 139.0 ps (run signoff_05, ``make check-clock-tree``). The
+registers at the code ports see clk_core at 290 ps on average at SS and
+178 ps at FF in the flow's timer. The block's Liberty views carry these
+latencies.
 
 Timing at the ports
 -------------------
@@ -177,12 +178,13 @@ stream outputs are characterized into 10 fF and the other outputs into 4 fF.
 If your driver is weaker or your load larger, time the port again with the
 block's Liberty view.
 
-The pixel bus is captured in registers beside the west pins. Because the bus
-is timed against ``clk_in`` at the pin, the block's hold repair covers its
-clock insertion to those registers, and you need not add delay on the bus.
-On the routed layout every port meets its budget in every mode and corner.
-The code outputs have 111 ps of setup margin at SS and 53 ps of hold margin
-at FF (run signoff_03).
+The pixel bus is captured in registers fixed in the row level with each west
+pin, and the code outputs are launched from registers level with each east
+pin. Because the bus is timed against ``clk_in`` at the pin, the block's hold
+repair covers its clock insertion to those registers, and you need not add
+delay on the bus. On the routed layout every port meets its budget in every
+mode and corner. ``code_ready`` has +35.5 ps (flow's timer) of setup margin at SS (run
+signoff_05).
 
 Resets
 ------
@@ -211,8 +213,8 @@ Test
 
 The block has 16 scan chains. Chain 0 holds the ``clk_in`` flops and chains
 1 to 15 the ``clk_core`` flops. Each flop inverts the shifted data.
-``scan_out`` is 0 unless ``scan_en`` is 1. The layout of run route_20 has
-675 flops in chain 0 and 1,952 or 1,953 in each of the others. The chains
+``scan_out`` is 0 unless ``scan_en`` is 1. The final layout (run signoff_05)
+has 675 flops in chain 0 and 1,952 or 1,953 in each of the others. The chains
 are stitched by location after placement and again by clock leaf after the
 clock trees, so the order of the hand-off layout is the one in
 ``scan_chains.txt`` among the views, which the clock-tree stage writes.
@@ -247,7 +249,7 @@ The Makefile builds the layout from a clean checkout under ``build/``, and
 
    * - View
      - Contents
-     - State
+     - File
    * - GDS
      - the final layout streamed with the kit's cell layouts, the RAMs left
        as empty cells for you to merge
@@ -257,29 +259,319 @@ The Makefile builds the layout from a clean checkout under ``build/``, and
        order
      - ``erinite.v``, ``scan_chains.txt``
    * - DEF
-     - the final placement and routing, with every pin position
+     - the final placement and routing, with every pin shape
      - ``build/erinite/final/erinite.def``
+   * - Pin order
+     - every signal pin with its edge, layer, offset and order index, equal
+       to the committed ``doc/pin_order.txt``
+     - ``pin_order.txt``
    * - SDC
-     - one file per mode (func, shift, capture) and the files they read
-     - ``sdc/``
+     - one self-contained file per mode and corner, described below
+     - ``sdc/MODE_CORNER.sdc``
    * - LEF
      - outline, signal pins on M4 and M5, supply pins on M9 and
        obstructions over every layer in use
      - ``erinite.lef``
    * - Liberty
-     - a timing view of func mode for the slow and for the fast corner, each
-       written in a session with only that corner loaded, and without the
-       SDC's input drivers, so that your own drivers count once
+     - a timing view of func mode only, written from the func constraints
+       with ``test_mode``, ``scan_en`` and ``test_capture_sel`` held at 0,
+       for the slow (SS) and the fast (FF) corner. Each is written in a
+       session with only that corner loaded, and without the SDC's input
+       drivers, so that your own drivers count once. The RAM's typical view
+       serves both corners. Time shift and capture on the netlist and SPEF
+       with the mode's SDC.
      - ``erinite_slow.lib``, ``erinite_fast.lib``
    * - SPEF
-     - parasitics extracted from the routed block
+     - parasitics of the routed block, extracted once with the kit's
+       extraction rules, which hold a single nominal interconnect model, so
+       the same file serves SS and FF. Coupling capacitance is lumped to
+       ground.
      - ``erinite.spef``
    * - Timing summaries
-     - setup and hold slack per mode and corner
+     - worst slack, total negative slack and endpoint count per mode,
+       corner and path group
      - *Erinite-MRC timing summary*
 
-The routed layout has no router violation, and it passes the kit's DRC deck
-and the layout-to-database comparison of sign-off (run signoff_03).
+The SS and FF views differ only in the cell libraries. Wire resistance and
+capacitance are the same in both, because the ASAP7 kit gives one
+interconnect model and no worst or best RC corner, so the block's figures
+carry no margin for interconnect variation beyond the 5% net derate of the
+constraints. If your flow times RC corners, use the same SPEF in each of
+them. Sign-off extracts its own parasitics from the same rules with another
+extractor. On route_20 the SPEF of the views had about 10% more capacitance
+on the median net than sign-off's (2% at the 10th percentile and 19% at the
+90th), so timing on it reads slightly slower than sign-off's.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off views hold one SDC file for each mode at each corner, six in
+all. Each file is self-contained. It holds the clocks and their uncertainty,
+the propagated clocks, the derates, the case analysis of the mode, the input
+drivers and output loads, the port budgets and the exceptions, and every
+exception keeps the comment that gives its reason. The files are plain SDC in
+ps and fF and read no other file, so you can read them in your own timing
+tool on the final netlist (``erinite.v``) and its SPEF. The working
+constraints in ``constraints/`` need the flow's own helpers and are not for
+you.
+
+=========  ============================  ============================
+Mode       Slow corner (SS)              Fast corner (FF)
+=========  ============================  ============================
+func       ``sdc/func_slow.sdc``         ``sdc/func_fast.sdc``
+shift      ``sdc/shift_slow.sdc``        ``sdc/shift_fast.sdc``
+capture    ``sdc/capture_slow.sdc``      ``sdc/capture_fast.sdc``
+=========  ============================  ============================
+
+Read each file with the kit's cell libraries of its corner and the RAM's
+typical view, as the Liberty views of the block were made. The working
+constraints set no slew, capacitance or fanout limits, so neither do these
+files, and the limits of the libraries apply.
+
+Port reference
+^^^^^^^^^^^^^^
+
+The code stream is timed against the mean ``clk_core`` arrival at the
+block's registers, and in shift mode every synchronous port is timed against
+the mean ``clk_scan`` arrival (see *Timing at the ports*). The hand-off files
+give this reference as ``-reference_pin``, the clock pin of the register whose
+arrival lies nearest the mean at the file's corner. Your tool then counts
+each budget from the clock arrival that it computes at that pin, with your
+derates and common-path credit. The register nearest the mean is not the same
+at both corners, so you must read the file of the corner that you time. On
+the layout of route_20 the slow file read at the fast corner moved the worst
+setup slack of the code outputs and the worst hold slack of ``code_ready`` by
+2.0 ps.
+
+=========  ============  ======  ===========  =============================================================
+Mode       Clock         Corner  Mean (ps)    Reference pin
+=========  ============  ======  ===========  =============================================================
+func       ``clk_core``  SS      290.4        ``u_read_crossbar.word_data[161]$_DFF_P_/CLK``
+func       ``clk_core``  FF      178.3        ``gen_lane[2].u_lane.u_statistics.loop_stats[9]$_DFF_P_/CLK``
+shift      ``clk_scan``  SS      285.7        ``u_tile_tracker.gen_slot[100].gen_used.count[7]$_SDFFE_PP0P_/CLK``
+shift      ``clk_scan``  FF      176.1        ``gen_bank[28].u_bank.u_macro/rclk``
+capture    ``clk_core``  SS      290.4        as in func
+capture    ``clk_core``  FF      178.3        as in func
+=========  ============  ======  ===========  =============================================================
+
+The mean is taken midway between the early and the late arrival over every
+flop of the clock, with RAMs and clock gates left out, on the final layout
+(run signoff_05) with wires extracted by the kit's rules. The reference is
+the clock pin, of a flop or a RAM, whose arrival lies nearest the mean, and
+each lies within 0.001 ps of it. These means are the flow's own and need not
+match the sign-off figures under *Clocks*. In func and capture mode
+``clk_scan`` reaches no register, so the budgets of the test ports count from
+the ``clk_scan`` edge at its pin and name no reference pin. The pin names are
+those of the flat netlist, in which each instance name is one escaped
+identifier.
+
+Check of the files
+^^^^^^^^^^^^^^^^^^
+
+``make handoff-sdc`` writes the files and ``make handoff-sdc-check`` checks
+them. For each mode and corner the check runs two sessions of the
+place-and-route shell (see ``tools/README.rst``) with the same set-up: the
+kit's cell libraries of that corner alone with the RAM's typical view, the
+final database, and parasitics extracted with the kit's rules. One session
+reads the working constraints and the other the hand-off file. The check
+groups the endpoints of register paths by launching and capturing clock
+(``clk_core``, ``clk_in`` and ``clk_scan`` registers, and the bounded
+``clk_in`` to ``clk_core`` paths of the FIFO crossing), the clock gate
+enables apart, and the port paths by port group. It fails when a group's
+worst setup or hold slack, or the slack of any one endpoint, differs by more
+than 1 ps, when a group's endpoints differ, when the working constraints
+leave a group that the mode times without endpoints, when a line of the
+hand-off file is not an SDC command with SDC queries, or when reading the
+file gives a warning or a query that finds nothing. ``make handoff-sdc-test``
+shows the check failing on six damaged copies of the func files, three with
+a port budget removed or changed, two with a query that finds nothing and
+one that sources a file of the flow.
+
+On the final layout (run signoff_05, commit 93d83bc) every file was read
+without a warning, and all 104 items of the check passed: the six readings
+and 98 rows of groups and checks, with the same endpoints and the same slack
+at each of them. The table gives the worst slack in ps with the working and
+with the hand-off constraints. Its slacks come from the flow's extraction
+and timer, which read lower than sign-off's in places (see *Erinite-MRC
+timing summary*, section *Summary and sign-off*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Check
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+     - capture SS
+     - capture FF
+   * - clk_core registers
+     - setup
+     - +9.0 / +9.0
+     - +202.4 / +202.4
+     - +142.1 / +142.1
+     - +414.8 / +414.8
+     - +9.0 / +9.0
+     - +202.4 / +202.4
+   * - clk_core registers
+     - hold
+     - +25.0 / +25.0
+     - +9.1 / +9.1
+     - +52.1 / +52.1
+     - +19.0 / +19.0
+     - +25.0 / +25.0
+     - +9.1 / +9.1
+   * - clk_in registers
+     - setup
+     - +296.1 / +296.1
+     - +585.8 / +585.8
+     - +312.5 / +312.5
+     - +602.3 / +602.3
+     - +301.3 / +301.3
+     - +617.6 / +617.6
+   * - clk_in registers
+     - hold
+     - +54.1 / +54.1
+     - +18.2 / +18.2
+     - +54.1 / +54.1
+     - +19.5 / +19.5
+     - +54.1 / +54.1
+     - +18.2 / +18.2
+   * - clk_scan registers
+     - setup
+     - not timed
+     - not timed
+     - +9021.0 / +9021.0
+     - +9214.4 / +9214.4
+     - not timed
+     - not timed
+   * - clk_scan registers
+     - hold
+     - not timed
+     - not timed
+     - +25.0 / +25.0
+     - +9.1 / +9.1
+     - not timed
+     - not timed
+   * - clk_in to clk_core
+     - setup
+     - +310.3 / +310.3
+     - +517.8 / +517.8
+     - not timed
+     - not timed
+     - +310.3 / +310.3
+     - +517.8 / +517.8
+   * - clock gating
+     - setup
+     - +110.0 / +110.0
+     - +409.8 / +409.8
+     - +9122.0 / +9122.0
+     - +9421.8 / +9421.8
+     - +110.0 / +110.0
+     - +409.8 / +409.8
+   * - clock gating
+     - hold
+     - +110.5 / +110.5
+     - +47.7 / +47.7
+     - +213.1 / +213.1
+     - +99.7 / +99.7
+     - +110.5 / +110.5
+     - +47.7 / +47.7
+   * - pixel bus
+     - setup
+     - +323.8 / +323.8
+     - +482.0 / +482.0
+     - +4275.0 / +4275.0
+     - +4503.7 / +4503.7
+     - +323.8 / +323.8
+     - +482.0 / +482.0
+   * - pixel bus
+     - hold
+     - +74.6 / +74.6
+     - +29.9 / +29.9
+     - +152.2 / +152.2
+     - +63.7 / +63.7
+     - +74.6 / +74.6
+     - +29.9 / +29.9
+   * - code outputs
+     - setup
+     - +159.8 / +159.8
+     - +284.9 / +284.9
+     - +4446.7 / +4446.7
+     - +4572.3 / +4572.3
+     - +159.8 / +159.8
+     - +284.9 / +284.9
+   * - code outputs
+     - hold
+     - +104.5 / +104.5
+     - +56.9 / +56.9
+     - +99.0 / +99.0
+     - +52.0 / +52.0
+     - +104.5 / +104.5
+     - +56.9 / +56.9
+   * - code_ready
+     - setup
+     - +35.5 / +35.5
+     - +191.9 / +191.9
+     - +4369.6 / +4369.6
+     - +4525.6 / +4525.6
+     - +35.5 / +35.5
+     - +191.9 / +191.9
+   * - code_ready
+     - hold
+     - +53.2 / +53.2
+     - +23.5 / +23.5
+     - +55.7 / +55.7
+     - +25.5 / +25.5
+     - +53.2 / +53.2
+     - +23.5 / +23.5
+   * - test inputs
+     - setup
+     - +481.7 / +481.7
+     - +601.9 / +601.9
+     - +540.1 / +540.1
+     - +594.3 / +594.3
+     - +481.7 / +481.7
+     - +594.3 / +594.3
+   * - test inputs
+     - hold
+     - not timed
+     - not timed
+     - +63.1 / +63.1
+     - +19.4 / +19.4
+     - not timed
+     - not timed
+   * - scan_out
+     - setup
+     - not timed
+     - not timed
+     - +4223.3 / +4223.3
+     - +4469.5 / +4469.5
+     - not timed
+     - not timed
+   * - scan_out
+     - hold
+     - not timed
+     - not timed
+     - +104.8 / +104.8
+     - +52.9 / +52.9
+     - not timed
+     - not timed
+   * - resets
+     - setup
+     - +251.9 / +251.9
+     - +485.6 / +485.6
+     - +251.9 / +251.9
+     - +485.6 / +485.6
+     - +251.9 / +251.9
+     - +485.6 / +485.6
+
+The rows that are not timed follow from the constraints. ``clk_scan`` clocks
+the registers only in shift mode. In func and capture mode ``scan_out`` is
+held at 0 by ``scan_en``. The hold checks of the FIFO crossing, the resets,
+``test_capture_sel`` and, outside shift, ``scan_in`` are cut because those
+paths are bounded by a maximum delay alone.
 
 Power
 -----
@@ -294,9 +586,8 @@ The block's static IR drop must stay within the specification's limit of 3%
 of the supply on each rail, measured from its M9 pins, with each RAM taken
 at 2 mW. Drops in a hierarchy add, so this 3% is the block's share. The drop
 of your grid down to the block's M9 pins must fit in what the chip keeps for
-itself. The block's static drop is 1.83% on VDD and 1.84% on VSS, worst at
-the RAMs of the north row, and its power on the workload is 439.3 mW at TT,
-of which 379.2 mW is the RAMs' (run signoff_03).
+itself. The block's static drop is 1.83% on VDD and 1.84% on VSS, and its power on the workload is
+440.9 mW at TT, of which 379.2 mW is the RAMs' (run signoff_05).
 
 Estimates
 ---------
@@ -312,16 +603,16 @@ These results exist, with the run that gave them:
 ==========================================  ======================================  ===========================
 Result                                      Figure                                  Run
 ==========================================  ======================================  ===========================
-Synthesized cells                           95,111                                  signoff_03
-Placed cells, standard cell area            112,552 cells, 19,292 um2               signoff_03
-Utilization of the core                     62.8%                                   signoff_03
-Clock insertion, clk_core flops             187 to 242 ps at SS, extracted          route_20
-Skew, clk_core and clk_in                   57.4 ps and 1.5 ps                      route_20
-Worst setup, func SS                        +22.3 ps                                signoff_03
-Worst hold, func FF                         +8.2 ps                                 signoff_03
-Power on the workload, TT                   439.3 mW                                signoff_03
-Static IR drop                              1.84%                                   signoff_03
-SLVT share of the final netlist             9.4%                                    route_20, ``make check-vt``
+Synthesized cells                           95,111                                  signoff_05
+Placed cells, standard cell area            114,425 cells, 19,438 um2               signoff_05
+Utilization of the core                     63.1%                                   signoff_05
+Clock insertion, clk_core flops             185.6 to 240.2 ps at SS, extracted      signoff_05
+Skew, clk_core and clk_in                   54.6 ps and 2.4 ps                      signoff_05
+Worst setup, func SS                        +17.1 ps                                signoff_05
+Worst hold, func FF                         +8.8 ps                                 signoff_05
+Power on the workload, TT                   440.9 mW                                signoff_05
+Static IR drop                              1.83% on VDD and 1.84% on VSS           signoff_05
+SLVT share of the final netlist             7.9%                                    signoff_05, ``make check-vt``
 Coded rate                                  9.87 Gpixel/s                           workload run of the
                                                                                     testbench
 ==========================================  ======================================  ===========================

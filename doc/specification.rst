@@ -580,10 +580,14 @@ tracker slot record, and balances them on estimated wires. Once routed,
 those branches came out late. In run route_20 the flops behind the gates were
 clocked at 224 ps in the median and up to 242 ps, against 197 ps and 219 ps
 for the flops on ungated leaves, and they set the 57.4 ps of clk_core skew.
-The clock tree stage therefore takes one level out under the first buffer
-of each gate, whose loads then hang on that buffer (``BUFx16f``). That saves
-one buffer delay of about 20 ps on every gated branch and leaves the lanes,
-whose worst setup path starts at the statistics RAM, as they were.
+The clock tree stage therefore takes out the level under the first buffer of
+each gate where that buffer (made ``BUFx16f``) then drives at most 40 pins.
+That serves the 61 configuration origins and the 92 tracker gates with three
+levels, and saves one buffer delay of about 20 ps on each. The 30 tracker
+gates with two levels keep them, because their 68 flops on one buffer gave
+174 ps of clock slew at TT (run signoff_04), and those flops are now the
+latest sinks. The lanes, whose worst setup path starts at the statistics
+RAM, have no functional gate and are not touched.
 
 Run route_01 gave these insertion delays on placement estimates at the slow
 corner with the late derate. The skew limit was checked on a sample of
@@ -599,7 +603,11 @@ clk_core in shift                        336 ps
 clk_in in shift                          322 ps
 =======================================  =============
 
-Insertion and skew on the routed layout are not yet measured.
+On the final layout (run signoff_05), extracted at SS with the late derate,
+clk_core reaches its flops in 185.6 to 240.2 ps and the RAM clock pins in
+186.3 to 218.0 ps, so its skew is 54.6 ps and its insertion 240.2 ps in func
+and capture, and 54.6 ps and 238.0 ps through clk_scan in shift. clk_in has
+2.4 ps of skew and 139.0 ps of insertion.
 
 Ports
 -----
@@ -698,8 +706,9 @@ Floorplan
 ---------
 
 The floorplan follows the data flow from west to east. The scripts place the
-RAMs, the pins and the two clock controllers, and the placer puts the logic
-between them.
+RAMs, the pins, the port registers and the two clock controllers, and the
+placer puts the logic between them. The regions below are those of the final
+layout (run route_27), which ``doc/floorplan.png`` draws by unit.
 
 .. list-table::
    :header-rows: 1
@@ -708,18 +717,25 @@ between them.
    * - Region
      - Contents
    * - West strip, 25 um wide, full height
-     - pixel pins, clk_in controller, input capture, FIFO, configuration,
-       address generator
+     - pixel pins and their capture registers, clk_in controller, and the
+       west ends of the configuration registers, address generator and
+       tracker
    * - South RAM row, flush with the core edge
      - tile banks 0 to 15 from x = 25 um, then the statistics RAMs of lanes
        0 to 3
    * - North RAM row, flush with the core edge
      - tile banks 16 to 31 from x = 25 um, then the statistics RAMs of lanes
        4 to 6
-   * - Central band, about 88 um tall
-     - scatter, tracker, crossbar, lanes and merger
-   * - East end of the rows, from about x = 276 um
-     - lanes and merger
+   * - Central band, about 88 um tall, west half
+     - FIFO and address generator at the south-west, configuration
+       registers, and the tracker and dispatcher up to about x = 160 um
+   * - Central band, middle
+     - read crossbar, about x = 140 to 185 um
+   * - Along the inner edges of both RAM rows
+     - scatter, which writes the banks
+   * - Central band, east half, and the east end of the rows from about
+       x = 276 um
+     - lanes, and the merger with its launch registers at the east edge
    * - East edge
      - code stream pins
    * - South edge
@@ -820,8 +836,9 @@ taken at 2 mW. That figure is an assumption, since the RAM has no power
 view beyond the typical one. In a hierarchy the drops of the levels add, so
 the limit is divided between them. The 3% is this block's share, from its
 M9 pins to the cell rails. The drop of the chip grid down to those pins must
-fit in the share that the chip keeps for itself. The standard-cell power
-from the workload run and the IR drop are not yet measured.
+fit in the share that the chip keeps for itself. On the final layout the
+static drop is 1.83% on VDD and 1.84% on VSS and the power on the workload 440.9 mW at TT (run
+signoff_05, both estimates).
 
 Test
 ----
@@ -972,45 +989,47 @@ results, and figures that rest on the RAM model are estimates.
      - in the constraints of each mode
      - sign-off constraint and slack checks
    * - Setup and hold in every mode
-     - func clk_core setup +12.1 ps, hold +5.0 ps, on placement estimates
-       (run route_04), routed not yet measured
+     - setup +17.1 ps at SS, hold +8.8 ps at FF, extracted (run signoff_05)
      - sign-off slack checks on extracted parasitics
    * - Pixel bus valid 400 ps after clk_in at the pin, held 40 ps
-     - not yet measured
+     - met in every mode and corner (run signoff_05)
      - sign-off port budget and slack checks
    * - Code outputs 280 ps, ``code_ready`` 320 ps, against the mean
        clk_core arrival
-     - not yet measured
+     - met, ``code_ready`` setup +35.5 ps (flow's timer) at SS (run signoff_05)
      - sign-off port budget and slack checks
    * - Test pins 50% of the shift period
-     - not yet measured
+     - met in shift (run signoff_05)
      - sign-off port budget and slack checks
    * - Skew at most 60 ps per domain, insertion at most 380 ps, controller
        included, all modes
-     - at most 363 ps with a spread of 47 ps, on placement estimates (run
-       route_01), routed not yet measured
+     - clk_core 54.6 ps and 240.2 ps, clk_in 2.4 ps and 139.0 ps, routed and
+       extracted (run signoff_05)
      - the skew and insertion script, on every clock tree
    * - SLVT at most 32% of cells
-     - not yet measured on the final netlist
+     - 7.9% of the final netlist (run signoff_05)
      - the threshold-voltage count script
    * - 2:1 outline, long side west to east, 62% utilization at RTL freeze
-     - 319.68 x 159.84 um, 61.9% after placement (run route_01)
+     - 317.52 x 158.76 um, frozen; 63.1% after the ECO (run signoff_05)
      - the floorplan check in CI, and the sign-off placement areas
    * - Pixel bus west, code stream east, clk_core and test pins south
-     - placed so by the floorplan stage
+     - placed so by the floorplan stage, in the order of
+       ``doc/pin_order.txt``
      - the floorplan check in CI
    * - Signal on M1 to M7, power on M8 and M9
-     - 4,034 router violations left (run route_03)
+     - routed with no router violation, top layers M7 and M9 (run
+       signoff_05)
      - the floorplan check in CI, and the sign-off routing check
    * - Static IR drop at most 3% per rail, 2 mW per RAM
-     - not yet measured
+     - 1.83% on VDD and 1.84% on VSS (run signoff_05, an estimate)
      - sign-off IR check
    * - Header within 10 core cycles of the last pixel, without contention
-     - 8 cycles by design, 12 core cycles from the pins in the latency run
-     - the latency run of the testbench
+     - 9 cycles from the FIFO pop (8 from the popped beat), 12 core cycles
+       from the pins in the latency run
+     - ``make latency-fifo``, and the latency run of the testbench
    * - Coded rate at least 8 Gpixel/s
      - 9.87 Gpixel/s in the workload run
      - the workload run of the testbench, sign-off goals
    * - At most about 110,000 synthesized cells
-     - 94,971 (commit c75cbf0)
+     - 95,111 (run signoff_05)
      - sign-off size check

@@ -1,6 +1,10 @@
 Designed pin order, frozen outline and clock skew margin
 ========================================================
 
+Run route_27 below passed every project check but failed sign-off on clock
+slew (run signoff_04), and run route_28 replaced it; see the section *Run
+route_28* at the end.
+
 The layout was closed again on the frozen outline (317.52 x 158.76 um) with
 the west and east pins at fixed M4 tracks in bus order (commits 6a89cb3 and
 3de01f7). Runs route_22 to route_27 took it there from the placement of a
@@ -95,3 +99,37 @@ What was not done
 The scan shift simulation passed on route_25 (16 chains of 29,957 flops).
 On route_27 it runs in the clean-checkout sign-off. The sign-off's own
 figures for route_27 are in the record of run signoff_04.
+
+Run route_28
+------------
+
+In route_27, 30 of the tracker's gates had two levels, and taking one out
+put all 68 flops of a slot record on one ``BUFx16f``. Sign-off found up to
+174 ps of clock slew at TT on 1,981 of those flops, against 60 ps
+(``runs/signoff_04.rst``). From commit 93d83bc the level is taken out only
+where the first buffer then drives at most 40 pins, which serves 153 of the
+183 gates (the 61 configuration origins and the 92 three-level tracker
+branches). Run route_28 started from the placement of route_27.
+
+===============================  =======================  =======================
+Figure                           route_27                 route_28
+===============================  =======================  =======================
+Gates with a level taken out     183                      153
+clk_core skew, every mode        42.7 ps                  54.6 ps
+clk_core insertion, func         228.3 ps                 240.2 ps
+Latest sink                      tracker record flop      tracker record flop
+                                                          behind a two-level gate
+Clock buffers                    2,546                    2,899
+Hold cells                       4,075                    4,190
+Router violations                0                        0
+Cells added by the ECO           90                       89
+Standard cells after the ECO     117,712                  118,111
+===============================  =======================  =======================
+
+The margin on the skew limit is now 5.4 ps, 0.6 ps short of the 10% aimed
+at. The latest sinks are the flops behind the 30 two-level tracker gates at
+up to 240.2 ps, which the flattening cannot serve without breaking the
+clock slew. Removing the first buffer of those branches instead, so that the
+gate drives its leaf buffers, was not tried. The clean-checkout sign-off of
+this layout is run signoff_05 (``runs/signoff_05.rst``).
+

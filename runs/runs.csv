@@ -34,3 +34,5 @@ route_25,2026-12-21,6a89cb3,eco,2.2,0.0,322.8,9.3,16,0,118173,19583,uncommitted 
 route_26,2026-12-21,6a89cb3,route,,,,,13,0,,,uncommitted trial: 91 gated branches of two levels flattened; flops up to 239 ps at the route stage; stopped before a final result
 route_27,2026-12-21,3de01f7,eco,5.2,0.0,264.3,9.3,10,0,117712,19511,one clock level out under each of the 183 gates; clk_core skew 42.7 ps and insertion 228.3 ps; setup +31.0 ps with one scene at SS
 signoff_04,2026-12-21,568c7ce,signoff,11.8,0.0,,8.8,,0,114026,19404,clean checkout of route_27; SIGNOFF FAIL on clock slew at TT (173.6 ps at tracker record flops whose 68 loads hung on one buffer; limit 60); every project check passed
+route_28,2026-12-21,93d83bc,eco,9.0,0.0,296.1,9.1,10,0,118111,19545,level taken out only where the first buffer then drives at most 40 pins (153 of 183 gates); clk_core skew 54.6 ps and insertion 240.2 ps; the 68-flop tracker branches latest
+signoff_05,2026-12-21,93d83bc,signoff,17.1,0.0,,8.8,,0,114425,19438,clean checkout of route_28 with make signoff --record; SIGNOFF PASS in all three modes (27 checks) and all 26 project checks pass; figures in runs/signoff.csv
