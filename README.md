@@ -36,7 +36,7 @@ there, failed ones too, are in `runs/route_27_pins_and_skew.rst`,
 | Coded rate at least 8 Gpixel/s | 9.87 Gpixel/s at 7 lanes | signoff_05 bench, 93d83bc | met |
 | Header latency at most 10 core cycles after the FIFO, without contention | 9 cycles from the FIFO pop (`make latency-fifo`), 12 from the pins in the bench | signoff_05, 93d83bc | met |
 | clk_core 0.709 ns, setup at SS with OCV | WNS +17.1 ps, extracted | signoff_05, 93d83bc | met (estimate, typical-only RAM view) |
-| clk_in 1.0 ns, setup at SS with OCV | met, no path below +296 ps in the flow's timer | signoff_05, 93d83bc | met |
+| clk_in 1.0 ns, setup at SS with OCV | met; worst clk_in setup +296 ps in the flow's report after the ECO of route_28, the same layout | signoff_05, 93d83bc | met |
 | Hold at FF, 8 ps uncertainty | WNS +8.8 ps, extracted | signoff_05, 93d83bc | met (estimate) |
 | Pixel bus valid 400 ps after clk_in, held 40 ps; code outputs 280 ps, `code_ready` 320 ps | port budgets met in every mode and corner; `code_ready` setup +35.5 ps (flow's timer) | signoff_05, 93d83bc | met |
 | Skew at most 60 ps, insertion at most 380 ps | clk_core 54.6 ps, 240.2 ps; clk_in 2.4 ps, 139.0 ps; shift 54.6 ps, 238.0 ps | signoff_05, `make check-clock-tree` | met |
