@@ -36,3 +36,4 @@ route_27,2026-12-21,3de01f7,eco,5.2,0.0,264.3,9.3,10,0,117712,19511,one clock le
 signoff_04,2026-12-21,568c7ce,signoff,11.8,0.0,,8.8,,0,114026,19404,clean checkout of route_27; SIGNOFF FAIL on clock slew at TT (173.6 ps at tracker record flops whose 68 loads hung on one buffer; limit 60); every project check passed
 route_28,2026-12-21,93d83bc,eco,9.0,0.0,296.1,9.1,10,0,118111,19545,level taken out only where the first buffer then drives at most 40 pins (153 of 183 gates); clk_core skew 54.6 ps and insertion 240.2 ps; the 68-flop tracker branches latest
 signoff_05,2026-12-21,93d83bc,signoff,17.1,0.0,,8.8,,0,114425,19438,clean checkout of route_28 with make signoff --record; SIGNOFF PASS in all three modes (27 checks) and all 26 project checks pass; figures in runs/signoff.csv
+release_10,2026-12-21,449cac9,signoff,17.1,0.0,,8.8,,0,114425,19438,release run: make signoff --release on a fresh clone; SIGNOFF PASS (28 checks; record 18 of 18 against runs/signoff.csv) and all 26 project checks pass; layout identical to signoff_05

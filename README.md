@@ -62,8 +62,6 @@ are in `doc/timing.rst`, and the runs are in `runs/`.
 
 ### Open, and figures that are estimates
 
-- The 1.0 release run (`make signoff SIGNOFF_ARGS=--release` on a fresh
-  clone of the release commit) had not run when this commit was made.
 - Every timing, power and IR figure that touches the RAMs rests on the
   macro's typical-only view and is an estimate.
 - clk_core skew is 54.6 ps, 9% under the 60 ps limit and 0.6 ps short of the
@@ -94,6 +92,17 @@ at 2:1 gave a core of 313.20 x 154.44 um and a die of 317.52 x 158.76 um
 settings, and the floorplan stage stops if the netlist no longer fits it
 at 62% within 1.5 points. Any later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
+
+## Release 1.0
+
+Release 1.0 is commit 449cac9. Run release_10, `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of that commit with `build/` linked
+to an empty folder, rebuilt the layout of signoff_05 byte for byte, passed
+all 26 project checks and ended in **SIGNOFF PASS** under the release bars,
+its record check finding all 18 figures of `runs/signoff.csv` within the
+limit (`runs/release_10.rst`). `signoff/pending` is empty. The hand-off
+views below are those that `make views` writes from that layout. Commits
+after 449cac9 change only the README, `runs/` and `tools/README.rst`.
 
 ## Hand-off views
 
