@@ -1,6 +1,9 @@
 # Capture mode
 
 # Select the fast clocks
+# test_mode is held at 1 because it is static through a whole test (Erinite-MRC interface, section Test
+# modes). scan_en is held at 0 because the controllers pulse only after it has been low for their
+# 16-cycle wait, and the tester keeps it low until the pulses have ended.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -1,6 +1,8 @@
 # Functional mode
 
 # Hold the test controls at 0
+# All three are static in functional mode: the interface holds them at 0 (Erinite-MRC interface,
+# section Ports), and no test runs while the block works.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_capture_sel]

@@ -46,15 +46,17 @@ foreach net [$block getNets] {
 set hold_margin 2
 global_route -start_incremental
 # Repair design rules, scan_en too
-# Every mode holds scan_en constant, and the timer gives a constant net no slew to repair, while
-# sign-off judges the slew of its nets. So its case analysis is lifted in every mode meanwhile.
+# Func and capture hold scan_en at 0, and the timer gives a constant net no slew to repair, while
+# sign-off judges the slew of its nets. So its case analysis is lifted in those modes meanwhile.
+# Shift times scan_en as data and keeps it as read.
 puts "ECO: repairing design rules"
-foreach mode $modes {
+set scan_en_held {func 0 capture 0}
+dict for {mode value} $scan_en_held {
   set_mode $mode
   unset_case_analysis [get_ports scan_en]
 }
 repair_design -slew_margin 5
-foreach mode $modes value {0 1 0} {
+dict for {mode value} $scan_en_held {
   set_mode $mode
   set_case_analysis $value [get_ports scan_en]
 }

@@ -59,7 +59,7 @@ report_stage global
 set hold_margin 2
 global_route -start_incremental
 # Repair design rules, scan_en too
-# Every mode holds scan_en constant, and its nets, which reach 183 clock gates besides the flops,
+# Func and capture hold scan_en constant, and its nets, which reach 183 clock gates besides the flops,
 # would else keep the slew they had at placement.
 puts "Route: repairing design rules"
 repair_design -case_ports

@@ -266,9 +266,9 @@ puts "Place: incremental timing-driven placement"
 global_placement -incremental -timing_driven -density $place_density
 
 # Buffer scan_en
-# Every mode holds scan_en constant, so repair would leave its 40,000 loads on the port. The case
-# analysis is lifted while the electrical repair runs, so that the net gets a buffer tree, and is
-# restored before the timing repair, which would else chase paths from scan_en that no mode has.
+# The func constraints hold scan_en constant, so repair would leave its 40,000 loads on the port. The
+# case analysis is lifted while the electrical repair runs, so that the net gets a buffer tree, and is
+# restored before the timing repair, which would else chase paths from scan_en that func does not have.
 puts "Place: repair"
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
