@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain file of the stitching step")
     parser.add_argument("--out", default="build/checks/scan_shift", help="work and log folder")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"), help="flow scripts root")
+    parser.add_argument("--plusarg", action="append", default=[], metavar="WORD",
+                        help="extra plusarg for the bench, without its +, such as strobe_in_scan_en_period")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -150,6 +152,9 @@ def main():
     # Simulate
     command = shlex.split(arguments.simulator) + [BENCH, arguments.netlist, cells]
     command += ["tb/models/fakeregfile_128x64.v", "--top", TOP] + plusargs
+    command += ["+" + word.lstrip("+") for word in arguments.plusarg]
+    if arguments.plusarg:
+        print(f"scan_shift: bench plusargs {' '.join(command[-len(arguments.plusarg):])}")
     log_path = os.path.join(arguments.out, "scan_shift.log")
     print(f"scan_shift: simulating, log {log_path}")
     started = time.time()

@@ -149,6 +149,49 @@ module controller_tb;
     core_last_change = $time;
   end
 
+  // Check that the scan gates hold with scan_en low in test mode
+  // An output edge at the time of a clk_scan edge came through the scan gate, unless its own
+  // fast clock rose then too. Such an edge cannot be told apart at the pins and is only counted.
+  time in_rise_time = 0;
+  time core_rise_time = 0;
+  time in_gated_rise_time = 0;
+  time core_gated_rise_time = 0;
+  int  held_scan_edges = 0;
+  int  unjudged_scan_edges = 0;
+  int  passed_scan_edges = 0;
+
+  always @(posedge clk_in) in_rise_time <= $time;
+  always @(posedge clk_core) core_rise_time <= $time;
+  always @(posedge clk_in_gated) in_gated_rise_time <= $time;
+  always @(posedge clk_core_gated) core_gated_rise_time <= $time;
+
+  task automatic check_scan_gate(input string name, input time scan_time, input time source_time,
+                                 input time output_time);
+    if (output_time != scan_time) begin
+      return;
+    end
+    if (source_time == scan_time) begin
+      unjudged_scan_edges++;
+      return;
+    end
+    $display("FAIL: clk_scan edge at %0t ps reached the %s output with scan_en low in test mode", scan_time, name);
+    passed_scan_edges++;
+    errors++;
+  endtask
+
+  always @(posedge clk_scan) begin : scan_gate_check
+    time scan_time;
+    bit  held;
+    scan_time = $time;
+    held = test_mode === 1'b1 && scan_en === 1'b0;
+    #1;
+    if (held) begin
+      held_scan_edges++;
+      check_scan_gate("clk_in", scan_time, in_rise_time, in_gated_rise_time);
+      check_scan_gate("clk_core", scan_time, core_rise_time, core_gated_rise_time);
+    end
+  end
+
   // Check that a gated clock follows its source over a window
   task automatic check_follows(input string mode, input time window);
     int in_start;
@@ -324,6 +367,12 @@ module controller_tb;
     check_follows("func", 100000);
 
     $display("  shortest phase: clk_in output %0d ps, clk_core output %0d ps", in_shortest, core_shortest);
+    $display("  scan gates: %0d clk_scan edges with scan_en low in test mode, %0d passed, %0d met a fast edge",
+             held_scan_edges, passed_scan_edges, unjudged_scan_edges);
+    if (held_scan_edges == 0) begin
+      $display("FAIL: no clk_scan edge with scan_en low in test mode, so the scan gates went unchecked");
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("controller_tb: PASS");

@@ -26,7 +26,7 @@ module scan_shift_tb;
   logic [63:0] pix_data = '0;
   logic code_ready = 1'b1;
   logic test_mode = 1'b1;
-  logic scan_en = 1'b1;
+  logic scan_en = 1'b0;
   logic test_capture_sel = 1'b0;
   logic [15:0] scan_in = '0;
 
@@ -77,10 +77,49 @@ module scan_shift_tb;
   bit invert [CHAINS];
   int shifts = 0;
   int failures = 0;
+  int early_strobes = 0;
+  int high_outputs = 0;
+  int strobes = 0;
+  realtime closest_strobe = 0.0;
+
+  // Extra strobe in the period of the scan_en rise, on request
+  bit strobe_early = 1'b0;
+  int early_offset = 0;
 
   // Shifted bits, one per scan cycle
   logic sent [CHAINS][MAX_SHIFTS];
   logic seen [CHAINS][MAX_SHIFTS];
+
+  // Follow scan_en at the pin
+  // Wait on both edges rather than on @(scan_en), which Verilator runs as combinational logic
+  // that loses the time of the change.
+  logic scan_en_level = 1'b0;
+  realtime scan_en_changed = 0.0;
+
+  always @(posedge scan_en or negedge scan_en) begin
+    scan_en_level = scan_en;
+    scan_en_changed = $realtime;
+  end
+
+  // Strobe scan_out at least one shift period after scan_en last changed
+  // The multicycle path from scan_en to scan_out in shift mode rests on this order. A change
+  // that the always block has not seen yet was driven at this same point, before the strobe.
+  // Times are compared to half a picosecond, because they are kept in ns as reals.
+  task automatic strobe(output logic [CHAINS-1:0] value);
+    realtime elapsed;
+    elapsed = (scan_en !== scan_en_level) ? 0.0 : $realtime - scan_en_changed;
+    assert (elapsed > SCAN_PERIOD - 0.0005)
+    else begin
+      $error("scan_shift: scan_out strobed %0.3f ns after scan_en changed, less than one shift period (%0.1f ns)",
+             elapsed, SCAN_PERIOD);
+      early_strobes++;
+    end
+    if (strobes == 0 || elapsed < closest_strobe) begin
+      closest_strobe = elapsed;
+    end
+    strobes++;
+    value = scan_out;
+  endtask
 
   // Read the expected chains
   task automatic read_chains();
@@ -97,6 +136,15 @@ module scan_shift_tb;
       end
     end
     shifts = 2 * longest + PATTERN_BITS + 16;
+    if ($test$plusargs("strobe_in_scan_en_period")) begin
+      strobe_early = 1'b1;
+      if (!$value$plusargs("strobe_in_scan_en_period=%d", early_offset)) begin
+        early_offset = 0;
+      end
+      if (early_offset < 0 || early_offset >= SCAN_PERIOD) begin
+        $fatal(1, "scan_shift: +strobe_in_scan_en_period=%0d lies outside the shift period", early_offset);
+      end
+    end
     if (shifts > MAX_SHIFTS) begin
       $fatal(1, "scan_shift: %0d shifts exceed the bench's %0d", shifts, MAX_SHIFTS);
     end
@@ -142,24 +190,58 @@ module scan_shift_tb;
     make_patterns();
     $display("scan_shift: %0d chains, %0d shifts each", CHAINS, shifts);
 
-    // Leave reset in shift mode with the fast clocks running
+    // Leave reset in test mode outside shift
     repeat (20) @(posedge clk_in);
     rst_in_n = 1'b1;
     rst_core_n = 1'b1;
     repeat (3) @(posedge clk_scan);
-    $display("scan_shift: out of reset at %0t ps, shifting", $time);
 
-    // Drive each bit a half period ahead of the rising edge that takes it
-    // The output is read just before each new input, so seen[c][n] is what the chain shows
-    // after n rising edges.
-    for (int cycle = 0; cycle < shifts; cycle++) begin
+    // Raise scan_en with the first bit, half a period after a rising edge
+    @(negedge clk_scan);
+    scan_en = 1'b1;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      seen[chain][0] = 1'bx;
+      scan_in[chain] = sent[chain][0];
+    end
+    $display("scan_shift: out of reset, scan_en raised at %0t ps, shifting", $time);
+
+    // Strobe in the period of the rise as well, to show the order check failing
+    if (strobe_early) begin
+      logic [CHAINS-1:0] early;
+      repeat (early_offset) #1;
+      $display("scan_shift: strobing %0d ns after scan_en rose", early_offset);
+      strobe(early);
+    end
+
+    // Strobe, then drive the next bit, at each falling edge
+    // Each strobe comes one period after the drive before it, so seen[c][n] is what the chain
+    // shows after n rising edges.
+    for (int cycle = 1; cycle < shifts; cycle++) begin
+      logic [CHAINS-1:0] value;
       @(negedge clk_scan);
+      strobe(value);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        seen[chain][cycle] = scan_out[chain];
+        seen[chain][cycle] = value[chain];
         scan_in[chain] = sent[chain][cycle];
       end
       if (cycle % 1000 == 999) begin
         $display("scan_shift: %0d shifts done", cycle + 1);
+      end
+    end
+
+    // Lower scan_en after the last strobe of the shift, then check scan_out a period later
+    begin
+      logic [CHAINS-1:0] value;
+      @(negedge clk_scan);
+      strobe(value);
+      scan_en = 1'b0;
+      @(negedge clk_scan);
+      strobe(value);
+      if (value !== '0) begin
+        $error("scan_shift: scan_out is %h one period after scan_en fell, expected 0", value);
+        high_outputs++;
+      end else begin
+        $display("scan_shift: scan_out 0 one period after scan_en fell, as expected");
       end
     end
 
@@ -186,11 +268,14 @@ module scan_shift_tb;
     end
 
     // Report
-    if (failures == 0) begin
+    $display("scan_shift: %0d strobes of scan_out, the closest %0.3f ns after a change of scan_en",
+             strobes, closest_strobe);
+    if (failures == 0 && early_strobes == 0 && high_outputs == 0) begin
       $display("scan_shift: PASS, %0d chains", CHAINS);
       $finish;
     end else begin
-      $display("scan_shift: FAIL, %0d of %0d chains", failures, CHAINS);
+      $display("scan_shift: FAIL, %0d of %0d chains wrong, %0d strobes early, %0d outputs high after scan_en fell",
+               failures, CHAINS, early_strobes, high_outputs);
       $fatal(1, "scan_shift: FAIL");
     end
   end
