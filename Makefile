@@ -68,6 +68,13 @@ controller-sim:
 	  | tail -8
 	@tail -1 $(BUILD)/controller_sim/controller_sim.log | grep -q "controller_tb: PASS"
 
+# The controller bench on a controller whose scan gate ignores scan_en, which must fail
+.PHONY: controller-sim-test
+controller-sim-test:
+	@echo "Controller simulation on a controller whose scan gate ignores scan_en, which must fail"
+	python3 tests/cases/checks/controller_scan_en_ignored.py --simulator "$(SIM)" --files "$(CONTROLLER_SIM_FILES)" \
+	  --out build/checks/controller_scan_en_ignored
+
 # Lane unit bench
 LANE_BENCH_FILES := tb/unit/lane_tb.sv rtl/lane_fetch.v rtl/lane_pixel.v rtl/lane_context.v rtl/lane_statistics.v \
   rtl/lane_error.v rtl/lane_update.v rtl/lane_halving.v rtl/lane_coder.v rtl/lane_packer.v rtl/lane.v \
@@ -146,6 +153,32 @@ scan-shift: $(LAYOUT_DIR)/final/erinite.odb
 	python3 scripts/run_scan_shift.py --simulator "$(SIM) -nospecify" --netlist $(LAYOUT_DIR)/final/erinite.v \
 	  --chains $(LAYOUT_DIR)/cts/scan_chains.txt
 
+# The scan shift simulation with a strobe in the period of the scan_en rise, which must fail
+.PHONY: scan-shift-test
+scan-shift-test: $(LAYOUT_DIR)/final/erinite.odb
+	@echo "Scan shift simulation with a strobe in the period of the scan_en rise, which must fail"
+	python3 tests/cases/checks/scan_strobe_early.py --simulator "$(SIM) -nospecify" --netlist $(LAYOUT_DIR)/final/erinite.v \
+	  --chains $(LAYOUT_DIR)/cts/scan_chains.txt --out build/checks/scan_strobe_early
+
+# scan_en timing in shift
+SCAN_EN_CHECK_DIR ?= $(LAYOUT_DIR)/checks/scan_en
+SCAN_EN_THREADS ?= 4
+SCAN_EN_JOBS ?= 2
+
+.PHONY: scan-en-timing scan-en-timing-test
+
+# Time scan_en at both corners on the final layout
+scan-en-timing: $(LAYOUT_DIR)/final/erinite.odb
+	@echo "scan_en timing in shift at the slow and the fast corner"
+	python3 scripts/check_scan_en.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --threads $(SCAN_EN_THREADS) \
+	  --jobs $(SCAN_EN_JOBS) --out $(SCAN_EN_CHECK_DIR) --rst $(SCAN_EN_CHECK_DIR)/scan_en.rst
+
+# The same check on a late input delay, on scan_en held by case analysis and on a weak first driver, which must fail
+scan-en-timing-test: $(LAYOUT_DIR)/final/erinite.odb
+	@echo "scan_en timing check on damaged constraints and a weakened first driver, each of which must fail"
+	python3 tests/cases/checks/scan_en_damaged.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --threads $(SCAN_EN_THREADS) \
+	  --jobs $(SCAN_EN_JOBS) --out $(SCAN_EN_CHECK_DIR)/bad
+
 check-clock-tree: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Clock skew and insertion"
 	python3 scripts/check_clock_tree.py --pnr "$(PNR)" --build $(LAYOUT_DIR) --stage final
@@ -206,10 +239,10 @@ views: $(LAYOUT_DIR)/final/erinite.odb $(LAYOUT_DIR)/final/erinite.gds $(HANDOFF
 # Full sign-off from a clean checkout, outside CI
 # The sign-off runs in the background while every project check runs on the final layout, each
 # into a log of its own, and the run ends with one line per check and the verdict.
-SIGNOFF_CHECKS := model-check controller-sim four-state lane-bench lane-mutant-test latency-test latency-fifo \
+SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane-bench lane-mutant-test latency-test latency-fifo \
   latency-fifo-test lane-error-proof lane-error-proof-test \
-  check-floorplan check-floorplan-test check-pin-order-test check-slack check-slack-test scan-shift \
-  check-clock-tree check-vt checks-bad-cases equivalence equivalence-test views handoff-sdc-check handoff-sdc-test \
+  check-floorplan check-floorplan-test check-pin-order-test check-slack check-slack-test scan-shift scan-shift-test \
+  scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases equivalence equivalence-test views handoff-sdc-check handoff-sdc-test \
   timing-summary timing-summary-test
 
 .PHONY: signoff
@@ -223,14 +256,15 @@ ci:
 	@echo "CI: sign-off lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 	@echo "CI: flow through placement"
-	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test check-pin-order-test model-check controller-sim four-state \
+	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test check-pin-order-test model-check controller-sim \
+	  controller-sim-test four-state \
 	  lane-bench lane-mutant-test latency-test
 	@echo "CI: header latency from the FIFO pop and the lane_error mutant proof"
 	$(MAKE) latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test
 	@echo "CI: flow through routing, the ECO and the GDS"
 	$(MAKE) eco
 	@echo "CI: checks on the routed layout"
-	$(MAKE) check-slack check-slack-test scan-shift check-clock-tree check-vt
+	$(MAKE) check-slack check-slack-test scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt
 	@echo "CI: equivalence of the last layout netlist with the RTL"
 	$(MAKE) equivalence equivalence-test
 	@echo "CI: passed"
