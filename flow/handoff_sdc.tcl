@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 set output {}
 set pending {}
 set variables {}
+set measured {}
+set arrivals [open [file join $folder ${mode}_${corner}_arrivals.tsv] w]
+puts $arrivals "clock\trole\tpin\tcell\tarrival_ps\tearly_ps\tlate_ps"
 
 # Split constraint text into commands
 # Each entry holds the comment and blank lines above a command, the command, and its first line.
@@ -142,13 +145,74 @@ proc substitute {command} {
   return $result$command
 }
 
-# Measure the clock arrival at one register pin, midway between early and late
-proc pin_arrival {pin clock} {
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
+# Sort a register of the clock tree
+# Only standard-cell flops of the domain may become the reference pin. RAM clock pins, clock gates
+# and the controllers' own flops count in the mean as the helper takes them, but are never chosen.
+proc register_role {pin} {
+  set name [get_full_name [$pin instance]]
+  set instance [[ord::get_db_block] findInst $name]
+  if {$instance eq "NULL"} {
+    error "no instance $name in the database"
+  }
+  set master [$instance getMaster]
+  if {[$master isBlock]} {
+    return macro
+  }
+  if {[string match ICG* [$master getName]]} {
+    return "clock gate"
+  }
+  if {![$master isSequential]} {
+    return "no flop"
+  }
+  if {[string match u_clock_*_controller.* $name]} {
+    return controller
+  }
+  return candidate
+}
+
+# Measure the early and the late clock arrival at one register pin
+proc early_late {pin clock rise} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
   if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
     error "no rising $clock arrival at [get_full_name $pin]"
   }
-  expr {($early + $late) / 2}
+  list [expr {$early - $rise}] [expr {$late - $rise}]
+}
+
+# Write the clock arrival at every register of the clock and the mean of the working constraints
+# The registers and their mean come from the sign-off helper, so the table averages exactly
+# the pins that at_mean_arrival averages at this corner. Early and late are written too, because
+# each budget counts from one of them, not from their midpoint.
+proc measure_arrivals {clock working} {
+  if {[dict exists $::measured $clock]} {
+    error "at_mean_arrival $clock comes twice in $::mode mode, and a hand-off file holds one reference per clock"
+  }
+  set found [::clock_arrival::sinks $clock]
+  if {[dict size $found] != 1} {
+    error "expected the registers of $clock at one corner, got [dict size $found]"
+  }
+  set pins [lindex $found 1]
+  if {![dict exists $pins $working]} {
+    error "the working reference [get_full_name $working] of $clock is none of its registers"
+  }
+  set mean [::clock_arrival::mean $pins]
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  puts $::arrivals [format "%s\tmean\t-\t-\t%.6f\t-\t-" $clock $mean]
+  set roles {}
+  dict for {pin time} $pins {
+    set role [register_role $pin]
+    dict incr roles $role
+    puts $::arrivals [format "%s\t%s\t%s\t%s\t%.6f\t%.6f\t%.6f" $clock $role [get_full_name $pin] \
+      [get_property [$pin instance] ref_name] $time {*}[early_late $pin $clock $rise]]
+  }
+  puts $::arrivals [format "%s\tworking\t%s\t%s\t%.6f\t%.6f\t%.6f" $clock [get_full_name $working] \
+    [get_property [$working instance] ref_name] [dict get $pins $working] {*}[early_late $working $clock $rise]]
+  dict set ::measured $clock $mean
+  set counts [join [lmap {role count} $roles {expr {"$count $role"}}] ", "]
+  puts [format "Hand-off SDC: %s mean arrival %.3f ps at the %s corner over %d registers (%s)" \
+    $clock $mean $::corner [dict size $pins] $counts]
+  puts [format "Hand-off SDC: %s working reference %s at %+.3f ps from the mean" \
+    $clock [get_full_name $working] [expr {[dict get $pins $working] - $mean}]]
 }
 
 # Add a command to the file below the comments that stand above it
@@ -197,19 +261,18 @@ proc transcribe {text path first_line} {
           dict set ::variables $name [list words [join $words]]
         }
 
-        # Say where the port budgets count from
+        # Leave a mark for the reference pin
+        # The reference is chosen over both corners once both sessions have measured, so the
+        # file holds the mark <<CLOCK reference pin>> in its place until then.
         if {[regexp {^\[at_mean_arrival (\w+)\]$} $value -> clock]} {
           set option [lsearch -exact $result -reference_pin]
           if {$option < 0} {
             lappend ::pending "# $clock reaches no register in $::mode mode, so these budgets count from its edge at the pin."
             puts "Hand-off SDC: $clock reaches no register, no reference pin"
           } else {
-            set reference [lindex $result $option+1]
-            set mean [mean_clock_arrival $clock]
-            set at [pin_arrival $reference $clock]
-            lappend ::pending [format "# At the %s corner %s reaches its registers at %.1f ps on average and the reference pin at %.1f ps." \
-              $::corner $clock $mean $at]
-            puts [format "Hand-off SDC: %s reference pin %s at %.3f ps, mean %.3f ps" $clock [get_full_name $reference] $at $mean]
+            measure_arrivals $clock [lindex $result $option+1]
+            set words [lreplace $result $option+1 $option+1 "<<$clock reference pin>>"]
+            dict set ::variables $name [list words [join $words]]
           }
         }
       }
@@ -259,16 +322,19 @@ while {[lindex $output end] eq ""} {
   set output [lrange $output 0 end-1]
 }
 
-# Write the file
+# Write the file of this corner
+# The header leaves a mark for the lines on the reference pins, which the merge of both corners fills in.
+close $arrivals
 set path [file join $folder ${mode}_$corner.sdc]
 set file [open $path w]
 set source_name [string map [list $project_root/ ""] [file normalize $source]]
-puts $file "# Written by flow/handoff_sdc.tcl from $source_name and the final layout in $layout_name. Do not edit."
-puts $file "# Erinite-MRC $mode mode at the $corner corner ($process)"
+puts $file "# Written by flow/handoff_sdc.tcl and flow/handoff_sdc_reference.py from $source_name and the final layout in $layout_name. Do not edit."
+puts $file "# Erinite-MRC $mode mode"
+puts $file "# <<reference pins>>"
 puts $file ""
 puts $file "# Units"
 puts $file "set_units -time ps -capacitance fF"
 puts $file ""
 puts $file [join $output "\n"]
 close $file
-puts "Hand-off SDC: wrote $path"
+puts "Hand-off SDC: wrote $path and [file join $folder ${mode}_${corner}_arrivals.tsv]"

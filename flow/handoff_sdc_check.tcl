@@ -48,13 +48,17 @@ if {$constraints eq "handoff"} {
 }
 
 # Group the ports
+# scan_en stands apart from the other test inputs, and its feed-through to scan_out forms a group
+# of its own, so that the multicycle pair of shift mode is compared on exactly those paths.
 set port_groups [dict create \
-  "pixel bus"    [list -from [get_ports {pix_valid pix_header[*] pix_data[*]}]] \
-  "code outputs" [list -to [get_ports {code_valid code_data[*] code_tag[*] code_header code_last code_bits[*]}]] \
-  "code_ready"   [list -from [get_ports code_ready]] \
-  "test inputs"  [list -from [get_ports {test_mode scan_en test_capture_sel scan_in[*]}]] \
-  "scan_out"     [list -to [get_ports scan_out[*]]] \
-  "resets"       [list -from [get_ports {rst_in_n rst_core_n}]]]
+  "pixel bus"           [list -from [get_ports {pix_valid pix_header[*] pix_data[*]}]] \
+  "code outputs"        [list -to [get_ports {code_valid code_data[*] code_tag[*] code_header code_last code_bits[*]}]] \
+  "code_ready"          [list -from [get_ports code_ready]] \
+  "test inputs"         [list -from [get_ports {test_mode test_capture_sel scan_in[*]}]] \
+  "scan_en"             [list -from [get_ports scan_en]] \
+  "scan_en to scan_out" [list -from [get_ports scan_en] -to [get_ports scan_out[*]]] \
+  "scan_out"            [list -to [get_ports scan_out[*]]] \
+  "resets"              [list -from [get_ports {rst_in_n rst_core_n}]]]
 
 # See that every port but the clocks is in a group
 set grouped {}

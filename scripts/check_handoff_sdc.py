@@ -19,8 +19,9 @@ SESSION_TIMEOUT_S = 1800
 
 # Groups that the working constraints time in each mode
 # A mode whose working constraints leave one of these without endpoints fails, so the
-# comparison never passes on an empty table. In func and capture scan_out is held at 0
-# and the hold side of every bounded crossing is cut, so those have no row.
+# comparison never passes on an empty table. In func and capture scan_en is held at 0, which
+# also holds scan_out at 0, and the hold side of every bounded crossing is cut, so those have no
+# row. In shift scan_en is timed as data on clk_scan, with its feed-through to scan_out apart.
 BOTH = ("setup", "hold")
 FAST_DOMAINS = {
     "clk_core registers": BOTH,
@@ -45,6 +46,8 @@ REQUIRED = {
         "code outputs": BOTH,
         "code_ready": BOTH,
         "test inputs": BOTH,
+        "scan_en": BOTH,
+        "scan_en to scan_out": BOTH,
         "scan_out": BOTH,
         "resets": ("setup",),
     },
@@ -210,7 +213,8 @@ def describe(row):
 
 
 GROUP_ORDER = ["clk_core registers", "clk_in registers", "clk_scan registers", "clk_in to clk_core", "clock gating",
-               "pixel bus", "code outputs", "code_ready", "test inputs", "scan_out", "resets"]
+               "pixel bus", "code outputs", "code_ready", "test inputs", "scan_en", "scan_en to scan_out", "scan_out",
+               "resets"]
 PROCESS = {"slow": "SS", "fast": "FF", "typical": "TT"}
 
 
@@ -237,12 +241,13 @@ def write_rst(path, lines, layout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Times the final layout with the working and the hand-off "
-                                                 "constraints, mode by mode and corner by corner, and compares "
+    parser = argparse.ArgumentParser(description="Times the final layout with the working constraints and with "
+                                                 "the one hand-off SDC of each mode, at every corner, and compares "
                                                  "the endpoints and slacks of each path group")
     parser.add_argument("--pnr", required=True, help="place-and-route shell command line")
     parser.add_argument("--layout", required=True, help="layout build folder")
-    parser.add_argument("--sdc-dir", required=True, help="folder of the hand-off SDC files, MODE_CORNER.sdc")
+    parser.add_argument("--sdc-dir", required=True, help="folder of the hand-off SDC files, MODE.sdc")
+    parser.add_argument("--per-corner", action="store_true", help="read MODE_CORNER.sdc at each corner instead")
     parser.add_argument("--modes", default=" ".join(MODES))
     parser.add_argument("--corners", default=" ".join(CORNERS))
     parser.add_argument("--out", required=True, help="folder for logs and tables")
@@ -263,12 +268,13 @@ def main():
 
     # Time each mode and corner with both sets of constraints
     # Each set is read in a session of its own, so the second starts from a fresh timing state
-    # with the same libraries and the same extraction.
+    # with the same libraries and the same extraction. The one hand-off file of a mode is read at
+    # every corner.
     sessions = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         for mode in modes:
             for corner in corners:
-                sdc = os.path.join(arguments.sdc_dir, f"{mode}_{corner}.sdc")
+                sdc = os.path.join(arguments.sdc_dir, f"{mode}_{corner}.sdc" if arguments.per_corner else f"{mode}.sdc")
                 for constraints in ("working", "handoff"):
                     sessions[(mode, corner, constraints)] = pool.submit(
                         run_session, arguments.pnr, arguments.layout, mode, corner, constraints,
@@ -279,7 +285,7 @@ def main():
     table_lines = []
     for mode in modes:
         for corner in corners:
-            sdc = os.path.join(arguments.sdc_dir, f"{mode}_{corner}.sdc")
+            sdc = os.path.join(arguments.sdc_dir, f"{mode}_{corner}.sdc" if arguments.per_corner else f"{mode}.sdc")
             runs = {constraints: sessions[(mode, corner, constraints)].result() for constraints in ("working", "handoff")}
             seconds = max(run["seconds"] for run in runs.values())
             tables = {}
