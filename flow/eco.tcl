@@ -43,7 +43,9 @@ foreach net [$block getNets] {
 }
 
 # Repair on the extracted wires
-set hold_margin 2
+# Hold is repaired to 10 ps here. At 2 ps the layout of route_29 kept 7.3 ps at FF in sign-off, below
+# the 8.8 ps of release 1.0, and 10 ps took about 600 hold cells more.
+set hold_margin 10
 global_route -start_incremental
 # Repair design rules, scan_en too
 # Func and capture hold scan_en at 0, and the timer gives a constant net no slew to repair, while
