@@ -3,8 +3,9 @@ Erinite-MRC design review
 
 The table lists each fault that the design reviews showed with a concrete
 case, the fix as it is built and the test or run that covers it. Rows R1 to
-R13 come from the review of the first plan, and rows S1 to S6 from the
-review of the plan with those fixes. A row is fixed when its fix is in the
+R13 come from the review of the first plan, rows S1 to S6 from the
+review of the plan with those fixes, and rows T1 and T2 from the review of
+the constraints and hand-off views of release 1.0. A row is fixed when its fix is in the
 RTL, the constraints or the flow, and open otherwise, with the reason. The
 fixes are described in *Erinite-MRC specification*.
 
@@ -204,3 +205,41 @@ fixes are described in *Erinite-MRC specification*.
      - fixed, but relies on the RAM keeping the unwritten half of a word
        at a same-edge read and write (*Erinite-MRC specification*, section
        *Statistics loop*)
+   * - T1
+     - A ``scan_en`` tree of 6 ns, after a buffer level lost in an ECO or
+       30,000 pins left on one driver, passes every mode of the sign-off of
+       release 1.0, because every mode holds ``scan_en`` by case analysis.
+       No run times the enables of the two clk_scan gates, and no run
+       measures how far a falling ``scan_en`` is from the first capture
+       pulse.
+     - serious
+     - Shift times ``scan_en`` on clk_scan at half the shift period, to
+       the 29,957 SE pins, the 183 functional gate test enables and both
+       clk_scan gate enables with their gating checks. The feed-through to
+       ``scan_out`` takes a multicycle after the tester's strobe order, and
+       the synchronizer inputs keep a crossing bound. Func and capture
+       still hold ``scan_en`` at 0, and every mode holds ``test_mode``,
+       which is static, with that reason in each mode file.
+     - ``make scan-en-timing`` and ``make scan-en-timing-test`` (a late
+       input delay, ``scan_en`` held again and a weak first driver all
+       fail), ``make scan-shift-test``, ``make controller-sim-test``, runs
+       route_29, route_30 and signoff_06
+     - fixed
+   * - T2
+     - The hand-off views hold one SDC per mode and corner, six files. A
+       file read at the other corner moves the code budgets by 2 ps, and
+       the shift file of the fast corner took a RAM clock pin as its
+       reference.
+     - minor
+     - One file per mode was built with the flop whose arrival lies
+       nearest the mean at both corners (within 0.2 ps). It still differs
+       from the working constraints by more than 1 ps at some endpoints,
+       because the common clock path credited against a register
+       reference depends on where that register sits in the tree, so the
+       six files stay the hand-off form. Each takes the working reference
+       of its corner, a flop in every mode on the layout of signoff_06.
+     - ``make handoff-sdc-check`` (six files pass),
+       ``make handoff-sdc-one-file-check`` (fails, listed in
+       ``signoff/pending``)
+     - open
+

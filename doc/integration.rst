@@ -6,8 +6,8 @@ pixel bus of one 61-beamlet detector group on its west edge and sends coded
 tiles east on a valid/ready stream. The image computer holds eight of them,
 one per group. Port functions, formats and registers are given in
 *Erinite-MRC interface*, and the design in *Erinite-MRC specification*. The
-block passed its full sign-off from a clean checkout in run signoff_05
-(commit 93d83bc), and the figures below come from that run and its layout.
+block passed its full sign-off from a clean checkout in run signoff_06
+(commit d2c2e28), and the figures below come from that run and its layout.
 
 Connections
 -----------
@@ -131,10 +131,10 @@ The code stream is timed against the mean arrival of ``clk_core`` at the
 block's registers. Balance your ``clk_core`` tree to the receiver against
 the block's insertion delay, whose limit is the specification's 380 ps. On
 the routed layout at SS with the late derate, clk_core reaches the flops in
-185.6 to 240.2 ps and the RAMs in 186.3 to 218.0 ps, and clk_in reaches its
-flops in 136.6 to 139.0 ps (run signoff_05, ``make check-clock-tree``). The
-registers at the code ports see clk_core at 290 ps on average at SS and
-178 ps at FF in the flow's timer. The block's Liberty views carry these
+193.7 to 244.0 ps and the RAMs in 190.6 to 223.9 ps, and clk_in reaches its
+flops in 136.6 to 139.2 ps (run signoff_06, ``make check-clock-tree``). The
+registers at the code ports see clk_core at 296 ps on average at SS and
+181 ps at FF in the flow's timer. The block's Liberty views carry these
 latencies.
 
 Timing at the ports
@@ -165,7 +165,9 @@ checked at the fast corner.
        709 - 320 - 21 = 368 ps to its register enables
    * - ``scan_in``, ``scan_out``, ``test_mode``, ``scan_en``
      - mean ``clk_scan`` arrival
-     - 5 ns in each direction, half the shift period
+     - 5 ns in each direction, half the shift period. Drive the inputs
+       and strobe ``scan_out`` as *Erinite-MRC interface*, section *Test
+       modes*, gives.
    * - ``test_capture_sel``
      - none
      - synchronized inside, bounded to one core period
@@ -183,8 +185,8 @@ pin, and the code outputs are launched from registers level with each east
 pin. Because the bus is timed against ``clk_in`` at the pin, the block's hold
 repair covers its clock insertion to those registers, and you need not add
 delay on the bus. On the routed layout every port meets its budget in every
-mode and corner. ``code_ready`` has +35.5 ps (flow's timer) of setup margin at SS (run
-signoff_05).
+mode and corner. ``code_ready`` has +24.5 ps of setup margin at SS in the
+flow's timer (run signoff_06).
 
 Resets
 ------
@@ -213,7 +215,7 @@ Test
 
 The block has 16 scan chains. Chain 0 holds the ``clk_in`` flops and chains
 1 to 15 the ``clk_core`` flops. Each flop inverts the shifted data.
-``scan_out`` is 0 unless ``scan_en`` is 1. The final layout (run signoff_05)
+``scan_out`` is 0 unless ``scan_en`` is 1. The final layout (run signoff_06)
 has 675 flops in chain 0 and 1,952 or 1,953 in each of the others. The chains
 are stitched by location after placement and again by clock leaf after the
 clock trees, so the order of the hand-off layout is the one in
@@ -236,6 +238,16 @@ Your test controller must keep to these rules for each capture:
    have ended, within the time that *Erinite-MRC interface*, section *Test
    modes*, gives. That is less than three ``clk_scan`` periods, so wait at
    least 30 ns before ``scan_en`` rises again.
+
+In shift ``scan_en`` is timed on ``clk_scan`` to every scan flop, to the
+test enable of every functional clock gate and to the enables of both
+``clk_scan`` gates. In run signoff_06 its latest arrival at a scan flop is
+1,015 ps after the pin at SS, with +3,572 ps of setup slack, +50.0 ps of hold
+slack at FF and at most 196 ps of slew. A falling ``scan_en`` reaches every
+scan flop at least 10.7 ns before the first capture pulse can start. The
+figures of both corners are in *Erinite-MRC specification*, section *Scan
+enable timing*. Func and capture hold ``scan_en`` at 0, and every mode holds
+``test_mode``, which must stay static through a test.
 
 Hand-off views
 --------------
@@ -306,7 +318,8 @@ Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
 The hand-off views hold one SDC file for each mode at each corner, six in
-all. Each file is self-contained. It holds the clocks and their uncertainty,
+all, because one file per mode misses the working constraints by more than
+1 ps (see *Port reference*). Each file is self-contained. It holds the clocks and their uncertainty,
 the propagated clocks, the derates, the case analysis of the mode, the input
 drivers and output loads, the port budgets and the exceptions, and every
 exception keeps the comment that gives its reason. The files are plain SDC in
@@ -335,35 +348,44 @@ The code stream is timed against the mean ``clk_core`` arrival at the
 block's registers, and in shift mode every synchronous port is timed against
 the mean ``clk_scan`` arrival (see *Timing at the ports*). The hand-off files
 give this reference as ``-reference_pin``, the clock pin of the register whose
-arrival lies nearest the mean at the file's corner. Your tool then counts
-each budget from the clock arrival that it computes at that pin, with your
-derates and common-path credit. The register nearest the mean is not the same
-at both corners, so you must read the file of the corner that you time. On
-the layout of route_20 the slow file read at the fast corner moved the worst
-setup slack of the code outputs and the worst hold slack of ``code_ready`` by
-2.0 ps.
+arrival lies nearest the mean at the file's corner, as the working
+constraints choose it. Your tool then counts each budget from the clock
+arrival that it computes at that pin, with your derates and common-path
+credit. The register nearest the mean is not the same at both corners, so
+you must read the file of the corner that you time.
 
-=========  ============  ======  ===========  =============================================================
+=========  ============  ======  ===========  =============================================================================
 Mode       Clock         Corner  Mean (ps)    Reference pin
-=========  ============  ======  ===========  =============================================================
-func       ``clk_core``  SS      290.4        ``u_read_crossbar.word_data[161]$_DFF_P_/CLK``
-func       ``clk_core``  FF      178.3        ``gen_lane[2].u_lane.u_statistics.loop_stats[9]$_DFF_P_/CLK``
-shift      ``clk_scan``  SS      285.7        ``u_tile_tracker.gen_slot[100].gen_used.count[7]$_SDFFE_PP0P_/CLK``
-shift      ``clk_scan``  FF      176.1        ``gen_bank[28].u_bank.u_macro/rclk``
-capture    ``clk_core``  SS      290.4        as in func
-capture    ``clk_core``  FF      178.3        as in func
-=========  ============  ======  ===========  =============================================================
+=========  ============  ======  ===========  =============================================================================
+func       ``clk_core``  SS      296.2        ``u_read_crossbar.gen_arbiter[3].u_arbiter.after_last[1]$_SDFFE_PP1P_/CLK``
+func       ``clk_core``  FF      180.6        ``u_read_crossbar.word_data[415]$_DFF_P_/CLK``
+shift      ``clk_scan``  SS      296.3        ``u_address_generator.tile_drops[51]$_DFF_P_/CLK``
+shift      ``clk_scan``  FF      181.0        ``gen_lane[4].u_lane.u_statistics.seen[28]$_DFFE_PP_/CLK``
+capture    ``clk_core``  SS      296.2        as in func
+capture    ``clk_core``  FF      180.6        as in func
+=========  ============  ======  ===========  =============================================================================
 
-The mean is taken midway between the early and the late arrival over every
-flop of the clock, with RAMs and clock gates left out, on the final layout
-(run signoff_05) with wires extracted by the kit's rules. The reference is
-the clock pin, of a flop or a RAM, whose arrival lies nearest the mean, and
-each lies within 0.001 ps of it. These means are the flow's own and need not
-match the sign-off figures under *Clocks*. In func and capture mode
-``clk_scan`` reaches no register, so the budgets of the test ports count from
-the ``clk_scan`` edge at its pin and name no reference pin. The pin names are
+The mean is taken midway between the early and the late arrival, over the
+registers that the working constraints average in the flow's session at
+that corner, on the final layout (run signoff_06) with wires extracted by the
+kit's rules. Each reference lies within 0.001 ps of it, and on this layout
+each is a flop. These means are the flow's own and need not match the
+sign-off figures under *Clocks*. In func and capture mode ``clk_scan``
+reaches no register, so the budgets of the test ports count from the
+``clk_scan`` edge at its pin and name no reference pin. The pin names are
 those of the flat netlist, in which each instance name is one escaped
 identifier.
+
+One file per mode cannot take the place of the two. ``make
+handoff-sdc-one-file`` writes such a file with the flop whose arrival lies
+nearest the mean at both corners (within 0.05 ps), and ``make
+handoff-sdc-one-file-check`` compares it with the working constraints at
+both corners. On the layout of run signoff_06 it misses by up to 15.1 ps
+at ``scan_out[5]`` in shift at SS and 7.9 ps at ``scan_out[6]`` at FF, and
+by 3.6 ps on the code stream ports in func and capture at SS, because a
+register's early and late arrivals and the clock path that it shares with
+each port register differ from those of the working reference even where
+the midpoints agree. The miss is listed in ``signoff/pending``.
 
 Check of the files
 ^^^^^^^^^^^^^^^^^^
@@ -383,14 +405,16 @@ than 1 ps, when a group's endpoints differ, when the working constraints
 leave a group that the mode times without endpoints, when a line of the
 hand-off file is not an SDC command with SDC queries, or when reading the
 file gives a warning or a query that finds nothing. ``make handoff-sdc-test``
-shows the check failing on six damaged copies of the func files, three with
-a port budget removed or changed, two with a query that finds nothing and
-one that sources a file of the flow.
+shows the check failing on seven damaged copies of the func files, three
+with a port budget removed or changed, two with a query that finds nothing,
+one that sources a file of the flow and one whose ``clk_core`` references
+all name a flop about 20 ps from the mean at both corners.
 
-On the final layout (run signoff_05, commit 93d83bc) every file was read
-without a warning, and all 104 items of the check passed: the six readings
-and 98 rows of groups and checks, with the same endpoints and the same slack
-at each of them. The table gives the worst slack in ps with the working and
+On the final layout (run signoff_06) every file was read without a warning,
+and all 112 items of the check passed: the six readings and 106 rows of
+groups and checks, with the same endpoints and the same slack at each of
+them. In shift ``scan_en`` forms a group of its own, and so do its paths to
+``scan_out``. The table gives the worst slack in ps with the working and
 with the hand-off constraints. Its slacks come from the flow's extraction
 and timer, which read lower than sign-off's in places (see *Erinite-MRC
 timing summary*, section *Summary and sign-off*).
@@ -408,170 +432,203 @@ timing summary*, section *Summary and sign-off*).
      - capture FF
    * - clk_core registers
      - setup
-     - +9.0 / +9.0
-     - +202.4 / +202.4
-     - +142.1 / +142.1
-     - +414.8 / +414.8
-     - +9.0 / +9.0
-     - +202.4 / +202.4
+     - +11.7 / +11.7
+     - +203.4 / +203.4
+     - +101.2 / +101.2
+     - +406.1 / +406.1
+     - +11.7 / +11.7
+     - +203.4 / +203.4
    * - clk_core registers
      - hold
-     - +25.0 / +25.0
-     - +9.1 / +9.1
-     - +52.1 / +52.1
-     - +19.0 / +19.0
-     - +25.0 / +25.0
-     - +9.1 / +9.1
-   * - clk_in registers
-     - setup
-     - +296.1 / +296.1
-     - +585.8 / +585.8
-     - +312.5 / +312.5
-     - +602.3 / +602.3
-     - +301.3 / +301.3
-     - +617.6 / +617.6
-   * - clk_in registers
-     - hold
-     - +54.1 / +54.1
-     - +18.2 / +18.2
-     - +54.1 / +54.1
+     - +30.8 / +30.8
+     - +12.5 / +12.5
+     - +53.2 / +53.2
      - +19.5 / +19.5
-     - +54.1 / +54.1
-     - +18.2 / +18.2
+     - +30.8 / +30.8
+     - +12.5 / +12.5
+   * - clk_in registers
+     - setup
+     - +258.3 / +258.3
+     - +596.2 / +596.2
+     - +274.0 / +274.0
+     - +634.8 / +634.8
+     - +261.5 / +261.5
+     - +630.1 / +630.1
+   * - clk_in registers
+     - hold
+     - +54.4 / +54.4
+     - +18.1 / +18.1
+     - +54.4 / +54.4
+     - +19.9 / +19.9
+     - +54.4 / +54.4
+     - +18.1 / +18.1
    * - clk_scan registers
      - setup
      - not timed
      - not timed
-     - +9021.0 / +9021.0
-     - +9214.4 / +9214.4
+     - +9023.7 / +9023.7
+     - +9215.4 / +9215.4
      - not timed
      - not timed
    * - clk_scan registers
      - hold
      - not timed
      - not timed
-     - +25.0 / +25.0
-     - +9.1 / +9.1
+     - +30.8 / +30.8
+     - +12.5 / +12.5
      - not timed
      - not timed
    * - clk_in to clk_core
      - setup
-     - +310.3 / +310.3
-     - +517.8 / +517.8
+     - +275.5 / +275.5
+     - +498.6 / +498.6
      - not timed
      - not timed
-     - +310.3 / +310.3
-     - +517.8 / +517.8
+     - +275.5 / +275.5
+     - +498.6 / +498.6
    * - clock gating
      - setup
-     - +110.0 / +110.0
-     - +409.8 / +409.8
-     - +9122.0 / +9122.0
-     - +9421.8 / +9421.8
-     - +110.0 / +110.0
-     - +409.8 / +409.8
+     - +111.0 / +111.0
+     - +399.2 / +399.2
+     - +9123.0 / +9123.0
+     - +9411.2 / +9411.2
+     - +111.0 / +111.0
+     - +399.2 / +399.2
    * - clock gating
      - hold
-     - +110.5 / +110.5
-     - +47.7 / +47.7
-     - +213.1 / +213.1
-     - +99.7 / +99.7
-     - +110.5 / +110.5
-     - +47.7 / +47.7
+     - +107.7 / +107.7
+     - +46.1 / +46.1
+     - +210.5 / +210.5
+     - +99.8 / +99.8
+     - +107.7 / +107.7
+     - +46.1 / +46.1
    * - pixel bus
      - setup
-     - +323.8 / +323.8
-     - +482.0 / +482.0
-     - +4275.0 / +4275.0
-     - +4503.7 / +4503.7
-     - +323.8 / +323.8
-     - +482.0 / +482.0
+     - +326.4 / +326.4
+     - +484.0 / +484.0
+     - +4278.4 / +4278.4
+     - +4512.1 / +4512.1
+     - +326.4 / +326.4
+     - +484.0 / +484.0
    * - pixel bus
      - hold
-     - +74.6 / +74.6
-     - +29.9 / +29.9
-     - +152.2 / +152.2
-     - +63.7 / +63.7
-     - +74.6 / +74.6
-     - +29.9 / +29.9
+     - +101.4 / +101.4
+     - +41.4 / +41.4
+     - +175.1 / +175.1
+     - +66.2 / +66.2
+     - +101.4 / +101.4
+     - +41.4 / +41.4
    * - code outputs
      - setup
-     - +159.8 / +159.8
-     - +284.9 / +284.9
-     - +4446.7 / +4446.7
-     - +4572.3 / +4572.3
-     - +159.8 / +159.8
-     - +284.9 / +284.9
+     - +165.2 / +165.2
+     - +287.2 / +287.2
+     - +4455.5 / +4455.5
+     - +4579.5 / +4579.5
+     - +165.2 / +165.2
+     - +287.2 / +287.2
    * - code outputs
      - hold
-     - +104.5 / +104.5
-     - +56.9 / +56.9
-     - +99.0 / +99.0
-     - +52.0 / +52.0
-     - +104.5 / +104.5
-     - +56.9 / +56.9
+     - +97.5 / +97.5
+     - +42.4 / +42.4
+     - +95.2 / +95.2
+     - +42.1 / +42.1
+     - +97.5 / +97.5
+     - +42.4 / +42.4
    * - code_ready
      - setup
-     - +35.5 / +35.5
-     - +191.9 / +191.9
-     - +4369.6 / +4369.6
-     - +4525.6 / +4525.6
-     - +35.5 / +35.5
-     - +191.9 / +191.9
+     - +24.5 / +24.5
+     - +179.8 / +179.8
+     - +4357.5 / +4357.5
+     - +4513.0 / +4513.0
+     - +24.5 / +24.5
+     - +179.8 / +179.8
    * - code_ready
      - hold
-     - +53.2 / +53.2
-     - +23.5 / +23.5
-     - +55.7 / +55.7
-     - +25.5 / +25.5
-     - +53.2 / +53.2
-     - +23.5 / +23.5
+     - +70.3 / +70.3
+     - +33.9 / +33.9
+     - +71.8 / +71.8
+     - +35.7 / +35.7
+     - +70.3 / +70.3
+     - +33.9 / +33.9
    * - test inputs
      - setup
-     - +481.7 / +481.7
-     - +601.9 / +601.9
-     - +540.1 / +540.1
-     - +594.3 / +594.3
-     - +481.7 / +481.7
-     - +594.3 / +594.3
+     - +420.5 / +420.5
+     - +573.6 / +573.6
+     - +532.8 / +532.8
+     - +589.1 / +589.1
+     - +420.5 / +420.5
+     - +573.6 / +573.6
    * - test inputs
      - hold
      - not timed
      - not timed
-     - +63.1 / +63.1
-     - +19.4 / +19.4
+     - +83.6 / +83.6
+     - +30.4 / +30.4
+     - not timed
+     - not timed
+   * - scan_en
+     - setup
+     - not timed
+     - not timed
+     - +3560.0 / +3560.0
+     - +4088.3 / +4088.3
+     - not timed
+     - not timed
+   * - scan_en
+     - hold
+     - not timed
+     - not timed
+     - +108.9 / +108.9
+     - +50.0 / +50.0
+     - not timed
+     - not timed
+   * - scan_en to scan_out
+     - setup
+     - not timed
+     - not timed
+     - +8644.2 / +8644.2
+     - +9154.0 / +9154.0
+     - not timed
+     - not timed
+   * - scan_en to scan_out
+     - hold
+     - not timed
+     - not timed
+     - +126.7 / +126.7
+     - +54.9 / +54.9
      - not timed
      - not timed
    * - scan_out
      - setup
      - not timed
      - not timed
-     - +4223.3 / +4223.3
-     - +4469.5 / +4469.5
+     - +4234.7 / +4234.7
+     - +4488.3 / +4488.3
      - not timed
      - not timed
    * - scan_out
      - hold
      - not timed
      - not timed
-     - +104.8 / +104.8
-     - +52.9 / +52.9
+     - +126.7 / +126.7
+     - +54.9 / +54.9
      - not timed
      - not timed
    * - resets
      - setup
-     - +251.9 / +251.9
-     - +485.6 / +485.6
-     - +251.9 / +251.9
-     - +485.6 / +485.6
-     - +251.9 / +251.9
-     - +485.6 / +485.6
+     - +280.5 / +280.5
+     - +497.8 / +497.8
+     - +280.5 / +280.5
+     - +497.8 / +497.8
+     - +280.5 / +280.5
+     - +497.8 / +497.8
 
 The rows that are not timed follow from the constraints. ``clk_scan`` clocks
-the registers only in shift mode. In func and capture mode ``scan_out`` is
-held at 0 by ``scan_en``. The hold checks of the FIFO crossing, the resets,
-``test_capture_sel`` and, outside shift, ``scan_in`` are cut because those
-paths are bounded by a maximum delay alone.
+the registers only in shift mode. In func and capture mode ``scan_en`` is
+held at 0, and with it ``scan_out``. The hold checks of the FIFO crossing,
+the resets, ``test_capture_sel``, ``scan_en`` into the controllers'
+synchronizers and, outside shift, ``scan_in`` are cut because those paths
+are bounded by a maximum delay alone.
 
 Power
 -----
@@ -586,8 +643,9 @@ The block's static IR drop must stay within the specification's limit of 3%
 of the supply on each rail, measured from its M9 pins, with each RAM taken
 at 2 mW. Drops in a hierarchy add, so this 3% is the block's share. The drop
 of your grid down to the block's M9 pins must fit in what the chip keeps for
-itself. The block's static drop is 1.83% on VDD and 1.84% on VSS, and its power on the workload is
-440.9 mW at TT, of which 379.2 mW is the RAMs' (run signoff_05).
+itself. The block's static drop is 1.83% on VDD and 1.84% on VSS, and its
+power on the workload is 439.7 mW at TT, of which 379.2 mW is the RAMs' (run
+signoff_06).
 
 Estimates
 ---------
@@ -603,16 +661,16 @@ These results exist, with the run that gave them:
 ==========================================  ======================================  ===========================
 Result                                      Figure                                  Run
 ==========================================  ======================================  ===========================
-Synthesized cells                           95,111                                  signoff_05
-Placed cells, standard cell area            114,425 cells, 19,438 um2               signoff_05
-Utilization of the core                     63.1%                                   signoff_05
-Clock insertion, clk_core flops             185.6 to 240.2 ps at SS, extracted      signoff_05
-Skew, clk_core and clk_in                   54.6 ps and 2.4 ps                      signoff_05
-Worst setup, func SS                        +17.1 ps                                signoff_05
-Worst hold, func FF                         +8.8 ps                                 signoff_05
-Power on the workload, TT                   440.9 mW                                signoff_05
-Static IR drop                              1.83% on VDD and 1.84% on VSS           signoff_05
-SLVT share of the final netlist             7.9%                                    signoff_05, ``make check-vt``
+Synthesized cells                           95,111                                  signoff_06
+Placed cells, standard cell area            114,873 cells, 19,447 um2               signoff_06
+Utilization of the core                     63.1%                                   signoff_06
+Clock insertion, clk_core flops             193.7 to 244.0 ps at SS, extracted      signoff_06
+Skew, clk_core and clk_in                   53.4 ps and 2.6 ps                      signoff_06
+Worst setup, func SS                        +19.4 ps                                signoff_06
+Worst hold, func FF                         +12.1 ps                                signoff_06
+Power on the workload, TT                   439.7 mW                                signoff_06
+Static IR drop                              1.83% on VDD and 1.84% on VSS           signoff_06
+SLVT share of the final netlist             9.7%                                    signoff_06, ``make check-vt``
 Coded rate                                  9.87 Gpixel/s                           workload run of the
                                                                                     testbench
 ==========================================  ======================================  ===========================

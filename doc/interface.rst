@@ -261,6 +261,15 @@ Chain 0 (``scan_in[0]`` to ``scan_out[0]``) holds the ``clk_in`` flops and
 chains 1 to 15 the ``clk_core`` flops. ``scan_out`` is 0 unless ``scan_en``
 is 1.
 
+Each test pin has half a shift period. You must drive ``scan_in``,
+``scan_en`` and ``test_mode`` at most half a period after a rising edge of
+``clk_scan`` and hold them until the next rising edge. Strobe ``scan_out``
+half a period before a rising edge, ahead of the inputs that you drive at
+that point. ``scan_out`` carries a change of ``scan_en`` combinationally,
+so it shows that change at the strobe one shift period after you drive it,
+never at the strobe of the same period. Keep ``test_mode`` at 1 from before
+the first shift until the test ends.
+
 Latency and rate
 ----------------
 

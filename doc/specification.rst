@@ -485,7 +485,68 @@ capture    1                0             two pulses of clk_in or of clk_core
 =========  ===============  ============  =============================================
 
 The shift constraints also hold the fast gates' enables at 0, since the
-controllers clear them while the synchronized ``scan_en`` is high.
+controllers clear them while the synchronized ``scan_en`` is high. Every
+mode holds ``test_mode``, which is static through a test, and func and
+capture hold ``scan_en`` at 0. Shift times ``scan_en`` as data on clk_scan
+(see `Scan enable timing`_).
+
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+In shift, ``scan_en`` is timed as data on clk_scan with the budget of a
+test pin, an input delay of half the shift period (5 ns) and 0 for hold. It
+reaches the SE pin of every scan flop, the test enable of every functional
+clock gate, the enables of both clk_scan gates (through an AND with
+``test_mode``), each controller's synchronizer and the 16 ``scan_out``
+gates. The gate enables are timed by the clock gating checks of their ICG
+cells. Two exceptions apply in shift:
+
+* ``scan_out`` is the AND of ``scan_en`` and the chain's last flop, so a
+  change of ``scan_en`` passes straight to the pin, whose two half-period
+  budgets leave no time. The tester strobes ``scan_out`` before it drives
+  its inputs in each period (*Erinite-MRC interface*, section *Test
+  modes*), so the path takes a multicycle of 2 for setup, with hold kept
+  at the strobe of the period in which ``scan_en`` is driven. On the
+  layout of run signoff_06 it has +8,644.2 ps of setup slack at SS and
+  +54.9 ps of hold slack at FF. The scan shift simulation strobes in that order and
+  fails if ``scan_out`` is ever strobed less than one shift period after
+  ``scan_en`` changed (``make scan-shift-test`` shows it failing).
+* The synchronizer inputs keep the bound of a crossing (see `Crossings`_).
+
+Once ``scan_en`` is timed, the functional paths are timed in shift as well,
+on clk_scan at 10 ns. This includes the paths from the ``clk_in`` half of
+the FIFO into the ``clk_core`` half, which go through different trees. They
+meet setup and hold without an exception, with +9,226.6 ps of setup slack at
+SS and +32.4 ps of hold slack at FF on the layout of run signoff_06. While ``scan_en`` is
+low, the clk_scan gates are closed and no clk_scan edge reaches a flop, and
+the controller simulation fails if one does (``make controller-sim-test``
+shows that on a controller whose scan gate ignores ``scan_en``).
+
+``make scan-en-timing`` measures the tree on the final layout at both
+corners. In run signoff_06 it gave these figures:
+
+=============================================  ==================  ==================
+Figure                                         SS                  FF
+=============================================  ==================  ==================
+Scan-enable inputs timed                       29,957              29,957
+Worst slack at a scan-enable input             +3,571.9 ps setup   +50.0 ps hold
+Latest ``scan_en`` arrival at an SE pin        1,015.3 ps from     533.8 ps from
+                                               the pin             the pin
+Worst slew on the ``scan_en`` tree (320 ps)    196.2 ps            180.6 ps
+clk_scan gate enables, clk_in controller       +3,793.6 / +642.4   +4,218.1 / +339.1
+(setup / hold, ps)
+clk_scan gate enables, clk_core controller     +3,713.0 / +741.1   +4,177.0 / +398.0
+(setup / hold, ps)
+Margin of the 16-cycle wait, clk_core          10,676.5 ps         10,996.7 ps
+Margin of the 16-cycle wait, clk_in            15,365.3 ps         15,685.1 ps
+=============================================  ==================  ==================
+
+The tree has 2,232 buffers and inverters. The margin of the wait is 16
+cycles of the controller's clock, plus the earliest delay from the pin to
+its synchronizer, less the latest delay from the pin to any scan-enable
+input of the block. It is taken over the whole block for both controllers,
+which is conservative. A falling ``scan_en`` therefore reaches every scan
+flop about 10.7 ns before the first capture pulse can start.
 
 Crossings
 ~~~~~~~~~
@@ -498,6 +559,7 @@ These paths cross between clock domains or start at an asynchronous pin:
   the write pointer that announces them has moved,
 * both reset pins into the reset synchronizers of both domains,
 * ``test_capture_sel`` into the synchronizer of each controller,
+* ``scan_en`` into the synchronizer of each controller, in shift,
 * ``scan_in`` into the first flop of each chain, outside shift.
 
 No path runs from clk_core back to clk_in, because the FIFO has no read
@@ -507,8 +569,11 @@ ignores clock latency, with hold cut. A full false path or clock group would
 remove the bound, which sign-off requires. The bound keeps the bits of a
 Gray pointer within one period of each other, and the data words settled
 before their pointer is seen. In capture the written reason adds that the
-controllers do not pulse in the same capture. ``test_mode`` and ``scan_en``
-are timed on clk_scan at half the shift period.
+controllers do not pulse in the same capture. The bound of ``scan_en`` is
+the exception. It counts from the clk_scan edge, as the pin's input delay
+does, and is one shift period (10 ns), the time by which every scan flop
+sees ``scan_en`` too. A later synchronized ``scan_en`` only starts the
+16-cycle wait later, so the controllers need no tighter bound.
 
 Resets
 ~~~~~~
@@ -582,11 +647,14 @@ clocked at 224 ps in the median and up to 242 ps, against 197 ps and 219 ps
 for the flops on ungated leaves, and they set the 57.4 ps of clk_core skew.
 The clock tree stage therefore takes out the level under the first buffer of
 each gate where that buffer (made ``BUFx16f``) then drives at most 40 pins.
-That serves the 61 configuration origins and the 92 tracker gates with three
-levels, and saves one buffer delay of about 20 ps on each. The 30 tracker
-gates with two levels keep them, because their 68 flops on one buffer gave
-174 ps of clock slew at TT (run signoff_04), and those flops are now the
-latest sinks. The lanes, whose worst setup path starts at the statistics
+On the layout of release 1.0 that served the 61 configuration origins and
+the 92 tracker gates with three levels, and saved one buffer delay of about
+20 ps on each. The 30 tracker gates with two levels kept them, because their
+68 flops on one buffer gave 174 ps of clock slew at TT (run signoff_04).
+Since shift times ``scan_en``, the builder makes another tree, and the level
+comes out under 168 gates, with 15 kept (run signoff_06). The clock slew at
+TT is then 56.1 ps, at a configuration origin flop, against 52.2 ps on the
+layout of release 1.0. The lanes, whose worst setup path starts at the statistics
 RAM, have no functional gate and are not touched.
 
 Run route_01 gave these insertion delays on placement estimates at the slow
@@ -603,11 +671,11 @@ clk_core in shift                        336 ps
 clk_in in shift                          322 ps
 =======================================  =============
 
-On the final layout (run signoff_05), extracted at SS with the late derate,
-clk_core reaches its flops in 185.6 to 240.2 ps and the RAM clock pins in
-186.3 to 218.0 ps, so its skew is 54.6 ps and its insertion 240.2 ps in func
-and capture, and 54.6 ps and 238.0 ps through clk_scan in shift. clk_in has
-2.4 ps of skew and 139.0 ps of insertion.
+On the final layout (run signoff_06), extracted at SS with the late derate,
+clk_core reaches its flops in 193.7 to 244.0 ps and the RAM clock pins in
+190.6 to 223.9 ps, so its skew is 53.4 ps and its insertion 244.0 ps in func
+and capture, and 53.4 ps and 241.6 ps through clk_scan in shift. clk_in has
+2.6 ps of skew and 139.2 ps of insertion.
 
 Ports
 -----
@@ -837,8 +905,8 @@ view beyond the typical one. In a hierarchy the drops of the levels add, so
 the limit is divided between them. The 3% is this block's share, from its
 M9 pins to the cell rails. The drop of the chip grid down to those pins must
 fit in the share that the chip keeps for itself. On the final layout the
-static drop is 1.83% on VDD and 1.84% on VSS and the power on the workload 440.9 mW at TT (run
-signoff_05, both estimates).
+static drop is 1.83% on VDD and 1.84% on VSS and the power on the workload
+439.7 mW at TT (run signoff_06, both estimates).
 
 Test
 ----
@@ -989,28 +1057,28 @@ results, and figures that rest on the RAM model are estimates.
      - in the constraints of each mode
      - sign-off constraint and slack checks
    * - Setup and hold in every mode
-     - setup +17.1 ps at SS, hold +8.8 ps at FF, extracted (run signoff_05)
+     - setup +19.4 ps at SS, hold +12.1 ps at FF, extracted (run signoff_06)
      - sign-off slack checks on extracted parasitics
    * - Pixel bus valid 400 ps after clk_in at the pin, held 40 ps
-     - met in every mode and corner (run signoff_05)
+     - met in every mode and corner (run signoff_06)
      - sign-off port budget and slack checks
    * - Code outputs 280 ps, ``code_ready`` 320 ps, against the mean
        clk_core arrival
-     - met, ``code_ready`` setup +35.5 ps (flow's timer) at SS (run signoff_05)
+     - met, ``code_ready`` setup +24.5 ps (flow's timer) at SS (run signoff_06)
      - sign-off port budget and slack checks
    * - Test pins 50% of the shift period
-     - met in shift (run signoff_05)
+     - met in shift, ``scan_en`` included (run signoff_06)
      - sign-off port budget and slack checks
    * - Skew at most 60 ps per domain, insertion at most 380 ps, controller
        included, all modes
-     - clk_core 54.6 ps and 240.2 ps, clk_in 2.4 ps and 139.0 ps, routed and
-       extracted (run signoff_05)
+     - clk_core 53.4 ps and 244.0 ps, clk_in 2.6 ps and 139.2 ps, routed and
+       extracted (run signoff_06)
      - the skew and insertion script, on every clock tree
    * - SLVT at most 32% of cells
-     - 7.9% of the final netlist (run signoff_05)
+     - 9.7% of the final netlist (run signoff_06)
      - the threshold-voltage count script
    * - 2:1 outline, long side west to east, 62% utilization at RTL freeze
-     - 317.52 x 158.76 um, frozen; 63.1% after the ECO (run signoff_05)
+     - 317.52 x 158.76 um, frozen; 63.1% after the ECO (run signoff_06)
      - the floorplan check in CI, and the sign-off placement areas
    * - Pixel bus west, code stream east, clk_core and test pins south
      - placed so by the floorplan stage, in the order of
@@ -1018,10 +1086,10 @@ results, and figures that rest on the RAM model are estimates.
      - the floorplan check in CI
    * - Signal on M1 to M7, power on M8 and M9
      - routed with no router violation, top layers M7 and M9 (run
-       signoff_05)
+       signoff_06)
      - the floorplan check in CI, and the sign-off routing check
    * - Static IR drop at most 3% per rail, 2 mW per RAM
-     - 1.83% on VDD and 1.84% on VSS (run signoff_05, an estimate)
+     - 1.83% on VDD and 1.84% on VSS (run signoff_06, an estimate)
      - sign-off IR check
    * - Header within 10 core cycles of the last pixel, without contention
      - 9 cycles from the FIFO pop (8 from the popped beat), 12 core cycles
@@ -1031,5 +1099,5 @@ results, and figures that rest on the RAM model are estimates.
      - 9.87 Gpixel/s in the workload run
      - the workload run of the testbench, sign-off goals
    * - At most about 110,000 synthesized cells
-     - 95,111 (run signoff_05)
+     - 95,111 (run signoff_06)
      - sign-off size check

@@ -14,40 +14,42 @@ is an estimate.
 Sign-off figures
 ----------------
 
-These figures are sign-off's own, from run signoff_05 on the final layout
-(commit 93d83bc, a clean checkout).
+These figures are sign-off's own, from run signoff_06 on the final layout
+(commit d2c2e28, a clean checkout).
 
 ======== ======== ================= =================
 Mode     Corner   Worst setup (ns)  Worst hold (ns)
 ======== ======== ================= =================
-func     SS       +0.0171           +0.0245
-func     TT       +0.1453           +0.0145
-func     FF       +0.1935           +0.0088
-shift    SS       +0.1536           +0.0245
-shift    TT       +0.3238           +0.0145
-shift    FF       +0.4201           +0.0088
-capture  SS       +0.0171           +0.0245
-capture  TT       +0.1453           +0.0145
-capture  FF       +0.1935           +0.0088
+func     SS       +0.0194           +0.0302
+func     TT       +0.1337           +0.0188
+func     FF       +0.1861           +0.0121
+shift    SS       +0.1061           +0.0302
+shift    TT       +0.3059           +0.0188
+shift    FF       +0.4119           +0.0121
+capture  SS       +0.0194           +0.0302
+capture  TT       +0.1337           +0.0188
+capture  FF       +0.1861           +0.0121
 ======== ======== ================= =================
 
 Setup is met at 0.709 ns on clk_core and 1.0 ns on clk_in in func and
 capture, and at 10 ns on clk_scan in shift. The worst setup path at SS runs
-in lane 0 from ``loop_context[3]`` into the statistics RAM, and the next out
-of lane 3's statistics RAM to ``update_error[3]`` (+19.4 ps), so both rest
-on the RAM's view. The worst hold path at FF runs in lane 0 from
-``update_halve`` to the scan input of ``coder_a[8]``. Clock slew at the
-registers is at most 52.2 ps at TT, against 60 ps.
+in lane 5 from ``loop_context[3]`` into the statistics RAM, so it rests on
+the RAM's view. The worst setup path in shift is the clk_core controller's
+synchronized ``scan_en`` into its wait counter, on the raw core clock. The
+worst hold path at FF runs in lane 0 from ``update_stats[14]`` to the scan
+input of ``update_stats[6]``. Clock slew at the registers is at most
+56.1 ps at TT, against 60 ps.
 
 Clock trees
 -----------
 
 The clock check of the project (``make check-clock-tree``) gives, on the
-final layout and on extracted wires at SS with the late derate, 54.6 ps of
-skew and 240.2 ps of insertion for clk_core in func and capture (29,364
-sinks, RAM clock pins included; flops 185.6 to 240.2 ps, RAMs 186.3 to
-218.0 ps), 2.4 ps and 139.0 ps for clk_in, and 54.6 ps and 238.0 ps for the
-clk_core domain through clk_scan in shift. The limits are 60 ps and 380 ps.
+final layout and on extracted wires at SS with the late derate, 53.4 ps of
+skew and 244.0 ps of insertion for clk_core in func and capture (29,364
+sinks, RAM clock pins included; flops 193.7 to 244.0 ps, RAMs 190.6 to
+223.9 ps), 2.6 ps and 139.2 ps for clk_in, and 53.4 ps and 241.6 ps for the
+clk_core domain through clk_scan in shift (run signoff_06). The limits are
+60 ps and 380 ps.
 
 Figures by path group
 ---------------------
@@ -57,7 +59,7 @@ in a session of its own with the three modes' working constraints, on wires
 extracted with the kit's rules, and writes the tables below into
 ``build/erinite/timing/``. A record names its run::
 
-    make timing-summary TIMING_RUN=signoff_05
+    make timing-summary TIMING_RUN=signoff_06
 
 Each ``.tsv`` file there holds one line per mode, group and check, and each
 ``.rpt`` file the worst path of every group in full.
@@ -66,12 +68,12 @@ a line is missing or cannot be read, if an empty group carries a slack, or
 if the groups do not add up to the design's endpoints, worst slack and TNS,
 and ``make timing-summary-test`` shows it failing on damaged copies.
 
-The tables below come from the final layout of run signoff_05 (commit
-93d83bc). They are the flow's timer's figures, which read lower than
+The tables below come from the final layout of run signoff_06 (commit
+d2c2e28). They are the flow's timer's figures, which read lower than
 sign-off's in places (see *Summary and sign-off*). Slacks are in ps, and
 "none" marks an empty group.
 
-.. Written by scripts/write_timing_summary.py from the timing tables of run signoff_05; do not edit.
+.. Written by scripts/write_timing_summary.py from the timing tables of run signoff_06; do not edit.
 .. Tables: build/erinite/final/erinite.odb, SS corner, parasitics extracted with the kit's rcx_patterns.rules; build/erinite/final/erinite.odb, FF corner, parasitics extracted with the kit's rcx_patterns.rules
 
 .. table:: func mode, slack in ps
@@ -79,41 +81,41 @@ sign-off's in places (see *Summary and sign-off*). Slacks are in ps, and
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | Group                             | Corner | Setup WNS | TNS  | Endpoints | Hold WNS | TNS  | Endpoints | Estimate |
    +===================================+========+===========+======+===========+==========+======+===========+==========+
-   | clk_core registers                | SS     | +9.0      | 0.0  | 64123     | +25.0    | 0.0  | 64029     | yes      |
+   | clk_core registers                | SS     | +11.7     | 0.0  | 64054     | +30.8    | 0.0  | 64077     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +202.4    | 0.0  | 64028     | +9.1     | 0.0  | 64040     | yes      |
+   |                                   | FF     | +203.4    | 0.0  | 64028     | +12.5    | 0.0  | 64162     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_in registers                  | SS     | +296.1    | 0.0  | 1287      | +54.1    | 0.0  | 1287      | no       |
+   | clk_in registers                  | SS     | +258.3    | 0.0  | 1287      | +54.4    | 0.0  | 1287      | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +585.8    | 0.0  | 1287      | +18.2    | 0.0  | 1287      | no       |
+   |                                   | FF     | +596.1    | 0.0  | 1287      | +18.1    | 0.0  | 1287      | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | clk_scan registers                | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | FIFO crossing, clk_in to clk_core | SS     | +488.6    | 0.0  | 4         | none     | none | 0         | no       |
+   | FIFO crossing, clk_in to clk_core | SS     | +465.4    | 0.0  | 4         | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +606.0    | 0.0  | 4         | none     | none | 0         | no       |
+   |                                   | FF     | +594.0    | 0.0  | 4         | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Clock gate enables                | SS     | +110.0    | 0.0  | 185       | +110.5   | 0.0  | 185       | no       |
+   | Clock gate enables                | SS     | +111.0    | 0.0  | 185       | +107.7   | 0.0  | 185       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +409.8    | 0.0  | 185       | +47.7    | 0.0  | 185       | no       |
+   |                                   | FF     | +399.2    | 0.0  | 185       | +46.1    | 0.0  | 185       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Pixel bus inputs (pix_*)          | SS     | +323.8    | 0.0  | 75        | +74.6    | 0.0  | 75        | no       |
+   | Pixel bus inputs (pix_*)          | SS     | +326.4    | 0.0  | 75        | +101.4   | 0.0  | 75        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +482.0    | 0.0  | 75        | +29.9    | 0.0  | 75        | no       |
+   |                                   | FF     | +484.0    | 0.0  | 75        | +41.4    | 0.0  | 75        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Code outputs (code_*)             | SS     | +159.8    | 0.0  | 145       | +104.5   | 0.0  | 145       | no       |
+   | Code outputs (code_*)             | SS     | +165.2    | 0.0  | 145       | +97.5    | 0.0  | 145       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +284.9    | 0.0  | 145       | +56.9    | 0.0  | 145       | no       |
+   |                                   | FF     | +287.2    | 0.0  | 145       | +42.4    | 0.0  | 145       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | code_ready input                  | SS     | +35.5     | 0.0  | 51        | +53.2    | 0.0  | 145       | no       |
+   | code_ready input                  | SS     | +24.5     | 0.0  | 120       | +70.3    | 0.0  | 97        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +191.9    | 0.0  | 146       | +23.5    | 0.0  | 134       | no       |
+   |                                   | FF     | +179.8    | 0.0  | 146       | +33.9    | 0.0  | 12        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_in                           | SS     | +481.7    | 0.0  | 16        | none     | none | 0         | no       |
+   | scan_in                           | SS     | +420.5    | 0.0  | 16        | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +602.0    | 0.0  | 16        | none     | none | 0         | no       |
+   |                                   | FF     | +573.6    | 0.0  | 16        | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | scan_out                          | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
@@ -131,139 +133,140 @@ sign-off's in places (see *Summary and sign-off*). Slacks are in ps, and
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Resets (rst_in_n, rst_core_n)     | SS     | +251.9    | 0.0  | 24        | none     | none | 0         | no       |
+   | Resets (rst_in_n, rst_core_n)     | SS     | +280.5    | 0.0  | 24        | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +485.6    | 0.0  | 24        | none     | none | 0         | no       |
+   |                                   | FF     | +497.8    | 0.0  | 24        | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | In no group                       | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | All endpoints                     | SS     | +9.0      | 0.0  | 65910     | +25.0    | 0.0  | 65866     | yes      |
+   | All endpoints                     | SS     | +11.7     | 0.0  | 65910     | +30.8    | 0.0  | 65866     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +191.9    | 0.0  | 65910     | +9.1     | 0.0  | 65866     | yes      |
+   |                                   | FF     | +179.8    | 0.0  | 65910     | +12.5    | 0.0  | 65866     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
 
 Paths of these groups also end at endpoints that are counted elsewhere, because a worse path of another group ends there too:
 
-- FIFO crossing, clk_in to clk_core: setup at SS 78 endpoints, worst +310.3 ps; setup at FF 78 endpoints, worst +517.8 ps
-- code_ready input: setup at SS 146 endpoints, worst +35.5 ps; hold at SS 146 endpoints, worst +53.2 ps; hold at FF 146 endpoints, worst +23.5 ps
+- FIFO crossing, clk_in to clk_core: setup at SS 78 endpoints, worst +275.6 ps; setup at FF 78 endpoints, worst +498.6 ps
+- code_ready input: setup at SS 146 endpoints, worst +24.5 ps; hold at SS 146 endpoints, worst +70.3 ps; hold at FF 146 endpoints, worst +33.9 ps
 
 .. table:: shift mode, slack in ps
 
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | Group                             | Corner | Setup WNS | TNS  | Endpoints | Hold WNS | TNS  | Endpoints | Estimate |
    +===================================+========+===========+======+===========+==========+======+===========+==========+
-   | clk_core registers                | SS     | +142.1    | 0.0  | 11        | +52.1    | 0.0  | 11        | no       |
+   | clk_core registers                | SS     | +101.2    | 0.0  | 11        | +53.2    | 0.0  | 11        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +414.8    | 0.0  | 11        | +19.0    | 0.0  | 11        | no       |
+   |                                   | FF     | +406.1    | 0.0  | 11        | +19.5    | 0.0  | 11        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_in registers                  | SS     | +312.5    | 0.0  | 11        | +54.1    | 0.0  | 11        | no       |
+   | clk_in registers                  | SS     | +274.0    | 0.0  | 11        | +54.4    | 0.0  | 11        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +602.3    | 0.0  | 11        | +19.5    | 0.0  | 11        | no       |
+   |                                   | FF     | +634.8    | 0.0  | 11        | +19.9    | 0.0  | 11        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_scan registers                | SS     | +9021.0   | 0.0  | 65297     | +25.0    | 0.0  | 65304     | yes      |
+   | clk_scan registers                | SS     | +9023.7   | 0.0  | 65297     | +30.8    | 0.0  | 65351     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +9214.4   | 0.0  | 65297     | +9.1     | 0.0  | 65321     | yes      |
+   |                                   | FF     | +9215.4   | 0.0  | 65297     | +12.5    | 0.0  | 65436     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | FIFO crossing, clk_in to clk_core | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Clock gate enables                | SS     | +9122.0   | 0.0  | 183       | +213.1   | 0.0  | 183       | no       |
+   | Clock gate enables                | SS     | +9123.0   | 0.0  | 183       | +210.5   | 0.0  | 183       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +9421.8   | 0.0  | 183       | +99.7    | 0.0  | 183       | no       |
+   |                                   | FF     | +9411.2   | 0.0  | 183       | +99.8    | 0.0  | 183       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Pixel bus inputs (pix_*)          | SS     | +4275.0   | 0.0  | 75        | +152.2   | 0.0  | 74        | no       |
+   | Pixel bus inputs (pix_*)          | SS     | +4278.4   | 0.0  | 75        | +175.1   | 0.0  | 74        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4503.7   | 0.0  | 75        | +63.7    | 0.0  | 74        | no       |
+   |                                   | FF     | +4512.1   | 0.0  | 75        | +66.2    | 0.0  | 75        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Code outputs (code_*)             | SS     | +4446.7   | 0.0  | 145       | +99.0    | 0.0  | 145       | no       |
+   | Code outputs (code_*)             | SS     | +4455.5   | 0.0  | 145       | +95.2    | 0.0  | 145       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4572.3   | 0.0  | 145       | +52.0    | 0.0  | 145       | no       |
+   |                                   | FF     | +4579.5   | 0.0  | 145       | +42.1    | 0.0  | 145       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | code_ready input                  | SS     | +4369.6   | 0.0  | 146       | +55.7    | 0.0  | 140       | no       |
+   | code_ready input                  | SS     | +4357.5   | 0.0  | 146       | +71.8    | 0.0  | 93        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4525.6   | 0.0  | 146       | +25.5    | 0.0  | 123       | no       |
+   |                                   | FF     | +4513.0   | 0.0  | 146       | +35.7    | 0.0  | 7         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_in                           | SS     | +4421.7   | 0.0  | 16        | +63.1    | 0.0  | 16        | no       |
+   | scan_in                           | SS     | +4373.8   | 0.0  | 16        | +83.6    | 0.0  | 16        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4567.0   | 0.0  | 16        | +19.4    | 0.0  | 16        | no       |
+   |                                   | FF     | +4548.9   | 0.0  | 16        | +30.4    | 0.0  | 16        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_out                          | SS     | +4223.3   | 0.0  | 16        | +104.8   | 0.0  | 16        | no       |
+   | scan_out                          | SS     | +4234.6   | 0.0  | 16        | +153.3   | 0.0  | 13        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4469.5   | 0.0  | 16        | +52.9    | 0.0  | 16        | no       |
+   |                                   | FF     | +4488.3   | 0.0  | 16        | +62.4    | 0.0  | 13        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_en                           | SS     | none      | none | 0         | none     | none | 0         |          |
+   | scan_en                           | SS     | +3560.0   | 0.0  | 30144     | +108.9   | 0.0  | 30145     | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
+   |                                   | FF     | +4088.3   | 0.0  | 30144     | +50.0    | 0.0  | 30145     | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | test_mode                         | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | test_capture_sel                  | SS     | +540.1    | 0.0  | 2         | none     | none | 0         | no       |
+   | test_capture_sel                  | SS     | +532.8    | 0.0  | 2         | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +594.3    | 0.0  | 2         | none     | none | 0         | no       |
+   |                                   | FF     | +589.1    | 0.0  | 2         | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Resets (rst_in_n, rst_core_n)     | SS     | +251.9    | 0.0  | 24        | none     | none | 0         | no       |
+   | Resets (rst_in_n, rst_core_n)     | SS     | +280.5    | 0.0  | 24        | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +485.6    | 0.0  | 24        | none     | none | 0         | no       |
+   |                                   | FF     | +497.8    | 0.0  | 24        | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | In no group                       | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | All endpoints                     | SS     | +142.1    | 0.0  | 65926     | +25.0    | 0.0  | 65900     | yes      |
+   | All endpoints                     | SS     | +101.2    | 0.0  | 96070     | +30.8    | 0.0  | 96042     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +414.8    | 0.0  | 65926     | +9.1     | 0.0  | 65900     | yes      |
+   |                                   | FF     | +406.1    | 0.0  | 96070     | +12.5    | 0.0  | 96042     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
 
 Paths of these groups also end at endpoints that are counted elsewhere, because a worse path of another group ends there too:
 
-- Pixel bus inputs (pix_*): hold at SS 75 endpoints, worst +152.2 ps; hold at FF 75 endpoints, worst +63.7 ps
-- code_ready input: hold at SS 146 endpoints, worst +55.7 ps; hold at FF 146 endpoints, worst +25.5 ps
+- Pixel bus inputs (pix_*): hold at SS 75 endpoints, worst +175.1 ps
+- code_ready input: hold at SS 146 endpoints, worst +71.8 ps; hold at FF 146 endpoints, worst +35.7 ps
+- scan_en: setup at SS 30160 endpoints, worst +3560.0 ps; setup at FF 30160 endpoints, worst +4088.3 ps; hold at SS 30158 endpoints, worst +108.9 ps; hold at FF 30158 endpoints, worst +50.0 ps
 
 .. table:: capture mode, slack in ps
 
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | Group                             | Corner | Setup WNS | TNS  | Endpoints | Hold WNS | TNS  | Endpoints | Estimate |
    +===================================+========+===========+======+===========+==========+======+===========+==========+
-   | clk_core registers                | SS     | +9.0      | 0.0  | 64123     | +25.0    | 0.0  | 64029     | yes      |
+   | clk_core registers                | SS     | +11.7     | 0.0  | 64054     | +30.8    | 0.0  | 64077     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +202.4    | 0.0  | 64028     | +9.1     | 0.0  | 64040     | yes      |
+   |                                   | FF     | +203.4    | 0.0  | 64028     | +12.5    | 0.0  | 64162     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_in registers                  | SS     | +301.3    | 0.0  | 1287      | +54.1    | 0.0  | 1287      | no       |
+   | clk_in registers                  | SS     | +261.6    | 0.0  | 1287      | +54.4    | 0.0  | 1287      | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +617.6    | 0.0  | 1287      | +18.2    | 0.0  | 1287      | no       |
+   |                                   | FF     | +630.1    | 0.0  | 1287      | +18.1    | 0.0  | 1287      | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | clk_scan registers                | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | FIFO crossing, clk_in to clk_core | SS     | +488.6    | 0.0  | 4         | none     | none | 0         | no       |
+   | FIFO crossing, clk_in to clk_core | SS     | +465.4    | 0.0  | 4         | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +606.0    | 0.0  | 4         | none     | none | 0         | no       |
+   |                                   | FF     | +594.0    | 0.0  | 4         | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Clock gate enables                | SS     | +110.0    | 0.0  | 185       | +110.5   | 0.0  | 185       | no       |
+   | Clock gate enables                | SS     | +111.0    | 0.0  | 185       | +107.7   | 0.0  | 185       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +409.8    | 0.0  | 185       | +47.7    | 0.0  | 185       | no       |
+   |                                   | FF     | +399.2    | 0.0  | 185       | +46.1    | 0.0  | 185       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Pixel bus inputs (pix_*)          | SS     | +323.8    | 0.0  | 75        | +74.6    | 0.0  | 75        | no       |
+   | Pixel bus inputs (pix_*)          | SS     | +326.4    | 0.0  | 75        | +101.4   | 0.0  | 75        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +482.0    | 0.0  | 75        | +29.9    | 0.0  | 75        | no       |
+   |                                   | FF     | +484.0    | 0.0  | 75        | +41.4    | 0.0  | 75        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Code outputs (code_*)             | SS     | +159.8    | 0.0  | 145       | +104.5   | 0.0  | 145       | no       |
+   | Code outputs (code_*)             | SS     | +165.2    | 0.0  | 145       | +97.5    | 0.0  | 145       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +284.9    | 0.0  | 145       | +56.9    | 0.0  | 145       | no       |
+   |                                   | FF     | +287.2    | 0.0  | 145       | +42.4    | 0.0  | 145       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | code_ready input                  | SS     | +35.5     | 0.0  | 51        | +53.2    | 0.0  | 145       | no       |
+   | code_ready input                  | SS     | +24.5     | 0.0  | 120       | +70.3    | 0.0  | 97        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +191.9    | 0.0  | 146       | +23.5    | 0.0  | 134       | no       |
+   |                                   | FF     | +179.8    | 0.0  | 146       | +33.9    | 0.0  | 12        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_in                           | SS     | +481.7    | 0.0  | 16        | none     | none | 0         | no       |
+   | scan_in                           | SS     | +420.5    | 0.0  | 16        | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +602.0    | 0.0  | 16        | none     | none | 0         | no       |
+   |                                   | FF     | +573.6    | 0.0  | 16        | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | scan_out                          | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
@@ -277,28 +280,27 @@ Paths of these groups also end at endpoints that are counted elsewhere, because 
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | test_capture_sel                  | SS     | +540.1    | 0.0  | 2         | none     | none | 0         | no       |
+   | test_capture_sel                  | SS     | +532.8    | 0.0  | 2         | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +594.3    | 0.0  | 2         | none     | none | 0         | no       |
+   |                                   | FF     | +589.1    | 0.0  | 2         | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Resets (rst_in_n, rst_core_n)     | SS     | +251.9    | 0.0  | 24        | none     | none | 0         | no       |
+   | Resets (rst_in_n, rst_core_n)     | SS     | +280.5    | 0.0  | 24        | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +485.6    | 0.0  | 24        | none     | none | 0         | no       |
+   |                                   | FF     | +497.8    | 0.0  | 24        | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | In no group                       | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | All endpoints                     | SS     | +9.0      | 0.0  | 65912     | +25.0    | 0.0  | 65866     | yes      |
+   | All endpoints                     | SS     | +11.7     | 0.0  | 65912     | +30.8    | 0.0  | 65866     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +191.9    | 0.0  | 65912     | +9.1     | 0.0  | 65866     | yes      |
+   |                                   | FF     | +179.8    | 0.0  | 65912     | +12.5    | 0.0  | 65866     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
 
 Paths of these groups also end at endpoints that are counted elsewhere, because a worse path of another group ends there too:
 
-- FIFO crossing, clk_in to clk_core: setup at SS 78 endpoints, worst +310.3 ps; setup at FF 78 endpoints, worst +517.8 ps
-- code_ready input: setup at SS 146 endpoints, worst +35.5 ps; hold at SS 146 endpoints, worst +53.2 ps; hold at FF 146 endpoints, worst +23.5 ps
-
+- FIFO crossing, clk_in to clk_core: setup at SS 78 endpoints, worst +275.6 ps; setup at FF 78 endpoints, worst +498.6 ps
+- code_ready input: setup at SS 146 endpoints, worst +24.5 ps; hold at SS 146 endpoints, worst +70.3 ps; hold at FF 146 endpoints, worst +33.9 ps
 
 Groups
 ~~~~~~
@@ -331,12 +333,13 @@ table gives how many endpoints the group's paths reach and their worst slack.
 This is how the FIFO crossing's data words show: they end at registers that
 a clk_core path also reaches.
 
-Some groups are empty by design. Every mode holds ``scan_en`` and
-``test_mode`` by case analysis, so no path of theirs is timed in any mode.
-``scan_out`` is timed in shift only, since its output gate is closed in func
-and capture, and ``test_capture_sel`` is held at 0 in func. Hold is cut on
-the FIFO crossing, on ``scan_in`` outside shift, on ``test_capture_sel`` and
-on the resets.
+Some groups are empty by design. Every mode holds ``test_mode`` by case
+analysis, and func and capture hold ``scan_en`` at 0, so ``scan_en`` is
+timed in shift only, where it is data on clk_scan. ``scan_out`` is timed in
+shift only, since its output gate is closed in func and capture, and
+``test_capture_sel`` is held at 0 in func. Hold is cut on the FIFO crossing,
+on ``scan_in`` outside shift, on ``test_capture_sel``, on ``scan_en`` into
+the controllers' synchronizers and on the resets.
 
 Estimates
 ~~~~~~~~~
@@ -351,7 +354,7 @@ Summary and sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
 The summary reads lower than sign-off. On the final layout its worst setup
-at SS in func is +9.0 ps against sign-off's +17.1 ps. The differences were
+at SS in func is +11.7 ps against sign-off's +19.4 ps (run signoff_06). The differences were
 studied on the layout of route_20 (run signoff_03), where the summary read
 2.6 ps lower on the worst setup at SS in func and capture, 28.6 ps in shift
 and about 40 ps on the code outputs, while the worst hold agreed within
