@@ -13,7 +13,7 @@ after scan, the clock trees and repair) and 39 RAMs, on a die of 317.52 x
 
 ![Floorplan by unit](doc/floorplan.png)
 
-The picture shows the final layout of run signoff_05 by unit: the two RAM
+The picture shows the final layout of run signoff_06 by unit: the two RAM
 rows (tile banks in grey, statistics RAMs in tan), the standard cells
 coloured by the unit they belong to, and the pins on the west, east and
 south edges. `doc/layout.png` shows the routed wires.
@@ -21,36 +21,37 @@ south edges. `doc/layout.png` shows the routed wires.
 ## Status
 
 The design is **signed off** from a clean checkout: `make signoff
-SIGNOFF_ARGS=--record` on a fresh clone of commit 93d83bc, with `build/`
-linked to an empty folder (run signoff_05), ended in **SIGNOFF PASS** in all
-three modes, func, shift and capture, with 27 checks passed, and every
-one of its 26 project checks passed beside it. Its figures are recorded in
-`runs/signoff.csv`, and `signoff/pending` is empty. The layout has the
-outline frozen at RTL freeze, the designed pin order of `doc/pin_order.txt`,
-and 54.6 ps of clk_core skew against 60 (57.4 ps before). The runs that led
-there, failed ones too, are in `runs/route_27_pins_and_skew.rst`,
-`runs/signoff_04.rst` and `runs/signoff_05.rst`.
+SIGNOFF_ARGS=--record` on a fresh clone of commit d2c2e28, with `build/`
+linked to an empty folder (run signoff_06), ended in **SIGNOFF PASS** in all
+three modes, func, shift and capture, with 27 checks passed, and every one
+of its 30 project checks passed beside it. Its figures are recorded in
+`runs/signoff.csv`. Since release 1.0, shift mode times `scan_en` as data on
+clk_scan, to all 29,957 scan-enable inputs, the 183 functional gate test
+enables and both clk_scan gate enables, and the layout was closed again with
+it (`runs/route_29_scan_en_timed.rst`, `runs/signoff_06.rst`).
+`signoff/pending` holds one project row, the one-file hand-off SDC below.
 
 | Target (the specification's) | Measured | Run, commit | State |
 |---|---|---|---|
-| Coded rate at least 8 Gpixel/s | 9.87 Gpixel/s at 7 lanes | signoff_05 bench, 93d83bc | met |
-| Header latency at most 10 core cycles after the FIFO, without contention | 9 cycles from the FIFO pop (`make latency-fifo`), 12 from the pins in the bench | signoff_05, 93d83bc | met |
-| clk_core 0.709 ns, setup at SS with OCV | WNS +17.1 ps, extracted | signoff_05, 93d83bc | met (estimate, typical-only RAM view) |
-| clk_in 1.0 ns, setup at SS with OCV | met; worst clk_in setup +296 ps in the flow's report after the ECO of route_28, the same layout | signoff_05, 93d83bc | met |
-| Hold at FF, 8 ps uncertainty | WNS +8.8 ps, extracted | signoff_05, 93d83bc | met (estimate) |
-| Pixel bus valid 400 ps after clk_in, held 40 ps; code outputs 280 ps, `code_ready` 320 ps | port budgets met in every mode and corner; `code_ready` setup +35.5 ps (flow's timer) | signoff_05, 93d83bc | met |
-| Skew at most 60 ps, insertion at most 380 ps | clk_core 54.6 ps, 240.2 ps; clk_in 2.4 ps, 139.0 ps; shift 54.6 ps, 238.0 ps | signoff_05, `make check-clock-tree` | met |
-| Clock slew at registers | 52.2 ps at TT, limit 60 ps | signoff_05 | met |
-| SLVT at most 32% of cells | 7.9% of the final netlist | signoff_05, `make check-vt` | met |
-| 2:1 outline, 62% utilization, frozen at RTL freeze | 317.52 x 158.76 um (50,409 um2, goal at most 50,410); 63.1% placed | signoff_05, `make check` | met |
-| Pins: pixel bus west, code east, clk_core and test south, in the team's order | 267 signal pins at the offsets of `doc/pin_order.txt` | signoff_05, `make check` | met |
-| Signal M1 to M7, supply M8 and M9 | routing check passes with top layers M7 and M9 | signoff_05 | met |
-| Slew, capacitance, port buffers | 0 pins over; every port buffered | signoff_05 | met |
-| Static IR drop at most 3% per rail, 2 mW per RAM | 1.83% on VDD and 1.84% on VSS | signoff_05 | met (estimate) |
-| DRC, LVS | no marker beyond a stock block's (103 of 512 windows); no open or short | signoff_05 | met |
-| Sign-off in func, shift and capture | SIGNOFF PASS | signoff_05, 93d83bc | met |
+| Coded rate at least 8 Gpixel/s | 9.87 Gpixel/s at 7 lanes | signoff_06 bench, d2c2e28 | met |
+| Header latency at most 10 core cycles after the FIFO, without contention | 9 cycles from the FIFO pop (`make latency-fifo`), 12 from the pins in the bench | signoff_06, d2c2e28 | met |
+| clk_core 0.709 ns, setup at SS with OCV | WNS +19.4 ps, extracted | signoff_06, d2c2e28 | met (estimate, typical-only RAM view) |
+| clk_in 1.0 ns, setup at SS with OCV | met; worst clk_in setup +258 ps in the flow's report after the ECO of route_30, the same layout | signoff_06, d2c2e28 | met |
+| Hold at FF, 8 ps uncertainty | WNS +12.1 ps, extracted | signoff_06, d2c2e28 | met (estimate) |
+| Pixel bus valid 400 ps after clk_in, held 40 ps; code outputs 280 ps, `code_ready` 320 ps | port budgets met in every mode and corner; `code_ready` setup +24.5 ps (flow's timer) | signoff_06, d2c2e28 | met |
+| Test pins 50% of the shift period, `scan_en` included | met in shift; `scan_en` reaches the last scan flop 1,015 ps after the pin at SS, +3,572 ps setup, +50.0 ps hold at FF (`make scan-en-timing`) | signoff_06, d2c2e28 | met |
+| Skew at most 60 ps, insertion at most 380 ps | clk_core 53.4 ps, 244.0 ps; clk_in 2.6 ps, 139.2 ps; shift 53.4 ps, 241.6 ps | signoff_06, `make check-clock-tree` | met |
+| Clock slew at registers | 56.1 ps at TT, limit 60 ps | signoff_06 | met |
+| SLVT at most 32% of cells | 9.7% of the final netlist | signoff_06, `make check-vt` | met |
+| 2:1 outline, 62% utilization, frozen at RTL freeze | 317.52 x 158.76 um (50,409 um2, goal at most 50,410); 63.1% placed | signoff_06, `make check` | met |
+| Pins: pixel bus west, code east, clk_core and test south, in the team's order | 267 signal pins at the offsets of `doc/pin_order.txt` | signoff_06, `make check` | met |
+| Signal M1 to M7, supply M8 and M9 | routing check passes with top layers M7 and M9 | signoff_06 | met |
+| Slew, capacitance, port buffers | 0 pins over; every port buffered | signoff_06 | met |
+| Static IR drop at most 3% per rail, 2 mW per RAM | 1.83% on VDD and 1.84% on VSS | signoff_06 | met (estimate) |
+| DRC, LVS | no marker beyond a stock block's (103 of 512 windows); no open or short | signoff_06 | met |
+| Sign-off in func, shift and capture | SIGNOFF PASS | signoff_06, d2c2e28 | met |
 
-Power on the workload is 440.9 mW at TT, 379.2 mW of it in the RAMs (an
+Power on the workload is 439.7 mW at TT, 379.2 mW of it in the RAMs (an
 estimate, since the RAM has no power view). Coverage is 99.4% of lines and
 98.3% of branches, and the bench catches 28 of 30 drawn mutants and 20 of 20
 in control logic. Of the two survivors, the chunk-queue flag that the merger
@@ -62,26 +63,26 @@ are in `doc/timing.rst`, and the runs are in `runs/`.
 
 ### Open, and figures that are estimates
 
+- One hand-off SDC per mode for both corners was built and misses the
+  working constraints by up to 15.1 ps at a `scan_out` port in shift and
+  3.6 ps at the code stream ports, because the common clock path credited
+  against a register reference depends on the register. The views keep one
+  file per mode and corner, which pass, and the miss is listed in
+  `signoff/pending` (`make handoff-sdc-one-file-check`).
+- Clock slew at TT is 56.1 ps against 52.2 ps in release 1.0 (limit 60 ps).
+  With shift timed, the tree builder made another tree, and the level under
+  the first buffer now comes out of 168 gates rather than 153.
 - Every timing, power and IR figure that touches the RAMs rests on the
   macro's typical-only view and is an estimate.
-- clk_core skew is 54.6 ps, 9% under the 60 ps limit and 0.6 ps short of the
-  10% margin aimed at. The latest sinks are the flops of the 30 tracker
-  gates whose two-level branches keep their tree, since one buffer for their
-  68 flops broke the clock slew limit (`runs/signoff_04.rst`).
-- Setup at SS is +17.1 ps, against +22.3 ps on route_20. The worst paths
-  run in the lanes' statistics loop, into lane 0's statistics RAM and out of
-  lane 3's (+19.4 ps). The lanes have no clock gate and their tree was not
-  changed; their logic came out slower in the new placement (+11.8 ps in run
-  signoff_04), and the flow's own one-scene timing did not show that loss.
-- The final netlist has 114,425 placed cells, above the "about 110,000"
+- The final netlist has 114,873 placed cells, above the "about 110,000"
   at which sign-off is said to fit the machine (the synthesized netlist has
-  95,111). The whole sign-off fitted at four cores in 52 minutes.
+  95,111). The whole sign-off fitted at four cores in 54 minutes.
 - The deck check reads 103 of the die's 512 windows, as sign-off draws them.
 - The timing summary of `make timing-summary` and the hand-off SDC check
   use the flow's own extraction and timer, which read lower than sign-off's
   in places; the reasons are in `doc/timing.rst`.
-- Every mode holds `scan_en` and `test_mode` by case analysis, so no path
-  from those two pins is timed in any mode.
+- Every mode holds `test_mode` by case analysis, since it is static through
+  a test, and func and capture hold `scan_en` at 0.
 
 ### RTL freeze and outline
 
@@ -95,14 +96,15 @@ a review or a failing test, written in its commit.
 
 ## Release 1.0
 
-Release 1.0 is commit 449cac9. Run release_10, `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone of that commit with `build/` linked
-to an empty folder, rebuilt the layout of signoff_05 byte for byte, passed
-all 26 project checks and ended in **SIGNOFF PASS** under the release bars,
-its record check finding all 18 figures of `runs/signoff.csv` within the
-limit (`runs/release_10.rst`). `signoff/pending` is empty. The hand-off
-views below are those that `make views` writes from that layout. Commits
-after 449cac9 change only the README, `runs/` and `tools/README.rst`.
+Release 1.0 is commit 449cac9 and stays as it is. Run release_10, `make
+signoff SIGNOFF_ARGS=--release` on a fresh clone of that commit with
+`build/` linked to an empty folder, rebuilt the layout of signoff_05 byte
+for byte, passed all 26 project checks and ended in **SIGNOFF PASS** under
+the release bars, its record check finding all 18 figures of
+`runs/signoff.csv` within the limit (`runs/release_10.rst`). To rebuild it,
+check out 449cac9 and run the same command there. That commit's
+`runs/signoff.csv` holds its figures, and its constraints still hold
+`scan_en` by case analysis in every mode.
 
 ## Hand-off views
 
@@ -149,16 +151,19 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/erinite.toml --only lock,design,bench,coverage,mutants`,
 the flow at full size through placement, `signoff run --early` on the placed
 layout, the floorplan check (frozen outline and committed pin order) and its
-two bad-input tests, the model self-test, the controller and four-state
-simulations, the lane unit bench, the lane bench and header latency checks
+two bad-input tests, the model self-test, the controller simulation and its
+run on a controller whose scan gate ignores `scan_en`, the four-state
+simulation, the lane unit bench, the lane bench and header latency checks
 on their bad inputs, and the header latency from the FIFO pop and the proof
 of the `lane_error` mutant, each with its bad input; then the flow through
 routing, the ECO and the GDS, which fails on any router violation, and on the
 routed layout the slack check (negative slack that `signoff/pending` does not
-list fails it), the scan shift simulation, the skew and insertion check and
-the threshold share check. Last, it proves the routed netlist equal to the
-RTL and sees the same proof fail on a netlist with one gate changed. It took
-about 36 minutes (on commit e24c0e2) on this machine. Other targets:
+list fails it), the scan shift simulation and its run with a strobe out of
+the tester's order, the `scan_en` timing check and its three damaged cases,
+the skew and insertion check and the threshold share check. Last, it proves
+the routed netlist equal to the RTL and sees the same proof fail on a
+netlist with one gate changed. It took about 25 minutes (on commit d2c2e28)
+on this machine. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -169,6 +174,8 @@ about 36 minutes (on commit e24c0e2) on this machine. Other targets:
 | `make signoff` | the whole flow, then the full sign-off in the background beside every project check, each into its own log under `build/erinite/signoff_checks/`, ending with one line per check and the verdict (`SIGNOFF_ARGS=--record` records the figures, `--release` applies the release bars) |
 | `make equivalence` | the routed netlist proved equal to the RTL |
 | `make handoff-sdc-check` | the final layout timed with each hand-off SDC and with the working constraints, which must agree within 1 ps per path group and endpoint |
+| `make handoff-sdc-one-file-check` | the same check on one hand-off SDC per mode for both corners, which fails and is listed in `signoff/pending` |
+| `make scan-en-timing` | `scan_en` timed in shift at SS and FF to every scan-enable input and gate enable, its slew and the margin of the controllers' 16-cycle wait |
 | `make timing-summary` | worst slack, TNS and endpoints per mode, corner and path group |
 | `make latency-fifo` | the header latency from the FIFO pop, measured in the RTL |
 | `make lane-error-proof` | the surviving `lane_error` mutant proved equal in the lane |
