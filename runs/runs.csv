@@ -40,3 +40,4 @@ release_10,2026-12-21,449cac9,signoff,17.1,0.0,,8.8,,0,114425,19438,release run:
 route_29,2026-12-22,33d7768,eco,11.8,0.0,257.7,7.8,10,0,117969,19520,scan_en timed in shift; floorplan and placement as release 1.0 but a new clock tree (level taken out under 168 of 183 gates); skew 53.4 ps; sign-off setup +19.4 ps and hold +7.3 ps; clock slew 56.1 ps at TT
 route_30,2026-12-22,d2c2e28,eco,11.7,0.0,258.3,12.5,10,0,118559,19555,route_29 with the ECO's hold repair at 10 ps (696 cells); sign-off setup +19.4 ps and hold +12.1 ps
 signoff_06,2026-12-22,d2c2e28,signoff,19.4,0.0,,12.1,,0,114873,19447,clean checkout of route_30 with make signoff --record; scan_en timed in shift; SIGNOFF PASS in all three modes (27 checks) and all 30 project checks pass; figures in runs/signoff.csv
+release_101,2026-12-22,ec55fb1,signoff,19.4,0.0,,12.1,,0,114873,19447,release run of 1.0.1: make signoff --release on a fresh clone; SIGNOFF PASS (28 checks; record 19 of 19 against runs/signoff.csv) and all 30 project checks pass; layout identical to signoff_06; scan_en timed in shift

@@ -94,6 +94,34 @@ settings, and the floorplan stage stops if the netlist no longer fits it
 at 62% within 1.5 points. Any later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit ec55fb1. Run release_101, `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of that commit with `build/` linked
+to an empty folder, rebuilt the layout of signoff_06 byte for byte, passed
+all 30 project checks and ended in **SIGNOFF PASS** under the release bars,
+its record check finding all 19 figures of `runs/signoff.csv` within the
+limit (`runs/release_101.rst`). Its `scan_en` check shows `scan_en` timed in
+shift at all 29,957 scan-enable inputs and at both clk_scan gates. The
+hand-off views below are those that `make views` writes from that layout.
+Commits after ec55fb1 change only the README, `runs/` and
+`tests/cases/checks/README.rst`.
+
+Since release 1.0 (RTL, outline and pin order unchanged):
+
+- Shift mode times `scan_en` as data on clk_scan at half the shift period,
+  with a multicycle on its feed-through to `scan_out` after the tester's
+  strobe order and a crossing bound into the controllers' synchronizers.
+  The scan shift and controller simulations assert the reasons and are seen
+  failing on bad inputs, and `make scan-en-timing` measures the tree and
+  fails on three damaged cases.
+- The clock tree came out different and the ECO repairs hold to 10 ps:
+  setup +19.4 ps (was +17.1), hold +12.1 ps (was +8.8), clk_core skew
+  53.4 ps (was 54.6), clock slew at TT 56.1 ps (was 52.2).
+- The hand-off SDC stays one file per mode and corner. One file per mode
+  for both corners was built and misses by up to 15.1 ps, which is listed
+  in `signoff/pending`.
+
 ## Release 1.0
 
 Release 1.0 is commit 449cac9 and stays as it is. Run release_10, `make
