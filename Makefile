@@ -217,25 +217,6 @@ checks-bad-cases:
 	  --scan-netlist $(LAYOUT_DIR)/final/erinite.v --scan-chains $(LAYOUT_DIR)/cts/scan_chains.txt \
 	  --clock-tree-build $(LAYOUT_DIR)
 
-# Hand-off views
-# Liberty at SS and FF, each from a session of its own, the LEF abstract, SPEF, netlist, GDS, the
-# pin order and one self-contained SDC per mode and corner, all from the final layout.
-.PHONY: views
-views: $(LAYOUT_DIR)/final/erinite.odb $(LAYOUT_DIR)/final/erinite.gds $(HANDOFF_SDC_FILES)
-	@echo "Views: hand-off views in $(LAYOUT_DIR)/views"
-	@mkdir -p $(LAYOUT_DIR)/views/sdc
-	@for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(LAYOUT_DIR)/views LAYOUT_BUILD=$(LAYOUT_DIR) $(PNR) flow/views.tcl \
-	    > $(LAYOUT_DIR)/views/views_$$corner.log 2>&1 || { tail -20 $(LAYOUT_DIR)/views/views_$$corner.log; exit 1; }; \
-	  grep -h "^Views:" $(LAYOUT_DIR)/views/views_$$corner.log; \
-	done
-	@cp $(LAYOUT_DIR)/final/erinite.gds $(LAYOUT_DIR)/final/erinite.v $(LAYOUT_DIR)/cts/scan_chains.txt $(LAYOUT_DIR)/views/
-	@echo "Views: copied the GDS, the netlist and the scan chains; one SDC per mode and corner in $(HANDOFF_SDC_DIR)"
-	python3 scripts/write_pin_order.py --def $(LAYOUT_DIR)/final/erinite.def --out $(LAYOUT_DIR)/views/pin_order.txt
-	@cmp -s $(LAYOUT_DIR)/views/pin_order.txt $(PIN_ORDER) || \
-	  { diff $(PIN_ORDER) $(LAYOUT_DIR)/views/pin_order.txt | head -10; echo "Views: the final pins differ from $(PIN_ORDER)"; exit 1; }
-	@echo "Views: the pin order equals $(PIN_ORDER)"
-
 # Full sign-off from a clean checkout, outside CI
 # The sign-off runs in the background while every project check runs on the final layout, each
 # into a log of its own, and the run ends with one line per check and the verdict.
@@ -243,6 +224,7 @@ SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane
   latency-fifo-test lane-error-proof lane-error-proof-test \
   check-floorplan check-floorplan-test check-pin-order-test check-slack check-slack-test scan-shift scan-shift-test \
   scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases equivalence equivalence-test views handoff-sdc-check handoff-sdc-test \
+  handoff-sdc-per-corner-check handoff-sdc-per-corner-test \
   timing-summary timing-summary-test
 
 .PHONY: signoff

@@ -231,15 +231,20 @@ fixes are described in *Erinite-MRC specification*.
        the shift file of the fast corner took a RAM clock pin as its
        reference.
      - minor
-     - One file per mode was built with the flop whose arrival lies
-       nearest the mean at both corners (within 0.2 ps). It still differs
-       from the working constraints by more than 1 ps at some endpoints,
-       because the common clock path credited against a register
-       reference depends on where that register sits in the tree, so the
-       six files stay the hand-off form. Each takes the working reference
-       of its corner, a flop in every mode on the layout of signoff_06.
-     - ``make handoff-sdc-check`` (six files pass),
-       ``make handoff-sdc-one-file-check`` (fails, listed in
-       ``signoff/pending``)
-     - open
+     - Each mode has one hand-off file for both corners, with the
+       standard-cell flop nearest the mean at both corners as reference.
+       That flop's early and late arrivals and its common clock path with
+       each port register differ from those of the working reference, so
+       without more, ``scan_out`` read up to 7.9 ps more slack than at
+       sign-off. Every budget that counts from the reference now carries a
+       guard band, the largest excess of its port group over both corners
+       rounded up to 0.1 ps (7.9 ps on the ``scan_out`` setup budget and
+       8.0 ps on its hold budget in shift, none elsewhere), written with its
+       reason above the budget. No endpoint then reads more slack than with
+       the working constraints, and every endpoint meets. The six files per
+       mode and corner stay as an extra view.
+     - ``make handoff-sdc-check`` (three files, 112 items pass),
+       ``make handoff-sdc-test`` (a band removed or raised too far fails),
+       runs handoff_sdc_01 and release_102
+     - fixed
 

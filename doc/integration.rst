@@ -278,8 +278,9 @@ The Makefile builds the layout from a clean checkout under ``build/``, and
        to the committed ``doc/pin_order.txt``
      - ``pin_order.txt``
    * - SDC
-     - one self-contained file per mode and corner, described below
-     - ``sdc/MODE_CORNER.sdc``
+     - one self-contained file per mode for both corners, described below,
+       and as an extra view one file per mode and corner
+     - ``sdc/MODE.sdc``, ``sdc_per_corner/MODE_CORNER.sdc``
    * - LEF
      - outline, signal pins on M4 and M5, supply pins on M9 and
        obstructions over every layer in use
@@ -317,29 +318,34 @@ on the median net than sign-off's (2% at the 10th percentile and 19% at the
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The hand-off views hold one SDC file for each mode at each corner, six in
-all, because one file per mode misses the working constraints by more than
-1 ps (see *Port reference*). Each file is self-contained. It holds the clocks and their uncertainty,
-the propagated clocks, the derates, the case analysis of the mode, the input
-drivers and output loads, the port budgets and the exceptions, and every
-exception keeps the comment that gives its reason. The files are plain SDC in
-ps and fF and read no other file, so you can read them in your own timing
-tool on the final netlist (``erinite.v``) and its SPEF. The working
-constraints in ``constraints/`` need the flow's own helpers and are not for
-you.
+The hand-off views hold one SDC file per mode, and you read the same file at
+the slow and at the fast corner. Each file is self-contained. It holds the
+clocks and their uncertainty, the propagated clocks, the derates, the case
+analysis of the mode, the input drivers and output loads, the port budgets
+and the exceptions, and every exception keeps the comment that gives its
+reason. The files are plain SDC in ps and fF and read no other file, so you
+can read them in your own timing tool on the final netlist (``erinite.v``)
+and its SPEF. The working constraints in ``constraints/`` need the flow's
+own helpers and are not for you.
 
-=========  ============================  ============================
-Mode       Slow corner (SS)              Fast corner (FF)
-=========  ============================  ============================
-func       ``sdc/func_slow.sdc``         ``sdc/func_fast.sdc``
-shift      ``sdc/shift_slow.sdc``        ``sdc/shift_fast.sdc``
-capture    ``sdc/capture_slow.sdc``      ``sdc/capture_fast.sdc``
-=========  ============================  ============================
+=========  ====================
+Mode       File
+=========  ====================
+func       ``sdc/func.sdc``
+shift      ``sdc/shift.sdc``
+capture    ``sdc/capture.sdc``
+=========  ====================
 
-Read each file with the kit's cell libraries of its corner and the RAM's
-typical view, as the Liberty views of the block were made. The working
-constraints set no slew, capacitance or fanout limits, so neither do these
-files, and the limits of the libraries apply.
+Read each file with the kit's cell libraries of the corner that you time and
+the RAM's typical view, as the Liberty views of the block were made. The
+working constraints set no slew, capacitance or fanout limits, so neither do
+these files, and the limits of the libraries apply.
+
+The views also hold the constraints as one file per mode and corner in
+``sdc_per_corner/`` (``func_slow.sdc``, ``func_fast.sdc`` and so on). Each
+takes the reference register that the working constraints chose at that
+corner and times the block at that corner as the working constraints do,
+with no guard band. Use them only where your flow reads a file per corner.
 
 Port reference
 ^^^^^^^^^^^^^^
@@ -347,77 +353,108 @@ Port reference
 The code stream is timed against the mean ``clk_core`` arrival at the
 block's registers, and in shift mode every synchronous port is timed against
 the mean ``clk_scan`` arrival (see *Timing at the ports*). The hand-off files
-give this reference as ``-reference_pin``, the clock pin of the register whose
-arrival lies nearest the mean at the file's corner, as the working
-constraints choose it. Your tool then counts each budget from the clock
-arrival that it computes at that pin, with your derates and common-path
-credit. The register nearest the mean is not the same at both corners, so
-you must read the file of the corner that you time.
+give this reference as ``-reference_pin``, the clock pin of one standard-cell
+flop of the clock's domain, the one whose arrival lies nearest the mean at
+both corners. RAM clock pins, clock gates and the clock controllers' own
+flops are never chosen, and ``make views`` stops when no flop of the domain
+has an arrival at both corners.
 
-=========  ============  ======  ===========  =============================================================================
-Mode       Clock         Corner  Mean (ps)    Reference pin
-=========  ============  ======  ===========  =============================================================================
-func       ``clk_core``  SS      296.2        ``u_read_crossbar.gen_arbiter[3].u_arbiter.after_last[1]$_SDFFE_PP1P_/CLK``
-func       ``clk_core``  FF      180.6        ``u_read_crossbar.word_data[415]$_DFF_P_/CLK``
-shift      ``clk_scan``  SS      296.3        ``u_address_generator.tile_drops[51]$_DFF_P_/CLK``
-shift      ``clk_scan``  FF      181.0        ``gen_lane[4].u_lane.u_statistics.seen[28]$_DFFE_PP_/CLK``
-capture    ``clk_core``  SS      296.2        as in func
-capture    ``clk_core``  FF      180.6        as in func
-=========  ============  ======  ===========  =============================================================================
+=========  ============  =========  =========  ===================================================================  ================
+Mode       Clock         Mean, SS   Mean, FF   Reference pin                                                        Offset, SS / FF
+=========  ============  =========  =========  ===================================================================  ================
+func       ``clk_core``  296.2 ps   180.6 ps   ``u_tile_tracker.gen_slot[84].gen_used.record[19]$_DFF_P_/CLK``      +0.031 / -0.006
+shift      ``clk_scan``  296.3 ps   181.0 ps   ``u_tile_tracker.gen_slot[84].gen_used.record[17]$_DFF_P_/CLK``      -0.001 / -0.049
+capture    ``clk_core``  296.2 ps   180.6 ps   as in func                                                           as in func
+=========  ============  =========  =========  ===================================================================  ================
 
 The mean is taken midway between the early and the late arrival, over the
-registers that the working constraints average in the flow's session at
-that corner, on the final layout (run signoff_06) with wires extracted by the
-kit's rules. Each reference lies within 0.001 ps of it, and on this layout
-each is a flop. These means are the flow's own and need not match the
-sign-off figures under *Clocks*. In func and capture mode ``clk_scan``
-reaches no register, so the budgets of the test ports count from the
-``clk_scan`` edge at its pin and name no reference pin. The pin names are
-those of the flat netlist, in which each instance name is one escaped
-identifier.
+registers that the working constraints average in the flow's session at that
+corner, on the final layout with wires extracted by the kit's rules (the
+layout of release 1.0.1, run handoff_sdc_01). These means are the flow's own
+and need not match the sign-off figures under *Clocks*. In func and capture
+mode ``clk_scan`` reaches no register, so the budgets of the test ports count
+from the ``clk_scan`` edge at its pin and name no reference pin. The pin
+names are those of the flat netlist, in which each instance name is one
+escaped identifier.
 
-One file per mode cannot take the place of the two. ``make
-handoff-sdc-one-file`` writes such a file with the flop whose arrival lies
-nearest the mean at both corners (within 0.05 ps), and ``make
-handoff-sdc-one-file-check`` compares it with the working constraints at
-both corners. On the layout of run signoff_06 it misses by up to 15.1 ps
-at ``scan_out[5]`` in shift at SS and 7.9 ps at ``scan_out[6]`` at FF, and
-by 3.6 ps on the code stream ports in func and capture at SS, because a
-register's early and late arrivals and the clock path that it shares with
-each port register differ from those of the working reference even where
-the midpoints agree. The miss is listed in ``signoff/pending``.
+Guard bands
+^^^^^^^^^^^
+
+The working constraints take the flop nearest the mean in a session of each
+corner, so they name another reference register at SS than at FF. Your tool
+counts each budget from the early or the late arrival at the reference pin,
+with credit for the clock path that the pin shares with the port's register,
+and both differ from one flop to another even where the midpoints agree.
+With one reference pin for both corners, some port paths would therefore
+read more slack than the block was signed off with. Each budget that counts
+from the reference pin carries a guard band that takes this back, written as
+a comment above the budget with its reason. ``make views`` derives the bands
+on the final layout as follows.
+
+1. It writes each mode's file without bands and times it and the working
+   constraints at SS and at FF, each in a session of its own.
+2. For every port group and check it takes the largest excess slack of any
+   endpoint over the working constraints at either corner.
+3. A positive excess, rounded up to 0.1 ps, is added to the group's ``-max``
+   budget (setup) or taken off its ``-min`` budget (hold). A group whose
+   endpoints all read less slack than with the working constraints keeps the
+   specification's budget.
+
+The port groups are those of the check below: the pixel bus, the code
+outputs, ``code_ready``, the test inputs, ``scan_en``, ``scan_out`` and the
+resets. On the layout of release 1.0.1 (run handoff_sdc_01) only ``scan_out``
+in shift needs a band. Every other group read the same or less slack than
+with the working constraints, by up to 3.6 ps on the code stream at SS.
+
+=======  ============  =====  =====================================  =========  ===================
+Mode     Port group    Check  Largest excess without a band          Band       Budget in the file
+=======  ============  =====  =====================================  =========  ===================
+shift    ``scan_out``  setup  +7.83 ps at ``scan_out[6]``, FF        7.9 ps     ``-max 5007.9``
+shift    ``scan_out``  hold   +7.93 ps at ``scan_out[6]``, FF        8.0 ps     ``-min -8``
+=======  ============  =====  =====================================  =========  ===================
+
+A band covers the worst port of its group, so the other ports of the group
+read less slack than at sign-off. At ``scan_out[5]`` in shift at SS the
+file gives 22.95 ps less setup slack than the working constraints, still over
+4 ns. The bands depend on the layout and are derived again whenever the
+final layout changes.
 
 Check of the files
 ^^^^^^^^^^^^^^^^^^
 
-``make handoff-sdc`` writes the files and ``make handoff-sdc-check`` checks
-them. For each mode and corner the check runs two sessions of the
-place-and-route shell (see ``tools/README.rst``) with the same set-up: the
-kit's cell libraries of that corner alone with the RAM's typical view, the
-final database, and parasitics extracted with the kit's rules. One session
-reads the working constraints and the other the hand-off file. The check
-groups the endpoints of register paths by launching and capturing clock
-(``clk_core``, ``clk_in`` and ``clk_scan`` registers, and the bounded
-``clk_in`` to ``clk_core`` paths of the FIFO crossing), the clock gate
-enables apart, and the port paths by port group. It fails when a group's
-worst setup or hold slack, or the slack of any one endpoint, differs by more
-than 1 ps, when a group's endpoints differ, when the working constraints
-leave a group that the mode times without endpoints, when a line of the
-hand-off file is not an SDC command with SDC queries, or when reading the
-file gives a warning or a query that finds nothing. ``make handoff-sdc-test``
-shows the check failing on seven damaged copies of the func files, three
-with a port budget removed or changed, two with a query that finds nothing,
-one that sources a file of the flow and one whose ``clk_core`` references
-all name a flop about 20 ps from the mean at both corners.
+``make views`` writes the files, and ``make handoff-sdc-check`` checks the
+file of each mode at both corners. For each mode and corner the check runs
+two sessions of the place-and-route shell (see ``tools/README.rst``) with
+the same set-up: the kit's cell libraries of that corner alone with the
+RAM's typical view, the final database, and parasitics extracted with the
+kit's rules. One session reads the working constraints and the other the
+hand-off file. The check groups the endpoints of register paths by launching
+and capturing clock (``clk_core``, ``clk_in`` and ``clk_scan`` registers,
+and the bounded ``clk_in`` to ``clk_core`` paths of the FIFO crossing), the
+clock gate enables apart, and the port paths by port group. In shift
+``scan_en`` forms a group of its own, and so do its paths to ``scan_out``.
+The check fails when any endpoint reads more than 1 ps more slack with the
+hand-off file than with the working constraints, when any endpoint misses,
+when a group's endpoints differ, when the working constraints leave a group
+that the mode times without endpoints, when a line of the file is not an
+SDC command with SDC queries, or when reading the file gives a warning or a
+query that finds nothing. ``make handoff-sdc-test`` shows the check failing
+on three copies of the shift file, one without the setup band of
+``scan_out``, one without its hold band, and one whose hold band is raised
+10 ps past the group's worst slack.
 
-On the final layout (run signoff_06) every file was read without a warning,
-and all 112 items of the check passed: the six readings and 106 rows of
-groups and checks, with the same endpoints and the same slack at each of
-them. In shift ``scan_en`` forms a group of its own, and so do its paths to
-``scan_out``. The table gives the worst slack in ps with the working and
-with the hand-off constraints. Its slacks come from the flow's extraction
-and timer, which read lower than sign-off's in places (see *Erinite-MRC
-timing summary*, section *Summary and sign-off*).
+The files per corner in ``sdc_per_corner/`` are held to the working
+constraints within 1 ps at every endpoint of their own corner by ``make
+handoff-sdc-per-corner-check``, and ``make handoff-sdc-per-corner-test``
+shows that check failing on seven damaged copies of the func files.
+
+On the layout of release 1.0.1 (run handoff_sdc_01) every file was read
+without a warning, and all 112 items of the check passed: the six readings
+and 106 rows of groups and checks, with the same endpoints and no endpoint
+above its working slack. The table gives the worst slack in ps with the
+working constraints and with the hand-off file. Its slacks come from the
+flow's extraction and timer, which read lower than sign-off's in places (see
+*Erinite-MRC timing summary*, section *Summary and sign-off*).
 
 .. list-table::
    :header-rows: 1
@@ -506,50 +543,50 @@ timing summary*, section *Summary and sign-off*).
      - setup
      - +326.4 / +326.4
      - +484.0 / +484.0
-     - +4278.4 / +4278.4
-     - +4512.1 / +4512.1
+     - +4278.4 / +4276.8
+     - +4512.1 / +4510.8
      - +326.4 / +326.4
      - +484.0 / +484.0
    * - pixel bus
      - hold
      - +101.4 / +101.4
      - +41.4 / +41.4
-     - +175.1 / +175.1
-     - +66.2 / +66.2
+     - +175.1 / +173.5
+     - +66.2 / +64.8
      - +101.4 / +101.4
      - +41.4 / +41.4
    * - code outputs
      - setup
-     - +165.2 / +165.2
-     - +287.2 / +287.2
-     - +4455.5 / +4455.5
-     - +4579.5 / +4579.5
-     - +165.2 / +165.2
-     - +287.2 / +287.2
+     - +165.2 / +161.7
+     - +287.2 / +285.8
+     - +4455.5 / +4453.9
+     - +4579.5 / +4578.1
+     - +165.2 / +161.7
+     - +287.2 / +285.8
    * - code outputs
      - hold
-     - +97.5 / +97.5
-     - +42.4 / +42.4
-     - +95.2 / +95.2
-     - +42.1 / +42.1
-     - +97.5 / +97.5
-     - +42.4 / +42.4
+     - +97.5 / +93.9
+     - +42.4 / +41.1
+     - +95.2 / +93.6
+     - +42.1 / +40.8
+     - +97.5 / +93.9
+     - +42.4 / +41.1
    * - code_ready
      - setup
-     - +24.5 / +24.5
-     - +179.8 / +179.8
-     - +4357.5 / +4357.5
-     - +4513.0 / +4513.0
-     - +24.5 / +24.5
-     - +179.8 / +179.8
+     - +24.5 / +20.9
+     - +179.8 / +178.5
+     - +4357.5 / +4355.8
+     - +4513.0 / +4511.7
+     - +24.5 / +20.9
+     - +179.8 / +178.5
    * - code_ready
      - hold
-     - +70.3 / +70.3
-     - +33.9 / +33.9
-     - +71.8 / +71.8
-     - +35.7 / +35.7
-     - +70.3 / +70.3
-     - +33.9 / +33.9
+     - +70.3 / +66.8
+     - +33.9 / +32.6
+     - +71.8 / +70.2
+     - +35.7 / +34.3
+     - +70.3 / +66.8
+     - +33.9 / +32.6
    * - test inputs
      - setup
      - +420.5 / +420.5
@@ -562,56 +599,56 @@ timing summary*, section *Summary and sign-off*).
      - hold
      - not timed
      - not timed
-     - +83.6 / +83.6
-     - +30.4 / +30.4
+     - +83.6 / +82.0
+     - +30.4 / +29.0
      - not timed
      - not timed
    * - scan_en
      - setup
      - not timed
      - not timed
-     - +3560.0 / +3560.0
-     - +4088.3 / +4088.3
+     - +3560.0 / +3558.4
+     - +4088.3 / +4087.0
      - not timed
      - not timed
    * - scan_en
      - hold
      - not timed
      - not timed
-     - +108.9 / +108.9
-     - +50.0 / +50.0
+     - +108.9 / +107.2
+     - +50.0 / +44.2
      - not timed
      - not timed
    * - scan_en to scan_out
      - setup
      - not timed
      - not timed
-     - +8644.2 / +8644.2
-     - +9154.0 / +9154.0
+     - +8644.2 / +8633.0
+     - +9154.0 / +9143.4
      - not timed
      - not timed
    * - scan_en to scan_out
      - hold
      - not timed
      - not timed
-     - +126.7 / +126.7
-     - +54.9 / +54.9
+     - +126.7 / +115.4
+     - +54.9 / +44.2
      - not timed
      - not timed
    * - scan_out
      - setup
      - not timed
      - not timed
-     - +4234.7 / +4234.7
-     - +4488.3 / +4488.3
+     - +4234.7 / +4225.1
+     - +4488.3 / +4476.0
      - not timed
      - not timed
    * - scan_out
      - hold
      - not timed
      - not timed
-     - +126.7 / +126.7
-     - +54.9 / +54.9
+     - +126.7 / +115.4
+     - +54.9 / +44.2
      - not timed
      - not timed
    * - resets

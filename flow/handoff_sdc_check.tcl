@@ -48,17 +48,24 @@ if {$constraints eq "handoff"} {
 }
 
 # Group the ports
-# scan_en stands apart from the other test inputs, and its feed-through to scan_out forms a group
-# of its own, so that the multicycle pair of shift mode is compared on exactly those paths.
-set port_groups [dict create \
-  "pixel bus"           [list -from [get_ports {pix_valid pix_header[*] pix_data[*]}]] \
-  "code outputs"        [list -to [get_ports {code_valid code_data[*] code_tag[*] code_header code_last code_bits[*]}]] \
-  "code_ready"          [list -from [get_ports code_ready]] \
-  "test inputs"         [list -from [get_ports {test_mode test_capture_sel scan_in[*]}]] \
-  "scan_en"             [list -from [get_ports scan_en]] \
-  "scan_en to scan_out" [list -from [get_ports scan_en] -to [get_ports scan_out[*]]] \
-  "scan_out"            [list -to [get_ports scan_out[*]]] \
-  "resets"              [list -from [get_ports {rst_in_n rst_core_n}]]]
+# The groups come from flow/port_groups.tsv, which the guard band writer reads too. scan_en's
+# feed-through to scan_out forms a group of its own, so that the multicycle pair of shift mode is
+# compared on exactly those paths.
+set port_groups {}
+set groups_file [open [file join [file dirname [info script]] port_groups.tsv]]
+foreach line [split [read $groups_file] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line "\t"] group direction patterns
+  set ports [get_ports $patterns]
+  if {![llength $ports]} {
+    error "port group $group finds no port"
+  }
+  dict set port_groups $group [list [dict get {input -from output -to} $direction] $ports]
+}
+close $groups_file
+dict set port_groups "scan_en to scan_out" [list -from [get_ports scan_en] -to [get_ports scan_out[*]]]
 
 # See that every port but the clocks is in a group
 set grouped {}

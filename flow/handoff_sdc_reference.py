@@ -128,6 +128,11 @@ def main():
         for clock in sorted(tables[corner]):
             working, time, _, _ = tables[corner][clock]["working"]
             offset = time - tables[corner][clock]["mean"]
+            role = tables[corner][clock]["registers"].get(working, ("none",))[0]
+            if role != "candidate":
+                print(f"Hand-off SDC: {mode} {clock} at {corner}: the working reference {working} is a {role} "
+                      "register, not a standard-cell flop of the domain, so no file of this corner is written")
+                return 1
             print(f"Hand-off SDC: {mode} {clock} at {corner}: reference pin {working}, {offset:+.3f} ps from the mean")
             notes.append(f"# {clock} budgets count from {working}, {offset:+.3f} ps from the mean clock arrival")
             text = text.replace(f"<<{clock} reference pin>>", f"[get_pins {{{working}}}]")

@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import gzip
+import hashlib
 import os
 import re
 import shlex
@@ -172,38 +173,75 @@ def read_problems(output):
     return [line for line in lines[start + 1:ends[0]] if TOOL_MESSAGE.search(line) or "found nothing" in line]
 
 
-def compare(mode, working, handoff, tolerance):
-    """One verdict a group and check: endpoints, worst slack, and the slack of every endpoint."""
+def compare(mode, working, handoff, tolerance, rule):
+    """One verdict a group and check, by the rule: equal, guarded or measure.
+
+    equal: every endpoint within the tolerance of its working slack. guarded: no endpoint more than
+    the tolerance above its working slack, and every endpoint met. measure: the excess of each
+    endpoint is only reported. Every rule wants the same endpoints under both files.
+    """
     required = {(group, check) for group, checks in REQUIRED[mode].items() for check in checks}
     results = []
     for key in sorted(set(working["groups"]) | set(handoff["groups"]) | required):
         group, check = key
         before, after = working["groups"].get(key), handoff["groups"].get(key)
+        excess = None
         if before is None and key in required:
             verdict = "FAIL: no endpoints with the working constraints"
         elif before is None or after is None:
             verdict = "FAIL: endpoints with one SDC and none with the other"
         elif before[0] != after[0]:
             verdict = f"FAIL: {before[0]} endpoints against {after[0]}"
-        elif abs(before[1] - after[1]) > tolerance:
-            verdict = f"FAIL: worst slack differs by {after[1] - before[1]:+.3f} ps"
         else:
             ends_before, ends_after = working["ends"].get(key, {}), handoff["ends"].get(key, {})
             alone = set(ends_before) ^ set(ends_after)
-            apart = {end: ends_after[end] - ends_before[end] for end in set(ends_before) & set(ends_after)
-                     if abs(ends_after[end] - ends_before[end]) > tolerance}
             if len(ends_before) != before[0] or len(ends_after) != after[0]:
                 verdict = "FAIL: the endpoint list does not match the group count"
             elif alone:
                 verdict = f"FAIL: {len(alone)} endpoints timed with one SDC only, such as {min(alone)}"
-            elif apart:
-                largest = max(apart, key=lambda end: abs(apart[end]))
-                verdict = (f"FAIL: {len(apart)} endpoints differ by more than {tolerance:g} ps, "
-                           f"{apart[largest]:+.3f} ps at {largest}")
             else:
-                verdict = "pass"
-        results.append((group, check, before, after, verdict))
+                differences = {end: ends_after[end] - ends_before[end] for end in ends_before}
+                most = max(differences, key=lambda end: (differences[end], end))
+                least = min(differences, key=lambda end: (differences[end], end))
+                excess = (differences[most], most, differences[least], least)
+                if rule == "equal":
+                    apart = {end: value for end, value in differences.items() if abs(value) > tolerance}
+                    if abs(before[1] - after[1]) > tolerance:
+                        verdict = f"FAIL: worst slack differs by {after[1] - before[1]:+.3f} ps"
+                    elif apart:
+                        largest = max(apart, key=lambda end: abs(apart[end]))
+                        verdict = (f"FAIL: {len(apart)} endpoints differ by more than {tolerance:g} ps, "
+                                   f"{apart[largest]:+.3f} ps at {largest}")
+                    else:
+                        verdict = "pass"
+                elif rule == "guarded":
+                    above = [end for end, value in differences.items() if value > tolerance]
+                    missed = [end for end, value in ends_after.items() if value < 0]
+                    if above:
+                        verdict = (f"FAIL: {len(above)} endpoints read more than {tolerance:g} ps more slack, "
+                                   f"{differences[most]:+.3f} ps at {most}")
+                    elif missed:
+                        worst = min(missed, key=lambda end: ends_after[end])
+                        verdict = f"FAIL: {len(missed)} endpoints missed, {ends_after[worst]:+.3f} ps at {worst}"
+                    else:
+                        verdict = "pass"
+                else:
+                    verdict = "pass"
+        results.append((group, check, before, after, verdict, excess))
     return results
+
+
+def write_residuals(path, rows, measured):
+    """The excess slack of each mode, corner, group and check: hand-off less working, ps."""
+    with open(path, "w") as handle:
+        for sdc in sorted(measured):
+            with open(sdc, "rb") as source:
+                handle.write(f"# measured {os.path.basename(sdc)} sha256 {hashlib.sha256(source.read()).hexdigest()}\n")
+        handle.write("mode\tcorner\tgroup\tcheck\tendpoints\tmost_ps\tmost_endpoint\tleast_ps\tleast_endpoint\n")
+        for mode, corner, group, check, before, excess in rows:
+            most, most_end, least, least_end = excess
+            handle.write(f"{mode}\t{corner}\t{group}\t{check}\t{before[0]}\t{most:.4f}\t{most_end}\t"
+                         f"{least:.4f}\t{least_end}\n")
 
 
 def describe(row):
@@ -255,6 +293,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
     parser.add_argument("--tolerance", type=float, default=TOLERANCE_PS, help="largest slack difference, ps")
     parser.add_argument("--rst", help="write the comparison as an RST table here")
+    rule = parser.add_mutually_exclusive_group()
+    rule.add_argument("--guarded", action="store_true",
+                      help="hold each endpoint to at most the tolerance above its working slack, and met")
+    rule.add_argument("--residuals", help="only measure, and write the excess slack of each group here")
     arguments = parser.parse_args()
     modes = arguments.modes.split()
     corners = arguments.corners.split()
@@ -263,6 +305,9 @@ def main():
             parser.error(f"unknown mode {mode}")
     os.makedirs(arguments.out, exist_ok=True)
     threads = max(1, arguments.threads // arguments.jobs)
+    if arguments.residuals and arguments.per_corner:
+        parser.error("--residuals measures the one file of each mode, not the files of each corner")
+    rule = "guarded" if arguments.guarded else "measure" if arguments.residuals else "equal"
     print(f"handoff_sdc: {arguments.layout} against {arguments.sdc_dir}, {arguments.jobs} sessions at a time "
           f"with {threads} threads each")
 
@@ -283,6 +328,7 @@ def main():
     # Compare
     passed = failed = 0
     table_lines = []
+    residual_rows = []
     for mode in modes:
         for corner in corners:
             sdc = os.path.join(arguments.sdc_dir, f"{mode}_{corner}.sdc" if arguments.per_corner else f"{mode}.sdc")
@@ -320,11 +366,14 @@ def main():
                 print(f"handoff_sdc: {mode:<8} {corner:<5} FAIL: no comparison")
                 failed += 1
                 continue
-            for group, check, before, after, verdict in compare(mode, tables["working"], tables["handoff"],
-                                                                arguments.tolerance):
+            for group, check, before, after, verdict, excess in compare(mode, tables["working"], tables["handoff"],
+                                                                        arguments.tolerance, rule):
+                spread = f"  excess {excess[2]:+.3f} to {excess[0]:+.3f} ps" if excess else ""
                 print(f"handoff_sdc: {mode:<8} {corner:<5} {group:<20} {check:<5} working {describe(before)}  "
-                      f"hand-off {describe(after)}  {verdict}")
+                      f"hand-off {describe(after)}{spread}  {verdict}")
                 table_lines.append((mode, corner, group, check, before, after, verdict))
+                if excess:
+                    residual_rows.append((mode, corner, group, check, before, excess))
                 if verdict == "pass":
                     passed += 1
                 else:
@@ -335,11 +384,25 @@ def main():
     if arguments.rst:
         write_rst(arguments.rst, table_lines, arguments.layout)
         print(f"handoff_sdc: wrote {arguments.rst}")
+    if arguments.residuals:
+        if failed or not passed:
+            if os.path.exists(arguments.residuals):
+                os.remove(arguments.residuals)
+        else:
+            measured = {os.path.join(arguments.sdc_dir, f"{mode}.sdc") for mode in modes}
+            write_residuals(arguments.residuals, residual_rows, measured)
+            print(f"handoff_sdc: wrote {arguments.residuals}")
     print(f"{passed} passed, {failed} failed")
     if failed or not passed:
         print("handoff_sdc: FAIL")
         return 1
-    print("handoff_sdc: PASS, the hand-off SDC times every group as the working constraints do")
+    if rule == "measure":
+        print("handoff_sdc: PASS, the excess slack of every group is measured on the same endpoints")
+    elif rule == "guarded":
+        print(f"handoff_sdc: PASS, no endpoint reads more than {arguments.tolerance:g} ps more slack than with the "
+              "working constraints, and every endpoint is met")
+    else:
+        print("handoff_sdc: PASS, the hand-off SDC times every group as the working constraints do")
     return 0
 
 
