@@ -30,13 +30,14 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Synthesis
 # The published netlist is replaced only when its content changes, so an
-# identical netlist leaves the layout stages behind it as they are.
+# identical netlist leaves the layout stages behind it as they are. An identical
+# netlist takes the date of the run, so that make does not compare them again.
 SYNTH_TOP ?= erinite
 
 synth: $(BUILD)/synth/erinite.v
 
 $(BUILD)/synth/inputs.sha256: FORCE
-	@$(STAMP) $@ -s top=$(SYNTH_TOP) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
+	+@$(STAMP) $@ -s top=$(SYNTH_TOP) $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
 
 $(BUILD)/synth/run/erinite.v: $(BUILD)/synth/inputs.sha256
 	@echo "Synthesis: $(SYNTH_TOP) from $(words $(RTL_FILES)) RTL files"
@@ -50,7 +51,7 @@ $(BUILD)/synth/run/erinite.v: $(BUILD)/synth/inputs.sha256
 	@cp $(BUILD)/synth/run/worst_paths.txt $(BUILD)/synth/run/estimate.txt $(BUILD)/synth/
 
 $(BUILD)/synth/erinite.v: $(BUILD)/synth/run/erinite.v
-	@if cmp -s $< $@; then echo "Synthesis: netlist unchanged"; else cp $< $@; echo "Synthesis: wrote $@"; fi
+	@if cmp -s $< $@; then touch $@; echo "Synthesis: netlist unchanged"; else cp $< $@; echo "Synthesis: wrote $@"; fi
 
 # Bench runs of design.json
 bench:

@@ -1,7 +1,7 @@
 # Erinite timing ECO
 
 source [file join [file dirname [info script]] load_modes.tcl]
-open_stage final
+open_stage fill
 set ::clock_tree_built 1
 read_modes
 set_dont_use $repair_dont_use

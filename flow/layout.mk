@@ -32,16 +32,16 @@ place: $(LAYOUT_DIR)/place/erinite.odb
 # for new content and not for a new date. Each stage after the floorplan hashes the database of
 # the stage before it.
 $(LAYOUT_DIR)/floorplan/inputs.sha256: $(LAYOUT_NETLIST) FORCE
-	@$(LAYOUT_STAMP) $@ $(LAYOUT_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
+	+@$(LAYOUT_STAMP) $@ $(LAYOUT_NETLIST) flow/floorplan.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
 
 $(LAYOUT_DIR)/pdn/inputs.sha256: $(LAYOUT_DIR)/floorplan/erinite.odb FORCE
-	@$(LAYOUT_STAMP) $@ $< flow/pdn.tcl $(LAYOUT_COMMON)
+	+@$(LAYOUT_STAMP) $@ $< flow/pdn.tcl $(LAYOUT_COMMON)
 
 $(LAYOUT_DIR)/scan/inputs.sha256: $(LAYOUT_DIR)/pdn/erinite.odb FORCE
-	@$(LAYOUT_STAMP) $@ $< flow/scan.tcl $(LAYOUT_COMMON)
+	+@$(LAYOUT_STAMP) $@ $< flow/scan.tcl $(LAYOUT_COMMON)
 
 $(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/scan/erinite.odb FORCE
-	@$(LAYOUT_STAMP) $@ $< flow/place.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
+	+@$(LAYOUT_STAMP) $@ $< flow/place.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
 
 # Run the stages
 $(LAYOUT_DIR)/floorplan/erinite.odb: $(LAYOUT_DIR)/floorplan/inputs.sha256

@@ -3,7 +3,8 @@
 
 # Rewrite STAMP only when the inputs' content, names or settings differ from
 # the last run, so make redoes a stage on a change of content and not of date.
-# Usage: content_stamp.sh STAMP [-s SETTING]... FILE...
+# A folder stands for every file below it.
+# Usage: content_stamp.sh STAMP [-s SETTING]... FILE_OR_FOLDER...
 set -eu
 stamp=$1
 shift
@@ -15,8 +16,22 @@ while [ $# -gt 0 ] && [ "$1" = "-s" ]; do
   shift 2
 done
 
-# Hash settings and inputs, failing on a missing input
-sums=$(sha256sum -- "$@")
+# List the files, failing on a missing input
+files=$(mktemp)
+trap 'rm -f "$files"' EXIT
+for input in "$@"; do
+  if [ -d "$input" ]; then
+    find "$input" -type f ! -path '*/__pycache__/*' | LC_ALL=C sort >> "$files"
+  elif [ -e "$input" ]; then
+    printf '%s\n' "$input" >> "$files"
+  else
+    echo "Stamp: $input is missing" >&2
+    exit 1
+  fi
+done
+
+# Hash settings and inputs
+sums=$(tr '\n' '\0' < "$files" | xargs -0 sha256sum --)
 digest=$(printf 'settings:%s\n%s\n' "$settings" "$sums" | sha256sum | cut -d' ' -f1)
 
 # Keep the old stamp and its date when nothing changed
@@ -26,4 +41,7 @@ fi
 
 mkdir -p "$(dirname "$stamp")"
 echo "$digest" > "$stamp"
-echo "Stamp: inputs of $(dirname "$stamp") changed"
+case $(basename "$stamp") in
+  inputs.sha256) echo "Stamp: inputs of $(dirname "$stamp") changed" ;;
+  *) echo "Stamp: inputs of ${stamp%.sha256} changed" ;;
+esac

@@ -1,10 +1,10 @@
-# Erinite fill and final checkpoint
+# Erinite fill
 
 source [file join [file dirname [info script]] load_modes.tcl]
 open_stage route
 set ::clock_tree_built 1
 read_modes
-set folder [stage_dir final]
+set folder [stage_dir fill]
 
 # Fill the rows
 # Filler cells carry only the supply rails, so they go in after routing without touching a wire.
@@ -16,7 +16,7 @@ check_placement -verbose
 
 # Write the checkpoint
 # The database and DEF are written ahead of extraction, which drops the router's patches.
-save_stage final
+save_stage fill
 write_verilog [file join $folder $design.v]
 
 # Report the stage
