@@ -16,6 +16,16 @@ SIGNOFF_CONFIG := signoff/erinite.toml
 
 include tools/tools.mk
 LAYOUT_DIR ?= $(BUILD)
+
+# Project check records
+# Each check runs through the cached runner, which runs it again only when the content of its inputs,
+# its command line or its settings changed since its last pass.
+CHECK_RECORD ?= $(LAYOUT_DIR)/checks/cached
+CACHED_RUN = python3 scripts/cached_run.py --name $@ --record $(CHECK_RECORD)
+CHECK_SHELL := bash -o pipefail -c
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_SDC := constraints /opt/signoff/sdc.tcl
+CHECK_SIM_SOURCES := design.json rtl tb tests/cases tools/tools.mk
 -include flow/layout.mk
 -include flow/route.mk
 -include flow/timing_summary.mk
@@ -65,15 +75,17 @@ CONTROLLER_SIM_FILES := tb/controller_tb.sv rtl/clock_controller.v rtl/clock_gat
 controller-sim:
 	@echo "Controller simulation"
 	@mkdir -p $(BUILD)/controller_sim
-	$(SIM) $(CONTROLLER_SIM_FILES) --top controller_tb 2>&1 | tee $(BUILD)/controller_sim/controller_sim.log \
-	  | tail -8
-	@tail -1 $(BUILD)/controller_sim/controller_sim.log | grep -q "controller_tb: PASS"
+	@$(CACHED_RUN) --inputs $(CONTROLLER_SIM_FILES) tools/tools.mk -- $(CHECK_SHELL) ' \
+	  $(SIM) $(CONTROLLER_SIM_FILES) --top controller_tb 2>&1 | tee $(BUILD)/controller_sim/controller_sim.log \
+	    | tail -8 && \
+	  tail -1 $(BUILD)/controller_sim/controller_sim.log | grep -q "controller_tb: PASS"'
 
 # The controller bench on a controller whose scan gate ignores scan_en, which must fail
 .PHONY: controller-sim-test
 controller-sim-test:
 	@echo "Controller simulation on a controller whose scan gate ignores scan_en, which must fail"
-	python3 tests/cases/checks/controller_scan_en_ignored.py --simulator "$(SIM)" --files "$(CONTROLLER_SIM_FILES)" \
+	@$(CACHED_RUN) --inputs tests/cases/checks $(CONTROLLER_SIM_FILES) tools/tools.mk -- \
+	  python3 tests/cases/checks/controller_scan_en_ignored.py --simulator "$(SIM)" --files "$(CONTROLLER_SIM_FILES)" \
 	  --out build/checks/controller_scan_en_ignored
 
 # Lane unit bench
@@ -86,52 +98,62 @@ LANE_BENCH_FILES := tb/unit/lane_tb.sv rtl/lane_fetch.v rtl/lane_pixel.v rtl/lan
 lane-bench:
 	@echo "Lane unit bench"
 	@mkdir -p build/unit_lane
-	$(SIM) $(LANE_BENCH_FILES) -v tb/models/fakeregfile_128x64.v --top lane_tb +dump=build/unit_lane/tiles.txt 2>&1 \
-	  | tee build/unit_lane/lane_tb.log | grep -E '^(phase|ERROR|PASS|FAIL)'
-	@tail -1 build/unit_lane/lane_tb.log | grep -q '^PASS:'
-	python3 tb/unit/lane_model_check.py build/unit_lane/tiles.txt
+	@$(CACHED_RUN) --inputs $(LANE_BENCH_FILES) tb/models/fakeregfile_128x64.v tb/unit/lane_model_check.py model \
+	  tools/tools.mk -- $(CHECK_SHELL) ' \
+	  $(SIM) $(LANE_BENCH_FILES) -v tb/models/fakeregfile_128x64.v --top lane_tb +dump=build/unit_lane/tiles.txt 2>&1 \
+	    | tee build/unit_lane/lane_tb.log | grep -E "^(phase|ERROR|PASS|FAIL)" && \
+	  tail -1 build/unit_lane/lane_tb.log | grep -q "^PASS:" && \
+	  python3 tb/unit/lane_model_check.py build/unit_lane/tiles.txt'
 
 # The lane bench on a chunk queue whose header hold is inverted, which must fail
 lane-mutant-test:
 	@echo "Lane bench on a chunk queue that offers chunks before their header, which must fail"
-	python3 tests/cases/checks/lane_mutant_held.py --simulator "$(SIM)" --out build/checks/mutant12
+	@$(CACHED_RUN) --inputs rtl tb model tests/cases/checks tools/tools.mk -- \
+	  python3 tests/cases/checks/lane_mutant_held.py --simulator "$(SIM)" --out build/checks/mutant12
 
 # The latency run on a copy of the RTL whose dispatcher waits 8 more core cycles per tile, which must fail
 .PHONY: latency-test
 latency-test:
 	@echo "Bench latency run on a dispatcher that waits before each dispatch, which must fail"
-	python3 tests/cases/checks/latency_slow.py --simulator "$(SIM)" --out build/checks/latency_slow
+	@$(CACHED_RUN) --inputs $(CHECK_SIM_SOURCES) -- \
+	  python3 tests/cases/checks/latency_slow.py --simulator "$(SIM)" --out build/checks/latency_slow
 
 # Header latency from the ingress FIFO pop to the header beat, with a monitor bound into the RTL
 .PHONY: latency-fifo latency-fifo-test
 latency-fifo:
 	@echo "Header latency from the FIFO pop"
-	python3 scripts/run_latency_fifo.py --simulator "$(SIM)" --out build/latency_fifo
+	@$(CACHED_RUN) --inputs scripts/run_latency_fifo.py $(CHECK_SIM_SOURCES) -- \
+	  python3 scripts/run_latency_fifo.py --simulator "$(SIM)" --out build/latency_fifo
 
 # The same run on the dispatcher that waits 8 more core cycles, which must fail on the bound
 latency-fifo-test:
 	@echo "Header latency from the FIFO pop on a dispatcher that waits before each dispatch, which must fail"
-	python3 tests/cases/checks/latency_fifo_slow.py --simulator "$(SIM)" --out build/latency_fifo/slow
+	@$(CACHED_RUN) --inputs scripts/run_latency_fifo.py $(CHECK_SIM_SOURCES) -- \
+	  python3 tests/cases/checks/latency_fifo_slow.py --simulator "$(SIM)" --out build/latency_fifo/slow
 
 # The surviving lane_error mutant, which must differ alone and be proved equal in the lane
 .PHONY: lane-error-proof lane-error-proof-test
+LANE_ERROR_PROOF_INPUTS := scripts/prove_lane_error_mutant.py tests/cases/lane_error rtl tools/prove_module_equal.py \
+  $(CHECK_KIT) tools/tools.mk
 lane-error-proof:
 	@echo "Proof of the lane_error mutant alone and in the lane"
-	python3 scripts/prove_lane_error_mutant.py --prover "$(EQUIV_MODULES)" --threads 2 --out build/lane_error_proof
+	@$(CACHED_RUN) --inputs $(LANE_ERROR_PROOF_INPUTS) -- \
+	  python3 scripts/prove_lane_error_mutant.py --prover "$(EQUIV_MODULES)" --threads 2 --out build/lane_error_proof
 
 # The same proof on a neighbouring change that the lane does see, which must be found not equivalent
 lane-error-proof-test:
 	@echo "Proof of a lane_error change that is not equivalent in the lane, which must fail"
 	@mkdir -p build/lane_error_proof
-	python3 scripts/prove_lane_error_mutant.py --prover "$(EQUIV_MODULES)" --threads 2 --mutant neighbour \
-	  --out build/lane_error_proof/neighbour | tee build/lane_error_proof/neighbour.log || true
-	@grep -q "^lane_error_proof: in context: exit 1 (not equivalent)" build/lane_error_proof/neighbour.log && \
-	  echo "lane_error proof found the neighbouring change not equivalent, as it must"
+	@$(CACHED_RUN) --inputs $(LANE_ERROR_PROOF_INPUTS) -- $(CHECK_SHELL) ' \
+	  { python3 scripts/prove_lane_error_mutant.py --prover "$(EQUIV_MODULES)" --threads 2 --mutant neighbour \
+	    --out build/lane_error_proof/neighbour | tee build/lane_error_proof/neighbour.log || true; } && \
+	  grep -q "^lane_error_proof: in context: exit 1 (not equivalent)" build/lane_error_proof/neighbour.log && \
+	  echo "lane_error proof found the neighbouring change not equivalent, as it must"'
 
 # Reference model self-test
 model-check:
 	@echo "Model self-test"
-	python3 model/erinite_model.py selftest
+	@$(CACHED_RUN) --inputs model tools/tools.mk -- python3 model/erinite_model.py selftest
 
 # Early sign-off on the placed layout
 early: $(LAYOUT_DIR)/place/erinite.odb
@@ -147,74 +169,100 @@ check: check-floorplan
 
 four-state:
 	@echo "Four-state simulation"
-	python3 scripts/run_four_state.py --simulator "$(SIM)"
+	@$(CACHED_RUN) --inputs scripts/run_four_state.py $(CHECK_SIM_SOURCES) -- \
+	  python3 scripts/run_four_state.py --simulator "$(SIM)"
+
+SCAN_SHIFT_INPUTS := scripts/run_scan_shift.py tb $(LAYOUT_DIR)/final/erinite.v $(LAYOUT_DIR)/cts/scan_chains.txt \
+  $(CHECK_KIT) tools/tools.mk
 
 scan-shift: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Scan shift simulation"
-	python3 scripts/run_scan_shift.py --simulator "$(SIM) -nospecify" --netlist $(LAYOUT_DIR)/final/erinite.v \
+	@$(CACHED_RUN) --inputs $(SCAN_SHIFT_INPUTS) -- \
+	  python3 scripts/run_scan_shift.py --simulator "$(SIM) -nospecify" --netlist $(LAYOUT_DIR)/final/erinite.v \
 	  --chains $(LAYOUT_DIR)/cts/scan_chains.txt
 
 # The scan shift simulation with a strobe in the period of the scan_en rise, which must fail
 .PHONY: scan-shift-test
 scan-shift-test: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Scan shift simulation with a strobe in the period of the scan_en rise, which must fail"
-	python3 tests/cases/checks/scan_strobe_early.py --simulator "$(SIM) -nospecify" --netlist $(LAYOUT_DIR)/final/erinite.v \
+	@$(CACHED_RUN) --inputs tests/cases/checks $(SCAN_SHIFT_INPUTS) -- \
+	  python3 tests/cases/checks/scan_strobe_early.py --simulator "$(SIM) -nospecify" --netlist $(LAYOUT_DIR)/final/erinite.v \
 	  --chains $(LAYOUT_DIR)/cts/scan_chains.txt --out build/checks/scan_strobe_early
 
 # scan_en timing in shift
 SCAN_EN_CHECK_DIR ?= $(LAYOUT_DIR)/checks/scan_en
 SCAN_EN_THREADS ?= 4
 SCAN_EN_JOBS ?= 2
+SCAN_EN_INPUTS := scripts/check_scan_en.py flow/scan_en_timing.tcl flow/load_corner.tcl flow/settings.tcl $(CHECK_SDC) \
+  $(LAYOUT_DIR)/final/erinite.odb $(CHECK_KIT) tools/tools.mk
 
 .PHONY: scan-en-timing scan-en-timing-test
 
 # Time scan_en at both corners on the final layout
 scan-en-timing: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "scan_en timing in shift at the slow and the fast corner"
-	python3 scripts/check_scan_en.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --threads $(SCAN_EN_THREADS) \
+	@$(CACHED_RUN) --inputs $(SCAN_EN_INPUTS) -- \
+	  python3 scripts/check_scan_en.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --threads $(SCAN_EN_THREADS) \
 	  --jobs $(SCAN_EN_JOBS) --out $(SCAN_EN_CHECK_DIR) --rst $(SCAN_EN_CHECK_DIR)/scan_en.rst
 
 # The same check on a late input delay, on scan_en held by case analysis and on a weak first driver, which must fail
 scan-en-timing-test: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "scan_en timing check on damaged constraints and a weakened first driver, each of which must fail"
-	python3 tests/cases/checks/scan_en_damaged.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --threads $(SCAN_EN_THREADS) \
+	@$(CACHED_RUN) --inputs tests/cases/checks $(SCAN_EN_INPUTS) -- \
+	  python3 tests/cases/checks/scan_en_damaged.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --threads $(SCAN_EN_THREADS) \
 	  --jobs $(SCAN_EN_JOBS) --out $(SCAN_EN_CHECK_DIR)/bad
 
 check-clock-tree: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Clock skew and insertion"
-	python3 scripts/check_clock_tree.py --pnr "$(PNR)" --build $(LAYOUT_DIR) --stage final
+	@$(CACHED_RUN) --inputs scripts/check_clock_tree.py scripts/check_clock_tree.tcl flow/load.tcl flow/settings.tcl \
+	  $(CHECK_SDC) $(LAYOUT_DIR)/final/erinite.odb $(CHECK_KIT) tools/tools.mk -- \
+	  python3 scripts/check_clock_tree.py --pnr "$(PNR)" --build $(LAYOUT_DIR) --stage final
 
 check-vt: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Threshold flavour shares"
-	python3 scripts/check_vt_share.py $(LAYOUT_DIR)/final/erinite.v
+	@$(CACHED_RUN) --inputs scripts/check_vt_share.py $(LAYOUT_DIR)/final/erinite.v tools/tools.mk -- \
+	  python3 scripts/check_vt_share.py $(LAYOUT_DIR)/final/erinite.v
 
 check-slack: $(LAYOUT_DIR)/eco/erinite.odb
 	@echo "Slack after the ECO"
-	python3 scripts/check_stage_slack.py $(LAYOUT_DIR)/eco/eco.log --stage eco
+	@$(CACHED_RUN) --inputs scripts/check_stage_slack.py $(LAYOUT_DIR)/eco/eco.log signoff/pending tools/tools.mk -- \
+	  python3 scripts/check_stage_slack.py $(LAYOUT_DIR)/eco/eco.log --stage eco
 
 check-slack-test:
 	@echo "Slack check on a routed stage with hold misses, which must fail"
-	@if python3 scripts/check_stage_slack.py tests/cases/checks/stage_slack_negative.log --stage eco --pending /dev/null; \
-	  then echo "slack check passed a bad input"; exit 1; else echo "slack check failed the bad input, as it must"; fi
+	@$(CACHED_RUN) --inputs scripts/check_stage_slack.py tests/cases/checks/stage_slack_negative.log tools/tools.mk -- \
+	  $(CHECK_SHELL) ' \
+	  if python3 scripts/check_stage_slack.py tests/cases/checks/stage_slack_negative.log --stage eco --pending /dev/null; \
+	  then echo "slack check passed a bad input"; exit 1; else echo "slack check failed the bad input, as it must"; fi'
+
+EQUIVALENCE_INPUTS := tools/run_equivalence.py design.json rtl $(BUILD)/synth/run $(CHECK_KIT) tools/tools.mk
 
 equivalence: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Equivalence of the last layout netlist with the RTL"
-	$(EQUIV_RUN) --layout $(LAYOUT_DIR) --synthesis $(BUILD)/synth/run --threads 4 --budget 600
+	@$(CACHED_RUN) --inputs $(EQUIVALENCE_INPUTS) scripts/write_scan_netlist.tcl flow/load.tcl flow/settings.tcl \
+	  $(LAYOUT_DIR)/final/erinite.odb -- \
+	  $(EQUIV_RUN) --layout $(LAYOUT_DIR) --synthesis $(BUILD)/synth/run --threads 4 --budget 600
 
 # The same proof on a copy of the netlist with its first AND2 changed to an OR2, which must fail
 equivalence-test: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Equivalence on a netlist with one gate changed, which must fail"
 	@mkdir -p build/checks/equivalence_bad
-	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(LAYOUT_DIR)/final/erinite.v > build/checks/equivalence_bad/erinite.v
-	@cmp -s $(LAYOUT_DIR)/final/erinite.v build/checks/equivalence_bad/erinite.v && { echo "no gate was changed"; exit 1; } || true
-	$(EQUIV_RUN) --netlist build/checks/equivalence_bad/erinite.v --synthesis $(BUILD)/synth/run \
-	  --out build/checks/equivalence_bad/run --threads 4 --budget 600 | tee build/checks/equivalence_bad/run.log || true
-	@grep -q "exit 1 (not equivalent)" build/checks/equivalence_bad/run.log && \
-	  echo "equivalence check failed the bad input, as it must"
+	@$(CACHED_RUN) --inputs $(EQUIVALENCE_INPUTS) $(LAYOUT_DIR)/final/erinite.v -- $(CHECK_SHELL) ' \
+	  sed "0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /" $(LAYOUT_DIR)/final/erinite.v \
+	    > build/checks/equivalence_bad/erinite.v && \
+	  { cmp -s $(LAYOUT_DIR)/final/erinite.v build/checks/equivalence_bad/erinite.v && \
+	    { echo "no gate was changed"; exit 1; } || true; } && \
+	  { $(EQUIV_RUN) --netlist build/checks/equivalence_bad/erinite.v --synthesis $(BUILD)/synth/run \
+	    --out build/checks/equivalence_bad/run --threads 4 --budget 600 | tee build/checks/equivalence_bad/run.log || true; } && \
+	  grep -q "exit 1 (not equivalent)" build/checks/equivalence_bad/run.log && \
+	  echo "equivalence check failed the bad input, as it must"'
 
-checks-bad-cases:
+checks-bad-cases: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Project checks on bad inputs"
-	python3 tests/cases/checks/run_bad_cases.py --simulator "$(SIM)" --pnr "$(PNR)" \
+	@$(CACHED_RUN) --inputs tests/cases scripts design.json rtl tb flow/load.tcl flow/settings.tcl $(CHECK_SDC) \
+	  $(LAYOUT_DIR)/final/erinite.v $(LAYOUT_DIR)/cts/scan_chains.txt $(LAYOUT_DIR)/cts/erinite.odb $(CHECK_KIT) \
+	  tools/tools.mk -- \
+	  python3 tests/cases/checks/run_bad_cases.py --simulator "$(SIM)" --pnr "$(PNR)" \
 	  --scan-netlist $(LAYOUT_DIR)/final/erinite.v --scan-chains $(LAYOUT_DIR)/cts/scan_chains.txt \
 	  --clock-tree-build $(LAYOUT_DIR)
 

@@ -76,22 +76,26 @@ place-picture: $(LAYOUT_DIR)/place/erinite.odb
 # Hold the placed design to the floorplan targets, the frozen outline and the committed pin order
 PIN_ORDER := doc/pin_order.txt
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.tcl --frozen --pin-order $(PIN_ORDER)
+FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.py flow/settings.tcl $(PIN_ORDER) $(FLOW_HOME)/platforms/asap7 tools/tools.mk
 
 check-floorplan: $(LAYOUT_DIR)/place/erinite.odb
-	$(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/place/erinite.def
+	@$(CACHED_RUN) --inputs $(FLOORPLAN_CHECK_INPUTS) $(LAYOUT_DIR)/place/erinite.def -- \
+	  $(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/place/erinite.def
 
 # Show that the check fails on a damaged floorplan
 check-floorplan-test:
 	@mkdir -p $(LAYOUT_DIR)
-	@if $(FLOORPLAN_CHECK) --def tests/cases/floorplan_bad.def > $(LAYOUT_DIR)/floorplan_bad.log; then \
-	  cat $(LAYOUT_DIR)/floorplan_bad.log; echo "Floorplan check passed a bad floorplan"; exit 1; fi
-	@cat $(LAYOUT_DIR)/floorplan_bad.log
-	@grep -q "^0 passed, 13 failed$$" $(LAYOUT_DIR)/floorplan_bad.log || \
-	  { echo "Floorplan check missed a fault of the bad floorplan"; exit 1; }
-	@echo "Floorplan check failed the bad floorplan as expected"
+	@$(CACHED_RUN) --inputs $(FLOORPLAN_CHECK_INPUTS) tests/cases/floorplan_bad.def -- $(CHECK_SHELL) ' \
+	  if $(FLOORPLAN_CHECK) --def tests/cases/floorplan_bad.def > $(LAYOUT_DIR)/floorplan_bad.log; then \
+	    cat $(LAYOUT_DIR)/floorplan_bad.log; echo "Floorplan check passed a bad floorplan"; exit 1; fi; \
+	  cat $(LAYOUT_DIR)/floorplan_bad.log; \
+	  grep -q "^0 passed, 13 failed$$" $(LAYOUT_DIR)/floorplan_bad.log || \
+	    { echo "Floorplan check missed a fault of the bad floorplan"; exit 1; }; \
+	  echo "Floorplan check failed the bad floorplan as expected"'
 
 # Show that the check fails on the placed DEF with two pins swapped
 check-pin-order-test: $(LAYOUT_DIR)/place/erinite.odb
 	@echo "Floorplan check on the placed DEF with two pins swapped, which must fail"
-	python3 tests/cases/checks/pin_order_swapped.py --def $(LAYOUT_DIR)/place/erinite.def --settings flow/settings.tcl \
+	@$(CACHED_RUN) --inputs tests/cases/checks $(FLOORPLAN_CHECK_INPUTS) $(LAYOUT_DIR)/place/erinite.def -- \
+	  python3 tests/cases/checks/pin_order_swapped.py --def $(LAYOUT_DIR)/place/erinite.def --settings flow/settings.tcl \
 	  --pin-order $(PIN_ORDER) --out $(LAYOUT_DIR)/checks/pin_order
