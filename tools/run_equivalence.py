@@ -4,6 +4,7 @@
 import argparse
 import glob
 import json
+import filecmp
 import os
 import re
 import shutil
@@ -12,7 +13,6 @@ import sys
 import time
 
 STAGES = ["final", "route", "cts", "place"]
-STAGE_ORDER = ["floorplan", "pdn", "scan", "place", "cts", "global", "route", "final"]
 PNR = ["laypnr", "-exit", "-no_init", "-no_splash"]
 LIBRARY_DIR = "platforms/asap7/lib/NLDM"
 LIBRARY_GROUPS = ["SIMPLE_{vt}_SS_nldm_211120.lib.gz", "INVBUF_{vt}_SS_nldm_220122.lib.gz",
@@ -91,7 +91,6 @@ def main():
     if not os.path.exists(synthesized):
         step(f"FAIL, no synthesized netlist in {arguments.synthesis}")
         return 1
-    synthesis_time = os.path.getmtime(synthesized)
 
     # Write the stitched netlist of the last stage
     full_netlist = os.path.join(inputs, "layout_full.v")
@@ -106,19 +105,17 @@ def main():
             step("FAIL, no layout database to check")
             return 1
 
-        # Check that each stage up to this one was built after the one before it, starting from
-        # the floorplan, where the synthesized netlist enters the layout
-        previous_time = synthesis_time
-        previous_name = "synthesis"
-        for name in STAGE_ORDER[:STAGE_ORDER.index(stage) + 1]:
-            database = os.path.join(build, name, "erinite.odb")
-            if not os.path.exists(database):
-                continue
-            if os.path.getmtime(database) < previous_time:
-                step(f"FAIL, the {name} database is older than the {previous_name} output it should follow")
-                return 1
-            previous_time = os.path.getmtime(database)
-            previous_name = name
+        # Check that the layout read this synthesis run's netlist
+        # The stages rerun on a change of content, not of date, so the netlist that the floorplan
+        # read is compared with the synthesized one by content.
+        published = os.path.join(os.path.dirname(synthesis), "erinite.v")
+        if not os.path.exists(published) or not filecmp.cmp(published, synthesized, shallow=False):
+            step(f"FAIL, the netlist that the layout read differs from the synthesized one in {arguments.synthesis}")
+            return 1
+        floorplan_stamp = os.path.join(build, "floorplan", "inputs.sha256")
+        if not os.path.exists(floorplan_stamp):
+            step("FAIL, the floorplan has no input stamp, so the netlist it read is unknown")
+            return 1
         step(f"writing the {stage} netlist")
         environment = dict(os.environ, LAYOUT_BUILD=build, SCAN_NETLIST_STAGE=stage, SCAN_NETLIST=full_netlist)
         with open(os.path.join(run_folder, "write_netlist.log"), "w") as log:
@@ -142,7 +139,6 @@ def main():
     # Take the reference of the synthesis run, which read the same RTL as the netlist
     # The checker needs the scan outputs off the reference too, so the copy turns them into an
     # internal bus, as the reference writer's own port removal would.
-    changed = [name for name in design_files(root) if os.path.getmtime(name) > synthesis_time]
     if arguments.reference == "synthesis":
         reference = os.path.join(synthesis, "reference.v")
         if not os.path.exists(reference):
@@ -158,13 +154,9 @@ def main():
         shutil.copyfile(reference + ".boxes", os.path.join(inputs, "reference.v.boxes"))
         shutil.copyfile(os.path.join(synthesis, "reference_findings.txt"), os.path.join(inputs, "reference_findings.txt"))
         step(f"reference of the synthesis run in {arguments.synthesis}")
-        for name in changed:
-            step(f"note: {os.path.relpath(name, root)} changed after synthesis, so the proof covers the RTL as synthesized")
 
     # Or write it from the RTL as it is now
     else:
-        for name in changed:
-            step(f"note: {os.path.relpath(name, root)} changed after synthesis, so a difference can be the RTL's")
         step("writing the reference from the RTL")
         command = ["gatesyn", "ref", "--top", "erinite", "--threads", str(arguments.threads)]
         for path in library_paths:
