@@ -16,7 +16,11 @@ HANDOFF_JOBS ?= 2
 HANDOFF_HELPER := /opt/signoff/sdc.tcl
 HANDOFF_STAMP := scripts/content_stamp.sh
 HANDOFF_FINAL := $(LAYOUT_DIR)/final/erinite.odb
-HANDOFF_TIMING_INPUTS := $(HANDOFF_FINAL) flow/load_corner.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(HANDOFF_HELPER)
+HANDOFF_KIT := $(FLOW_HOME)/platforms/asap7
+HANDOFF_TIMING_INPUTS := $(HANDOFF_FINAL) flow/load_corner.tcl flow/settings.tcl $(wildcard constraints/*.sdc) $(HANDOFF_HELPER) \
+  $(HANDOFF_KIT)
+HANDOFF_CHECK_INPUTS := scripts/check_handoff_sdc.py flow/handoff_sdc_check.tcl flow/port_groups.tsv $(HANDOFF_TIMING_INPUTS) \
+  tools/tools.mk
 
 # The hand-off SDC of each mode, one file for both corners
 HANDOFF_SDC_DIR ?= $(VIEW_DIR)/sdc
@@ -42,7 +46,7 @@ handoff-sdc: $(HANDOFF_SDC_FILES) $(HANDOFF_CORNER_SDC_FILES)
 
 # Transcribe one mode at one corner and measure its clock arrivals
 $(HANDOFF_WORK_DIR)/transcripts.sha256: $(HANDOFF_FINAL) FORCE
-	@$(HANDOFF_STAMP) $@ -s pnr="$(PNR)" flow/handoff_sdc.tcl $(HANDOFF_TIMING_INPUTS)
+	+@$(HANDOFF_STAMP) $@ -s pnr="$(PNR)" flow/handoff_sdc.tcl $(HANDOFF_TIMING_INPUTS)
 
 $(HANDOFF_WORK_DIR)/%.sdc $(HANDOFF_WORK_DIR)/%_arrivals.tsv: $(HANDOFF_WORK_DIR)/transcripts.sha256
 	@mkdir -p $(HANDOFF_WORK_DIR) $(HANDOFF_LOG_DIR)
@@ -57,7 +61,7 @@ $(HANDOFF_WORK_DIR)/%.sdc $(HANDOFF_WORK_DIR)/%_arrivals.tsv: $(HANDOFF_WORK_DIR
 # It is the standard-cell flop whose larger offset from the mean arrival over both corners is least.
 # These files carry no guard band yet.
 $(HANDOFF_SINGLE_DIR)/inputs.sha256: $(HANDOFF_TRANSCRIPTS) FORCE
-	@$(HANDOFF_STAMP) $@ flow/handoff_sdc_reference.py $(HANDOFF_TRANSCRIPTS)
+	+@$(HANDOFF_STAMP) $@ flow/handoff_sdc_reference.py $(HANDOFF_TRANSCRIPTS)
 
 $(HANDOFF_SINGLE_FILES): $(HANDOFF_SINGLE_DIR)/%.sdc: $(HANDOFF_SINGLE_DIR)/inputs.sha256
 	@mkdir -p $(HANDOFF_SINGLE_DIR) $(HANDOFF_LOG_DIR)
@@ -69,8 +73,7 @@ $(HANDOFF_SINGLE_FILES): $(HANDOFF_SINGLE_DIR)/%.sdc: $(HANDOFF_SINGLE_DIR)/inpu
 # Both sets of constraints are timed at each corner, and the largest excess of each group and
 # check over the working constraints is written to the residual table.
 $(HANDOFF_WORK_DIR)/residuals.sha256: $(HANDOFF_SINGLE_FILES) FORCE
-	@$(HANDOFF_STAMP) $@ -s pnr="$(PNR)" $(HANDOFF_SINGLE_FILES) scripts/check_handoff_sdc.py flow/handoff_sdc_check.tcl \
-	  flow/port_groups.tsv $(HANDOFF_TIMING_INPUTS)
+	+@$(HANDOFF_STAMP) $@ -s pnr="$(PNR)" $(HANDOFF_SINGLE_FILES) $(HANDOFF_CHECK_INPUTS)
 
 $(HANDOFF_RESIDUALS): $(HANDOFF_WORK_DIR)/residuals.sha256
 	@echo "Hand-off SDC: excess slack of one reference pin per clock over the working constraints"
@@ -85,7 +88,7 @@ handoff-sdc-residuals: $(HANDOFF_RESIDUALS)
 
 # Write the hand-off SDC of each mode with its guard bands
 $(HANDOFF_SDC_DIR)/inputs.sha256: $(HANDOFF_SINGLE_FILES) $(HANDOFF_RESIDUALS) FORCE
-	@$(HANDOFF_STAMP) $@ flow/handoff_sdc_guard.py flow/port_groups.tsv $(HANDOFF_SINGLE_FILES) $(HANDOFF_RESIDUALS)
+	+@$(HANDOFF_STAMP) $@ flow/handoff_sdc_guard.py flow/port_groups.tsv $(HANDOFF_SINGLE_FILES) $(HANDOFF_RESIDUALS)
 
 $(HANDOFF_SDC_FILES): $(HANDOFF_SDC_DIR)/%.sdc: $(HANDOFF_SDC_DIR)/inputs.sha256
 	@mkdir -p $(HANDOFF_SDC_DIR) $(HANDOFF_LOG_DIR)
@@ -107,28 +110,34 @@ $(HANDOFF_CORNER_SDC_FILES): $(HANDOFF_CORNER_SDC_DIR)/%.sdc: $(HANDOFF_SINGLE_D
 # No endpoint may read more than 1 ps more slack than with the working constraints, and every endpoint must be met.
 handoff-sdc-check: $(HANDOFF_SDC_FILES)
 	@echo "Hand-off SDC of each mode against the working constraints at both corners"
-	python3 scripts/check_handoff_sdc.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --sdc-dir $(HANDOFF_SDC_DIR) --guarded \
+	@$(CACHED_RUN) --inputs $(HANDOFF_SDC_FILES) $(HANDOFF_CHECK_INPUTS) -- \
+	  python3 scripts/check_handoff_sdc.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --sdc-dir $(HANDOFF_SDC_DIR) --guarded \
 	  --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" --threads $(HANDOFF_THREADS) --jobs $(HANDOFF_JOBS) \
 	  --out $(HANDOFF_CHECK_DIR)/guarded --rst $(HANDOFF_CHECK_DIR)/guarded/comparison.rst
 
 # The same check on copies of the shift file with a guard band removed or raised too far, which must fail
 handoff-sdc-test: $(HANDOFF_SDC_DIR)/shift.sdc
 	@echo "Hand-off SDC check on copies without a guard band, which must fail"
-	python3 tests/cases/checks/handoff_sdc_band_removed.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --mode shift \
+	@$(CACHED_RUN) --inputs tests/cases/checks $(HANDOFF_SDC_DIR)/shift.sdc $(HANDOFF_CHECK_INPUTS) -- \
+	  python3 tests/cases/checks/handoff_sdc_band_removed.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --mode shift \
 	  --sdc-dir $(HANDOFF_SDC_DIR) --threads $(HANDOFF_THREADS) --jobs $(HANDOFF_JOBS) --out $(HANDOFF_CHECK_DIR)/band_removed
 
 # Time the extra view at its own corner, where it must equal the working constraints within 1 ps
 handoff-sdc-per-corner-check: $(HANDOFF_CORNER_SDC_FILES)
 	@echo "Hand-off SDC of each mode and corner against the working constraints"
-	python3 scripts/check_handoff_sdc.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --sdc-dir $(HANDOFF_CORNER_SDC_DIR) \
+	@$(CACHED_RUN) --inputs $(HANDOFF_CORNER_SDC_FILES) $(HANDOFF_CHECK_INPUTS) -- \
+	  python3 scripts/check_handoff_sdc.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --sdc-dir $(HANDOFF_CORNER_SDC_DIR) \
 	  --per-corner --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" --threads $(HANDOFF_THREADS) \
 	  --jobs $(HANDOFF_JOBS) --out $(HANDOFF_CHECK_DIR)/per_corner --rst $(HANDOFF_CHECK_DIR)/per_corner/comparison.rst
 
 # The same check on damaged copies of the func files, which must fail
-handoff-sdc-per-corner-test: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORNER_SDC_DIR)/func_$(corner).sdc \
+HANDOFF_FUNC_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORNER_SDC_DIR)/func_$(corner).sdc \
   $(HANDOFF_WORK_DIR)/func_$(corner)_arrivals.tsv)
+
+handoff-sdc-per-corner-test: $(HANDOFF_FUNC_FILES)
 	@echo "Hand-off SDC check on damaged copies of the files per corner, which must fail"
-	python3 tests/cases/checks/handoff_sdc_budget_removed.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --per-corner \
+	@$(CACHED_RUN) --inputs tests/cases/checks $(HANDOFF_FUNC_FILES) $(HANDOFF_CHECK_INPUTS) -- \
+	  python3 tests/cases/checks/handoff_sdc_budget_removed.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --per-corner \
 	  --sdc-dir $(HANDOFF_CORNER_SDC_DIR) --arrivals $(HANDOFF_WORK_DIR) --threads $(HANDOFF_THREADS) --jobs $(HANDOFF_JOBS) \
 	  --out $(HANDOFF_CHECK_DIR)/per_corner_bad
 
@@ -137,7 +146,7 @@ handoff-sdc-per-corner-test: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORNE
 VIEW_TIMING_FILES := $(VIEW_DIR)/erinite_slow.lib $(VIEW_DIR)/erinite_fast.lib $(VIEW_DIR)/erinite.lef $(VIEW_DIR)/erinite.spef
 
 $(VIEW_DIR)/timing.sha256: $(HANDOFF_FINAL) FORCE
-	@$(HANDOFF_STAMP) $@ -s pnr="$(PNR)" flow/views.tcl $(HANDOFF_TIMING_INPUTS)
+	+@$(HANDOFF_STAMP) $@ -s pnr="$(PNR)" flow/views.tcl $(HANDOFF_TIMING_INPUTS)
 
 $(VIEW_DIR)/erinite_slow.lib: $(VIEW_DIR)/timing.sha256
 	@mkdir -p $(HANDOFF_LOG_DIR)
@@ -153,7 +162,7 @@ $(filter-out $(VIEW_DIR)/erinite_slow.lib,$(VIEW_TIMING_FILES)): $(VIEW_DIR)/eri
 VIEW_SOURCES := $(LAYOUT_DIR)/final/erinite.gds $(LAYOUT_DIR)/final/erinite.v $(LAYOUT_DIR)/cts/scan_chains.txt
 
 $(VIEW_DIR)/copies.sha256: $(HANDOFF_FINAL) $(LAYOUT_DIR)/final/erinite.gds FORCE
-	@$(HANDOFF_STAMP) $@ $(VIEW_SOURCES)
+	+@$(HANDOFF_STAMP) $@ $(VIEW_SOURCES)
 
 $(VIEW_DIR)/copies.txt: $(VIEW_DIR)/copies.sha256
 	@cp $(VIEW_SOURCES) $(VIEW_DIR)/
@@ -162,7 +171,7 @@ $(VIEW_DIR)/copies.txt: $(VIEW_DIR)/copies.sha256
 
 # Write the pin order of the last layout and hold it to the committed one
 $(VIEW_DIR)/pin_order.sha256: $(HANDOFF_FINAL) FORCE
-	@$(HANDOFF_STAMP) $@ $(LAYOUT_DIR)/final/erinite.def scripts/write_pin_order.py $(PIN_ORDER)
+	+@$(HANDOFF_STAMP) $@ $(LAYOUT_DIR)/final/erinite.def scripts/write_pin_order.py $(PIN_ORDER)
 
 $(VIEW_DIR)/pin_order.txt: $(VIEW_DIR)/pin_order.sha256
 	@python3 scripts/write_pin_order.py --def $(LAYOUT_DIR)/final/erinite.def --out $@.new

@@ -167,7 +167,7 @@ def main():
                 else:
                     output.append(f"# No guard band on the {group} {check} budget, because no endpoint of the group "
                                   f"reads more slack than with the working constraints ({where})")
-                print(f"Hand-off SDC: {mode} {group:<13} {check:<5} guard band {band:4.1f} ps, largest excess {where}")
+                print(f"Hand-off SDC: {mode} {group:<13} {check:<5} guard band {band:4.1f} ps, largest excess {most:+.2f} ps at {where}")
                 words = options[:value_match.start(1)] + format_value(value) + options[value_match.end(1):]
                 output.append(f"{match.group(1)} {words} [get_ports {{{' '.join(patterns)}}}]")
     except ValueError as error:
