@@ -273,7 +273,7 @@ SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane
   latency-fifo-test lane-error-proof lane-error-proof-test \
   check-floorplan check-floorplan-test check-pin-order-test check-slack check-slack-test scan-shift scan-shift-test \
   scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases equivalence equivalence-test views handoff-sdc-check handoff-sdc-test \
-  handoff-sdc-per-corner-check handoff-sdc-per-corner-test \
+  handoff-sdc-reference-test handoff-sdc-per-corner-check handoff-sdc-per-corner-test \
   timing-summary timing-summary-test
 
 .PHONY: signoff

@@ -441,7 +441,9 @@ SDC command with SDC queries, or when reading the file gives a warning or a
 query that finds nothing. ``make handoff-sdc-test`` shows the check failing
 on three copies of the shift file, one without the setup band of
 ``scan_out``, one without its hold band, and one whose hold band is raised
-10 ps past the group's worst slack.
+10 ps past the group's worst slack. ``make handoff-sdc-reference-test``
+shows the writer stopping on arrival tables in which every ``clk_core`` flop
+is relabelled as a RAM clock pin or a clock gate.
 
 The files per corner in ``sdc_per_corner/`` are held to the working
 constraints within 1 ps at every endpoint of their own corner by ``make

@@ -39,7 +39,7 @@ HANDOFF_SINGLE_FILES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SINGLE_DIR)/$(
 HANDOFF_RESIDUALS := $(HANDOFF_WORK_DIR)/residuals.tsv
 
 .PHONY: views handoff-sdc handoff-sdc-residuals handoff-sdc-check handoff-sdc-test handoff-sdc-per-corner-check \
-  handoff-sdc-per-corner-test
+  handoff-sdc-per-corner-test handoff-sdc-reference-test
 .SECONDARY: $(HANDOFF_TRANSCRIPTS) $(HANDOFF_SINGLE_FILES) $(HANDOFF_RESIDUALS)
 
 handoff-sdc: $(HANDOFF_SDC_FILES) $(HANDOFF_CORNER_SDC_FILES)
@@ -121,6 +121,14 @@ handoff-sdc-test: $(HANDOFF_SDC_DIR)/shift.sdc
 	@$(CACHED_RUN) --inputs tests/cases/checks $(HANDOFF_SDC_DIR)/shift.sdc $(HANDOFF_CHECK_INPUTS) -- \
 	  python3 tests/cases/checks/handoff_sdc_band_removed.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --mode shift \
 	  --sdc-dir $(HANDOFF_SDC_DIR) --threads $(HANDOFF_THREADS) --jobs $(HANDOFF_JOBS) --out $(HANDOFF_CHECK_DIR)/band_removed
+
+# The reference writer on tables whose flops are relabelled as RAM pins or clock gates, which must stop
+handoff-sdc-reference-test: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK_DIR)/func_$(corner).sdc \
+  $(HANDOFF_WORK_DIR)/func_$(corner)_arrivals.tsv)
+	@echo "Hand-off SDC reference writer without a standard-cell flop to choose, which must stop"
+	@$(CACHED_RUN) --inputs tests/cases/checks flow/handoff_sdc_reference.py $^ tools/tools.mk -- \
+	  python3 tests/cases/checks/handoff_sdc_no_flop.py --work $(HANDOFF_WORK_DIR) --mode func \
+	  --out $(HANDOFF_CHECK_DIR)/no_flop
 
 # Time the extra view at its own corner, where it must equal the working constraints within 1 ps
 handoff-sdc-per-corner-check: $(HANDOFF_CORNER_SDC_FILES)
