@@ -101,9 +101,9 @@ all 30 project checks and ended in **SIGNOFF PASS** under the release bars,
 its record check finding all 19 figures of `runs/signoff.csv` within the
 limit (`runs/release_101.rst`). Its `scan_en` check shows `scan_en` timed in
 shift at all 29,957 scan-enable inputs and at both clk_scan gates. The
-hand-off views below are those that `make views` writes from that layout.
-Commits after ec55fb1 change only the README, `runs/` and
-`tests/cases/checks/README.rst`.
+hand-off views of that release are one SDC per mode and corner with the rest
+of the views. Release 1.0.1 stays buildable: check out ec55fb1 and run the
+same command there.
 
 Since release 1.0 (RTL, outline and pin order unchanged):
 
@@ -189,7 +189,7 @@ list fails it), the scan shift simulation and its run with a strobe out of
 the tester's order, the `scan_en` timing check and its three damaged cases,
 the skew and insertion check and the threshold share check. Last, it proves
 the routed netlist equal to the RTL and sees the same proof fail on a
-netlist with one gate changed. It took about 25 minutes (on commit d2c2e28)
+netlist with one gate changed. It took about 25 minutes (on commit facd5fc)
 on this machine. Other targets:
 
 | Target | What it does |
