@@ -42,3 +42,4 @@ route_30,2026-12-22,d2c2e28,eco,11.7,0.0,258.3,12.5,10,0,118559,19555,route_29 w
 signoff_06,2026-12-22,d2c2e28,signoff,19.4,0.0,,12.1,,0,114873,19447,clean checkout of route_30 with make signoff --record; scan_en timed in shift; SIGNOFF PASS in all three modes (27 checks) and all 30 project checks pass; figures in runs/signoff.csv
 release_101,2026-12-22,ec55fb1,signoff,19.4,0.0,,12.1,,0,114873,19447,release run of 1.0.1: make signoff --release on a fresh clone; SIGNOFF PASS (28 checks; record 19 of 19 against runs/signoff.csv) and all 30 project checks pass; layout identical to signoff_06; scan_en timed in shift
 handoff_sdc_01,2026-12-22,86651c5,views,,,,,,,114873,19447,one hand-off SDC per mode for both corners on the release 1.0.1 layout; guard bands 7.9 ps setup and 8.0 ps hold on scan_out in shift; make handoff-sdc-check passes 112 of 112 (no endpoint above its working slack; every endpoint met)
+release_102,2026-12-22,120cf17,signoff,19.4,0.0,,12.1,,0,114873,19447,release run of 1.0.2: make signoff --release on a fresh clone; SIGNOFF PASS (28 checks; record 19 of 19 against runs/signoff.csv) and all 33 project checks pass; layout identical to signoff_06; one hand-off SDC per mode with guard bands

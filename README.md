@@ -92,6 +92,31 @@ settings, and the floorplan stage stops if the netlist no longer fits it
 at 62% within 1.5 points. Any later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
 
+## Release 1.0.2
+
+Release 1.0.2 is commit 120cf17. Run release_102, `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of that commit with `build/` linked
+to an empty folder, rebuilt the layout of release 1.0.1 byte for byte,
+passed all 33 project checks and ended in **SIGNOFF PASS** under the release
+bars, its record check finding all 19 figures of `runs/signoff.csv` within
+the limit, and none of them moved (`runs/release_102.rst`). Commits after
+120cf17 change only the README and `runs/`.
+
+Since release 1.0.1 (RTL, constraints and layout unchanged):
+
+- The hand-off views hold one SDC per mode, `sdc/func.sdc`, `sdc/shift.sdc`
+  and `sdc/capture.sdc`, read at both corners. Each names one standard-cell
+  flop per clock as reference, and each port budget that counts from it
+  carries a guard band from the excess slack measured on the final layout
+  (7.9 ps setup and 8.0 ps hold on `scan_out` in shift, none elsewhere), so
+  that no endpoint reads more slack than at sign-off and every endpoint
+  meets (`make handoff-sdc-check`, `runs/handoff_sdc_01.rst`). The six files
+  per mode and corner stay as an extra view in `sdc_per_corner/`.
+- Every layout stage, view and check is redone when the content of its
+  inputs changes, and only then. The fill stage writes `fill/`, and `final/`
+  takes the ECO's result by content, so it always holds the layout after the
+  ECO.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit ec55fb1. Run release_101, `make signoff
