@@ -39,7 +39,7 @@ def main():
     for entry in bench.get("plusargs") or [""]:
         name = entry.replace("+", "").replace(" ", ",") or "default"
         command = words + shlex.split(entry) + [f"+period_ns={period}"]
-        log_path = f"{log_dir}/{name.replace('=', '_').replace(',', '_')}.log"
+        log_path = f"{log_dir}/{name.replace('=', '_').replace(',', '_').replace('/', '_')}.log"
         started = time.time()
         result = subprocess.run(command, capture_output=True, text=True)
         output = result.stdout + result.stderr
