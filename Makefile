@@ -26,10 +26,32 @@ CHECK_SHELL := bash -o pipefail -c
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_SDC := constraints /opt/signoff/sdc.tcl
 CHECK_SIM_SOURCES := design.json rtl tb tests/cases tools/tools.mk
+# Layout stages
+# The release 1.1 layout is made by the functional ECO on the released one, so with LAYOUT_DIR
+# set to it the checks find its files there and the stages of the released layout stay out.
+ECO_LAYOUT := build/erinite_eco
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 -include flow/layout.mk
 -include flow/route.mk
+endif
+-include flow/functional_eco.mk
 -include flow/timing_summary.mk
 -include flow/handoff.mk
+
+# Sources that the checks read
+# On the release 1.1 layout the checks read the patched copy, its model and its synthesis.
+ifeq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+CHECK_DESIGN := $(ECO_DESIGN)
+CHECK_MODEL := $(ECO_TREE)/model
+CHECK_SIM_SOURCES += $(ECO_TREE)
+EQUIV_SYNTH := $(ECO_SYNTH)/run
+EQUIV_SOURCE := --netlist $(LAYOUT_DIR)/final/erinite.v
+else
+CHECK_DESIGN := design.json
+CHECK_MODEL := model
+EQUIV_SYNTH := $(BUILD)/synth/run
+EQUIV_SOURCE := --layout $(LAYOUT_DIR)
+endif
 
 # Design sources
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -153,7 +175,7 @@ lane-error-proof-test:
 # Reference model self-test
 model-check:
 	@echo "Model self-test"
-	@$(CACHED_RUN) --inputs model tools/tools.mk -- python3 model/erinite_model.py selftest
+	@$(CACHED_RUN) --inputs $(CHECK_MODEL) tools/tools.mk -- python3 $(CHECK_MODEL)/erinite_model.py selftest
 
 # Early sign-off on the placed layout
 early: $(LAYOUT_DIR)/place/erinite.odb
@@ -170,7 +192,7 @@ check: check-floorplan
 four-state:
 	@echo "Four-state simulation"
 	@$(CACHED_RUN) --inputs scripts/run_four_state.py $(CHECK_SIM_SOURCES) -- \
-	  python3 scripts/run_four_state.py --simulator "$(SIM)"
+	  python3 scripts/run_four_state.py --simulator "$(SIM)" --design $(CHECK_DESIGN)
 
 SCAN_SHIFT_INPUTS := scripts/run_scan_shift.py tb $(LAYOUT_DIR)/final/erinite.v $(LAYOUT_DIR)/cts/scan_chains.txt \
   $(CHECK_KIT) tools/tools.mk
@@ -235,13 +257,13 @@ check-slack-test:
 	  if python3 scripts/check_stage_slack.py tests/cases/checks/stage_slack_negative.log --stage eco --pending /dev/null; \
 	  then echo "slack check passed a bad input"; exit 1; else echo "slack check failed the bad input, as it must"; fi'
 
-EQUIVALENCE_INPUTS := tools/run_equivalence.py design.json rtl $(BUILD)/synth/run $(CHECK_KIT) tools/tools.mk
+EQUIVALENCE_INPUTS := tools/run_equivalence.py $(CHECK_DESIGN) rtl $(EQUIV_SYNTH) $(CHECK_KIT) tools/tools.mk
 
 equivalence: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Equivalence of the last layout netlist with the RTL"
 	@$(CACHED_RUN) --inputs $(EQUIVALENCE_INPUTS) scripts/write_scan_netlist.tcl flow/load.tcl flow/settings.tcl \
 	  $(LAYOUT_DIR)/final/erinite.odb -- \
-	  $(EQUIV_RUN) --layout $(LAYOUT_DIR) --synthesis $(BUILD)/synth/run --threads 4 --budget 600
+	  $(EQUIV_RUN) $(EQUIV_SOURCE) --synthesis $(EQUIV_SYNTH) --threads 4 --budget 600
 
 # The same proof on a copy of the netlist with its first AND2 changed to an OR2, which must fail
 equivalence-test: $(LAYOUT_DIR)/final/erinite.odb
@@ -252,7 +274,7 @@ equivalence-test: $(LAYOUT_DIR)/final/erinite.odb
 	    > build/checks/equivalence_bad/erinite.v && \
 	  { cmp -s $(LAYOUT_DIR)/final/erinite.v build/checks/equivalence_bad/erinite.v && \
 	    { echo "no gate was changed"; exit 1; } || true; } && \
-	  { $(EQUIV_RUN) --netlist build/checks/equivalence_bad/erinite.v --synthesis $(BUILD)/synth/run \
+	  { $(EQUIV_RUN) --netlist build/checks/equivalence_bad/erinite.v --synthesis $(EQUIV_SYNTH) \
 	    --out build/checks/equivalence_bad/run --threads 4 --budget 600 | tee build/checks/equivalence_bad/run.log || true; } && \
 	  grep -q "exit 1 (not equivalent)" build/checks/equivalence_bad/run.log && \
 	  echo "equivalence check failed the bad input, as it must"'
@@ -276,16 +298,39 @@ SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane
   handoff-sdc-reference-test handoff-sdc-per-corner-check handoff-sdc-per-corner-test \
   timing-summary timing-summary-test
 
+# The same checks on the release 1.1 layout, where they read the patched copy
+# The unit benches and RTL proofs of modules that the patch leaves alone run once, on the frozen RTL.
+ECO_SIGNOFF_CONFIG := signoff/erinite_eco.toml
+ECO_SIGNOFF_CHECKS := model-check four-state eco-bench-frozen-rtl eco-check-floorplan check-slack scan-shift \
+  scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases equivalence \
+  equivalence-test views handoff-sdc-check handoff-sdc-test handoff-sdc-reference-test handoff-sdc-per-corner-check \
+  handoff-sdc-per-corner-test timing-summary timing-summary-test
+
+# Sign off release 1.0.x and then release 1.1
+# The two sign-offs run one after the other, since both at once would need nearly all the memory.
 .PHONY: signoff
-signoff: eco
+signoff: eco functional-eco
 	@echo "Sign-off: every project check and the full sign-off on $(LAYOUT_DIR)"
-	python3 scripts/run_signoff.py --layout $(LAYOUT_DIR) --logs $(LAYOUT_DIR)/signoff_checks \
-	  --signoff "signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS)
+	@python3 scripts/run_signoff.py --layout $(LAYOUT_DIR) --logs $(LAYOUT_DIR)/signoff_checks \
+	  --signoff "signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS); \
+	  released=$$?; \
+	  echo "Sign-off: every project check and the full sign-off on $(ECO_LAYOUT)"; \
+	  python3 scripts/run_signoff.py --layout $(ECO_LAYOUT) --logs $(ECO_LAYOUT)/signoff_checks \
+	  --signoff "signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS)" $(ECO_SIGNOFF_CHECKS); \
+	  eco=$$?; \
+	  echo "Sign-off: release 1.0.x $$([ $$released = 0 ] && echo passed || echo FAILED)," \
+	    "release 1.1 $$([ $$eco = 0 ] && echo passed || echo FAILED)"; \
+	  exit $$((released | eco))
 
 # Continuous integration
 ci:
 	@echo "CI: sign-off lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	@echo "CI: release 1.1 copy, its sign-off lock, design and bench, and its bench on the frozen RTL"
+	$(MAKE) eco-tree
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_eco
+	$(MAKE) eco-bench-frozen-rtl
+	$(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) model-check
 	@echo "CI: flow through placement"
 	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test check-pin-order-test model-check controller-sim \
 	  controller-sim-test four-state \

@@ -17,6 +17,16 @@ gds = "$layout/final/erinite.gds"
 start = "build/erinite/final/erinite.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "functional ECO on the released layout: only new cells are placed, into free sites and sites of fillers"
+# Gates of the released cones left without loads once the changed registers read their new cones,
+# which the ECO stage sweeps (its eco/removed_cells.txt lists them). The fillers that it takes out
+# from under new cells are not counted by the placement check.
+except = [
+  "_140396_",  # AO32x1_ASAP7_75t_R
+  "_140398_",  # AO221x1_ASAP7_75t_R
+  "_142303_",  # AO32x1_ASAP7_75t_R
+  "_142304_",  # OA21x2_ASAP7_75t_R
+  "_142305_",  # OAI21x1_ASAP7_75t_R
+]
 
 # ECO targets
 # Set from the size of the change before the first ECO layout run. The patched synthesis changes
