@@ -129,9 +129,25 @@ Address     Register             Reset value     Fields
 0x40+b      ``ORIGIN[b]``        0, 0            bits 15:0 ``ORIGIN_X[b]``, bits 31:16 ``ORIGIN_Y[b]``, b = 0 to 60
 ==========  ===================  ==============  ===============================================
 
-``LIMIT`` must lie in 16 to 32 and ``RESET`` in 4 to 32; a value outside
-its range is stored as 32. Writes to other addresses, and to 0x7D to 0x7F,
-are ignored. Registers cannot be read back.
+``LIMIT`` must lie in 16 to 32 and ``RESET`` in 4 to 32. A field in its
+range is stored as written. What is stored for a field outside its range
+depends on the release:
+
+====================  ===================  ===================
+Field written         Stored by 1.0.x      Stored by 1.1
+====================  ===================  ===================
+``LIMIT`` 0 to 15     32                   16
+``LIMIT`` 16 to 32    as written           as written
+``LIMIT`` 33 to 63    32                   32
+``RESET`` 0 to 3      32                   4
+``RESET`` 4 to 32     as written           as written
+``RESET`` 33 to 63    32                   32
+====================  ===================  ===================
+
+Release 1.1 changes nothing else about the register. Its reset values stay
+32, 32, and a tile still codes with the values in force at its first beat,
+as *Tile position* above gives. Writes to other addresses, and to 0x7D to
+0x7F, are ignored. Registers cannot be read back.
 
 Code stream
 -----------

@@ -1038,6 +1038,66 @@ Testbench                              What it covers
                                        east port
 =====================================  ========================================================
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is a functional ECO on the released layout. It changes how
+``CODER_LIMITS`` stores a field below its range, as *Erinite-MRC
+interface*, section *Configuration registers*, gives. The RTL, model,
+testbench and vectors of release 1.0.x are kept exactly as released. The
+change is held as three patches in ``eco/`` (``rtl.patch``, ``model.patch``
+and ``bench.patch``), which ``scripts/eco_tree.py`` applies to a copy under
+``build/`` together with a design file for the copy:
+
+.. code-block:: sh
+
+   python3 scripts/eco_tree.py --tree build/erinite_eco/tree --design build/erinite_eco/design.json \
+       eco/rtl.patch eco/model.patch eco/bench.patch
+
+The copy's design file runs the bench of release 1.1 on the patched RTL.
+That bench adds one run and changes four:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What release 1.1 adds
+   * - coder_limits
+     - three rounds with twelve ``CODER_LIMITS`` writes in mid-traffic,
+       with fields below, inside and above their ranges, every tile
+       compared bit for bit with the model
+   * - reset_in, reset_core
+     - a ``CODER_LIMITS`` write at R1 + 2 whose fields both lie below their
+       ranges (LIMIT 12 and RESET 2 after ``rst_in_n``, LIMIT 5 and RESET 3
+       after ``rst_core_n``), then a frame start and a round compared bit
+       for bit with the model. The beat at R1 + 1, which must still be
+       ignored, now writes an origin, because a ``CODER_LIMITS`` beat there
+       that was wrongly taken would be hidden by the write at R1 + 2.
+   * - config_midstream, random_ready
+     - expected tiles in which the LIMIT 8 written in round 2 is stored
+       as 16
+
+In the copy, ``tb/unit/ingress_tiles_tb.sv`` also models the values that
+release 1.1 stores. Its mid-stream write of LIMIT 15 and RESET 42 checks
+the lower bound of ``LIMIT`` and the upper bound of ``RESET``. The results
+below come from the copy's bench runs, from
+``tests/cases/checks/eco_bench_frozen_rtl.py`` (the copy's bench on the
+frozen RTL) and from the unit bench run on each RTL.
+
+=================================================  ============================================
+Run                                                Result
+=================================================  ============================================
+release 1.1 bench on the patched RTL               12 of 12 runs pass
+release 1.1 bench on the frozen RTL                coder_limits, reset_in, reset_core,
+                                                   config_midstream and random_ready fail on a
+                                                   tile's ``LIMIT`` and ``RESET``, the other 7
+                                                   pass
+release 1.1 tile unit bench on the patched RTL     pass
+release 1.1 tile unit bench on the frozen RTL      fail, 29 errors on tile records
+release 1.0.x tile unit bench on the frozen RTL    pass
+=================================================  ============================================
+
 Sign-off targets
 ----------------
 
