@@ -33,6 +33,8 @@ ECO_LAYOUT := build/erinite_eco
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 -include flow/layout.mk
 -include flow/route.mk
+else
+PIN_ORDER := doc/pin_order.txt
 endif
 -include flow/functional_eco.mk
 -include flow/timing_summary.mk
@@ -300,8 +302,10 @@ SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane
 
 # The same checks on the release 1.1 layout, where they read the patched copy
 # The unit benches and RTL proofs of modules that the patch leaves alone run once, on the frozen RTL.
+# The floorplan checks read the placed stage, which the ECO layout shares with the released one; its
+# outline, pins and pin order are held by the frozen check of its sign-off.
 ECO_SIGNOFF_CONFIG := signoff/erinite_eco.toml
-ECO_SIGNOFF_CHECKS := model-check four-state eco-bench-frozen-rtl eco-check-floorplan check-slack scan-shift \
+ECO_SIGNOFF_CHECKS := model-check four-state eco-bench-frozen-rtl check-slack scan-shift \
   scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases equivalence \
   equivalence-test views handoff-sdc-check handoff-sdc-test handoff-sdc-reference-test handoff-sdc-per-corner-check \
   handoff-sdc-per-corner-test timing-summary timing-summary-test

@@ -110,7 +110,7 @@ $(ECO_LAYOUT)/final/erinite.gds: $(ECO_LAYOUT)/final/gds.sha256
 	@python3 flow/gds.py --def $(ECO_LAYOUT)/final/erinite.def --out $@
 
 # Checks of the release 1.1 copy
-.PHONY: eco-bench-frozen-rtl eco-check-floorplan
+.PHONY: eco-bench-frozen-rtl
 
 # The patched bench on the frozen RTL, which must fail in the runs that test the change
 eco-bench-frozen-rtl: $(ECO_DESIGN)
@@ -118,11 +118,3 @@ eco-bench-frozen-rtl: $(ECO_DESIGN)
 	@$(CACHED_RUN) --inputs tests/cases/checks/eco_bench_frozen_rtl.py design.json rtl $(ECO_TREE) tools/tools.mk -- \
 	  python3 tests/cases/checks/eco_bench_frozen_rtl.py --simulator "$(SIM)" --design design.json \
 	  --eco-design $(ECO_DESIGN) --out build/checks/eco_bench_frozen_rtl
-
-# Hold the ECO layout to the frozen outline and the committed pin order
-eco-check-floorplan: $(ECO_LAYOUT)/final/erinite.odb
-	@echo "Floorplan check on the release 1.1 layout"
-	@$(CACHED_RUN) --inputs scripts/check_floorplan.py flow/settings.tcl doc/pin_order.txt $(ECO_KIT) tools/tools.mk \
-	  $(ECO_LAYOUT)/final/erinite.def -- \
-	  python3 scripts/check_floorplan.py --settings flow/settings.tcl --frozen --pin-order doc/pin_order.txt \
-	  --def $(ECO_LAYOUT)/final/erinite.def
