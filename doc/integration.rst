@@ -669,6 +669,45 @@ the resets, ``test_capture_sel``, ``scan_en`` into the controllers'
 synchronizers and, outside shift, ``scan_in`` are cut because those paths
 are bounded by a maximum delay alone.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0.x. A
+``CODER_LIMITS`` field below its range is now stored as the lower bound
+(``LIMIT`` 16, ``RESET`` 4) rather than 32, as *Erinite-MRC interface*,
+section *Configuration registers*, gives. The ports, their budgets, the pin
+shapes and order, the outline, the clock trees and the scan chains are those
+of release 1.0.x, and no existing cell moved.
+
+Four registers take new next-state logic: ``u_config_registers.coder_limit``
+bits 4 and 5 and ``u_config_registers.coder_reset`` bits 2 and 5. The other
+bits store the same value under both rules. The ECO adds 25 gates and 20
+buffers and removes 5 gates that were left without loads. The routed timing
+equals that of release 1.0.x in the flow's timer.
+
+``make views`` on the release 1.1 layout writes the views into
+``build/erinite_eco/views/``. Compared with those of release 1.0.x:
+
+============================  ==============================================================
+View                          Release 1.1
+============================  ==============================================================
+GDS, netlist, DEF, SPEF       differ by the ECO's cells and wires
+Liberty, SS and FF            rewritten from the ECO layout; no table value moved by more
+                              than 0.5 ps or fF, and the area grew by 3.66 um2
+SDC per mode                  the same commands, except the ``scan_out`` budgets in shift,
+                              whose guard band is 11.1 ps for setup and for hold (7.9 and
+                              8.0 ps in release 1.0.2)
+SDC per mode and corner       other reference registers in func and capture, and in shift at
+                              SS, because each file takes the flop nearest the mean arrival,
+                              which moved by a few hundredths of a ps
+LEF, pin order, scan chains   unchanged
+============================  ==============================================================
+
+The guard band grew because the working constraints of the ECO layout took
+other reference registers, and the one reference of the hand-off file then
+reads up to 11.06 ps more slack at ``scan_out[6]``. ``make handoff-sdc-check``
+passes on the release 1.1 files as on those of release 1.0.2.
+
 Power
 -----
 
