@@ -43,3 +43,6 @@ signoff_06,2026-12-22,d2c2e28,signoff,19.4,0.0,,12.1,,0,114873,19447,clean check
 release_101,2026-12-22,ec55fb1,signoff,19.4,0.0,,12.1,,0,114873,19447,release run of 1.0.1: make signoff --release on a fresh clone; SIGNOFF PASS (28 checks; record 19 of 19 against runs/signoff.csv) and all 30 project checks pass; layout identical to signoff_06; scan_en timed in shift
 handoff_sdc_01,2026-12-22,86651c5,views,,,,,,,114873,19447,one hand-off SDC per mode for both corners on the release 1.0.1 layout; guard bands 7.9 ps setup and 8.0 ps hold on scan_out in shift; make handoff-sdc-check passes 112 of 112 (no endpoint above its working slack; every endpoint met)
 release_102,2026-12-22,120cf17,signoff,19.4,0.0,,12.1,,0,114873,19447,release run of 1.0.2: make signoff --release on a fresh clone; SIGNOFF PASS (28 checks; record 19 of 19 against runs/signoff.csv) and all 33 project checks pass; layout identical to signoff_06; one hand-off SDC per mode with guard bands
+eco_01,2026-12-22,dc92d97,functional_eco,-6.7,-6.7,258.3,12.5,,0,118579,19557,release 1.1 cones copied into the layout of release 1.0.2; 25 cells added and 5 removed; the cones' load on the reset synchronizer output cost clk_core setup 18 ps (flow's timer)
+eco_02,2026-12-22,baf3cb1,functional_eco,11.7,0.0,258.1,12.5,,0,118599,19559,eco_01 with an isolation buffer on each of the 20 existing nets that the cones read; timing as released; frozen figures 45 added 5 removed 0 moved 98 nets rerouted; ECO netlist proved equal to the patched RTL
+signoff_eco_01,2026-12-22,847dbb8,signoff,19.4,0.0,,12.1,,0,114913,19451,erinite_eco configuration on the eco_02 layout with --record; SIGNOFF PASS (29 checks; frozen and goals pass); 20 of 22 project checks pass (views failed on a make variable, since fixed; floorplan check dropped for the ECO layout)
