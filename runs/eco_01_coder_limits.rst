@@ -33,6 +33,30 @@ Cells shared by several cones are counted with the first. Bits 0 to 3 of
 both rules, since the lower bounds 16 and 4 differ from 32 only in those two
 bits each.
 
+Bench
+-----
+
+The patched bench was run with ``tools/run_bench.py`` (the simulator at four
+threads) on the patched and on the frozen RTL, before the layout runs:
+
+==============================  ========  ===================================================
+Bench and RTL                   Runs      Result
+==============================  ========  ===================================================
+patched bench, patched RTL      12        all pass, 12.6 s
+patched bench, frozen RTL       12        ``coder_limits``, ``reset_in``, ``reset_core``,
+                                          ``config_midstream`` and ``random_ready`` fail, the
+                                          other 7 pass, 11.4 s
+frozen bench, frozen RTL        11        all pass, 11.2 s
+==============================  ========  ===================================================
+
+The first failures on the frozen RTL read ``LIMIT 32 RESET 6, expected 16
+6`` and ``LIMIT 32 RESET 32, expected 16 4``. ``make eco-bench-frozen-rtl``
+repeats the second row as a check that passes only when exactly those runs
+fail, and ``coder_limits`` catches each of its four writes that the two
+releases store differently. Its other eight writes (``LIMIT`` 16, 32, 33 and
+63, ``RESET`` 4, 32, 33 and 63) are stored alike by both releases and guard
+the bounds. ``signoff run --only design,bench`` passes on the patched copy.
+
 What went wrong on the way
 --------------------------
 
