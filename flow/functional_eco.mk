@@ -118,3 +118,10 @@ eco-bench-frozen-rtl: $(ECO_DESIGN)
 	@$(CACHED_RUN) --inputs tests/cases/checks/eco_bench_frozen_rtl.py design.json rtl $(ECO_TREE) tools/tools.mk -- \
 	  python3 tests/cases/checks/eco_bench_frozen_rtl.py --simulator "$(SIM)" --design design.json \
 	  --eco-design $(ECO_DESIGN) --out build/checks/eco_bench_frozen_rtl
+
+# Draw the ECO on the routed layout for the documentation
+.PHONY: eco-picture
+
+eco-picture: $(ECO_LAYOUT)/final/erinite.odb
+	@python3 flow/eco_picture.py --def $(ECO_LAYOUT)/final/erinite.def --released $(ECO_RELEASED)/final/erinite.def \
+	  --lef $(ECO_KIT)/lef/asap7_tech_1x_201209.lef $(ECO_LEFS) --out doc/eco_1_1.png
