@@ -46,3 +46,4 @@ release_102,2026-12-22,120cf17,signoff,19.4,0.0,,12.1,,0,114873,19447,release ru
 eco_01,2026-12-22,dc92d97,functional_eco,-6.7,-6.7,258.3,12.5,,0,118579,19557,release 1.1 cones copied into the layout of release 1.0.2; 25 cells added and 5 removed; the cones' load on the reset synchronizer output cost clk_core setup 18 ps (flow's timer)
 eco_02,2026-12-22,baf3cb1,functional_eco,11.7,0.0,258.1,12.5,,0,118599,19559,eco_01 with an isolation buffer on each of the 20 existing nets that the cones read; timing as released; frozen figures 45 added 5 removed 0 moved 98 nets rerouted; ECO netlist proved equal to the patched RTL
 signoff_eco_01,2026-12-22,847dbb8,signoff,19.4,0.0,,12.1,,0,114913,19451,erinite_eco configuration on the eco_02 layout with --record; SIGNOFF PASS (29 checks; frozen and goals pass); 20 of 22 project checks pass (views failed on a make variable, since fixed; floorplan check dropped for the ECO layout)
+release_11,2026-12-22,d923289,signoff,19.4,0.0,,12.1,,0,114913,19451,release run of 1.1: make signoff --release on a fresh clone; SIGNOFF PASS on erinite (28 checks; 33 project checks) and on erinite_eco (29 checks; frozen 45 added 5 removed 0 moved 98 nets; 21 project checks); records 19 of 19 each; both layouts equal to those of eco_02 and release 1.0.2

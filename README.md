@@ -20,6 +20,13 @@ south edges. `doc/layout.png` shows the routed wires.
 
 ## Status
 
+Release 1.1 clamps out-of-range coder limits by a functional ECO on the
+routed layout of release 1.0.x, and is described under *Release 1.1* below.
+Its own sign-off configuration ended in **SIGNOFF PASS** with every figure of
+the table below unchanged, apart from 40 more placed cells (runs
+signoff_eco_01 and release_11, the release run of commit d923289, which
+signed off both releases). The rest of this section is release 1.0.x.
+
 The design is **signed off** from a clean checkout: `make signoff
 SIGNOFF_ARGS=--record` on a fresh clone of commit d2c2e28, with `build/`
 linked to an empty folder (run signoff_06), ended in **SIGNOFF PASS** in all
@@ -81,6 +88,22 @@ are in `doc/timing.rst`, and the runs are in `runs/`.
   in places; the reasons are in `doc/timing.rst`.
 - Every mode holds `test_mode` by case analysis, since it is static through
   a test, and func and capture hold `scan_en` at 0.
+- Release 1.1: the list of changed registers comes from the equivalence
+  checker's diagnosis of a search that ends without an answer, not from a
+  proof. That the list was complete is shown by the proof of the ECO netlist
+  against the patched RTL.
+- Release 1.1: the goals on cells were set counting fillers, which sign-off
+  does not count, so they are looser than the change needed (45 added
+  against 220, 5 removed against 290).
+- Release 1.1: the floorplan check reads the placed stage and is not run on
+  the ECO layout. The unit benches and RTL proofs of modules that the patch
+  leaves alone run once, on the frozen RTL, and the lane's ingress unit bench
+  (`tb/unit/ingress_tiles_tb.sv`, patched for the new rule) has no make
+  target in either release.
+- Release 1.1: the `scan_out` guard band of the shift SDC is 11.1 ps, against
+  7.9 and 8.0 ps in release 1.0.2, because the per-corner reference registers
+  moved with a few hundredths of a ps of mean arrival.
+- CI took 56 minutes on 0a0fbb6, against an aim of 30.
 
 ### RTL freeze and outline
 
@@ -91,6 +114,80 @@ at 2:1 gave a core of 313.20 x 154.44 um and a die of 317.52 x 158.76 um
 settings, and the floorplan stage stops if the netlist no longer fits it
 at 62% within 1.5 points. Any later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
+
+## Release 1.1
+
+Release 1.1 changes one rule of the interface: a `CODER_LIMITS` field below
+its range is stored as the lower bound (`LIMIT` 16, `RESET` 4) rather than
+as 32, while a field above its range is still stored as 32. In-range values,
+the reset values and the rule that a tile keeps the limits of its first beat
+do not change (*Erinite-MRC interface*, section *Configuration registers*,
+gives both releases).
+
+The change was made as an ECO, as after tape-out data. `rtl/`, `tb/`,
+`model/`, `tests/cases/`, the constraints and the layout scripts stay those
+of release 1.0.x, so make still rebuilds the released layout. The change is
+held in three patches in `eco/` (RTL, model, bench), which `make eco-tree`
+applies to a copy in `build/erinite_eco/tree/`. `make functional-eco` then
+synthesizes that copy with the unchanged script, lists the registers whose
+next state changed from the equivalence checker's diagnosis, copies their
+fan-in cones into the released routed database with a buffer on each
+existing net that they read, sweeps the gates left without loads, places
+the new cells with every other cell locked, reroutes the changed nets and
+fills (`flow/functional_eco.tcl`, `runs/eco_01_coder_limits.rst`). The stage
+takes about seven minutes and is redone when its inputs' content changes.
+
+| Item | Release 1.1 (run) |
+|---|---|
+| Registers with new next-state logic | `coder_limit[4]`, `coder_limit[5]`, `coder_reset[2]`, `coder_reset[5]` of `u_config_registers` |
+| Cells added, removed, moved | 45 (25 cone cells, 20 isolation buffers), 5 swept gates, 0 (eco_02) |
+| Nets rerouted | 98, of which 78 changed pins (eco_02); 0 router violations |
+| Frozen check and its goals | pass; goals set before the first ECO run: added 220, removed 290, moved 0, nets 250 (signoff_eco_01) |
+| ECO netlist against the patched RTL | equivalent (30 s, and sign-off's equiv) |
+| Setup at SS, hold at FF | +19.4 ps, +12.1 ps in every mode, as release 1.0.x (signoff_eco_01) |
+| Skew and insertion, clock slew, SLVT, IR drop | as release 1.0.x: clk_core 53.4 and 244.0 ps, 56.1 ps, 9.7%, 1.84% (signoff_eco_01) |
+| Pins, pin order, outline, clock trees, scan chains | unchanged (frozen check; scan shift simulation on the ECO netlist) |
+| Patched bench | 12 of 12 runs pass on the patched RTL; on the frozen RTL `coder_limits`, `reset_in`, `reset_core`, `config_midstream` and `random_ready` fail (`make eco-bench-frozen-rtl`) |
+
+![Release 1.1 ECO](doc/eco_1_1.png)
+
+The picture (`make eco-picture`, from the layout of eco_02) shows the new
+cone cells in red, the isolation buffers in orange, the swept gates' former
+places as black outlines and the new wires by layer. The first ECO run
+missed clk_core setup by 6.7 ps, because the cones loaded
+the reset synchronizer's output, and the isolation buffers closed it
+(`runs/eco_01_coder_limits.rst`). `signoff/erinite_eco.toml` reads the
+patched copy, its synthesis and the ECO layout, includes the same locked
+limits and keeps ports, pins, pin order, outline, clock tree and placement
+against the released DEF, excepting only the five swept gates. `make
+signoff` rebuilds the released layout, applies the ECO and runs both
+configurations one after the other, each beside the project checks on its
+layout. The hand-off views of release 1.1 come from `make views
+LAYOUT_DIR=build/erinite_eco`, and the integration notes say which of them
+differ from release 1.0.x.
+
+CI applies the patches and runs `signoff run signoff/erinite_eco.toml --only
+lock,design,bench`, the patched bench on the frozen RTL and the patched
+model's self-test. The last landed CI took 56 minutes, near twice its aim of
+30, so the ECO stage and its equivalence, about eight minutes more, run only
+in `make signoff`. A rehearsal of CI on a clean clone of d923289, with
+`HOME` and the environment emptied, passed in 30 minutes on this machine.
+
+Release 1.1 is commit d923289. Run release_11, `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of that commit with `build/` linked
+to an empty folder, rebuilt the released layout byte for byte, applied the
+ECO (final DEF equal to that of eco_02) and ended in **SIGNOFF PASS** under
+the release bars on both configurations, `erinite` (28 checks, all 33
+project checks) and `erinite_eco` (29 checks, frozen check and goals
+included, all 21 project checks of the ECO layout), each record check
+finding its 19 figures within the limit, in 122 minutes
+(`runs/release_11.rst`). Commits after d923289 add the ECO picture and its
+script, the run records and the README, none of which the release run
+builds from.
+
+Release 1.0.x is rebuilt by the same commit: `make eco` builds its layout,
+`make signoff` signs it off under `signoff/erinite.toml`, and commit 120cf17
+is release 1.0.2 as released.
 
 ## Release 1.0.2
 
@@ -159,7 +256,9 @@ check out 449cac9 and run the same command there. That commit's
 
 ## Hand-off views
 
-`make views` writes them into `build/erinite/views/` from the final layout.
+`make views` writes them into `build/erinite/views/` from the final layout,
+and `make views LAYOUT_DIR=build/erinite_eco` those of release 1.1 into
+`build/erinite_eco/views/`.
 *Erinite-MRC integration notes* (`doc/integration.rst`) describe each one.
 
 | View | File |
@@ -179,13 +278,14 @@ check out 449cac9 and run the same command there. That commit's
 | Folder | Contents |
 |---|---|
 | `rtl/` | the Verilog RTL, one module per file |
+| `eco/` | the release 1.1 change as patches against the frozen RTL, model and bench |
 | `tb/` | the top-level testbench, the controller, four-state and scan shift simulations, the header latency monitor, unit benches and cell models |
 | `model/` | the bit-exact reference model |
 | `tests/cases/` | vectors written by the model's generator, hand-written wrappers, and bad inputs for the project's checks |
 | `constraints/` | the working SDC of each mode (`func.sdc`, `shift.sdc`, `capture.sdc`) and their shared parts |
 | `flow/` | one Tcl script per layout stage, the hand-off view and timing summary scripts, and their make rules |
 | `scripts/` | the project's own target checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.0.x and 1.1, their shared settings, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, timing summary and the pin order |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -214,16 +314,21 @@ list fails it), the scan shift simulation and its run with a strobe out of
 the tester's order, the `scan_en` timing check and its three damaged cases,
 the skew and insertion check and the threshold share check. Last, it proves
 the routed netlist equal to the RTL and sees the same proof fail on a
-netlist with one gate changed. It took about 25 minutes (on commit facd5fc)
-on this machine. Other targets:
+netlist with one gate changed. Since release 1.1 it also builds the patched
+copy and runs `signoff run signoff/erinite_eco.toml --only lock,design,bench`,
+the patched bench on the frozen RTL and the patched model's self-test. It
+took about 25 minutes (on commit facd5fc) on this machine, 56 minutes in
+the CI of 0a0fbb6 and 30 minutes in a rehearsal on d923289. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis into `build/erinite/synth/` |
 | `make place` | floorplan, power grid, scan swap and placement |
 | `make eco` (or `make final`) | clock trees, routing, fill, the ECO and the GDS; `make fill` stops before the ECO |
-| `make views` | the hand-off views above |
-| `make signoff` | the whole flow, then the full sign-off in the background beside every project check, each into its own log under `build/erinite/signoff_checks/`, ending with one line per check and the verdict (`SIGNOFF_ARGS=--record` records the figures, `--release` applies the release bars) |
+| `make views` | the hand-off views above; with `LAYOUT_DIR=build/erinite_eco` those of release 1.1 |
+| `make functional-eco` | the release 1.1 ECO on the released layout into `build/erinite_eco/final/` (also `make eco-tree`, `eco-synth`, `eco-changed`) |
+| `make eco-bench-frozen-rtl` | the patched bench on the frozen RTL, which passes only when the runs of the change fail |
+| `make signoff` | the whole flow and the release 1.1 ECO, then for each layout in turn the full sign-off in the background beside every project check, each into its own log under `build/erinite/signoff_checks/` and `build/erinite_eco/signoff_checks/`, ending with one line per check and the verdicts (`SIGNOFF_ARGS=--record` records the figures, `--release` applies the release bars) |
 | `make equivalence` | the routed netlist proved equal to the RTL |
 | `make handoff-sdc-check` | the final layout timed at SS and FF with the hand-off SDC of each mode and with the working constraints; no endpoint may read more than 1 ps more slack with the hand-off file, and every endpoint must be met |
 | `make handoff-sdc-per-corner-check` | the extra view per mode and corner, which must agree with the working constraints within 1 ps at every endpoint of its corner |
@@ -231,7 +336,7 @@ on this machine. Other targets:
 | `make timing-summary` | worst slack, TNS and endpoints per mode, corner and path group |
 | `make latency-fifo` | the header latency from the FIFO pop, measured in the RTL |
 | `make lane-error-proof` | the surviving `lane_error` mutant proved equal in the lane |
-| `make floorplan-picture`, `make layout-picture` | the pictures in `doc/` |
+| `make floorplan-picture`, `make layout-picture`, `make eco-picture` | the pictures in `doc/` |
 | `make bench` | every testbench run of `design.json` in the simulator |
 | `make controller-sim` | the clock controller simulation |
 | `make check` | the floorplan target check |
