@@ -52,7 +52,9 @@ Clock slew at TT       56.1 ps                 60 ps
 Among the checks of the ECO layout, the scan shift simulation flushed all 16
 chains of 29,957 flops through the ECO netlist, the equivalence check proved
 the ECO netlist equal to the patched RTL, and the patched bench failed on the
-frozen RTL in exactly the runs of the change. The checks of the released
+frozen RTL in exactly the runs of the change. The sign-off's gatesim check
+ran the patched bench's 12 runs on the patched synthesis netlist and on the
+ECO layout's netlist and passed all 24. The checks of the released
 layout proved its netlist equal to the frozen RTL.
 
 The lock check does not apply in the clone, which has no locked copy beside

@@ -147,7 +147,7 @@ takes about seven minutes and is redone when its inputs' content changes.
 | Setup at SS, hold at FF | +19.4 ps, +12.1 ps in every mode, as release 1.0.x (signoff_eco_01) |
 | Skew and insertion, clock slew, SLVT, IR drop | as release 1.0.x: clk_core 53.4 and 244.0 ps, 56.1 ps, 9.7%, 1.84% (signoff_eco_01) |
 | Pins, pin order, outline, clock trees, scan chains | unchanged (frozen check; scan shift simulation on the ECO netlist) |
-| Patched bench | 12 of 12 runs pass on the patched RTL; on the frozen RTL `coder_limits`, `reset_in`, `reset_core`, `config_midstream` and `random_ready` fail (`make eco-bench-frozen-rtl`) |
+| Patched bench | 12 of 12 runs pass on the patched RTL and on the ECO netlist (sign-off's gatesim, release_11); on the frozen RTL `coder_limits`, `reset_in`, `reset_core`, `config_midstream` and `random_ready` fail (`make eco-bench-frozen-rtl`) |
 
 ![Release 1.1 ECO](doc/eco_1_1.png)
 
