@@ -124,7 +124,7 @@ the reset values and the rule that a tile keeps the limits of its first beat
 do not change (*Erinite-MRC interface*, section *Configuration registers*,
 gives both releases).
 
-The change was made as an ECO, as after tape-out data. `rtl/`, `tb/`,
+The change was made as an ECO, as it would be once tape-out data exists. `rtl/`, `tb/`,
 `model/`, `tests/cases/`, the constraints and the layout scripts stay those
 of release 1.0.x, so make still rebuilds the released layout. The change is
 held in three patches in `eco/` (RTL, model, bench), which `make eco-tree`
