@@ -115,6 +115,14 @@ def code_word(mapped, k, limit):
     return "0" * unary_limit + "1" + format(mapped - 1, "08b")
 
 
+# From release 1.1 a field below its range is stored as the lower bound and one above it
+# as 32, the upper bound of both ranges.
+def stored_limits(value):
+    limit = min(max(value & 0x3F, LIMIT_RANGE[0]), LIMIT_RANGE[1])
+    reset = min(max((value >> 8) & 0x3F, RESET_RANGE[0]), RESET_RANGE[1])
+    return limit, reset
+
+
 def check_limits(limit, reset):
     if not LIMIT_RANGE[0] <= limit <= LIMIT_RANGE[1]:
         raise ValueError("LIMIT %d outside %d to %d" % (limit, *LIMIT_RANGE))
@@ -434,10 +442,7 @@ class StreamModel:
         elif address == ADDRESS_PITCH:
             self.pitch = value & 0xFF
         elif address == ADDRESS_LIMITS:
-            limit = value & 0x3F
-            reset = (value >> 8) & 0x3F
-            self.limit = limit if LIMIT_RANGE[0] <= limit <= LIMIT_RANGE[1] else 32
-            self.reset = reset if RESET_RANGE[0] <= reset <= RESET_RANGE[1] else 32
+            self.limit, self.reset = stored_limits(value)
         elif ADDRESS_ORIGIN <= address < ADDRESS_ORIGIN + BEAMLETS:
             beamlet = address - ADDRESS_ORIGIN
             self.origin_x[beamlet] = value & 0xFFFF
@@ -658,6 +663,56 @@ def check_tile(pixels, limit, reset, corrupt):
     return None
 
 
+# Stored limits
+
+def expected_field(value, lower):
+    if value < lower:
+        return lower
+    if value > 32:
+        return 32
+    return value
+
+
+def check_stored_limits(generator):
+    failed = 0
+    pairs = 0
+    before = (20, 4)
+    for limit_field in range(64):
+        for reset_field in range(64):
+            pairs += 1
+
+            # Set the bits outside both fields at random
+            ignored = generator.getrandbits(64) & ~0x3F3F
+            value = ignored | reset_field << 8 | limit_field
+            expected = (expected_field(limit_field, LIMIT_RANGE[0]),
+                        expected_field(reset_field, RESET_RANGE[0]))
+
+            # Write in the middle of group 0's first tile, then start group 1's
+            beats = [(0x8000 | ADDRESS_LIMITS, before[1] << 8 | before[0]), (0x4000, 0),
+                     (0x8000 | ADDRESS_LIMITS, value), (0x0001, 0)]
+            model = run_stream(beats)
+            first = model.filling[0]
+            second = model.filling[8]
+            problem = None
+            if (first.limit, first.reset) != before:
+                problem = "tile started before the write has LIMIT %d RESET %d" % (first.limit, first.reset)
+            elif (second.limit, second.reset) != expected:
+                problem = "stored as LIMIT %d RESET %d, expected %d %d" % (
+                    second.limit, second.reset, *expected)
+            if problem:
+                failed += 1
+                if failed <= 3:
+                    print("FAIL CODER_LIMITS %016x: %s" % (value, problem))
+
+    # Check the reset values
+    first = run_stream([(0x4000, 0)]).filling[0]
+    if (first.limit, first.reset) != (32, 32):
+        failed += 1
+        print("FAIL reset values LIMIT %d RESET %d, expected 32 32" % (first.limit, first.reset))
+    print("CODER_LIMITS: %d field pairs and the reset values, %d failed" % (pairs, failed))
+    return failed
+
+
 def run_selftest(seed, tiles_per_kind, corrupt):
     generator = random.Random(seed)
     passed = 0
@@ -684,7 +739,8 @@ def run_selftest(seed, tiles_per_kind, corrupt):
 
     print("largest A seen: %d" % largest_a)
     print("%d passed, %d failed" % (passed, failed))
-    return failed == 0
+    limit_failures = check_stored_limits(generator)
+    return failed == 0 and limit_failures == 0
 
 
 # Command line
