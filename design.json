@@ -75,6 +75,7 @@
       "+test=noise",
       "+test=patterns",
       "+test=config_midstream",
+      "+test=coder_limits",
       "+test=latency",
       "+test=stall",
       "+test=drop",

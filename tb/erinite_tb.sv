@@ -111,6 +111,7 @@ module erinite_tb;
 
   // Run control
   string test_name = "workload";
+  string cases_folder = "tests/cases/";
   int failures = 0;
   int max_failures = 1;
   bit finished = 1'b0;
@@ -132,6 +133,9 @@ module erinite_tb;
   logic [143:0] case_tile_lines [MAX_TILE_LINES];
   logic [63:0] case_pixel_words [MAX_MODEL_TILES * 32];
   int case_beat_count = 0;
+  int case_tile_line_count = 0;
+  int case_first_line = 0;
+  int case_first_tile = 0;
   int model_tile_count = 0;
   logic [127:0] model_header [MAX_MODEL_TILES];
   int model_first_line [MAX_MODEL_TILES];
@@ -520,8 +524,8 @@ module erinite_tb;
     end else if (address == 8'h02) begin
       limit = int'(value[5:0]);
       reset_value = int'(value[13:8]);
-      coder_limit = (limit >= 16 && limit <= 32) ? limit : 32;
-      coder_reset = (reset_value >= 4 && reset_value <= 32) ? reset_value : 32;
+      coder_limit = (limit < 16) ? 16 : (limit > 32) ? 32 : limit;
+      coder_reset = (reset_value < 4) ? 4 : (reset_value > 32) ? 32 : reset_value;
     end else if (address >= 8'h40 && address <= 8'h7C) begin
       origin_x[int'(address) - 64] = int'(value[15:0]);
       origin_y[int'(address) - 64] = int'(value[31:16]);
@@ -797,30 +801,40 @@ module erinite_tb;
 
   // Load one case's vectors
   task automatic load_case(string name);
-    string path;
-    int line;
-    int tile;
-    case_name = name;
     for (int i = 0; i < MAX_BEAT_LINES; i++)
       case_beats[i] = '1;
     for (int i = 0; i < MAX_TILE_LINES; i++)
       case_tile_lines[i] = '1;
-    path = {"tests/cases/", name, ".beats"};
-    $readmemh(path, case_beats);
+    for (int i = 0; i < MAX_MODEL_TILES * 32; i++)
+      case_pixel_words[i] = '0;
     case_beat_count = 0;
+    case_tile_line_count = 0;
+    model_tile_count = 0;
+    add_case(name);
+  endtask
+
+  // Load a further case's vectors behind those already loaded
+  task automatic add_case(string name);
+    string path;
+    int line;
+    int tile;
+    case_name = name;
+    case_first_line = case_beat_count;
+    case_first_tile = model_tile_count;
+    path = {cases_folder, name, ".beats"};
+    $readmemh(path, case_beats, case_first_line);
     while (case_beat_count < MAX_BEAT_LINES && case_beats[case_beat_count][83:81] == 3'b000)
       case_beat_count++;
-    if (case_beat_count == 0 || case_beat_count == MAX_BEAT_LINES) begin
+    if (case_beat_count == case_first_line || case_beat_count == MAX_BEAT_LINES) begin
       fail($sformatf("cannot read %s", path));
       return;
     end
 
-    // Split the expected beats into tiles
-    path = {"tests/cases/", name, ".tiles"};
-    $readmemh(path, case_tile_lines);
-    model_tile_count = 0;
+    // Split the expected beats into tiles, starting on the end line of the case before
+    path = {cases_folder, name, ".tiles"};
+    $readmemh(path, case_tile_lines, case_tile_line_count);
     tile = -1;
-    line = 0;
+    line = case_tile_line_count;
     while (line < MAX_TILE_LINES && case_tile_lines[line][143:136] != 8'hFF) begin
       case (case_tile_lines[line][143:136])
         8'h01: begin
@@ -838,7 +852,7 @@ module erinite_tb;
         end
         8'h02, 8'h03: begin
           if (tile < 0 || model_last_bits[tile] >= 0) begin
-            fail($sformatf("%s line %0d: chunk outside a tile", path, line));
+            fail($sformatf("%s line %0d: chunk outside a tile", path, line - case_tile_line_count));
             return;
           end
           model_chunk_count[tile]++;
@@ -846,24 +860,35 @@ module erinite_tb;
             model_last_bits[tile] = int'(case_tile_lines[line][135:128]);
         end
         default: begin
-          fail($sformatf("%s line %0d: unknown kind %h", path, line, case_tile_lines[line][143:136]));
+          fail($sformatf("%s line %0d: unknown kind %h", path, line - case_tile_line_count,
+                         case_tile_lines[line][143:136]));
           return;
         end
       endcase
       line++;
     end
-    if (line == MAX_TILE_LINES || model_tile_count == 0) begin
+    if (line == MAX_TILE_LINES || model_tile_count == case_first_tile) begin
       fail($sformatf("cannot read %s", path));
       return;
     end
+    case_tile_line_count = line;
 
     // Load the pixels of every tile
-    path = {"tests/cases/", name, ".pixels"};
-    for (int i = 0; i < MAX_MODEL_TILES * 32; i++)
-      case_pixel_words[i] = '0;
-    $readmemh(path, case_pixel_words);
-    $display("bench: case %s, %0d beat lines, %0d expected tiles", name, case_beat_count, model_tile_count);
+    path = {cases_folder, name, ".pixels"};
+    $readmemh(path, case_pixel_words, 32 * case_first_tile);
+    $display("bench: case %s, %0d beat lines, %0d expected tiles", name, case_beat_count - case_first_line,
+             model_tile_count - case_first_tile);
   endtask
+
+  // First CODER_LIMITS beat of the case loaded last
+  function automatic int limits_line();
+    for (int line = case_first_line; line < case_beat_count; line++) begin
+      if (case_beats[line][80] && case_beats[line][79:64] == 16'h8002)
+        return line;
+    end
+    fail($sformatf("case %s holds no CODER_LIMITS beat", case_name));
+    return case_beat_count;
+  endfunction
 
   // Receiver and east-port checks, one pass per falling clk_core edge
   always @(negedge clk_core) begin
@@ -1229,12 +1254,16 @@ module erinite_tb;
              tile_count, delivered_tiles, dropped, lost, abandoned);
   endfunction
 
-  // Check that every model tile arrived, or was dropped where the run allows it
-  function automatic void check_model_coverage(bit allow_drops);
+  // Check that every model tile from the first given arrived, or was dropped where the run allows it
+  function automatic void check_model_coverage(int first, bit allow_drops);
     int dropped;
+    int matched;
     dropped = 0;
-    for (int m = 0; m < model_tile_count; m++) begin
-      if (!model_used[m]) begin
+    matched = 0;
+    for (int m = first; m < model_tile_count; m++) begin
+      if (model_used[m]) begin
+        matched++;
+      end else begin
         int sent;
         sent = -1;
         for (int t = 0; t < tile_count && sent < 0; t++) begin
@@ -1248,7 +1277,9 @@ module erinite_tb;
         dropped++;
       end
     end
-    $display("bench: %0d model tiles of case %s matched bit for bit, %0d dropped", model_matches, case_name, dropped);
+    $display("bench: %0d model tiles of case %s matched bit for bit, %0d dropped", matched, case_name, dropped);
+    if (matched == 0)
+      fail($sformatf("no model tile of case %s was delivered", case_name));
   endfunction
 
   // Throughput over the rounds in which every lane is busy
@@ -1300,7 +1331,7 @@ module erinite_tb;
       push_mark(MUST_DELIVER);
     push_case(0, case_beat_count);
     wait_idle(20000.0);
-    check_model_coverage(allow_drops);
+    check_model_coverage(0, allow_drops);
   endtask
 
   // Throughput runs
@@ -1391,7 +1422,7 @@ module erinite_tb;
     push_ready(READY_RANDOM, 35);
     push_case(0, case_beat_count);
     wait_idle(20000.0);
-    check_model_coverage(1'b1);
+    check_model_coverage(0, 1'b1);
   endtask
 
   // One beamlet's tile dropped while its group goes on
@@ -1483,14 +1514,17 @@ module erinite_tb;
     push(ASSERT_IN, case_beats[line][80], case_beats[line][79:64], case_beats[line][63:0]);
     push_case(line + 1, line + 6);
 
-    // Release with beats at R1 and R1+1 that must be ignored, then a frame start at R1+2.
-    // The new frame's first tiles may find their slots still held by the kept tiles.
+    // Release with beats at R1 and R1+1 that must be ignored, then CODER_LIMITS at R1+2 and a
+    // frame start. The new frame's first tiles may find their slots still held by the kept tiles.
+    // The beat at R1+1 writes ORIGIN[1], since the write at R1+2 would hide a CODER_LIMITS beat.
+    add_case("reset_in_limits");
     push(RELEASE_IN, 1'b1, 16'h8040, 64'h0000_0000_7654_3210);
-    push_config(8'h02, 64'h0000_0000_0000_0410);
-    push_round(3000, 1'b1, -1);
+    push_config(8'h41, 64'h0000_0000_0300_0F00);
+    push_case(limits_line(), case_beat_count);
     push_mark(MUST_DELIVER);
     push_round(3001, 1'b0, -1);
     wait_idle(20000.0);
+    check_model_coverage(case_first_tile, 1'b1);
   endtask
 
   // Reset of the clk_core domain alone
@@ -1503,12 +1537,15 @@ module erinite_tb;
     push(REQUEST_CORE_RESET, case_beats[line][80], case_beats[line][79:64], case_beats[line][63:0]);
     push_case(line + 1, line + 10);
 
-    // Release with beats at R1 and R1+1 that must be lost, then a frame start at R1+2
+    // Release with beats at R1 and R1+1 that must be lost, then CODER_LIMITS at R1+2 and a frame start.
+    // The beat at R1+1 writes ORIGIN[2], since the write at R1+2 would hide a CODER_LIMITS beat.
+    add_case("reset_core_limits");
     push(RELEASE_CORE, 1'b1, 16'h8001, 64'h3);
-    push(MUST_DELIVER, 1'b1, 16'h8002, 64'h0000_0000_0000_0614);
-    push_round(4000, 1'b1, -1);
+    push(MUST_DELIVER, 1'b1, 16'h8042, 64'h0000_0000_0500_0700);
+    push_case(limits_line(), case_beat_count);
     push_round(4001, 1'b0, -1);
     wait_idle(20000.0);
+    check_model_coverage(case_first_tile, 1'b0);
   endtask
 
   // End the run with its verdict
@@ -1555,10 +1592,11 @@ module erinite_tb;
       tag_guess[s] = -1;
     end
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("max_failures=%d", max_failures));
     $display("bench: run %s", test_name);
     case (test_name)
-      "workload", "noise", "patterns", "config_midstream": watchdog_ns = 20000.0;
+      "workload", "noise", "patterns", "config_midstream", "coder_limits": watchdog_ns = 20000.0;
       "latency": watchdog_ns = 5000.0;
       "drop": watchdog_ns = 10000.0;
       "saturate": watchdog_ns = 90000.0;
@@ -1572,7 +1610,7 @@ module erinite_tb;
     push_idle(3);
     queued_beats = 0;
     case (test_name)
-      "workload", "noise", "patterns", "config_midstream": load_case(test_name);
+      "workload", "noise", "patterns", "config_midstream", "coder_limits": load_case(test_name);
       "random_ready": load_case("config_midstream");
       "latency": load_case("single_beamlet");
       "stall", "reset_in", "reset_core": load_case("stream");
@@ -1586,6 +1624,7 @@ module erinite_tb;
       // The second frame starts 1,200 beats after the first frame's last full round,
       // which leaves fewer than seven lanes too little time to free every slot
       "config_midstream": run_case(1'b1);
+      "coder_limits": run_case(1'b0);
       "latency": run_latency();
       "random_ready": run_random_ready();
       "stall": run_stall();

@@ -320,8 +320,8 @@ module ingress_tiles_tb;
     else if (address == 8'h01)
       model_pitch = value[7:0];
     else if (address == 8'h02) begin
-      model_limit = (value[5:0] >= 16 && value[5:0] <= 32) ? value[5:0] : 6'd32;
-      model_reset = (value[13:8] >= 4 && value[13:8] <= 32) ? value[13:8] : 6'd32;
+      model_limit = (value[5:0] < 16) ? 6'd16 : (value[5:0] > 32) ? 6'd32 : value[5:0];
+      model_reset = (value[13:8] < 4) ? 6'd4 : (value[13:8] > 32) ? 6'd32 : value[13:8];
     end else if (address >= 8'h40 && address < 8'h40 + BEAMLETS) begin
       model_origin_x[address - 8'h40] = value[15:0];
       model_origin_y[address - 8'h40] = value[31:16];

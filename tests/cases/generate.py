@@ -39,12 +39,18 @@ def origin(x, y):
 class Stream:
     def __init__(self):
         self.lines = []
+        self.limit_writes = []
 
     def idle(self, cycles):
         self.lines.extend([(0, 0, 0)] * cycles)
 
     def configure(self, address, value, ignored_bits=0):
         self.lines.append((1, 0x8000 | ignored_bits << 8 | address, value))
+
+    # Write CODER_LIMITS and note the LIMIT and RESET that the interface says it stores
+    def write_limits(self, limit, reset, stored, other_bits=0):
+        self.limit_writes.append((limit, reset, stored))
+        self.configure(ADDRESS_LIMITS, limits(limit, reset) | other_bits)
 
     def pixels(self, group, data, frame_start=False, reserved=0):
         header = (0x4000 if frame_start else 0) | reserved << 3 | group
@@ -89,6 +95,10 @@ def configure_action(address, value, ignored_bits=0):
 
 def idle_action(cycles):
     return lambda stream: stream.idle(cycles)
+
+
+def limits_action(limit, reset, stored, other_bits=0):
+    return lambda stream: stream.write_limits(limit, reset, stored, other_bits)
 
 
 # Tile content
@@ -342,17 +352,86 @@ def single_beamlet(generator):
     return stream
 
 
+STREAM_PITCH = 4
+STREAM_ORIGINS = {beamlet: origin(4096 + 512 * beamlet, 8192 - 64 * beamlet) for beamlet in (0, 7, 30, 59, 60)}
+
+
 def generic_stream(generator):
     stream = Stream()
-    pitch = 4
-    stream.configure(ADDRESS_PITCH, pitch)
+    stream.configure(ADDRESS_PITCH, STREAM_PITCH)
     stream.configure(ADDRESS_LIMITS, limits(32, 32))
-    for beamlet in (0, 7, 30, 59, 60):
-        stream.configure(ADDRESS_ORIGIN + beamlet, origin(4096 + 512 * beamlet, 8192 - 64 * beamlet))
+    for beamlet, value in STREAM_ORIGINS.items():
+        stream.configure(ADDRESS_ORIGIN + beamlet, value)
     scenes = [Scene(generator) for _ in range(BEAMLETS)]
     for index in range(3):
-        send_round(stream, mixed_round(generator, scenes, index, pitch),
+        send_round(stream, mixed_round(generator, scenes, index, STREAM_PITCH),
                    frame_start=index == 0, spare=generator)
+    return stream
+
+
+# CODER_LIMITS writes of coder_limits: LIMIT, RESET, bits outside both fields, and the LIMIT
+# and RESET that release 1.1 stores. Each write changes at least one stored value.
+LIMIT_WRITES = (
+    (0, 6, 0x00C0, (16, 6)),
+    (63, 6, 0, (32, 6)),
+    (15, 8, 0xFFFF_FFFF_FFFF_0000, (16, 8)),
+    (33, 8, 0, (32, 8)),
+    (16, 5, 0, (16, 5)),
+    (32, 5, 0, (32, 5)),
+    (24, 0, 0xC000, (24, 4)),
+    (24, 63, 0, (24, 32)),
+    (20, 3, 0x5A5A_0000_0000_0000, (20, 4)),
+    (20, 33, 0, (20, 32)),
+    (28, 4, 0, (28, 4)),
+    (28, 32, 0, (28, 32)),
+)
+WRITE_GROUPS = (1, 3, 5, 7)
+
+
+# Noise and noisy gradients only. A repeating pattern's zero errors can code alike at two
+# RESET values, and a scene that clamps at 0 or 255 alike at two LIMIT values.
+def limits_round(generator, index):
+    tiles = {}
+    for beamlet in range(BEAMLETS):
+        if (beamlet + index) % 2:
+            tiles[beamlet] = noise_tile(generator)
+        else:
+            tiles[beamlet] = gradient_tile(generator)
+    return tiles
+
+
+def coder_limits(generator):
+    stream = Stream()
+    stream.configure(ADDRESS_PITCH, 2)
+
+    # Write just before the tile-start beats of groups 1, 3, 5 and 7, four writes a round
+    writes = iter(LIMIT_WRITES)
+    for index in range(len(LIMIT_WRITES) // len(WRITE_GROUPS)):
+        events = {}
+        for group in WRITE_GROUPS:
+            limit, reset, other_bits, stored = next(writes)
+            events[(0, group, "before")] = [limits_action(limit, reset, stored, other_bits)]
+        send_round(stream, limits_round(generator, index),
+                   frame_start=index == 0, events=events, spare=generator)
+    return stream
+
+
+# The bench sends these cases from their CODER_LIMITS beat on, as the first beat after a
+# reset. Lines ahead of that beat give the model the configuration that the core keeps.
+def reset_in_limits(generator):
+    stream = Stream()
+    stream.configure(ADDRESS_PITCH, STREAM_PITCH)
+    for beamlet, value in STREAM_ORIGINS.items():
+        stream.configure(ADDRESS_ORIGIN + beamlet, value)
+    stream.write_limits(12, 2, (16, 4), other_bits=0xC0C0)
+    send_round(stream, limits_round(generator, 0), frame_start=True, spare=generator)
+    return stream
+
+
+def reset_core_limits(generator):
+    stream = Stream()
+    stream.write_limits(5, 3, (16, 4), other_bits=0x8000)
+    send_round(stream, limits_round(generator, 1), frame_start=True, spare=generator)
     return stream
 
 
@@ -363,7 +442,48 @@ CASES = (
     ("config_midstream", config_midstream),
     ("single_beamlet", single_beamlet),
     ("stream", generic_stream),
+    ("coder_limits", coder_limits),
+    ("reset_in_limits", reset_in_limits),
+    ("reset_core_limits", reset_core_limits),
 )
+
+
+# Release 1.0 stored a field outside its range as 32
+def release_10_field(value, lower):
+    return value if lower <= value <= 32 else 32
+
+
+# Check that the tiles started after each CODER_LIMITS beat, up to the next, take the stored
+# values, and that the values before the beat, the release 1.0 values and any other value a
+# faulty clamp could store all change their code.
+def check_limit_writes(name, beats, result, writes):
+    places = [number for number, (header, _) in enumerate(beats) if header & 0x80FF == 0x8000 | ADDRESS_LIMITS]
+    if len(places) != len(writes):
+        raise AssertionError("%s: %d CODER_LIMITS beats, %d noted" % (name, len(places), len(writes)))
+    tiles = result.tiles()
+    before = (32, 32)
+    for place, end, (limit, reset, stored) in zip(places, places[1:] + [len(beats)], writes):
+        after = [tile for tile in tiles if place < tile.first_beat < end]
+        if stored == before:
+            raise AssertionError("%s: LIMIT %d RESET %d changes neither stored value" % (name, limit, reset))
+        if not after:
+            raise AssertionError("%s: no tile starts after the CODER_LIMITS beat %d" % (name, place))
+        old = (release_10_field(limit, 16), release_10_field(reset, 4))
+        wrong = {(value, stored[1]) for value in (16, 32, old[0], before[0])}
+        wrong |= {(stored[0], value) for value in (4, 32, old[1], before[1])}
+        wrong |= {old, before}
+        wrong.discard(stored)
+        for tile in after:
+            if (tile.limit, tile.reset) != stored:
+                raise AssertionError("%s: LIMIT %d RESET %d stored as %d %d, expected %d %d"
+                                     % (name, limit, reset, tile.limit, tile.reset, *stored))
+            for setting in sorted(wrong):
+                if model.code_tile(tile.pixels, *setting) == tile.code():
+                    raise AssertionError("%s: beamlet %d codes alike at LIMIT %d RESET %d and %d %d"
+                                         % (name, tile.beamlet, *stored, *setting))
+        print("%-17s LIMIT %2d RESET %2d stored as %2d %2d, %2d tiles after it, each coded apart from %s"
+              % (name, limit, reset, *stored, len(after), " ".join("%d/%d" % pair for pair in sorted(wrong))))
+        before = stored
 
 
 # Files
@@ -396,6 +516,9 @@ def generate(name, build, seed):
         if model.decode_tile(tile.code(), tile.limit, tile.reset) != tile.pixels:
             raise AssertionError("%s: tile of beamlet %d does not decode" % (name, tile.beamlet))
         bits += len(tile.code())
+
+    if stream.limit_writes:
+        check_limit_writes(name, beats, result, stream.limit_writes)
 
     size += write_lines(os.path.join(CASES_DIRECTORY, name + ".tiles"),
                         model.tile_lines(tiles), True)
