@@ -27,33 +27,16 @@ CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_SDC := constraints /opt/signoff/sdc.tcl
 CHECK_SIM_SOURCES := design.json rtl tb tests/cases tools/tools.mk
 # Layout stages
-# The release 1.1 layout is made by the functional ECO on the released one, so with LAYOUT_DIR
-# set to it the checks find its files there and the stages of the released layout stay out.
-ECO_LAYOUT := build/erinite_eco
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 -include flow/layout.mk
 -include flow/route.mk
-else
-PIN_ORDER := doc/pin_order.txt
-endif
--include flow/functional_eco.mk
 -include flow/timing_summary.mk
 -include flow/handoff.mk
 
 # Sources that the checks read
-# On the release 1.1 layout the checks read the patched copy, its model and its synthesis.
-ifeq ($(LAYOUT_DIR),$(ECO_LAYOUT))
-CHECK_DESIGN := $(ECO_DESIGN)
-CHECK_MODEL := $(ECO_TREE)/model
-CHECK_SIM_SOURCES += $(ECO_TREE)
-EQUIV_SYNTH := $(ECO_SYNTH)/run
-EQUIV_SOURCE := --netlist $(LAYOUT_DIR)/final/erinite.v
-else
 CHECK_DESIGN := design.json
 CHECK_MODEL := model
 EQUIV_SYNTH := $(BUILD)/synth/run
 EQUIV_SOURCE := --layout $(LAYOUT_DIR)
-endif
 
 # Design sources
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -300,41 +283,17 @@ SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane
   handoff-sdc-reference-test handoff-sdc-per-corner-check handoff-sdc-per-corner-test \
   timing-summary timing-summary-test
 
-# The same checks on the release 1.1 layout, where they read the patched copy
-# The unit benches and RTL proofs of modules that the patch leaves alone run once, on the frozen RTL.
-# The floorplan checks read the placed stage, which the ECO layout shares with the released one; its
-# outline, pins and pin order are held by the frozen check of its sign-off.
-ECO_SIGNOFF_CONFIG := signoff/erinite_eco.toml
-ECO_SIGNOFF_CHECKS := model-check four-state eco-bench-frozen-rtl check-slack scan-shift \
-  scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases equivalence \
-  equivalence-test views handoff-sdc-check handoff-sdc-test handoff-sdc-reference-test handoff-sdc-per-corner-check \
-  handoff-sdc-per-corner-test timing-summary timing-summary-test
-
-# Sign off release 1.0.x and then release 1.1
-# The two sign-offs run one after the other, since both at once would need nearly all the memory.
+# Sign off the layout
 .PHONY: signoff
-signoff: eco functional-eco
+signoff: eco
 	@echo "Sign-off: every project check and the full sign-off on $(LAYOUT_DIR)"
 	@python3 scripts/run_signoff.py --layout $(LAYOUT_DIR) --logs $(LAYOUT_DIR)/signoff_checks \
-	  --signoff "signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS); \
-	  released=$$?; \
-	  echo "Sign-off: every project check and the full sign-off on $(ECO_LAYOUT)"; \
-	  python3 scripts/run_signoff.py --layout $(ECO_LAYOUT) --logs $(ECO_LAYOUT)/signoff_checks \
-	  --signoff "signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS)" $(ECO_SIGNOFF_CHECKS); \
-	  eco=$$?; \
-	  echo "Sign-off: release 1.0.x $$([ $$released = 0 ] && echo passed || echo FAILED)," \
-	    "release 1.1 $$([ $$eco = 0 ] && echo passed || echo FAILED)"; \
-	  exit $$((released | eco))
+	  --signoff "signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS)
 
 # Continuous integration
 ci:
 	@echo "CI: sign-off lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
-	@echo "CI: release 1.1 copy, its sign-off lock, design and bench, and its bench on the frozen RTL"
-	$(MAKE) eco-tree
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/ci_eco
-	$(MAKE) eco-bench-frozen-rtl
-	$(MAKE) LAYOUT_DIR=$(ECO_LAYOUT) model-check
 	@echo "CI: flow through placement"
 	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test check-pin-order-test model-check controller-sim \
 	  controller-sim-test four-state \

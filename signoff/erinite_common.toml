@@ -1,4 +1,4 @@
-# Erinite-MRC sign-off settings shared by the released and the ECO configuration
+# Erinite-MRC sign-off settings: modes, RAM model, scan ports, allowances and crossings
 
 [[mode]]
 name = "func"
