@@ -1,7 +1,7 @@
 # Erinite clock trees
 
 source [file join [file dirname [info script]] load_modes.tcl]
-open_stage place
+open_stage spares
 read_modes slow
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

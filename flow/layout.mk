@@ -17,15 +17,16 @@ define layout_stage
 	@echo "Layout: $(1)"
 	@$(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(1)/$(1).log 2>&1 || \
 	  (tail -20 $(LAYOUT_DIR)/$(1)/$(1).log; echo "Layout: $(1) failed, see $(LAYOUT_DIR)/$(1)/$(1).log"; exit 1)
-	@grep -h "^Floorplan:\|^Power grid:\|^Scan:\|^Place:\|^Saved" $(LAYOUT_DIR)/$(1)/$(1).log | grep -v "^Scan: plain "
+	@grep -h "^Floorplan:\|^Power grid:\|^Scan:\|^Place:\|^Spares:\|^Saved" $(LAYOUT_DIR)/$(1)/$(1).log | grep -v "^Scan: plain "
 endef
 
-.PHONY: floorplan pdn scan place place-timing place-picture check-floorplan check-floorplan-test check-pin-order-test FORCE
+.PHONY: floorplan pdn scan place spares place-timing place-picture check-floorplan check-floorplan-test check-pin-order-test FORCE
 
 floorplan: $(LAYOUT_DIR)/floorplan/erinite.odb
 pdn: $(LAYOUT_DIR)/pdn/erinite.odb
 scan: $(LAYOUT_DIR)/scan/erinite.odb
 place: $(LAYOUT_DIR)/place/erinite.odb
+spares: $(LAYOUT_DIR)/spares/erinite.odb
 
 # Stamp each stage's inputs
 # A stamp is rewritten only when the content of the stage's inputs changes, so a stage is redone
@@ -43,6 +44,9 @@ $(LAYOUT_DIR)/scan/inputs.sha256: $(LAYOUT_DIR)/pdn/erinite.odb FORCE
 $(LAYOUT_DIR)/place/inputs.sha256: $(LAYOUT_DIR)/scan/erinite.odb FORCE
 	+@$(LAYOUT_STAMP) $@ $< flow/place.tcl $(LAYOUT_COMMON) $(wildcard constraints/*.sdc)
 
+$(LAYOUT_DIR)/spares/inputs.sha256: $(LAYOUT_DIR)/place/erinite.odb FORCE
+	+@$(LAYOUT_STAMP) $@ $< flow/spares.tcl flow/load_modes.tcl $(LAYOUT_COMMON)
+
 # Run the stages
 $(LAYOUT_DIR)/floorplan/erinite.odb: $(LAYOUT_DIR)/floorplan/inputs.sha256
 	$(call layout_stage,floorplan)
@@ -55,6 +59,9 @@ $(LAYOUT_DIR)/scan/erinite.odb: $(LAYOUT_DIR)/scan/inputs.sha256
 
 $(LAYOUT_DIR)/place/erinite.odb: $(LAYOUT_DIR)/place/inputs.sha256
 	$(call layout_stage,place)
+
+$(LAYOUT_DIR)/spares/erinite.odb: $(LAYOUT_DIR)/spares/inputs.sha256
+	$(call layout_stage,spares)
 
 FORCE:
 

@@ -35,7 +35,7 @@ gds: $(LAYOUT_DIR)/final/erinite.gds
 # Stamp each stage's inputs
 # Each stage hashes the database of the stage before it and every other file that it reads.
 # The cts stage also reads the chain order of placement, and detailed routing the route guides.
-$(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/place/erinite.odb FORCE
+$(LAYOUT_DIR)/cts/inputs.sha256: $(LAYOUT_DIR)/spares/erinite.odb FORCE
 	+@$(ROUTE_STAMP) $@ $(ROUTE_SETTINGS) $< $(LAYOUT_DIR)/place/scan_chains.txt flow/cts.tcl $(ROUTE_COMMON)
 
 $(LAYOUT_DIR)/global/inputs.sha256: $(LAYOUT_DIR)/cts/erinite.odb FORCE

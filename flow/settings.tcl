@@ -88,3 +88,18 @@ set clock_gate_padding 6
 set gated_flop_padding 1
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
 set max_fanout 24
+
+# Spare cells
+# The mix and the pitch are derived in the specification's floorplan section.
+set spare_pitch 15.0
+set spare_cluster_width 6.48
+set spare_cluster_rows 3
+set spare_cells {INVx1_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 6 BUFx4f_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 3
+                 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AOI22x1_ASAP7_75t_R 1
+                 OAI22x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flops 1
+set spare_ties {TIEHIx1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 2}
+set spare_tie_fanout 16
+set spare_displacement 3.0
+set spare_max_distance 22.0
