@@ -7,10 +7,7 @@ R13 come from the review of the first plan, rows S1 to S6 from the
 review of the plan with those fixes, and rows T1 and T2 from the review of
 the constraints and hand-off views of release 1.0. A row is fixed when its fix is in the
 RTL, the constraints or the flow, and open otherwise, with the reason. The
-fixes are described in *Erinite-MRC specification*. The bench of release
-1.1 also covers rows R10 and S5. Those runs belong to release 1.1 and run on
-its patched copy of the sources (*Erinite-MRC specification*, section
-*Release 1.1*).
+fixes are described in *Erinite-MRC specification*.
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +111,8 @@ its patched copy of the sources (*Erinite-MRC specification*, section
      - After either reset, pixel beats are discarded until a frame-start
        beat, configuration beats pass, and the two-cycle release is
        specified.
-     - reset_in, reset_core, and in release 1.1 on the patched copy the
-       same runs with ``CODER_LIMITS`` as the first beat taken after the
-       reset
+     - reset_in, reset_core, each with ``CODER_LIMITS`` as the first beat
+       taken after the reset
      - fixed
    * - R11
      - clk_core in func and capture adds up to 380 to 420 ps at the slow
@@ -195,8 +191,7 @@ its patched copy of the sources (*Erinite-MRC specification*, section
        ``LIMIT``, ``RESET``) from its tile's first beat, written through a
        clock gate per slot. A record per group would be overwritten while
        an older tile of one beamlet still waits.
-     - config_midstream, random_ready, tile unit bench, and in release 1.1
-       on the patched copy coder_limits
+     - config_midstream, random_ready, coder_limits, tile unit bench
      - fixed
    * - S6
      - With a write register one edge after U's output register, the read

@@ -672,21 +672,22 @@ are bounded by a maximum delay alone.
 Release 1.1
 -----------
 
-Release 1.1 is a functional ECO on the routed layout of release 1.0.x. A
-``CODER_LIMITS`` field below its range is now stored as the lower bound
-(``LIMIT`` 16, ``RESET`` 4) rather than 32, as *Erinite-MRC interface*,
-section *Configuration registers*, gives. The ports, their budgets, the pin
-shapes and order, the outline, the clock trees and the scan chains are those
-of release 1.0.x, and no existing cell moved.
+Release 1.1 is a functional ECO on the routed layout of release 1.0.x. It
+brought in the rule by which a ``CODER_LIMITS`` field below its range is
+stored as the lower bound (*Erinite-MRC interface*, section *Configuration
+registers*). The ports, their budgets, the pin shapes and order, the outline,
+the clock trees and the scan chains are those of release 1.0.x, and no
+existing cell moved.
 
 Four registers take new next-state logic: ``u_config_registers.coder_limit``
 bits 4 and 5 and ``u_config_registers.coder_reset`` bits 2 and 5. The other
-bits store the same value under both rules. The ECO adds 25 gates and 20
-buffers and removes 5 gates that were left without loads. The routed timing
-equals that of release 1.0.x in the flow's timer.
+bits store the same value under the old and the new rule. The ECO adds 25
+gates and 20 buffers and removes 5 gates that were left without loads. The
+routed timing equals that of release 1.0.x in the flow's timer.
 
-``make views`` on the release 1.1 layout writes the views into
-``build/erinite_eco/views/``. Compared with those of release 1.0.x:
+The views of release 1.1 are built from its release commit, d923289, and
+not from the current sources (*Erinite-MRC release notes*, section *Release
+1.1*). Compared with those of release 1.0.x:
 
 ============================  ==============================================================
 View                          Release 1.1
@@ -705,8 +706,9 @@ LEF, pin order, scan chains   unchanged
 
 The guard band grew because the working constraints of the ECO layout took
 other reference registers, and the one reference of the hand-off file then
-reads up to 11.06 ps more slack at ``scan_out[6]``. ``make handoff-sdc-check``
-passes on the release 1.1 files as on those of release 1.0.2.
+reads up to 11.06 ps more slack at ``scan_out[6]``. The check of the files
+(``make handoff-sdc-check``) passed on those of release 1.1, as on those of
+release 1.0.2 (run release_11).
 
 Power
 -----

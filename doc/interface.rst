@@ -130,24 +130,24 @@ Address     Register             Reset value     Fields
 ==========  ===================  ==============  ===============================================
 
 ``LIMIT`` must lie in 16 to 32 and ``RESET`` in 4 to 32. A field in its
-range is stored as written. What is stored for a field outside its range
-depends on the release:
+range is stored as written. A field below its range is stored as its lower
+bound, and a field above its range as 32:
 
-====================  ===================  ===================
-Field written         Stored by 1.0.x      Stored by 1.1
-====================  ===================  ===================
-``LIMIT`` 0 to 15     32                   16
-``LIMIT`` 16 to 32    as written           as written
-``LIMIT`` 33 to 63    32                   32
-``RESET`` 0 to 3      32                   4
-``RESET`` 4 to 32     as written           as written
-``RESET`` 33 to 63    32                   32
-====================  ===================  ===================
+====================  ===================
+Field written         Stored
+====================  ===================
+``LIMIT`` 0 to 15     16
+``LIMIT`` 16 to 32    as written
+``LIMIT`` 33 to 63    32
+``RESET`` 0 to 3      4
+``RESET`` 4 to 32     as written
+``RESET`` 33 to 63    32
+====================  ===================
 
-Release 1.1 changes nothing else about the register. Its reset values stay
-32, 32, and a tile still codes with the values in force at its first beat,
-as *Tile position* above gives. Writes to other addresses, and to 0x7D to
-0x7F, are ignored. Registers cannot be read back.
+Releases up to 1.0.x stored every field outside its range as 32. Release 1.1
+made the change as a functional ECO on the routed layout (*Erinite-MRC
+release notes*, section *Release 1.1*). Writes to other addresses, and to
+0x7D to 0x7F, are ignored. Registers cannot be read back.
 
 Code stream
 -----------

@@ -879,6 +879,69 @@ run.
 
 Signals are routed on M2 to M7 and clocks on M4 to M7.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a later fix can be made by a
+metal-only ECO on the same base layers. The spares stage runs after
+placement and lays clusters on a square grid over the core. A grid point
+keeps its cluster when the cluster's box (6.48 um wide and three rows high,
+centred on the point) lies on rows over its whole width and clear of every
+RAM halo and placement blockage.
+
+The mix is sized from the change of release 1.1, which took 25 gates into
+four register bits, plus one isolation buffer on each of the 20 existing
+nets that the new cones read. The kit has no two-input multiplexer, so
+AO22x1 with an inverter on the select stands in for one. Written in the
+spare types, the change needs the cells below, and four clusters hold them
+with a new flop for each of the four bits.
+
+========================  ====================================  ==========  ==========
+Spare type                Release 1.1 cells it replaces          Needed      4 clusters
+========================  ====================================  ==========  ==========
+INVx1                     8 INV, 4 AO221, 2 AND2, AND3, OR2     16          16
+BUFx2                     2 BUF, 20 isolation buffers           22          24
+BUFx4f                    2 BUFx24                              2           4
+NAND2x1                   4 AO221, 2 AND2, AND3, 2 AND4         11          12
+NOR2x1                    2 NOR2, AND3, 2 AND4, OR2             6           8
+AOI21x1, OAI21x1          AOI21                                 1           4 each
+AOI22x1, OAI22x1          4 AO221                               4           4 each
+XNOR2x1, AO22x1           none (comparators and multiplexers)   0           4 each
+SDFHx1                    new register bits                     4           4
+========================  ====================================  ==========  ==========
+
+An AO221 is taken as an AOI22 into a NAND2 with the fifth input inverted,
+an AND as a NAND with an inverter (or two NANDs into a NOR for AND4), and an
+OR as a NOR with an inverter. A cluster therefore holds 4 INVx1, 6 BUFx2,
+1 BUFx4f, 3 NAND2x1, 2 NOR2x1, one each of AOI21x1, OAI21x1, AOI22x1,
+OAI22x1, XNOR2x1 and AO22x1, and one SDFHx1, which is the design's own flop
+type. One TIEHIx1 and two TIELOx1 tie every input, at most 16 pins each.
+All are of the regular threshold flavour. A cluster covers 2.49 um2.
+
+The pitch sets both the area and the reach. The four clusters at the
+corners of a grid square are within p x 1.41 of any point in it, so a
+change of release 1.1's size at any place draws on spares within 21.2 um
+at a pitch p of 15 um, which adds a few picoseconds of wire at most. The
+grid has 20 by 10 points, and 132 keep a cluster (the rest fall on RAMs,
+halos or pin channels). The spares cover 329 um2, 1.76% of the 18,710 um2
+of standard cells placed without them, and the core utilization rises
+from 61.6% to 62.2% (RAMs and taps included). The outline stays frozen.
+
+A point of the standard-cell area lies within p / 1.41 (10.6 um) of a grid
+point. Where that point lost its cluster to a RAM halo or a pin channel,
+the next one along the grid is at most p x 1.12 (16.8 um) away, and
+legalization moves a cluster's centre by up to 3 um, so no point of the
+standard-cell area may be farther than 22 um from a full cluster.
+
+The spare gates are dont_touch, and so are their tie nets, so that repair
+leaves them alone. Their outputs are left open. The spare flops are left
+free, because the tree builder stops at a dont_touch sink, and their clock
+pins are put on the domain root before the trees are built, so each is a
+sink of its domain's tree. Flops of clusters inside the ingress region (the
+bounding box of the clk_in registers, at the west edge) are on clk_in, all
+others on clk_core. A metal-only ECO then never needs to touch a clock
+net.
+
 Power grid
 ----------
 
@@ -919,7 +982,13 @@ strip. Inside a strip the chain climbs and descends columns 3 um wide in
 turn, so it starts at the south edge next to its pins. No chain ends on the
 first stage of a synchronizer. The flops of the clock controllers run on the
 raw clock ahead of their gates, and the reset synchronizers have
-asynchronous resets, so neither is scanned.
+asynchronous resets, so neither is scanned. The spare flops stay off the chains
+too, with SI and SE tied low. A spare on a chain would add a bit that
+carries nothing to every pattern, and stitching clusters 15 um apart into
+the chains would add hops and hold cells. Kept off, the chains and their
+patterns stay the same whether or not an ECO later uses a spare. A register
+bit that an ECO takes from a spare flop is not scanned, and the ECO must
+state that loss of coverage.
 
 Once the clock trees are built, the chains are stitched again by clock leaf,
 since a hop from one leaf of the tree to another needs hold margin for the
@@ -991,9 +1060,14 @@ its thresholds.
      - flat tiles and periodic tiles whose contexts repeat at distances 1
        to 5, compared bit for bit with the model
    * - config_midstream
-     - configuration beats while tiles are pending and being coded, and a
-       second frame whose first tiles may find their slots busy and be
-       dropped and reported
+     - configuration beats while tiles are pending and being coded, a
+       ``LIMIT`` of 8 among them, which is stored as 16, and a second frame
+       whose first tiles may find their slots busy and be dropped and
+       reported
+   * - coder_limits
+     - three rounds with twelve ``CODER_LIMITS`` writes in mid-traffic,
+       with fields below, inside and above their ranges, every tile
+       compared bit for bit with the model
    * - latency
      - one enabled beamlet, fails if a header comes later than 2 clk_in
        cycles plus 14 core cycles after the tile's last beat at the pins
@@ -1007,8 +1081,13 @@ its thresholds.
        from stale data
    * - reset_in, reset_core
      - each reset alone in mid-traffic, at FIFO write pointer 10 and 8
-       (modulo 32), beats at R1 and R1 + 1 that must be ignored and a frame
-       start at R1 + 2
+       (modulo 32), beats at R1 and R1 + 1 that must be ignored, then a
+       ``CODER_LIMITS`` write at R1 + 2 with both fields below their ranges
+       (LIMIT 12 and RESET 2 after ``rst_in_n``, LIMIT 5 and RESET 3 after
+       ``rst_core_n``), a frame start and a round compared bit for bit with
+       the model. The beat at R1 + 1 writes an origin, because a
+       ``CODER_LIMITS`` beat there that was wrongly taken would be hidden by
+       the write at R1 + 2.
    * - random_ready
      - the config_midstream stream with ``code_ready`` at 35%, every
        delivered tile compared bit for bit with the model
@@ -1030,73 +1109,21 @@ Testbench                              What it covers
                                        coding steps over 2.1 million cases
 ``tb/unit/ingress_fifo_tb.sv``         the FIFO across each reset
 ``tb/unit/ingress_tiles_tb.sv``        tiles, records, drops and every dispatch pick against a
-                                       model, and an origin written on the beat before its
-                                       group's tile start
+                                       model, an origin written on the beat before its
+                                       group's tile start, and a mid-stream write of LIMIT 15
+                                       and RESET 42, which checks the lower bound of ``LIMIT``
+                                       and the upper bound of ``RESET``
 ``tb/unit/read_crossbar_tb.sv``        words, order, fixed latency, bank and lane hold-off and
                                        the wait bound
 ``tb/unit/merger_tb.sv``               tile order, stable east beats, releases and a full-rate
                                        east port
 =====================================  ========================================================
 
-Release 1.1
-~~~~~~~~~~~
-
-Release 1.1 is a functional ECO on the released layout. It changes how
-``CODER_LIMITS`` stores a field below its range, as *Erinite-MRC
-interface*, section *Configuration registers*, gives. The RTL, model,
-testbench and vectors of release 1.0.x are kept exactly as released. The
-change is held as three patches in ``eco/`` (``rtl.patch``, ``model.patch``
-and ``bench.patch``), which ``scripts/eco_tree.py`` applies to a copy under
-``build/`` together with a design file for the copy:
-
-.. code-block:: sh
-
-   python3 scripts/eco_tree.py --tree build/erinite_eco/tree --design build/erinite_eco/design.json \
-       eco/rtl.patch eco/model.patch eco/bench.patch
-
-The copy's design file runs the bench of release 1.1 on the patched RTL.
-That bench adds one run and changes four:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - Run
-     - What release 1.1 adds
-   * - coder_limits
-     - three rounds with twelve ``CODER_LIMITS`` writes in mid-traffic,
-       with fields below, inside and above their ranges, every tile
-       compared bit for bit with the model
-   * - reset_in, reset_core
-     - a ``CODER_LIMITS`` write at R1 + 2 whose fields both lie below their
-       ranges (LIMIT 12 and RESET 2 after ``rst_in_n``, LIMIT 5 and RESET 3
-       after ``rst_core_n``), then a frame start and a round compared bit
-       for bit with the model. The beat at R1 + 1, which must still be
-       ignored, now writes an origin, because a ``CODER_LIMITS`` beat there
-       that was wrongly taken would be hidden by the write at R1 + 2.
-   * - config_midstream, random_ready
-     - expected tiles in which the LIMIT 8 written in round 2 is stored
-       as 16
-
-In the copy, ``tb/unit/ingress_tiles_tb.sv`` also models the values that
-release 1.1 stores. Its mid-stream write of LIMIT 15 and RESET 42 checks
-the lower bound of ``LIMIT`` and the upper bound of ``RESET``. The results
-below come from the copy's bench runs, from
-``tests/cases/checks/eco_bench_frozen_rtl.py`` (the copy's bench on the
-frozen RTL) and from the unit bench run on each RTL.
-
-=================================================  ============================================
-Run                                                Result
-=================================================  ============================================
-release 1.1 bench on the patched RTL               12 of 12 runs pass
-release 1.1 bench on the frozen RTL                coder_limits, reset_in, reset_core,
-                                                   config_midstream and random_ready fail on a
-                                                   tile's ``LIMIT`` and ``RESET``, the other 7
-                                                   pass
-release 1.1 tile unit bench on the patched RTL     pass
-release 1.1 tile unit bench on the frozen RTL      fail, 29 errors on tile records
-release 1.0.x tile unit bench on the frozen RTL    pass
-=================================================  ============================================
+The runs coder_limits, reset_in, reset_core, config_midstream and
+random_ready depend on how ``CODER_LIMITS`` stores a field outside its range.
+On the RTL of release 1.0.x, which stored such a field as 32, these five
+fail on a tile's ``LIMIT`` and ``RESET`` and the other seven pass (run
+eco_01), so the bench tells the two rules apart.
 
 Sign-off targets
 ----------------

@@ -1,0 +1,267 @@
+Erinite-MRC release notes
+=========================
+
+Each release of Erinite-MRC is one commit, from which the layout rebuilds
+byte for byte. Its release run is ``make signoff SIGNOFF_ARGS=--release`` on
+a fresh clone of that commit with ``build/`` linked to an empty folder. The
+run rebuilds the layout and runs the full sign-off beside every project
+check, and its record check compares the sign-off figures with
+``runs/signoff.csv`` of the same commit. A release is made when the run ends
+in SIGNOFF PASS under the release bars with every project check passed.
+To rebuild a release, check out its commit and run the same command there.
+The make targets and files named under a release are those of its commit,
+and some of them are no longer in the current tree.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit d923289, signed off by run release_11. It changes one
+rule of the interface. A ``CODER_LIMITS`` field below its range is stored as
+its lower bound (``LIMIT`` 16, ``RESET`` 4) rather than as 32, while a field
+above its range is still stored as 32. In-range values, the reset values and
+the rule that a tile keeps the limits of its first beat do not change
+(*Erinite-MRC interface*, section *Configuration registers*).
+
+The change was made as a functional ECO on the routed layout of release
+1.0.x, as it would be once tape-out data exists. In commit d923289, ``rtl/``,
+``tb/``, ``model/``, ``tests/cases/``, the constraints and the layout scripts
+are those of release 1.0.x, so make still rebuilds the released layout
+there. The change is held in three patches in ``eco/`` (RTL, model and
+bench), which ``make eco-tree`` applies to a copy in
+``build/erinite_eco/tree/``. ``make functional-eco`` then synthesizes that
+copy with the unchanged script and lists the registers whose next state
+changed from the equivalence checker's diagnosis. It copies their fan-in
+cones into the released routed database with a buffer on each existing net
+that they read, sweeps the gates left without loads, places the new cells
+with every other cell locked, reroutes the changed nets and fills
+(``flow/functional_eco.tcl``, ``runs/eco_01_coder_limits.rst``). The stage
+takes about seven minutes and is redone when its inputs' content changes.
+
+===============================================  ===================================================
+Item                                             Release 1.1 (run)
+===============================================  ===================================================
+Registers with new next-state logic              ``coder_limit[4]``, ``coder_limit[5]``,
+                                                 ``coder_reset[2]``, ``coder_reset[5]`` of
+                                                 ``u_config_registers``
+Cells added, removed, moved                      45 (25 cone cells, 20 isolation buffers), 5 swept
+                                                 gates, 0 (eco_02)
+Nets rerouted                                    98, of which 78 changed pins, with 0 router
+                                                 violations (eco_02)
+Frozen check and its goals                       pass, with goals set before the first ECO run:
+                                                 added 220, removed 290, moved 0, nets 250
+                                                 (signoff_eco_01)
+ECO netlist against the patched RTL              equivalent (30 s, and sign-off's equiv check)
+Setup at SS, hold at FF                          +19.4 ps and +12.1 ps in every mode, as release
+                                                 1.0.x (signoff_eco_01)
+Skew and insertion, clock slew, SLVT, IR drop    as release 1.0.x: clk_core 53.4 and 244.0 ps,
+                                                 56.1 ps, 9.7%, 1.84% (signoff_eco_01)
+Placed cells                                     114,913, 40 more than release 1.0.x
+Pins, pin order, outline, clock trees, chains    unchanged (frozen check, and the scan shift
+                                                 simulation on the ECO netlist)
+Patched bench                                    12 of 12 runs pass on the patched RTL and on the
+                                                 ECO netlist (sign-off's gatesim, release_11)
+===============================================  ===================================================
+
+The first ECO run (eco_01) missed clk_core setup by 6.7 ps, because the
+cones loaded the output of the reset synchronizer, and the isolation buffers
+closed it in eco_02. A picture of the ECO on the layout of eco_02,
+``doc/eco_1_1.png``, is in commits a3a4171 to c9007dc, which also hold its
+target, ``make eco-picture``. It shows the new cone cells in red, the
+isolation buffers in orange, the former places of the swept gates as black
+outlines and the new wires by layer.
+
+``signoff/erinite_eco.toml`` reads the patched copy, its synthesis and the
+ECO layout, includes the same locked limits and keeps ports, pins, pin
+order, outline, clock tree and placement against the released DEF,
+excepting only the five swept gates. In commit d923289, ``make signoff``
+rebuilds the released layout, applies the ECO and runs both configurations
+one after the other, each beside the project checks on its layout. ``make
+views LAYOUT_DIR=build/erinite_eco`` writes the hand-off views of release
+1.1 into ``build/erinite_eco/views/``, and *Erinite-MRC integration*,
+section *Release 1.1*, says which of them differ from release 1.0.x. Release
+1.0.x is rebuilt by the same commit, in which ``make eco`` builds its layout
+and ``make signoff`` signs it off under ``signoff/erinite.toml``. Commit
+120cf17 is release 1.0.2 as released.
+
+Bench of the change
+~~~~~~~~~~~~~~~~~~~
+
+The bench of release 1.1 adds the run coder_limits, writes ``CODER_LIMITS``
+as the first beat taken after each reset in reset_in and reset_core, and
+expects the ``LIMIT`` of 8 in config_midstream and random_ready to be stored
+as 16. The lane's ingress unit bench (``tb/unit/ingress_tiles_tb.sv``) also
+models the stored values. These runs are described in *Erinite-MRC
+specification*, section *Verification*. In release 1.1 they ran on the
+patched copy. The bench rows below come from run eco_01, and the unit bench
+rows are those recorded with commit 847dbb8.
+
+=================================================  ============================================
+Run                                                Result
+=================================================  ============================================
+release 1.1 bench on the patched RTL               12 of 12 runs pass
+release 1.1 bench on the frozen RTL                coder_limits, reset_in, reset_core,
+                                                   config_midstream and random_ready fail on a
+                                                   tile's ``LIMIT`` and ``RESET``, the other 7
+                                                   pass
+release 1.0.x bench on the frozen RTL              11 of 11 runs pass
+release 1.1 tile unit bench on the patched RTL     pass
+release 1.1 tile unit bench on the frozen RTL      fail, 29 errors on tile records
+release 1.0.x tile unit bench on the frozen RTL    pass
+=================================================  ============================================
+
+``make eco-bench-frozen-rtl`` repeats the second row as a check that passes
+only when exactly those runs fail.
+
+Release run and CI
+~~~~~~~~~~~~~~~~~~
+
+Run release_11 rebuilt the released layout byte for byte and applied the ECO, whose final DEF equals that of
+eco_02. It ended in SIGNOFF PASS under the release bars on both
+configurations, each record check finding its 19 figures within the limit,
+in 122 minutes (``runs/release_11.rst``).
+
+=================  ===============================================  ==================================
+Configuration      Sign-off                                         Project checks
+=================  ===============================================  ==================================
+``erinite``        28 checks passed                                 all 33 on the released layout
+``erinite_eco``    29 checks passed, frozen check and goals among   all 21 on the ECO layout
+                   them
+=================  ===============================================  ==================================
+
+Commits after d923289 add the ECO picture and its script, the run records
+and the README, none of which the release run builds from.
+
+In commit d923289, CI also applies the patches and runs ``signoff run
+signoff/erinite_eco.toml --only lock,design,bench``, the patched bench on the
+frozen RTL and the patched model's self-test. The last landed CI, that of
+commit 0a0fbb6, took near twice its aim, so the ECO stage and its
+equivalence, about eight minutes more, run only in ``make signoff``. A rehearsal of CI on
+a clean clone of d923289, with ``HOME`` and the environment emptied, passed
+in 30 minutes on this machine.
+
+Open points
+~~~~~~~~~~~
+
+* The list of changed registers comes from the equivalence checker's
+  diagnosis of a search that ends without an answer, not from a proof. The
+  proof of the ECO netlist against the patched RTL shows that the list was
+  complete.
+* The goals on cells were set counting fillers, which sign-off does not
+  count, so they are looser than the change needed (45 added against 220, 5
+  removed against 290).
+* The floorplan check reads the placed stage and is not run on the ECO
+  layout, whose outline, pins and pin order the frozen check holds.
+* The unit benches and RTL proofs of modules that the patches leave alone
+  run once, on the frozen RTL. The lane's ingress unit bench, patched for the
+  new rule, has no make target in either release.
+* The ``scan_out`` guard band of the shift SDC is 11.1 ps, against 7.9 and
+  8.0 ps in release 1.0.2, because the per-corner reference registers moved
+  with a few hundredths of a ps of mean arrival.
+
+Release 1.0.2
+-------------
+
+Release 1.0.2 is commit 120cf17. Run release_102 rebuilt the layout of
+release 1.0.1 byte for byte, passed all 33 project checks and ended in SIGNOFF PASS under the release
+bars. Its record check found all 19 figures of ``runs/signoff.csv`` within
+the limit, and none of them moved (``runs/release_102.rst``). The command
+took 63 minutes, the sign-off 52 of them at four cores. Commits after
+120cf17 change only the README and ``runs/``.
+
+The RTL, the constraints and the layout are those of release 1.0.1. What
+changed:
+
+* The hand-off views hold one SDC per mode, ``sdc/func.sdc``,
+  ``sdc/shift.sdc`` and ``sdc/capture.sdc``, read at both corners. Each
+  names one standard-cell flop per clock as reference, and each port budget
+  that counts from it carries a guard band from the excess slack measured on
+  the final layout (7.9 ps setup and 8.0 ps hold on ``scan_out`` in shift,
+  none elsewhere). No endpoint therefore reads more slack than at sign-off,
+  and every endpoint meets (``make handoff-sdc-check``,
+  ``runs/handoff_sdc_01.rst``). The six files per mode and corner stay as an
+  extra view in ``sdc_per_corner/``, and ``signoff/pending`` is empty.
+* Every layout stage, view and check is redone when the content of its
+  inputs changes, and only then. A stage hashes the database of the stage
+  before it, its scripts, the constraints, the kit and its thread count into
+  a stamp in its folder. A check keeps the hash of its inputs and command
+  line with the log of its last pass under ``build/erinite/checks/cached/``.
+  Touching files, or a fresh checkout beside a reused ``build/``, therefore
+  rebuilds nothing. The fill stage writes ``fill/``, the repair ECO reads it
+  and writes ``eco/``, and ``final/`` takes a file of ``eco/`` only when its
+  content differs, so ``final/`` always holds the layout after the ECO.
+
+CI took about 25 minutes on commit facd5fc on this machine, and 56 minutes
+in the CI of 0a0fbb6, against an aim of 30.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit ec55fb1. Run release_101 rebuilt the layout of
+signoff_06 byte for byte, passed all 30 project checks and ended in SIGNOFF PASS under the release
+bars. Its record check found all 19 figures of ``runs/signoff.csv`` within
+the limit (``runs/release_101.rst``). Its ``scan_en`` check shows
+``scan_en`` timed in shift at every scan-enable input and at both clk_scan
+gates. The hand-off views of this release are one SDC per mode and
+corner with the rest of the views.
+
+The layout is that of run signoff_06, ``make signoff SIGNOFF_ARGS=--record``
+on a fresh clone of commit d2c2e28 with ``build/`` linked to an empty
+folder. It ended in SIGNOFF PASS in func, shift and capture with 27 checks
+passed, and all 30 project checks passed beside it. Its figures, recorded in
+``runs/signoff.csv``, stand for releases 1.0.2 and 1.1 as well.
+
+The RTL, the outline and the pin order are those of release 1.0. What
+changed:
+
+* Shift mode times ``scan_en`` as data on clk_scan at half the shift period,
+  to all 29,957 scan-enable inputs, the 183 functional gate test enables and
+  both clk_scan gate enables. Its feed-through to ``scan_out`` has a
+  multicycle after the tester's strobe order, and its paths into the
+  controllers' synchronizers a crossing bound. The scan shift and
+  controller simulations assert the reasons and are seen failing on bad
+  inputs, and ``make scan-en-timing`` measures the tree and fails on three
+  damaged cases. The layout was closed again with it
+  (``runs/route_29_scan_en_timed.rst``, ``runs/signoff_06.rst``). Every mode
+  holds ``test_mode`` by case analysis, since it is static through a test,
+  and func and capture hold ``scan_en`` at 0.
+* The clock tree came out different, and the repair ECO now repairs hold to
+  a margin of 10 ps. Clock slew at TT rose because the tree builder, with
+  shift timed, made another tree, in which the level under the first buffer
+  comes out of 168 gates rather than 153.
+
+=============================  ===========  =============
+Figure                         Release 1.0  Release 1.0.1
+=============================  ===========  =============
+Setup at SS                    +17.1 ps     +19.4 ps
+Hold at FF                     +8.8 ps      +12.1 ps
+clk_core skew                  54.6 ps      53.4 ps
+Clock slew at TT (limit 60)    52.2 ps      56.1 ps
+=============================  ===========  =============
+
+The hand-off SDC stayed one file per mode and corner. One file per mode for
+both corners was built and missed by up to 15.1 ps, which was listed in
+``signoff/pending`` until release 1.0.2.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 449cac9 and stays as it is. Run release_10 rebuilt
+the layout of signoff_05 byte for byte (114,425 placed cells), passed all 26 project checks and ended in
+SIGNOFF PASS under the release bars. Its record check found all 18 figures
+of ``runs/signoff.csv`` within the limit (``runs/release_10.rst``). That
+commit's ``runs/signoff.csv`` holds its figures, and its constraints still
+hold ``scan_en`` by case analysis in every mode.
+
+The RTL was frozen at commit cbc875f. Its placed standard cells took
+18,870 um2 with taps and scan, the 39 RAMs 10,955 um2, and 62% utilization
+at 2:1 gave a core of 313.20 x 154.44 um and a die of 317.52 x 158.76 um
+(run freeze_01). From then on the outline is a constant of the layout
+settings, and the floorplan stage stops if the netlist no longer fits it at
+62% within 1.5 points.
+
+Two of the mutants that sign-off draws survive the bench. The chunk-queue
+flag that the merger masks at the top is caught by the lane bench (``make
+lane-mutant-test``). The clamp bound in ``lane_error`` is not equivalent as a
+module with free inputs, but is proved equal in the lane (``make
+lane-error-proof``, ``runs/mutant_lane_error.rst``). Both checks are among
+the project checks of every release.
