@@ -118,6 +118,37 @@ lane-mutant-test:
 	@$(CACHED_RUN) --inputs rtl tb model tests/cases/checks tools/tools.mk -- \
 	  python3 tests/cases/checks/lane_mutant_held.py --simulator "$(SIM)" --out build/checks/mutant12
 
+# Ingress unit bench
+INGRESS_BENCH_FILES := tb/unit/ingress_tiles_tb.sv rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v \
+  rtl/ingress_write.v rtl/ingress_read.v rtl/config_registers.v rtl/address_generator.v rtl/scatter.v \
+  rtl/tile_tracker.v rtl/dispatcher.v rtl/ram_1r1w_128x64.v
+INGRESS_BENCH_MODELS := tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_R.v
+INGRESS_BENCH_LOG := build/unit_ingress/ingress_tiles_tb.log
+
+.PHONY: ingress-bench ingress-bench-test
+
+ingress-bench:
+	@echo "Ingress unit bench"
+	@mkdir -p build/unit_ingress
+	@$(CACHED_RUN) --inputs $(INGRESS_BENCH_FILES) $(INGRESS_BENCH_MODELS) tools/tools.mk -- $(CHECK_SHELL) ' \
+	  $(SIM) $(INGRESS_BENCH_FILES) $(addprefix -v ,$(INGRESS_BENCH_MODELS)) --top ingress_tiles_tb 2>&1 \
+	    | tee $(INGRESS_BENCH_LOG) | grep -E "^(tiles:|ERROR|PASS|FAIL)"; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ "$$status" -ne 0 ]; then \
+	    tail -20 $(INGRESS_BENCH_LOG); echo "Ingress unit bench: FAIL, the simulator exited with $$status"; exit 1; fi; \
+	  if grep -q "^ERROR" $(INGRESS_BENCH_LOG); then \
+	    echo "Ingress unit bench: FAIL, error lines in $(INGRESS_BENCH_LOG)"; exit 1; fi; \
+	  if ! tail -1 $(INGRESS_BENCH_LOG) | grep -qx "PASS ingress_tiles_tb"; then \
+	    tail -5 $(INGRESS_BENCH_LOG); echo "Ingress unit bench: FAIL, no pass line at the end of $(INGRESS_BENCH_LOG)"; exit 1; fi; \
+	  echo "Ingress unit bench: PASS"'
+
+# The ingress bench on a copy whose limit clamp stores a low value as 32, which must fail
+ingress-bench-test:
+	@echo "Ingress unit bench on a copy that stores a coder limit below range as 32, which must fail"
+	@$(CACHED_RUN) --inputs tests/cases/checks $(INGRESS_BENCH_FILES) $(INGRESS_BENCH_MODELS) tools/tools.mk -- \
+	  python3 tests/cases/checks/ingress_bench_broken.py --simulator "$(SIM)" --files "$(INGRESS_BENCH_FILES)" \
+	  --models "$(INGRESS_BENCH_MODELS)" --out build/checks/ingress_bench_broken
+
 # The latency run on a copy of the RTL whose dispatcher waits 8 more core cycles per tile, which must fail
 .PHONY: latency-test
 latency-test:
@@ -163,9 +194,11 @@ model-check:
 	@$(CACHED_RUN) --inputs $(CHECK_MODEL) tools/tools.mk -- python3 $(CHECK_MODEL)/erinite_model.py selftest
 
 # Early sign-off on the placed layout
+# Sign-off takes every core unless EARLY_CORES sets a count.
+EARLY_CORES ?=
 early: $(LAYOUT_DIR)/place/erinite.odb
 	@echo "Early sign-off: $(LAYOUT_DIR)/place/erinite.def"
-	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place/erinite.def
+	signoff run $(SIGNOFF_CONFIG) $(if $(EARLY_CORES),-j $(EARLY_CORES)) --early $(LAYOUT_DIR)/place/erinite.def
 
 # Floorplan targets
 check: check-floorplan
@@ -291,21 +324,77 @@ signoff: eco
 	  --signoff "signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS)
 
 # Continuous integration
-ci:
-	@echo "CI: sign-off lock, design, bench, coverage and mutants"
+# Three groups run side by side, each into its own log in build/ci, and the run ends with each
+# group's last lines, its time and the verdict. Sign-off's function checks take 4 threads and the
+# layout 8, or 4 while it places. The RTL checks run one at a time in under a minute, with proofs
+# at 2 threads and simulations at the simulator's own count.
+CI_LOGS := build/ci
+CI_GROUPS := ci-signoff ci-layout ci-rtl
+CI_MAKE = $(MAKE) --no-print-directory
+
+# Layout thread counts
+# The routing stages keep their default of 8, which their stamps hold, so that CI builds the same
+# layout as make eco. The checks on the layout run after the ECO in two lanes of 4 threads, the
+# placed ones too, so that they add nothing to the time of the flow.
+CI_LAYOUT_SETTINGS := LAYOUT_THREADS=4 ROUTE_THREADS=8 EARLY_CORES=4 SCAN_EN_THREADS=2 SCAN_EN_JOBS=2
+
+# Checks of each group
+CI_LAYOUT_FLOW := synth floorplan pdn scan place eco
+CI_LAYOUT_PROOFS := equivalence equivalence-test
+CI_LAYOUT_CHECKS := early check-pin-order-test check-floorplan check-spares-test check-slack check-slack-test \
+  scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt
+CI_RTL_CHECKS := check-floorplan-test model-check controller-sim controller-sim-test four-state lane-bench \
+  lane-mutant-test latency-test latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test \
+  ingress-bench ingress-bench-test
+
+ci-signoff: CI_STEPS = $(CI_MAKE) ci-signoff-checks
+ci-layout: CI_STEPS = $(CI_MAKE) $(CI_LAYOUT_SETTINGS) ci-layout-flow && \
+  $(CI_MAKE) $(CI_LAYOUT_SETTINGS) -k -j 2 --output-sync=target ci-layout-proofs ci-layout-checks
+ci-rtl: CI_STEPS = $(CI_MAKE) -k ci-rtl-checks
+
+.PHONY: ci $(CI_GROUPS) ci-signoff-checks ci-layout-flow ci-layout-proofs ci-layout-checks ci-rtl-checks
+
+# Run each list in its order, one target at a time
+# The groups share one job server, so a list would otherwise take the slot of a group that has ended.
+.NOTPARALLEL: ci-layout-flow ci-layout-proofs ci-layout-checks ci-rtl-checks
+ci-layout-flow: $(CI_LAYOUT_FLOW)
+ci-layout-proofs: $(CI_LAYOUT_PROOFS)
+ci-layout-checks: $(CI_LAYOUT_CHECKS)
+ci-rtl-checks: $(CI_RTL_CHECKS)
+
+# Sign-off's function checks
+ci-signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
-	@echo "CI: flow through placement"
-	$(MAKE) synth floorplan pdn scan place early check check-floorplan-test check-pin-order-test model-check controller-sim \
-	  controller-sim-test four-state \
-	  lane-bench lane-mutant-test latency-test
-	@echo "CI: header latency from the FIFO pop and the lane_error mutant proof"
-	$(MAKE) latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test
-	@echo "CI: flow through routing, the ECO and the GDS"
-	$(MAKE) eco
-	@echo "CI: checks on the routed layout"
-	$(MAKE) check-slack check-slack-test scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt
-	@echo "CI: equivalence of the last layout netlist with the RTL"
-	$(MAKE) equivalence equivalence-test
-	@echo "CI: passed"
+
+# Run one group into its log and keep its exit status and time
+$(CI_GROUPS):
+	+@mkdir -p $(CI_LOGS); echo "CI: $@ started, log $(CI_LOGS)/$@.log"; started=$$(date +%s); \
+	  { $(CI_STEPS); } > $(CI_LOGS)/$@.log 2>&1; status=$$?; seconds=$$(( $$(date +%s) - started )); \
+	  echo "$$status $$seconds" > $(CI_LOGS)/$@.status; \
+	  echo "CI: $@ ended with exit $$status after $$((seconds / 60)) min $$((seconds % 60)) s"; \
+	  exit $$status
+
+# The verdict is read from the groups' status files, so a group without one has failed.
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/started
+	@echo "CI: $(CI_GROUPS) side by side"
+	+@$(CI_MAKE) -k -j 3 $(CI_GROUPS) || echo "CI: a group failed"
+	@failed=""; \
+	for group in $(CI_GROUPS); do \
+	  echo "CI: last lines of $$group"; \
+	  tail -n 15 $(CI_LOGS)/$$group.log | sed "s/^/  /"; \
+	  read status seconds < $(CI_LOGS)/$$group.status || status="no status"; \
+	  [ "$$status" = 0 ] && continue; \
+	  failed="$$failed $$group"; \
+	  echo "CI: failed in $$group:" $$(sed -n "s/.*\*\*\* \[[^]]*: \([^]]*\)\] Error.*/\1/p" $(CI_LOGS)/$$group.log); \
+	done; \
+	for group in $(CI_GROUPS); do \
+	  read status seconds < $(CI_LOGS)/$$group.status || { status="no status"; seconds=0; }; \
+	  echo "CI: $$group exit $$status, $$((seconds / 60)) min $$((seconds % 60)) s"; \
+	done; \
+	seconds=$$(( $$(date +%s) - $$(cat $(CI_LOGS)/started) )); \
+	echo "CI: $$((seconds / 60)) min $$((seconds % 60)) s in all"; \
+	if [ -n "$$failed" ]; then echo "CI: FAIL in$$failed"; exit 1; fi; \
+	echo "CI: passed"
 
 FORCE:

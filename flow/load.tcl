@@ -1,6 +1,9 @@
 # Common layout set-up
 
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(LAYOUT_THREADS)]} {
+  set thread_count $::env(LAYOUT_THREADS)
+}
 set_thread_count $thread_count
 
 # Read the kit
