@@ -727,6 +727,112 @@ itself. The block's static drop is 1.83% on VDD and 1.84% on VSS, and its
 power on the workload is 439.7 mW at TT, of which 379.2 mW is the RAMs' (run
 signoff_06).
 
+Spare cells
+-----------
+
+The release 1.2 layout carries 132 clusters of spare cells, so that a later
+fix can be made by a metal-only ECO. The clusters stand on a grid of 15 um
+pitch over the core, each in a box 6.48 um wide and three rows high around
+its grid point. Of the grid's 20 by 10 points, the 68 that fall on a RAM
+with its halo, a placement blockage or a gap in the rows hold no cluster.
+Every cluster holds the same 26 cells, all of the regular threshold flavour:
+
+=============  =====  ==============================================
+Cell           Count  Use
+=============  =====  ==============================================
+``INVx1``      4
+``BUFx2``      6
+``BUFx4f``     1      a stronger driver
+``NAND2x1``    3
+``NOR2x1``     2
+``AOI21x1``    1
+``OAI21x1``    1
+``AOI22x1``    1
+``OAI22x1``    1
+``XNOR2x1``    1
+``AO22x1``     1      a two-input multiplexer
+``SDFHx1``     1      a new register bit
+``TIEHIx1``    1      ties inputs of the cluster high
+``TIELOx1``    2      tie inputs of the cluster low
+=============  =====  ==============================================
+
+Each master name ends in ``_ASAP7_75t_R``. A spare is named after its
+cluster, its cell and its index among the cells of that type in the
+cluster, as in ``spare_c012_NAND2x1_0`` or ``spare_c012_TIELOx1_1``. The kit
+has no multiplexer, so ``AO22x1`` stands in for one. It takes the two data
+inputs on A1 and B1, the select on B2 and the select's complement, from a
+spare inverter, on A2. The spare cells cover 329.1 um2, 2.49 um2 per
+cluster, which is 1.7% of the area of the block's other standard cells. How
+the mix and the pitch were chosen is given in *Erinite-MRC specification*,
+section *Spare cells*.
+
+Every input of a spare gate is tied to one of its cluster's tie cells, each
+of which drives at most 16 pins, and every output is left open. The spare
+gates and their tie nets are dont_touch, so the flow's repair neither
+resizes nor removes them. The D, SI and SE pins of the spare flop are tied
+low, so the flop lies on no scan chain and ``scan_chains.txt`` does not list
+it. Its CLK pin is a sink of its domain's clock tree, like those of the
+block's own flops. The six clusters at the west edge, from about 72 um to
+147 um above the south edge, lie inside the region of the ``clk_in``
+registers, and their flops are clocked by ``clk_in``. The flops of the other
+126 clusters are clocked by ``clk_core``.
+
+The spare list
+~~~~~~~~~~~~~~
+
+``make views`` writes ``spare_cells.txt`` among the views from the DEF of the
+final layout. It has a header line and then one line per spare cell in
+cluster order, for 3,432 cells in the release 1.2 layout.
+
+=========  ===================================================================
+Column     Contents
+=========  ===================================================================
+instance   instance name
+cell       cell master
+x_um       x of the cell's lower-left corner in um
+y_um       y of the cell's lower-left corner in um
+orient     placed orientation, as the DEF gives it
+cluster    cluster name, ``spare_cNNN``
+clock      ``clk_in`` or ``clk_core`` for the flop, ``-`` for the other cells
+=========  ===================================================================
+
+The clock of a spare flop is found in the netlist, not from its place. The
+writer walks back from the flop's CLK pin through the clock tree to the
+block's input ports. It passes buffers, inverters and the merge with the
+scan clock, and it enters a clock gate by its clock pin alone. The flop's
+clock is the one of ``clk_in`` and ``clk_core`` that the walk reaches.
+``clk_scan``, which every domain reaches through its merge, does not count.
+``make views`` stops when a spare flop's clock reaches neither port or both,
+or when the layout holds no spare cell. ``make spare-list-test`` shows the
+writer failing on a copy of the final DEF in which the CLK pin of the first
+``clk_in`` spare flop is taken off its net, and on a copy without spares.
+It also shows that the same flop is listed on ``clk_core`` once its pin is
+moved onto a ``clk_core`` clock net.
+
+A metal-only ECO with the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO changes only wires and vias, so the new logic is built from
+cells that are already placed. To make one with the spares:
+
+1. Choose spares from the spare list in the clusters nearest the logic that
+   you change. The specification bounds the distance from any point of the
+   standard-cell area to a full cluster at 22 um.
+2. Take each spare input that you use off its tie net, and connect the
+   spare's inputs and outputs with new wires and vias on the metal layers.
+3. For a new register bit, take a spare flop whose clock column names the
+   bit's domain. Connect its D pin and leave SI and SE tied low. The flop has
+   only the inverted output ``QN``, so add a spare inverter where you need
+   the true value. The new bit is not scanned, and the ECO must state that
+   loss of coverage.
+4. Tie every input that the change leaves unused to its cluster's tie-high
+   or tie-low cell, whichever gives the gate the function you need, and keep
+   each tie cell at 16 pins or fewer.
+5. Leave every base layer and every clock net as it is. A spare flop keeps
+   its CLK pin on its tree, so the ECO never touches a clock.
+6. Verify the changed layout again with the full sign-off before you hand it
+   over.
+
 Estimates
 ---------
 

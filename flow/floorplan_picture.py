@@ -10,6 +10,10 @@ import time
 import klayout.db as db
 import klayout.lay as lay
 
+# Spare flops take their domain from the spare list's clock trace
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "scripts"))
+import write_spare_list as spare_list
+
 # Unit instances of the top
 UNIT_PREFIXES = [
     ("u_ingress_write.", "ingress"),
@@ -35,6 +39,7 @@ FLOW_REPAIR = re.compile(
     r"(clkbuf|clkload|cts|delaybuf|hold|rebuffer|split|place|wire|max_length|fanout|load_slew|remap|input|output"
     r"|scan_out_gate|scan_out_buffer|ANTENNA)")
 FLOW_TAPS = re.compile(r"(TAP_|PHY_EDGE_ROW|WELLTAP|ENDCAP)")
+SPARE_CLUSTER = re.compile(r"(spare_c\d+)_")
 
 # Synthesized cells that lost their hierarchy when the netlist was flattened
 ANONYMOUS = re.compile(r"_\d+_")
@@ -54,6 +59,7 @@ OTHER_CLASSES = [
     ("repair", "clock tree and repair buffers", 0xc4c4c4),
     ("taps", "taps and end caps", 0xe3dcc8),
     ("unassigned", "unassigned", 0xa9b8d6),
+    ("spares", "spare cells", 0x505050),
 ]
 OTHER_KEYS = {key for key, _, _ in OTHER_CLASSES}
 LANE_COLOURS = [0xd42a2a, 0x8e4a1e, 0xf59a9a, 0x6b0f1a, 0xc77a3a, 0xe35d8a, 0x9a6f6f, 0x5a5a1e]
@@ -63,6 +69,12 @@ BANK_NAME = re.compile(r"gen_bank\[(\d+)\]")
 STATISTICS_NAME = re.compile(r"gen_lane\[(\d+)\]\.u_lane\.u_stats")
 BANK_COLOUR = 0xb4b4b4
 STATISTICS_COLOUR = 0xd9c092
+
+# Spare cluster markers by the domain of the cluster's flop
+SPARE_MARKERS = [
+    ("clk_in", "spare clusters on clk_in", 0x000000),
+    ("clk_core", "spare clusters on clk_core", 0xffffff),
+]
 
 # Pin groups
 PIN_GROUPS = [
@@ -231,6 +243,8 @@ def classify_by_name(name):
             return unit
     if FLOW_TAPS.match(plain):
         return "taps"
+    if SPARE_CLUSTER.match(plain):
+        return "spares"
     if FLOW_REPAIR.match(plain):
         return "repair"
     if ANONYMOUS.fullmatch(plain):
@@ -272,6 +286,27 @@ def vote_units(units, anonymous, nets):
         units[index] = "unassigned"
 
 
+def spare_cluster_domains(def_path, lef_paths):
+    # Give each spare cluster the clock port that its flop's clock pin reaches
+    try:
+        masters = spare_list.read_lefs(lef_paths)
+        design = spare_list.read_def(def_path)
+        domains = {}
+        for _, name, master, _, _ in spare_list.spare_rows(design, masters):
+            if not masters[master].is_register():
+                continue
+            ports, _ = spare_list.trace_clock(design, masters, name, masters[master].clock_inputs[0])
+            reached = sorted(ports.intersection(spare_list.DOMAIN_PORTS))
+            if len(reached) != 1:
+                raise spare_list.SpareListError(f"the clock of {name} reaches {len(reached)} clock ports")
+            cluster = SPARE_CLUSTER.match(name).group(1)
+            if domains.setdefault(cluster, reached[0]) != reached[0]:
+                raise spare_list.SpareListError(f"the flops of {cluster} lie in two domains")
+    except spare_list.SpareListError as error:
+        sys.exit(f"Floorplan picture: {error}")
+    return domains
+
+
 def cell_box(x, y, orient, size):
     width, height = size
     if orient in ("E", "W", "FE", "FW"):
@@ -292,8 +327,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", action="append", help="LEF for cell sizes (default: every LEF of the ASAP7 platform)")
     parser.add_argument("--title", help="first line of the legend (default: design name and die size)")
-    parser.add_argument("--width", type=int, default=1600)
-    parser.add_argument("--height", type=int, default=800)
+    parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--height", type=int, default=0, help="height in pixels (default: what the legend needs)")
     parser.add_argument("--each-lane", action="store_true", help="give every lane a colour of its own")
     parser.add_argument("--names-only", action="store_true", help="leave the flattened cells unassigned")
     args = parser.parse_args()
@@ -313,6 +348,8 @@ def main():
         sys.exit(f"Floorplan picture: {args.def_path} needs a die area and 1000 units per micron")
     report(f"read {len(design.components)} cells, {design.fillers} fillers, {len(design.pins)} pins "
            f"and {len(design.nets)} nets in {time.time() - start:.1f} s")
+    spare_domains = spare_cluster_domains(args.def_path, lef_paths)
+    report(f"traced the flops of {len(spare_domains)} spare clusters to their clock ports")
 
     # Split the RAMs from the standard cells
     rams = []
@@ -390,6 +427,7 @@ def main():
     die_layer = layout.layer(110, 0)
     core_layer = layout.layer(111, 0)
     pin_layers = [layout.layer(120 + index, 0) for index in range(len(PIN_GROUPS))]
+    marker_layers = [layout.layer(140 + index, 0) for index in range(len(SPARE_MARKERS))]
     text_layer = layout.layer(130, 0)
     texts = top.shapes(text_layer)
 
@@ -446,44 +484,100 @@ def main():
     if ungrouped:
         report(f"{len(ungrouped)} pins in no group, not drawn: {' '.join(ungrouped[:8])}")
 
+    # Place a marker at each spare cluster
+    # A cluster's marker stands at the mean centre of its cells and takes the domain of its flop.
+    spare_centres = {}
+    for index, (name, box) in enumerate(cells):
+        if units[index] == "spares":
+            spare_centres.setdefault(SPARE_CLUSTER.match(name).group(1), []).append(box.center())
+    if set(spare_centres) != set(spare_domains):
+        sys.exit(f"Floorplan picture: {len(spare_centres)} spare clusters hold cells, and {len(spare_domains)} "
+                 f"hold a traced flop")
+    marker_counts = {domain: 0 for domain, _, _ in SPARE_MARKERS}
+    for domain in spare_domains.values():
+        marker_counts[domain] += 1
+    report(f"{len(spare_centres)} spare clusters, "
+           + ", ".join(f"{count} on {domain}" for domain, count in marker_counts.items()))
+
     # Gather the legend
     entries = []
     for index, (_, label, _) in enumerate(classes):
-        entries.append((class_layers[index], f"{label} ({counts[index][0] + counts[index][1]:,})", False))
-    entries.append((bank_layer, f"tile banks 0 to {bank_count - 1}", False))
-    entries.append((statistics_layer, f"statistics RAMs S0 to S{statistics_count - 1}", False))
+        entries.append((class_layers[index], f"{label} ({counts[index][0] + counts[index][1]:,})", "box"))
+    for index, (domain, label, _) in enumerate(SPARE_MARKERS):
+        if marker_counts[domain]:
+            entries.append((marker_layers[index], f"{label} ({marker_counts[domain]})", domain))
+    entries.append((bank_layer, f"tile banks 0 to {bank_count - 1}", "box"))
+    entries.append((statistics_layer, f"statistics RAMs S0 to S{statistics_count - 1}", "box"))
     for index, (label, _, _) in enumerate(PIN_GROUPS):
-        entries.append((pin_layers[index], label, True))
-    entries.append((die_layer, "die", False))
-    entries.append((core_layer, "core", False))
+        entries.append((pin_layers[index], label, "pin"))
+    entries.append((die_layer, "die", "box"))
+    entries.append((core_layer, "core", "box"))
     title = args.title or f"{design.name}, die {die.width() / 1000:.2f} x {die.height() / 1000:.2f} um"
 
-    # Fit the die and the legend into the picture
-    # The legend text is a bitmap font of a fixed size in pixels, so the legend is laid out in pixels too.
+    # Fit the die to the width and the legend below it
+    # The legend text is a bitmap font of a fixed size in pixels, so the legend is laid out in pixels, in as
+    # many columns as the width takes, filled top to bottom.
     character_pixels = 11
-    legend_pixels = 60 + character_pixels * max(len(text) for text in [title] + [entry[1] for entry in entries])
+    line_pixels = 22
+    swatch_pixels = 14
+    marker_pixels = 10
+    for columns in range(len(entries), 0, -1):
+        rows = -(-len(entries) // columns)
+        column_offsets = [0]
+        for first in range(0, len(entries), rows):
+            longest = max(len(entry[1]) for entry in entries[first:first + rows])
+            column_offsets.append(column_offsets[-1] + swatch_pixels + 10 + character_pixels * longest + 24)
+        if column_offsets[-1] - 24 <= args.width - 20:
+            break
     margin = 3000
     left = die.left - mark_length - margin
     right = die.right + mark_length + margin
-    scale = max((right - left) / (args.width - legend_pixels),
-                (die.height() + 2 * (mark_length + margin)) / args.height)
-    middle = die.center().y
-    frame = db.Box(left, int(middle - args.height * scale / 2), int(left + args.width * scale),
-                   int(middle + args.height * scale / 2))
+    scale = (right - left) / args.width
+    frame_top = die.top + mark_length + margin
+    legend_top = die.bottom - mark_length - margin
+    height = round((frame_top - legend_top) / scale + (rows + 2) * line_pixels + 10)
+    if args.height and args.height < height:
+        sys.exit(f"Floorplan picture: the die and the legend need {height} pixels of height at a width of "
+                 f"{args.width}")
+    height = args.height or height
+    frame = db.Box(left, int(frame_top - height * scale), right, frame_top)
 
-    # Draw the legend beside the die
-    line_step = 26 * scale
-    swatch = 16 * scale
-    legend_x = right + 12 * scale
-    legend_y = middle + (len(entries) + 1.5) * line_step / 2
+    # Draw the spare markers
+    half = marker_pixels * scale / 2
+    marker_index = {domain: index for index, (domain, _, _) in enumerate(SPARE_MARKERS)}
+
+    def marker(domain, x, y):
+        if domain == "clk_in":
+            corner = half * 1.3
+            points = [db.Point(int(x - corner), int(y)), db.Point(int(x), int(y - corner)),
+                      db.Point(int(x + corner), int(y)), db.Point(int(x), int(y + corner))]
+            return db.Polygon(points)
+        return db.Box(int(x - half), int(y - half), int(x + half), int(y + half))
+
+    for cluster, centres in spare_centres.items():
+        x = sum(point.x for point in centres) / len(centres)
+        y = sum(point.y for point in centres) / len(centres)
+        domain = spare_domains[cluster]
+        top.shapes(marker_layers[marker_index[domain]]).insert(marker(domain, x, y))
+
+    # Draw the legend below the die
+    line_step = line_pixels * scale
+    swatch = swatch_pixels * scale
+    legend_x = left + 10 * scale
+    legend_y = legend_top - line_step
     add_label(texts, title, legend_x, legend_y + swatch / 2)
     legend_y -= 1.5 * line_step
-    for layer, text, thin in entries:
-        bottom = legend_y + swatch / 2 - mark_width if thin else legend_y
-        height = 2 * mark_width if thin else swatch
-        top.shapes(layer).insert(db.Box(int(legend_x), int(bottom), int(legend_x + swatch), int(bottom + height)))
-        add_label(texts, text, legend_x + swatch + 10 * scale, legend_y + swatch / 2)
-        legend_y -= line_step
+    for number, (layer, text, shape) in enumerate(entries):
+        x = legend_x + column_offsets[number // rows] * scale
+        y = legend_y - (number % rows) * line_step
+        if shape == "pin":
+            top.shapes(layer).insert(db.Box(int(x), int(y + swatch / 2 - mark_width), int(x + swatch),
+                                            int(y + swatch / 2 + mark_width)))
+        elif shape == "box":
+            top.shapes(layer).insert(db.Box(int(x), int(y), int(x + swatch), int(y + swatch)))
+        else:
+            top.shapes(layer).insert(marker(shape, x + swatch / 2, y + swatch / 2))
+        add_label(texts, text, x + swatch + 10 * scale, y + swatch / 2)
 
     # Set up the view
     view = lay.LayoutView()
@@ -517,12 +611,14 @@ def main():
         show(pin_layers[index], colour, colour)
     show(core_layer, 0x808080, 0x808080, 1, True)
     show(die_layer, 0x000000, 0x000000, 2, True)
+    for index, (_, _, colour) in enumerate(SPARE_MARKERS):
+        show(marker_layers[index], colour, 0x000000, 2)
     show(text_layer, 0x000000, 0x000000, 0)
 
     # Render
     view.max_hier()
     view.zoom_box(frame.to_dtype(layout.dbu))
-    view.save_image_with_options(args.out, args.width, args.height, 0, 1, 0, db.DBox(), False)
+    view.save_image_with_options(args.out, args.width, height, 0, 1, 0, db.DBox(), False)
     report(f"wrote {args.out} in {time.time() - start:.1f} s")
     return 0
 

@@ -39,7 +39,7 @@ HANDOFF_SINGLE_FILES := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SINGLE_DIR)/$(
 HANDOFF_RESIDUALS := $(HANDOFF_WORK_DIR)/residuals.tsv
 
 .PHONY: views handoff-sdc handoff-sdc-residuals handoff-sdc-check handoff-sdc-test handoff-sdc-per-corner-check \
-  handoff-sdc-per-corner-test handoff-sdc-reference-test
+  handoff-sdc-per-corner-test handoff-sdc-reference-test spare-list-test
 .SECONDARY: $(HANDOFF_TRANSCRIPTS) $(HANDOFF_SINGLE_FILES) $(HANDOFF_RESIDUALS)
 
 handoff-sdc: $(HANDOFF_SDC_FILES) $(HANDOFF_CORNER_SDC_FILES)
@@ -187,9 +187,28 @@ $(VIEW_DIR)/pin_order.txt: $(VIEW_DIR)/pin_order.sha256
 	@mv $@.new $@
 	@echo "Views: the pin order equals $(PIN_ORDER)"
 
+# List the spare cells of the last layout
+# Each spare flop takes the domain of the clock port that its clock pin reaches back through the tree.
+SPARE_LIST_INPUTS := $(LAYOUT_DIR)/final/erinite.def scripts/write_spare_list.py $(HANDOFF_KIT)/lef
+
+$(VIEW_DIR)/spare_cells.sha256: $(HANDOFF_FINAL) FORCE
+	+@$(HANDOFF_STAMP) $@ $(SPARE_LIST_INPUTS)
+
+$(VIEW_DIR)/spare_cells.txt: $(VIEW_DIR)/spare_cells.sha256
+	@python3 scripts/write_spare_list.py --def $(LAYOUT_DIR)/final/erinite.def --lef-dir $(HANDOFF_KIT)/lef --out $@
+
+# The spare list on copies of the final DEF with a spare flop's clock pin off its net or in the other domain,
+# and with no spare, of which the first and the last must fail
+spare-list-test: $(HANDOFF_FINAL)
+	@echo "Spare list on damaged copies of the final DEF, two of which must fail"
+	@$(CACHED_RUN) --inputs tests/cases/checks $(SPARE_LIST_INPUTS) -- \
+	  python3 tests/cases/checks/spare_clock_damaged.py --def $(LAYOUT_DIR)/final/erinite.def \
+	  --lef-dir $(HANDOFF_KIT)/lef --out $(LAYOUT_DIR)/checks/spare_list
+
 # Hand over every view
-views: $(VIEW_TIMING_FILES) $(VIEW_DIR)/copies.txt $(VIEW_DIR)/pin_order.txt $(HANDOFF_SDC_FILES) $(HANDOFF_CORNER_SDC_FILES)
-	@echo "Views: $(VIEW_DIR) holds the timing views, the GDS, the netlist, the scan chains, the pin order,"
+views: $(VIEW_TIMING_FILES) $(VIEW_DIR)/copies.txt $(VIEW_DIR)/pin_order.txt $(VIEW_DIR)/spare_cells.txt \
+  $(HANDOFF_SDC_FILES) $(HANDOFF_CORNER_SDC_FILES)
+	@echo "Views: $(VIEW_DIR) holds the timing views, the GDS, the netlist, the scan chains, the pin order, the spare cells,"
 	@echo "Views: one SDC per mode in $(HANDOFF_SDC_DIR) and one per mode and corner in $(HANDOFF_CORNER_SDC_DIR)"
 
 FORCE:
