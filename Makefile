@@ -309,12 +309,12 @@ checks-bad-cases: $(LAYOUT_DIR)/final/erinite.odb
 # Full sign-off from a clean checkout, outside CI
 # The sign-off runs in the background while every project check runs on the final layout, each
 # into a log of its own, and the run ends with one line per check and the verdict.
-SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane-bench lane-mutant-test latency-test latency-fifo \
-  latency-fifo-test lane-error-proof lane-error-proof-test \
-  check-floorplan check-floorplan-test check-pin-order-test check-slack check-slack-test scan-shift scan-shift-test \
+SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane-bench lane-mutant-test ingress-bench \
+  ingress-bench-test latency-test latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test \
+  check-floorplan check-floorplan-test check-spares-test check-pin-order-test check-slack check-slack-test scan-shift scan-shift-test \
   scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases equivalence equivalence-test views handoff-sdc-check handoff-sdc-test \
   handoff-sdc-reference-test handoff-sdc-per-corner-check handoff-sdc-per-corner-test \
-  timing-summary timing-summary-test
+  spare-list-test timing-summary timing-summary-test
 
 # Sign off the layout
 .PHONY: signoff

@@ -817,7 +817,7 @@ cells that are already placed. To make one with the spares:
 
 1. Choose spares from the spare list in the clusters nearest the logic that
    you change. The specification bounds the distance from any point of the
-   standard-cell area to a full cluster at 22 um.
+   standard-cell area to a full cluster at 20 um.
 2. Take each spare input that you use off its tie net, and connect the
    spare's inputs and outputs with new wires and vias on the metal layers.
 3. For a new register bit, take a spare flop whose clock column names the

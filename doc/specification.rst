@@ -927,11 +927,16 @@ halos or pin channels). The spares cover 329 um2, 1.76% of the 18,710 um2
 of standard cells placed without them, and the core utilization rises
 from 61.6% to 62.2% (RAMs and taps included). The outline stays frozen.
 
-A point of the standard-cell area lies within p / 1.41 (10.6 um) of a grid
-point. Where that point lost its cluster to a RAM halo or a pin channel,
-the next one along the grid is at most p x 1.12 (16.8 um) away, and
-legalization moves a cluster's centre by up to 3 um, so no point of the
-standard-cell area may be farther than 22 um from a full cluster.
+Inside the grid, a point of the standard-cell area lies within p / 1.41
+(10.6 um) of a grid point. The grid is centred on the core, so its outer
+points stand 6.6 um further in from the west and east core edges and
+2.2 um from the south and north, and a core corner is
+((p / 2 + 6.6)^2 + (p / 2 + 2.2)^2)^0.5 = 17.1 um from the nearest point.
+Where a point lost its cluster to a RAM halo or a pin channel, the
+standard-cell area beside it is at most p x 1.12 (16.8 um) from the next
+point along the grid. Legalization moves a cluster's centre by up to 3 um,
+so no point of the standard-cell area may be farther than 20 um from a full
+cluster.
 
 The spare gates are dont_touch, and so are their tie nets, so that repair
 leaves them alone. Their outputs are left open. The spare flops are left

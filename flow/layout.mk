@@ -20,7 +20,7 @@ define layout_stage
 	@grep -h "^Floorplan:\|^Power grid:\|^Scan:\|^Place:\|^Spares:\|^Saved" $(LAYOUT_DIR)/$(1)/$(1).log | grep -v "^Scan: plain "
 endef
 
-.PHONY: floorplan pdn scan place spares place-timing place-picture check-floorplan check-floorplan-test check-pin-order-test FORCE
+.PHONY: floorplan pdn scan place spares place-timing place-picture check-floorplan check-floorplan-test check-spares-test check-pin-order-test FORCE
 
 floorplan: $(LAYOUT_DIR)/floorplan/erinite.odb
 pdn: $(LAYOUT_DIR)/pdn/erinite.odb
@@ -80,14 +80,26 @@ place-picture: $(LAYOUT_DIR)/place/erinite.odb
 	  { tail -20 $(LAYOUT_DIR)/place/picture.log; exit 1; }
 	@grep -h "^Picture:" $(LAYOUT_DIR)/place/picture.log
 
-# Hold the placed design to the floorplan targets, the frozen outline and the committed pin order
+# Hold the placed design to the floorplan targets, the frozen outline and the committed pin order,
+# and the final layout's spare cells to their grid, mix, ties, chains and clocks
 PIN_ORDER := doc/pin_order.txt
 FLOORPLAN_CHECK := python3 scripts/check_floorplan.py --settings flow/settings.tcl --frozen --pin-order $(PIN_ORDER)
 FLOORPLAN_CHECK_INPUTS := scripts/check_floorplan.py flow/settings.tcl $(PIN_ORDER) $(FLOW_HOME)/platforms/asap7 tools/tools.mk
 
-check-floorplan: $(LAYOUT_DIR)/place/erinite.odb
-	@$(CACHED_RUN) --inputs $(FLOORPLAN_CHECK_INPUTS) $(LAYOUT_DIR)/place/erinite.def -- \
-	  $(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/place/erinite.def
+SPARE_CHECK_INPUTS := $(LAYOUT_DIR)/place/erinite.def $(LAYOUT_DIR)/final/erinite.def $(LAYOUT_DIR)/cts/scan_chains.txt
+
+check-floorplan: $(LAYOUT_DIR)/place/erinite.odb $(LAYOUT_DIR)/final/erinite.odb
+	@$(CACHED_RUN) --inputs $(FLOORPLAN_CHECK_INPUTS) $(SPARE_CHECK_INPUTS) -- \
+	  $(FLOORPLAN_CHECK) --def $(LAYOUT_DIR)/place/erinite.def \
+	  --spares $(LAYOUT_DIR)/final/erinite.def --chains $(LAYOUT_DIR)/cts/scan_chains.txt
+
+# Show that the spare items fail on damaged copies of the final DEF
+check-spares-test: $(LAYOUT_DIR)/place/erinite.odb $(LAYOUT_DIR)/final/erinite.odb
+	@echo "Spare items of the floorplan check on three damaged copies of the final DEF, which must fail"
+	@$(CACHED_RUN) --inputs tests/cases/checks $(FLOORPLAN_CHECK_INPUTS) $(SPARE_CHECK_INPUTS) -- \
+	  python3 tests/cases/checks/spares_damaged.py --place $(LAYOUT_DIR)/place/erinite.def \
+	  --final $(LAYOUT_DIR)/final/erinite.def --settings flow/settings.tcl \
+	  --chains $(LAYOUT_DIR)/cts/scan_chains.txt --out $(LAYOUT_DIR)/checks/spares
 
 # Show that the check fails on a damaged floorplan
 check-floorplan-test:

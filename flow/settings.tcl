@@ -102,4 +102,4 @@ set spare_flops 1
 set spare_ties {TIEHIx1_ASAP7_75t_R 1 TIELOx1_ASAP7_75t_R 2}
 set spare_tie_fanout 16
 set spare_displacement 3.0
-set spare_max_distance 22.0
+set spare_max_distance 20.0
