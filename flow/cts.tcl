@@ -232,7 +232,9 @@ estimate_parasitics -placement
 # kept: with the 68 flops of a tracker slot record on one BUFx16f, the clock slew at those flops
 # reached 174 ps at TT in run signoff_04, against 60 ps.
 set flatten_max_loads 40
+set flatten_split_loads 24
 set flatten_buffer BUFx16f_ASAP7_75t_SL
+set split_leaves 0
 
 proc load_pins {net} {
   lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}
@@ -290,9 +292,45 @@ foreach gate $gates {
   $head swapMaster [[ord::get_db] findMaster $flatten_buffer]
   incr flattened
   incr moved_loads [llength $loads]
+
+  # Split a large leaf between two buffers
+  # The 32 flops of a configuration origin on one buffer reached 60.0 ps of clock slew at TT in
+  # sign-off of run route_32, against 58 ps. Above flatten_split_loads the loads are cut in two
+  # along the longer side of their box, and the gate drives a second buffer for the far half, so
+  # each leaf keeps one buffer level with half the load.
+  if {[llength $loads] > $flatten_split_loads} {
+    set located [lmap load $loads {concat [center_of [$load getInst]] [list $load]}]
+    set xs [lmap entry $located {lindex $entry 0}]
+    set ys [lmap entry $located {lindex $entry 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set located [lsort -integer -index $axis $located]
+    set half [expr {[llength $located] / 2}]
+    set split_net [odb::dbNet_create $block [$head_net getName]_split]
+    $split_net setSigType CLOCK
+    set split [odb::dbInst_create $block [[ord::get_db] findMaster $flatten_buffer] [$head getName]_split]
+    [$split findITerm A] connect $gate_net
+    [$split findITerm Y] connect $split_net
+    foreach group [list [lrange $located 0 [expr {$half - 1}]] [lrange $located $half end]] buffer [list $head $split] {
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 0]}]
+        set sum_y [expr {$sum_y + [lindex $entry 1]}]
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+    foreach entry [lrange $located $half end] {
+      set load [lindex $entry 2]
+      $load disconnect
+      $load connect $split_net
+    }
+    incr split_leaves
+  }
 }
 puts "Clock tree: a level taken out under $flattened clock gates, $moved_loads loads moved onto their first buffer,\
-  $kept gates kept"
+  $kept gates kept, $split_leaves leaves split between two buffers"
 detailed_placement
 estimate_parasitics -placement
 

@@ -63,10 +63,54 @@ dict for {mode value} $scan_en_held {
   set_case_analysis $value [get_ports scan_en]
 }
 set_mode [lindex $modes 0]
+# Repair setup with a margin
+# This timer reads setup lower than sign-off's, by 8.3 ps on the layout of route_32 (9.8 against
+# 18.1 ps), and that layout's placement moved by a clock-tree change gave 6.9 ps here (route_35).
+# At 12 ps the timer here reached 11.9 ps (route_36). Repairing to 20 ps keeps sign-off above the
+# 16 ps that the release asks for.
+set setup_margin 20
 puts "ECO: repairing setup"
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 puts "ECO: repairing hold"
 repair_timing -hold -hold_margin $hold_margin
+
+# Move far hold cells beside their loads
+# A hold cell put beside the driver of a long net drives the whole wire. Two such cells of route_32,
+# before RAM address pins 70 um away, reached 0.38 ns of slew at SS in sign-off, against 0.32 ns;
+# the timer here saw their new nets without wires. A new hold cell whose loads lie farther than
+# hold_cell_reach goes to the middle of its loads, so the old driver keeps the long wire.
+set hold_cell_reach 10.0
+set moved_hold_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set points {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend points [list $x $y]
+      }
+    }
+  }
+  if {![llength $points]} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  set box [$inst getBBox]
+  set distance [expr {hypot($x - ([$box xMin] + [$box xMax]) / 2, $y - ([$box yMin] + [$box yMax]) / 2)}]
+  if {$distance > [ord::microns_to_dbu $hold_cell_reach]} {
+    $inst setLocation $x $y
+    incr moved_hold_cells
+  }
+}
+puts "ECO: $moved_hold_cells hold cells moved beside their loads"
 
 # Buffer the scan outputs
 # Each scan_out is the AND of its chain's last flop and scan_en, and so constant outside shift, which

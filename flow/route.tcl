@@ -12,13 +12,49 @@ set folder [stage_dir route]
 set drc_report [file join $folder drc.rpt]
 puts "Route: detailed routing"
 detailed_route -output_drc $drc_report -verbose 1
-set markers 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+proc read_markers {report} {
+  if {![file exists $report]} {
+    return ""
+  }
+  set file [open $report]
+  set text [read $file]
   close $file
+  return $text
 }
+set markers [regexp -all -line {^\s*violation type:} [read_markers $drc_report]]
 puts "Route: $markers router violations"
+
+# Route the nets in violation again
+# The router can stall on one net: in run route_34 a net into eight data pins of a RAM kept 11
+# markers against the RAM's supply pins through the last six passes. Each signal net named in a
+# marker is taken up and routed again with every other net in place, for at most two rounds.
+set block [ord::get_db_block]
+set round 0
+while {$markers > 0 && $round < 2} {
+  incr round
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read_markers $drc_report]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets $name $net
+    }
+  }
+  if {![dict size $nets]} {
+    break
+  }
+  puts "Route: round $round, routing [dict size $nets] nets again: [join [dict keys $nets] {, }]"
+  global_route -start_incremental
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  set markers [regexp -all -line {^\s*violation type:} [read_markers $drc_report]]
+  puts "Route: $markers router violations after round $round"
+}
 
 # Check antennas
 # The kit's LEF has no antenna rules, so the check is expected to find nothing.
