@@ -283,19 +283,15 @@ equivalence: $(LAYOUT_DIR)/final/erinite.odb
 	  $(LAYOUT_DIR)/final/erinite.odb -- \
 	  $(EQUIV_RUN) $(EQUIV_SOURCE) --synthesis $(EQUIV_SYNTH) --threads 4 --budget 600
 
-# The same proof on a copy of the netlist with its first AND2 changed to an OR2, which must fail
+# The same proof on two copies of the netlist, each with one AND2 changed to an OR2, which must fail
+# The first AND2 of the release 1.2 netlist, changed, ended undecided after the whole budget, which the
+# check counts as a failure, so a second copy changes the first AND2 before a flop's D input, which
+# must be found not equivalent.
 equivalence-test: $(LAYOUT_DIR)/final/erinite.odb
-	@echo "Equivalence on a netlist with one gate changed, which must fail"
-	@mkdir -p build/checks/equivalence_bad
-	@$(CACHED_RUN) --inputs $(EQUIVALENCE_INPUTS) $(LAYOUT_DIR)/final/erinite.v -- $(CHECK_SHELL) ' \
-	  sed "0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /" $(LAYOUT_DIR)/final/erinite.v \
-	    > build/checks/equivalence_bad/erinite.v && \
-	  { cmp -s $(LAYOUT_DIR)/final/erinite.v build/checks/equivalence_bad/erinite.v && \
-	    { echo "no gate was changed"; exit 1; } || true; } && \
-	  { $(EQUIV_RUN) --netlist build/checks/equivalence_bad/erinite.v --synthesis $(EQUIV_SYNTH) \
-	    --out build/checks/equivalence_bad/run --threads 4 --budget 600 | tee build/checks/equivalence_bad/run.log || true; } && \
-	  grep -q "exit 1 (not equivalent)" build/checks/equivalence_bad/run.log && \
-	  echo "equivalence check failed the bad input, as it must"'
+	@echo "Equivalence on netlists with one gate changed, which must fail"
+	@$(CACHED_RUN) --inputs $(EQUIVALENCE_INPUTS) tests/cases/checks/equivalence_bad.py $(LAYOUT_DIR)/final/erinite.v -- \
+	  python3 tests/cases/checks/equivalence_bad.py --netlist $(LAYOUT_DIR)/final/erinite.v --synthesis $(EQUIV_SYNTH) \
+	  --prover "$(EQUIV_RUN)" --out build/checks/equivalence_bad --budget 600
 
 checks-bad-cases: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Project checks on bad inputs"

@@ -222,7 +222,7 @@ fixes are described in *Erinite-MRC specification*.
        still hold ``scan_en`` at 0, and every mode holds ``test_mode``,
        which is static, with that reason in each mode file.
      - ``make scan-en-timing`` and ``make scan-en-timing-test`` (a late
-       input delay, ``scan_en`` held again and a weak first driver all
+       input delay, ``scan_en`` held again and a weakened tree driver all
        fail), ``make scan-shift-test``, ``make controller-sim-test``, runs
        route_29, route_30 and signoff_06
      - fixed

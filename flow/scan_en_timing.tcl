@@ -87,10 +87,23 @@ set first_master [dict get $tree_cells $first_driver]
 puts $summary "first_driver\t$first_driver\t$first_master\t$first_size"
 puts "Scan enable: first driver $first_driver ($first_master), $first_size pins behind it"
 
-# Size the first driver down to the weakest cell of its sense
+# Size the widest driver down to the weakest cell of its sense
 # Only for the damaged case: the cell keeps its place and wires, and the timer sees the weaker drive.
+# The tree cell with the most loads is taken, since the first driver of the release 1.2 tree, sized
+# down, still kept its slew at 308.8 ps, within the 320 ps limit.
 set weaken [expr {[info exists ::env(SCAN_EN_WEAK_DRIVER)] && $::env(SCAN_EN_WEAK_DRIVER)}]
 if {$weaken} {
+  set widest_loads 0
+  foreach cell_name [dict keys $tree_cells] {
+    set output [get_pins -of_objects [get_cells $cell_name] -filter "direction == output"]
+    set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+    if {$loads > $widest_loads} {
+      set first_driver $cell_name
+      set first_master [dict get $tree_cells $cell_name]
+      set widest_loads $loads
+    }
+  }
+  puts "Scan enable: widest driver $first_driver ($first_master), $widest_loads loads"
   set master [get_lib_cells -of_objects [get_cells $first_driver]]
   set sense [expr {[get_property $master is_inverter] ? "is_inverter" : "is_buffer"}]
   set library [get_name [get_property $master library]]
@@ -123,8 +136,9 @@ if {$weaken} {
 }
 
 # Sort the leaves
-# A gate other than a clock gate or a flop is followed through buffers to what it drives, which
-# tells the scan_out gates from the gate that joins test_mode into the clk_scan gate enables.
+# A gate other than a clock gate or a flop is followed through buffers and inverters to what it
+# drives, which tells the scan_out gates from the gate that joins test_mode into the clk_scan gate
+# enables. The setup repair of route_37 put an inverter pair on the way to one of those enables.
 proc gate_loads {cell} {
   set found {}
   set nets [lmap output [get_pins -of_objects $cell -filter "direction == output"] {get_nets -of_objects $output}]
@@ -134,7 +148,7 @@ proc gate_loads {cell} {
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set load [get_cells -of_objects $pin]
       set master [get_lib_cells -of_objects $load]
-      if {[get_property $master is_buffer]} {
+      if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
         lappend nets {*}[lmap output [get_pins -of_objects $load -filter "direction == output"] {
           get_nets -of_objects $output}]
       } else {
@@ -185,7 +199,9 @@ dict for {kind count} $counts {
 }
 
 # Count the scan flops and clock gates of the whole block
+# Spare flops have SE tied low and stay off the chains, so they are counted apart.
 set scan_flops 0
+set spare_flops 0
 set clock_gates 0
 set gate_names {}
 foreach cell [get_cells -hierarchical *] {
@@ -194,7 +210,10 @@ foreach cell [get_cells -hierarchical *] {
     continue
   }
   set master_name [get_name $master]
-  if {[string match SDFH* $master_name] || [string match SDFL* $master_name]} {
+  if {([string match SDFH* $master_name] || [string match SDFL* $master_name]) &&
+      [regexp {^spare_c[0-9]+_} [get_full_name $cell]]} {
+    incr spare_flops
+  } elseif {[string match SDFH* $master_name] || [string match SDFL* $master_name]} {
     incr scan_flops
   } elseif {[get_property $master is_clock_gate]} {
     incr clock_gates
@@ -211,6 +230,7 @@ set unreached [lmap gate $gate_names {if {[dict exists $reached_gates $gate]} co
 puts $summary "block\tscan_flops\t$scan_flops"
 puts $summary "block\tclock_gates\t$clock_gates"
 puts $summary "block\tgates_without_scan_en\t[join $unreached { }]"
+puts "Scan enable: $spare_flops spare flops left out of the count"
 puts "Scan enable: $scan_flops scan flops and $clock_gates clock gates in the block,\
   [llength $unreached] gates without scan_en: [join $unreached {, }]"
 

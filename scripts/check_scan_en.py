@@ -222,7 +222,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4, help="threads of each session")
     parser.add_argument("--jobs", type=int, default=2, help="sessions at a time")
     parser.add_argument("--weak-driver", action="store_true",
-                        help="size the first driver of the scan_en tree down to its weakest cell first")
+                        help="size the scan_en tree cell with the most loads down to its weakest cell first")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     sdc_dir = os.path.abspath(arguments.sdc_dir)
@@ -237,7 +237,7 @@ def main():
 
     # Time both corners
     print(f"scan_en: timing {arguments.layout} with {sdc_dir}/shift.sdc, {arguments.jobs} sessions at a time with "
-          f"{arguments.threads} threads each{', first driver weakened' if arguments.weak_driver else ''}")
+          f"{arguments.threads} threads each{', widest driver weakened' if arguments.weak_driver else ''}")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         sessions = {corner: pool.submit(run_session, arguments.pnr, arguments.layout, corner, sdc_dir,
                                         os.path.abspath(arguments.out), arguments.threads, arguments.weak_driver)
@@ -271,9 +271,9 @@ def main():
               f"first driver {driver} ({master}) with {behind} pins behind it")
         if "weakened" in summary:
             name, before, after = summary["weakened"]
-            print(f"scan_en: {corner:<5} first driver {name} sized down from {before} to {after}")
+            print(f"scan_en: {corner:<5} widest driver {name} sized down from {before} to {after}")
         elif arguments.weak_driver:
-            print(f"scan_en: {corner:<5} FAIL: the first driver was not sized down")
+            print(f"scan_en: {corner:<5} FAIL: the widest driver was not sized down")
             verdict(False)
 
         # Leaves the check cannot place

@@ -32,7 +32,7 @@ CASES = [
     },
     {
         "name": "weak_driver",
-        "what": "the first driver of the scan_en tree sized down to the weakest cell of its sense",
+        "what": "the scan_en tree cell with the most loads sized down to the weakest cell of its sense",
         "line": None,
         "add": None,
         "weak_driver": True,
