@@ -402,21 +402,30 @@ on the final layout as follows.
 
 The port groups are those of the check below: the pixel bus, the code
 outputs, ``code_ready``, the test inputs, ``scan_en``, ``scan_out`` and the
-resets. On the layout of release 1.0.1 (run handoff_sdc_01) only ``scan_out``
-in shift needs a band. Every other group read the same or less slack than
-with the working constraints, by up to 3.6 ps on the code stream at SS.
+resets. On the layout of release 1.2 (run signoff_07) three groups need a
+band. Every other group read the same or less slack than with the working
+constraints.
 
-=======  ============  =====  =====================================  =========  ===================
-Mode     Port group    Check  Largest excess without a band          Band       Budget in the file
-=======  ============  =====  =====================================  =========  ===================
-shift    ``scan_out``  setup  +7.83 ps at ``scan_out[6]``, FF        7.9 ps     ``-max 5007.9``
-shift    ``scan_out``  hold   +7.93 ps at ``scan_out[6]``, FF        8.0 ps     ``-min -8``
-=======  ============  =====  =====================================  =========  ===================
+=============  ================  =====  ========================================  ======
+Mode           Port group        Check  Largest excess without a band             Band
+=============  ================  =====  ========================================  ======
+func, capture  code outputs      setup  +0.40 ps at ``code_data[98]``, SS         0.5 ps
+func, capture  code outputs      hold   +0.66 ps at ``code_tag[6]``, SS           0.7 ps
+func, capture  ``code_ready``    setup  +0.66 ps at ``spare_valid``, SS           0.7 ps
+func, capture  ``code_ready``    hold   +0.40 ps at ``spare_valid``, SS           0.5 ps
+shift          ``scan_out``      setup  +10.40 ps at ``scan_out[8]``, SS          10.4 ps
+shift          ``scan_out``      hold   +10.33 ps at ``scan_out[8]``, SS          10.4 ps
+=============  ================  =====  ========================================  ======
+
+In release 1.0.2 only ``scan_out`` in shift had a band (7.9 ps for setup
+and 8.0 ps for hold), and in release 1.1 it was 11.1 ps. ``spare_valid`` is
+the merger's output buffer register (``u_merger.u_output_buffer``), not a
+spare cell.
 
 A band covers the worst port of its group, so the other ports of the group
-read less slack than at sign-off. At ``scan_out[5]`` in shift at SS the
-file gives 22.95 ps less setup slack than the working constraints, still over
-4 ns. The bands depend on the layout and are derived again whenever the
+read less slack than at sign-off. On the layout of release 1.0.1, at
+``scan_out[5]`` in shift at SS the file gave 22.95 ps less setup slack
+than the working constraints, still over 4 ns. The bands depend on the layout and are derived again whenever the
 final layout changes.
 
 Check of the files

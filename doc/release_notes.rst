@@ -12,6 +12,71 @@ To rebuild a release, check out its commit and run the same command there.
 The make targets and files named under a release are those of its commit,
 and some of them are no longer in the current tree.
 
+Release 1.2
+-----------
+
+Release 1.2 is a base revision. Its sources hold the ``CODER_LIMITS`` clamp
+of release 1.1 (*Erinite-MRC interface*, section *Configuration
+registers*), so the patches, the patched copy and the functional ECO stage
+of release 1.1 are gone from the tree, and ``make signoff`` signs off one
+layout again. Release 1.1 still rebuilds from commit d923289.
+
+The layout carries spare cells for metal-only ECOs. A stage after placement
+(``make spares``, ``flow/spares.tcl``) lays a 15 um grid over the core and
+puts a cluster of 26 cells at each of the 132 points whose box lies on rows
+and clear of RAM halos and blockages. Each cluster holds 22 gates of the
+control logic's types, one ``SDFHx1`` and three tie cells. Inputs are tied,
+outputs open, gates and tie nets dont_touch, and each flop is a sink of its
+domain's tree and off the chains. *Erinite-MRC specification*, section
+*Spare cells*, derives the mix and pitch from the change of release 1.1,
+and the integration notes describe the spare list (``spare_cells.txt`` of
+``make views``) and how a metal-only ECO uses the spares. The floorplan
+check holds every cluster's place, mix, ties, open outputs, chains and
+clock, and the reach from any point of the standard-cell area, and it fails
+on copies with a cluster removed, an input floating and an output connected
+(``make check-spares-test``).
+
+The first sign-off of the spare layout (run s12_01) passed timing but
+failed on the slew of two hold cells before RAM address pins, and its clock
+slew at TT was 60.0 ps against the 58 ps asked for. The clock tree stage
+now splits leaves of more than 24 loads between two buffers, the route
+stage routes the nets of any router marker again, and the ECO moves far
+hold cells beside their loads and repairs setup to a 20 ps margin
+(``runs/route_32_spare_cells.rst``). Run signoff_07 then gave:
+
+===============================================  ==================  ==================
+Figure                                           Release 1.1         Release 1.2
+===============================================  ==================  ==================
+Setup at SS, hold at FF, every mode              +19.4 ps, +12.1 ps  +26.6 ps, +11.7 ps
+Clock slew at TT                                 56.1 ps             33.2 ps
+clk_core skew and insertion (func)               53.4, 244.0 ps      46.4, 235.7 ps
+SLVT share, IR drop                              9.7%, 1.84%         12.3%, 1.84%
+Placed cells, synthesized cells                  114,913, 95,111     118,986, 97,182
+Spare clusters, spare area                       none                132, 329.1 um2 (1.66%)
+Power on the workload at TT                      439.7 mW            440.5 mW
+===============================================  ==================  ==================
+
+The hand-off views are derived again on this layout. The guard bands are
+0.5 to 0.7 ps on the code outputs and ``code_ready`` in func and capture,
+and 10.4 ps on ``scan_out`` in shift (*Erinite-MRC integration notes*,
+section *Guard bands*).
+
+CI runs its groups side by side (``make ci``), and ``make ingress-bench``
+runs the ingress unit bench, with ``make ingress-bench-test`` on
+a copy that stores an under-range limit as 32.
+
+Open points of release 1.2:
+
+* The equivalence checker does not prove the first AND2 of the netlist,
+  turned into an OR2, different within its budget. The check fails that
+  copy as undecided, and a second copy, with the first AND2 before a flop
+  changed, is proved different.
+* The scan-enable check's weak-driver case now weakens the tree cell with
+  the most loads, since the first driver of this tree, weakened, stays
+  within the slew limit.
+* A register bit that a metal-only ECO takes from a spare flop is not
+  scanned.
+
 Release 1.1
 -----------
 

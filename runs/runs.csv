@@ -47,3 +47,12 @@ eco_01,2026-12-22,dc92d97,functional_eco,-6.7,-6.7,258.3,12.5,,0,118579,19557,re
 eco_02,2026-12-22,baf3cb1,functional_eco,11.7,0.0,258.1,12.5,,0,118599,19559,eco_01 with an isolation buffer on each of the 20 existing nets that the cones read; timing as released; frozen figures 45 added 5 removed 0 moved 98 nets rerouted; ECO netlist proved equal to the patched RTL
 signoff_eco_01,2026-12-22,847dbb8,signoff,19.4,0.0,,12.1,,0,114913,19451,erinite_eco configuration on the eco_02 layout with --record; SIGNOFF PASS (29 checks; frozen and goals pass); 20 of 22 project checks pass (views failed on a make variable, since fixed; floorplan check dropped for the ECO layout)
 release_11,2026-12-22,d923289,signoff,19.4,0.0,,12.1,,0,114913,19451,release run of 1.1: make signoff --release on a fresh clone; SIGNOFF PASS on erinite (28 checks; 33 project checks) and on erinite_eco (29 checks; frozen 45 added 5 removed 0 moved 98 nets; 21 project checks); records 19 of 19 each; both layouts equal to those of eco_02 and release 1.0.2
+route_31,2026-12-22,a09f390,eco,6.1,0.0,212.9,13.0,10,0,118257,19477,release 1.2 sources (release 1.1 clamp in the RTL) without spares; flow through the ECO stage in 8.6 minutes; flow's timer only
+route_32,2026-12-22,caa9c60,eco,9.8,0.0,245.6,12.3,12,0,121297,19779,route_31 with the spares stage: 132 clusters of 26 cells (3432 cells; 329 um2; 1.76% of standard cells); 0 router violations; clk_core skew 38.5 ps and insertion 227.9 ps with the 132 spare flops among the sinks; netlist proved equal to the RTL
+s12_01,2026-12-22,caa9c60,signoff,18.1,0.0,,12.2,,0,121297,19672,sign-off (not --record) of the route_32 layout: SIGNOFF FAIL on electrical (0.376 and 0.352 ns of slew at SS on two hold cells before RAM address pins; limit 0.32) and on record (synthesized cells +2.2% from the RTL change; wire length -2.3%); clock slew at TT 59.99 ps (limit 60; release 1.2 asks 58); IR 1.84%; every other check passes
+route_33,2026-12-22,7f418f9,eco,9.8,0.0,245.6,12.3,12,0,121297,19779,route_32 rebuilt from floorplan after the settings and thread-count changes; final DEF identical to route_32's
+route_34,2026-12-22,7f418f9,route,,,,,21,13,,,clock leaves of more than 24 loads split between two buffers; detailed routing stalled at 13 markers on a net into eight data pins of bank 28 (shorts with the RAM's M4 supply pins) and one open; stage failed
+route_35,2026-12-22,7f418f9,eco,6.9,0.0,215.7,12.3,21,0,121782,19803,route_34 with the marker nets routed again (13 then 12 then 0 markers in two rounds) and far hold cells moved beside their loads (52); clock slew at TT 40.6 ps on the flow's extraction (61.9 ps on route_32); code_ready +2.7 ps in the flow's timing summary
+route_36,2026-12-22,7f418f9,eco,11.9,0.0,215.7,12.3,21,0,121782,19804,route_35 with the ECO's setup repair at a 12 ps margin; code_ready +9.6 ps in the timing summary
+route_37,2026-12-22,4296aad,eco,20.1,0.0,215.9,12.3,21,0,122672,19881,route_35 with the ECO's setup repair at a 20 ps margin (1492 cells added; 9562 nets routed again; 0 router violations); code_ready +17.0 ps; no SS slew over 0.32 ns on the flow's extraction (worst hold cell 275 ps); clk_core skew 46.4 ps and insertion 235.7 ps
+signoff_07,2026-12-23,4296aad,signoff,26.6,0.0,,11.7,,0,118986,19773,make signoff SIGNOFF_ARGS=--record on the route_37 layout; SIGNOFF PASS (28 checks; record written); clock slew 33.2 ps at TT; SLVT 12.3%; IR 1.84%; power 440.5 mW; 34 of 37 project checks pass (scan-en-timing and its test counted the spare flops and missed an inverter pair; the equivalence case on the first AND2 ended undecided) and all three pass after commit 3530d5d

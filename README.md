@@ -7,70 +7,72 @@ beamlet's pixels into 16x16 tiles in 32 tile banks, codes each full tile
 losslessly in seven compressor lanes (median-edge prediction, 256 contexts
 with bias correction, length-limited Golomb-Rice codes) and sends it east as
 a header beat and 128-bit code chunks. It is one flat block in ASAP7 with a
-1.41 GHz core clock, about 95,000 synthesized cells (114,913 placed cells
-in release 1.1, after scan, the clock trees and repair) and 39 RAMs, on a
-die of 317.52 x 158.76 um that is frozen since RTL freeze.
+1.41 GHz core clock, about 97,000 synthesized cells (118,986 placed cells
+in release 1.2, after scan, spare cells, the clock trees and repair) and
+39 RAMs, on a die of 317.52 x 158.76 um that is frozen since RTL freeze.
 
 <img src="doc/floorplan.png" alt="Floorplan by unit" width="640">
 
-The final layout of run signoff_06 by unit, with tile banks in grey,
-statistics RAMs in tan and the pins on three edges.
+The final layout of release 1.2 (run signoff_07) by unit, with tile banks
+in grey, statistics RAMs in tan, the 132 spare-cell clusters as squares
+(clk_core) and diamonds (clk_in), and the pins on three edges.
 [doc/layout.png](doc/layout.png) shows the routed wires.
 
-| Target (the specification's) | Measured (run signoff_06) | State |
+| Target (the specification's, and release 1.2's margins) | Measured (run signoff_07) | State |
 |---|---|---|
 | Coded rate at least 8 Gpixel/s | 9.87 Gpixel/s at 7 lanes | met |
 | Header at most 10 core cycles after the FIFO, without contention | 9 from the FIFO pop (`make latency-fifo`), 12 from the pins | met |
-| clk_core 0.709 ns, setup at SS with OCV | WNS +19.4 ps, extracted | met (estimate, typical-only RAM view) |
-| clk_in 1.0 ns, setup at SS with OCV | +258 ps in the flow's timer (route_30, the same layout) | met |
-| Hold at FF, 8 ps uncertainty | WNS +12.1 ps, extracted | met (estimate) |
-| Pixel bus valid 400 ps after clk_in, held 40 ps; code outputs 280 ps, `code_ready` 320 ps | every mode and corner, `code_ready` setup +24.5 ps (flow's timer) | met |
-| Test pins 50% of the shift period, `scan_en` included | `scan_en` setup +3,572 ps at SS, hold +50.0 ps at FF (`make scan-en-timing`) | met |
-| Skew at most 60 ps, insertion at most 380 ps | clk_core 53.4 and 244.0 ps, clk_in 2.6 and 139.2 ps, shift 53.4 and 241.6 ps (`make check-clock-tree`) | met |
-| Clock slew at registers, at most 60 ps | 56.1 ps at TT | met |
-| SLVT at most 32% of cells | 9.7% (`make check-vt`) | met |
-| 2:1 outline, 62% utilization, frozen at RTL freeze | 50,409 um2 (goal at most 50,410), 63.1% placed (`make check`) | met |
+| clk_core 0.709 ns, setup at SS with OCV, at least +16 ps in release 1.2 | WNS +26.6 ps, extracted, every mode | met (estimate, typical-only RAM view) |
+| clk_in 1.0 ns, setup at SS with OCV | +215.9 ps in the flow's timer (route_37, the same layout) | met |
+| Hold at FF, 8 ps uncertainty, at least +10 ps in release 1.2 | WNS +11.7 ps, extracted, every mode | met (estimate) |
+| Pixel bus valid 400 ps after clk_in, held 40 ps; code outputs 280 ps, `code_ready` 320 ps | every mode and corner, `code_ready` setup +17.0 ps (flow's timer) | met |
+| Test pins 50% of the shift period, `scan_en` included | `scan_en` setup +3,628 ps at SS, hold +36.9 ps at FF (`make scan-en-timing`) | met |
+| Skew at most 60 ps, insertion at most 380 ps, spare flops among the sinks | clk_core 46.4 and 235.7 ps, clk_in 5.6 and 141.8 ps, shift 46.3 and 233.3 ps (`make check-clock-tree`) | met |
+| Clock slew at registers, at most 60 ps (58 ps in release 1.2) | 33.2 ps at TT | met |
+| SLVT at most 32% of cells | 12.3% (`make check-vt`) | met |
+| 2:1 outline, 62% utilization, frozen at RTL freeze | 50,409 um2 (goal at most 50,410), 61.6% placed, 63.1% final without spares and 63.7% with them (`make check`) | met |
+| Spare cells, 1% to 2% of the standard cells | 132 clusters of 26 cells, 329.1 um2, 1.66%, every point within 17.5 um of a cluster (`make check-floorplan`) | met |
 | Pixel bus west, code east, clk_core and test south, in order | 267 pins as in [doc/pin_order.txt](doc/pin_order.txt) | met |
 | Signal on M1 to M7, supply on M8 and M9 | routing check passes, top layers M7 and M9 | met |
-| Slew, capacitance, port buffers | no pin over its limit, every port buffered | met |
+| Slew, capacitance, port buffers | no pin over its limit (worst 0.273 ns at SS), every port buffered | met |
 | Static IR drop at most 3% per rail, 2 mW per RAM | 1.83% on VDD, 1.84% on VSS | met (estimate) |
 | DRC, LVS | no marker beyond a stock block's (103 of 512 windows), no open or short | met |
 | Sign-off in func, shift and capture | SIGNOFF PASS | met |
 
 ## Status
 
-Releases 1.0.2 (commit 120cf17, run release_102) and 1.1 (commit d923289,
-run release_11) are signed off, each with **SIGNOFF PASS** under the release
-bars and every project check passed. The figures above are those of run
-signoff_06 (commit d2c2e28), whose layout both releases rebuilt byte for
-byte, and release 1.1's ECO keeps each of them with 40 more placed cells.
-Power on the workload is 439.7 mW at TT (an estimate), coverage is 99.4% of
+Release 1.2 is a base revision: the coder-limit clamp of release 1.1 is in
+the sources, and the layout carries 132 spare-cell clusters for later
+metal-only ECOs (their derivation is in the specification's floorplan
+section, their use in the integration notes). Run signoff_07 (`make signoff
+SIGNOFF_ARGS=--record` on the layout of commit 4296aad) gave **SIGNOFF
+PASS**, and every margin that release 1.2 asks for holds (figures above,
+before and after in [runs/signoff_07.rst](runs/signoff_07.rst)). Three
+project checks failed in that run (the scan-enable check counted the spare
+flops, and the equivalence case asked for a verdict that the checker did
+not reach); commit 3530d5d fixed them and each passed alone on the same
+layout. The release run on a fresh clone is not yet recorded here.
+Power on the workload is 440.5 mW at TT (an estimate), coverage is 99.4% of
 lines and 98.3% of branches, and the bench catches 28 of 30 drawn mutants.
-`signoff/pending` is empty.
-
-Release 1.2, a base revision with spare cells, is in progress. The
-coder-limit clamp of release 1.1 is now in `rtl/`, `model/`, `tb/` and
-`tests/cases/` (commits 06eb048, c1de4f5 and 2d94620), equal file for file
-to release 1.1's patched copy, and `make bench` passes its 12 runs. The ECO
-stage has left `make signoff` and CI (commits c4d885c and a09f390). No
-layout has been built from these sources yet, and nothing of release 1.2 is
-signed off. The RTL was frozen at commit cbc875f (run freeze_01), and any
-later RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+`signoff/pending` is empty. The RTL was frozen at commit cbc875f (run
+freeze_01), and the one change since, the clamp, carries its reason in its
+commit.
 
 Open, or resting on estimates:
 
-- Release 1.2: the spare cells and their checks, closure on the new
-  sources, the views with a spare-cell list, the layout picture with the
-  spares, the CI time and a make target for the ingress unit bench.
-- Clock slew at TT is 56.1 ps (52.2 ps in release 1.0).
 - Every figure that touches the RAMs rests on their typical-only view.
-- 114,873 placed cells in release 1.0.x, above the "about 110,000" at which
-  sign-off is said to fit the machine. It fitted at four cores in 54 minutes.
+- 118,986 placed cells, above the "about 110,000" at which sign-off is said
+  to fit the machine. It fitted at four cores in 57 minutes.
 - The deck check reads 103 of the die's 512 windows.
 - The timing summary and the hand-off SDC's guard bands use the flow's own
   timer, which reads lower than sign-off's in places.
-- The open points of release 1.1 are in the release notes.
+- The first AND2 of the netlist turned into an OR2 is not proved different
+  by the equivalence checker within its budget; the check fails it as
+  undecided, and a second changed copy is proved different
+  ([tests/cases/checks/README.rst](tests/cases/checks/README.rst)).
+- A register bit that a metal-only ECO takes from a spare flop is not
+  scanned.
+- The open points of earlier releases are in the release notes.
 
 ## Building and testing
 
@@ -83,21 +85,22 @@ The test command, which needs no earlier build, is
 
     make ci
 
-It runs the sign-off's lock, design, bench, coverage and mutants checks, the
-model self-test, the simulations, the latency checks and the `lane_error`
-proof. It builds the layout through the GDS, failing on any router
-violation, with early sign-off and the floorplan check on the placed layout,
-the checks on the routed layout and the proof of its netlist against the
-RTL. Every check that has bad inputs is also seen failing on them.
-
-CI runs `make ci` through `.ci/run`.
+It runs three groups side by side, each logged in `build/ci/`: the
+sign-off's lock, design, bench, coverage and mutants checks (four cores);
+the layout flow through the GDS at four placement and eight routing
+threads, failing on any router violation, then early sign-off, the
+floorplan and spare-cell checks, the checks on the routed layout and the
+proof of its netlist against the RTL; and the model self-test, the unit
+benches, simulations, latency checks and the `lane_error` proof. Every check
+that has bad inputs is also seen failing on them. CI runs `make ci` through
+`.ci/run`.
 
 `make signoff` builds the whole flow, then runs the full sign-off in the
-background beside all 33 project checks, each logged under
+background beside all 37 project checks, each logged under
 `build/erinite/signoff_checks/`, and ends with one line per check and the
 verdict. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`,
 and `SIGNOFF_ARGS=--release` applies the release bars. It takes about an
-hour (63 minutes in run release_102, the sign-off at four cores). To rebuild
+hour (57 minutes of sign-off at four cores in run signoff_07). To rebuild
 a release, check out its commit from the table below, link `build/` to an
 empty folder and run `make signoff SIGNOFF_ARGS=--release` there. Commit
 d923289 rebuilds releases 1.1 and 1.0.x.
@@ -107,9 +110,9 @@ is redone only when the content of its inputs changes. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make place` | synthesis, then the layout through placement |
+| `make synth`, `make place`, `make spares` | synthesis, the layout through placement, the spare cells |
 | `make eco` | clock trees, routing, fill, the repair ECO and the GDS |
-| `make views` | the hand-off views, described in the integration notes |
+| `make views` | the hand-off views and the spare-cell list, described in the integration notes |
 | `make handoff-sdc-check` | the hand-off SDC timed against the working constraints |
 | `make timing-summary` | worst slack, TNS and endpoints per mode, corner and path group |
 | `make bench` | every testbench run of `design.json` |
