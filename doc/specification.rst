@@ -923,9 +923,11 @@ corners of a grid square are within p x 1.41 of any point in it, so a
 change of release 1.1's size at any place draws on spares within 21.2 um
 at a pitch p of 15 um, which adds a few picoseconds of wire at most. The
 grid has 20 by 10 points, and 132 keep a cluster (the rest fall on RAMs,
-halos or pin channels). The spares cover 329 um2, 1.76% of the 18,710 um2
-of standard cells placed without them, and the core utilization rises
-from 61.6% to 62.2% (RAMs and taps included). The outline stays frozen.
+halos or pin channels). At placement the spares cover 329 um2, 1.76% of
+the 18,710 um2 of standard cells placed without them, and the core
+utilization rises from 61.6% to 62.2% (RAMs and taps included, runs
+route_32 to route_37). On the final layout they are 1.66% of the standard
+cells, spares included (run signoff_07). The outline stays frozen.
 
 Inside the grid, a point of the standard-cell area lies within p / 1.41
 (10.6 um) of a grid point. The grid is centred on the core, so its outer

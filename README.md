@@ -93,7 +93,11 @@ floorplan and spare-cell checks, the checks on the routed layout and the
 proof of its netlist against the RTL; and the model self-test, the unit
 benches, simulations, latency checks and the `lane_error` proof. Every check
 that has bad inputs is also seen failing on them. CI runs `make ci` through
-`.ci/run`.
+`.ci/run`. On a clean clone of the release commit c5cb1ce, with the
+environment and `HOME` emptied, it passed in 28 min 5 s: the RTL group took
+23 s, the sign-off group 6 min, and the layout group 28 min, of which the
+flow to the GDS took 12.5 min and the two lanes after it about 12 min each
+(early sign-off in one, the two equivalence proofs in the other).
 
 `make signoff` builds the whole flow, then runs the full sign-off in the
 background beside all 37 project checks, each logged under
@@ -113,17 +117,13 @@ is redone only when the content of its inputs changes. Other targets:
 | `make synth`, `make place`, `make spares` | synthesis, the layout through placement, the spare cells |
 | `make eco` | clock trees, routing, fill, the repair ECO and the GDS |
 | `make views` | the hand-off views and the spare-cell list, described in the integration notes |
-| `make handoff-sdc-check` | the hand-off SDC timed against the working constraints |
 | `make timing-summary` | worst slack, TNS and endpoints per mode, corner and path group |
-| `make bench` | every testbench run of `design.json` |
 | `make floorplan-picture`, `make layout-picture` | the pictures in `doc/` |
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `constraints/` | the RTL, one module per file, and the working SDC of each mode |
-| `tb/`, `model/`, `tests/cases/` | testbenches, the reference model, vectors and bad inputs |
-| `flow/`, `scripts/` | layout stages, view scripts and make rules, and the project's own checks |
-| `signoff/` | the sign-off configuration, its locked limits and the pending list |
+| `rtl/`, `constraints/`, `tb/`, `model/`, `tests/` | RTL, working SDC per mode, testbenches, reference model, vectors and bad inputs |
+| `flow/`, `scripts/`, `signoff/` | layout stages and make rules, the project's own checks, the sign-off configuration and pending list |
 | `doc/` | the [specification](doc/specification.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst), [timing summary](doc/timing.rst), [release notes](doc/release_notes.rst) and pin order |
 | `runs/` | the [run table](runs/runs.csv) and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
