@@ -15,7 +15,8 @@ and some of them are no longer in the current tree.
 Release 1.2
 -----------
 
-Release 1.2 is a base revision. Its sources hold the ``CODER_LIMITS`` clamp
+Release 1.2 is commit c5cb1ce, signed off by run release_12 with all 37
+project checks passed (``runs/release_12.rst``). It is a base revision. Its sources hold the ``CODER_LIMITS`` clamp
 of release 1.1 (*Erinite-MRC interface*, section *Configuration
 registers*), so the patches, the patched copy and the functional ECO stage
 of release 1.1 are gone from the tree, and ``make signoff`` signs off one

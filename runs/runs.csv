@@ -56,3 +56,4 @@ route_35,2026-12-22,7f418f9,eco,6.9,0.0,215.7,12.3,21,0,121782,19803,route_34 wi
 route_36,2026-12-22,7f418f9,eco,11.9,0.0,215.7,12.3,21,0,121782,19804,route_35 with the ECO's setup repair at a 12 ps margin; code_ready +9.6 ps in the timing summary
 route_37,2026-12-22,4296aad,eco,20.1,0.0,215.9,12.3,21,0,122672,19881,route_35 with the ECO's setup repair at a 20 ps margin (1492 cells added; 9562 nets routed again; 0 router violations); code_ready +17.0 ps; no SS slew over 0.32 ns on the flow's extraction (worst hold cell 275 ps); clk_core skew 46.4 ps and insertion 235.7 ps
 signoff_07,2026-12-23,4296aad,signoff,26.6,0.0,,11.7,,0,118986,19773,make signoff SIGNOFF_ARGS=--record on the route_37 layout; SIGNOFF PASS (28 checks; record written); clock slew 33.2 ps at TT; SLVT 12.3%; IR 1.84%; power 440.5 mW; 34 of 37 project checks pass (scan-en-timing and its test counted the spare flops and missed an inverter pair; the equivalence case on the first AND2 ended undecided) and all three pass after commit 3530d5d
+release_12,2026-12-23,c5cb1ce,signoff,26.6,0.0,,11.7,,0,118986,19773,release run of 1.2: make signoff --release on a fresh clone; SIGNOFF PASS (28 checks; record 19 of 19 against runs/signoff.csv) and all 37 project checks pass; final DEF equal to signoff_07's; 64.6 minutes

@@ -30,45 +30,42 @@ in grey, statistics RAMs in tan, the 132 spare-cell clusters as squares
 | Skew at most 60 ps, insertion at most 380 ps, spare flops among the sinks | clk_core 46.4 and 235.7 ps, clk_in 5.6 and 141.8 ps, shift 46.3 and 233.3 ps (`make check-clock-tree`) | met |
 | Clock slew at registers, at most 60 ps (58 ps in release 1.2) | 33.2 ps at TT | met |
 | SLVT at most 32% of cells | 12.3% (`make check-vt`) | met |
-| 2:1 outline, 62% utilization, frozen at RTL freeze | 50,409 um2 (goal at most 50,410), 61.6% placed, 63.1% final without spares and 63.7% with them (`make check`) | met |
+| 2:1 outline, 62% utilization, frozen at RTL freeze | 50,409 um2 (goal 50,410), 61.6% placed, 63.1% final without spares, 63.7% with (`make check`) | met |
 | Spare cells, 1% to 2% of the standard cells | 132 clusters of 26 cells, 329.1 um2, 1.66%, every point within 17.5 um of a cluster (`make check-floorplan`) | met |
 | Pixel bus west, code east, clk_core and test south, in order | 267 pins as in [doc/pin_order.txt](doc/pin_order.txt) | met |
 | Signal on M1 to M7, supply on M8 and M9 | routing check passes, top layers M7 and M9 | met |
-| Slew, capacitance, port buffers | no pin over its limit (worst 0.273 ns at SS), every port buffered | met |
+| Slew, capacitance, port buffers | worst slew 0.273 ns at SS, every port buffered | met |
 | Static IR drop at most 3% per rail, 2 mW per RAM | 1.83% on VDD, 1.84% on VSS | met (estimate) |
 | DRC, LVS | no marker beyond a stock block's (103 of 512 windows), no open or short | met |
 | Sign-off in func, shift and capture | SIGNOFF PASS | met |
 
 ## Status
 
-Release 1.2 is a base revision: the coder-limit clamp of release 1.1 is in
-the sources, and the layout carries 132 spare-cell clusters for later
-metal-only ECOs (their derivation is in the specification's floorplan
-section, their use in the integration notes). Run signoff_07 (`make signoff
-SIGNOFF_ARGS=--record` on the layout of commit 4296aad) gave **SIGNOFF
-PASS**, and every margin that release 1.2 asks for holds (figures above,
-before and after in [runs/signoff_07.rst](runs/signoff_07.rst)). Three
-project checks failed in that run (the scan-enable check counted the spare
-flops, and the equivalence case asked for a verdict that the checker did
-not reach); commit 3530d5d fixed them and each passed alone on the same
-layout. The release run on a fresh clone is not yet recorded here.
+Release 1.2 (commit c5cb1ce, run release_12) is signed off: **SIGNOFF
+PASS** under the release bars on a fresh clone, with all 37 project checks
+passed. It is a base revision. The coder-limit clamp of release 1.1 is in
+the sources, and the layout carries 132 spare-cell clusters for metal-only
+ECOs, derived in the specification's floorplan section and described in
+the integration notes. Every margin that release 1.2 asks for holds. The
+figures above come from run signoff_07 (commit 4296aad), whose layout the
+release run rebuilt byte for byte, and
+[runs/signoff_07.rst](runs/signoff_07.rst) compares them with release 1.1.
 Power on the workload is 440.5 mW at TT (an estimate), coverage is 99.4% of
 lines and 98.3% of branches, and the bench catches 28 of 30 drawn mutants.
-`signoff/pending` is empty. The RTL was frozen at commit cbc875f (run
-freeze_01), and the one change since, the clamp, carries its reason in its
-commit.
+`signoff/pending` is empty. The RTL was frozen at commit cbc875f, and the
+one change since, the clamp, carries its reason in its commit.
 
 Open, or resting on estimates:
 
 - Every figure that touches the RAMs rests on their typical-only view.
 - 118,986 placed cells, above the "about 110,000" at which sign-off is said
-  to fit the machine. It fitted at four cores in 57 minutes.
+  to fit the machine. It fitted at four cores in 53 minutes.
 - The deck check reads 103 of the die's 512 windows.
 - The timing summary and the hand-off SDC's guard bands use the flow's own
   timer, which reads lower than sign-off's in places.
-- The first AND2 of the netlist turned into an OR2 is not proved different
-  by the equivalence checker within its budget; the check fails it as
-  undecided, and a second changed copy is proved different
+- The equivalence checker does not prove the first AND2 of the netlist,
+  turned into an OR2, different within its budget. The check fails that
+  copy as undecided, and a second copy is proved different
   ([tests/cases/checks/README.rst](tests/cases/checks/README.rst)).
 - A register bit that a metal-only ECO takes from a spare flop is not
   scanned.
@@ -85,26 +82,22 @@ The test command, which needs no earlier build, is
 
     make ci
 
-It runs three groups side by side, each logged in `build/ci/`: the
-sign-off's lock, design, bench, coverage and mutants checks (four cores);
-the layout flow through the GDS at four placement and eight routing
-threads, failing on any router violation, then early sign-off, the
-floorplan and spare-cell checks, the checks on the routed layout and the
-proof of its netlist against the RTL; and the model self-test, the unit
-benches, simulations, latency checks and the `lane_error` proof. Every check
-that has bad inputs is also seen failing on them. CI runs `make ci` through
-`.ci/run`. On a clean clone of the release commit c5cb1ce, with the
-environment and `HOME` emptied, it passed in 28 min 5 s: the RTL group took
-23 s, the sign-off group 6 min, and the layout group 28 min, of which the
-flow to the GDS took 12.5 min and the two lanes after it about 12 min each
-(early sign-off in one, the two equivalence proofs in the other).
+It runs three groups side by side, each logged in `build/ci/`: sign-off's
+lock, design, bench, coverage and mutants checks; the layout flow to the
+GDS, failing on any router violation, then early sign-off, the floorplan
+and spare checks, the routed-layout checks and the netlist proofs; and the
+RTL-level checks and unit benches. Every check that has bad inputs is also
+seen failing on them. CI runs it through `.ci/run`. On a clean clone of the
+release commit c5cb1ce, with the environment and `HOME` emptied, it passed
+in 28 min 5 s, nearly all of it in the layout group (12.5 min of flow, then
+about 12 min each for early sign-off and the equivalence proofs).
 
 `make signoff` builds the whole flow, then runs the full sign-off in the
 background beside all 37 project checks, each logged under
 `build/erinite/signoff_checks/`, and ends with one line per check and the
 verdict. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`,
 and `SIGNOFF_ARGS=--release` applies the release bars. It takes about an
-hour (57 minutes of sign-off at four cores in run signoff_07). To rebuild
+hour (65 minutes in run release_12). To rebuild
 a release, check out its commit from the table below, link `build/` to an
 empty folder and run `make signoff SIGNOFF_ARGS=--release` there. Commit
 d923289 rebuilds releases 1.1 and 1.0.x.
@@ -124,7 +117,7 @@ is redone only when the content of its inputs changes. Other targets:
 |---|---|
 | `rtl/`, `constraints/`, `tb/`, `model/`, `tests/` | RTL, working SDC per mode, testbenches, reference model, vectors and bad inputs |
 | `flow/`, `scripts/`, `signoff/` | layout stages and make rules, the project's own checks, the sign-off configuration and pending list |
-| `doc/` | the [specification](doc/specification.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst), [timing summary](doc/timing.rst), [release notes](doc/release_notes.rst) and pin order |
+| `doc/` | [specification](doc/specification.rst), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst), [timing](doc/timing.rst), [release notes](doc/release_notes.rst) |
 | `runs/` | the [run table](runs/runs.csv) and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -134,6 +127,7 @@ The [release notes](doc/release_notes.rst) describe each release.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
+| 1.2 | c5cb1ce | release_12 | Base revision: the 1.1 clamp in the sources, 132 spare-cell clusters, split clock leaves, setup repaired to 20 ps |
 | 1.1 | d923289 | release_11 | `CODER_LIMITS` fields below their range stored as the lower bound, by a functional ECO on the layout of 1.0.x |
 | 1.0.2 | 120cf17 | release_102 | One hand-off SDC per mode for both corners, with guard bands, and rebuilds by content |
 | 1.0.1 | ec55fb1 | release_101 | `scan_en` timed in shift, with a new clock tree and hold repaired to 10 ps |
