@@ -71,6 +71,7 @@ def main():
                         help="replace proves from any power-up of the netlist; settled lets registers merge or move")
     parser.add_argument("--reset", action="store_true",
                         help="in replace mode, prove only from both resets held for 8 clocks")
+    parser.add_argument("--rename", help="file of netlist instances and the RTL registers they stand for, one pair a line")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=600, help="wall-clock budget in seconds")
     arguments = parser.parse_args()
@@ -132,6 +133,30 @@ def main():
         step(f"FAIL, {error}")
         return 1
     text, physical = PHYSICAL_ONLY.subn("", text)
+
+    # Give registers built from spare flops their RTL names
+    # The checker pairs registers through the synthesis run's hints, which know each register by its
+    # synthesized name. A spare flop that an ECO made into a register keeps its spare name in the
+    # layout, so the copy takes the synthesized name of the register that it stands for.
+    if arguments.rename:
+        synthesized_text = open(synthesized).read()
+        renamed = 0
+        for line in open(arguments.rename):
+            fields = line.split()
+            if not fields or line.startswith("#"):
+                continue
+            instance, register = fields[0], fields[1]
+            names = sorted(set(re.findall(r"\\" + re.escape(register) + r"\$\S+", synthesized_text)))
+            if len(names) != 1:
+                step(f"FAIL, {len(names)} synthesized registers named {register}")
+                return 1
+            text, count = re.subn(r"^([ \t]*\w+[ \t]+)" + re.escape(instance) + r"[ \t]*\(",
+                                  lambda match: match.group(1) + names[0] + " (", text, flags=re.M)
+            if count != 1:
+                step(f"FAIL, instance {instance} found {count} times in the netlist")
+                return 1
+            renamed += 1
+        step(f"{renamed} spare flops named after the registers they stand for")
     with open(os.path.join(inputs, "layout.v"), "w") as handle:
         handle.write(text)
     step(f"netlist copy without scan_out and {physical} tap, fill and decap cells")

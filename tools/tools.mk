@@ -16,3 +16,4 @@ BENCH_RUN := python3 tools/run_bench.py
 EQUIV := eqcheck
 EQUIV_RUN := python3 tools/run_equivalence.py
 EQUIV_MODULES := python3 tools/prove_module_equal.py
+CHANGED_REGISTERS := python3 tools/changed_registers.py
