@@ -27,16 +27,38 @@ CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_SDC := constraints /opt/signoff/sdc.tcl
 CHECK_SIM_SOURCES := design.json rtl tb tests/cases tools/tools.mk
 # Layout stages
+# The release 1.3 layout is made by the metal-only ECO on the release 1.2 one, so with LAYOUT_DIR
+# set to it the checks find its files there and the stages of the release 1.2 layout stay out.
+ECO_LAYOUT := build/erinite_eco
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 -include flow/layout.mk
 -include flow/route.mk
+else
+PIN_ORDER := doc/pin_order.txt
+endif
+-include flow/metal_eco.mk
+-include flow/spare_checks.mk
 -include flow/timing_summary.mk
 -include flow/handoff.mk
 
 # Sources that the checks read
+# On the release 1.3 layout the checks read the patched copy, its model and its synthesis.
+ifeq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+CHECK_DESIGN := $(ECO_DESIGN)
+CHECK_MODEL := $(ECO_TREE)/model
+CHECK_SIM_SOURCES += $(ECO_TREE)
+EQUIV_SYNTH := $(ECO_SYNTH)/run
+EQUIV_RENAME := --rename $(LAYOUT_DIR)/final/register_names.txt
+EQUIV_BAD_ARGS := --used-spares $(LAYOUT_DIR)/final/used_spares.txt
+EQUIV_SOURCE := --netlist $(LAYOUT_DIR)/final/erinite.v $(EQUIV_RENAME)
+else
 CHECK_DESIGN := design.json
 CHECK_MODEL := model
 EQUIV_SYNTH := $(BUILD)/synth/run
 EQUIV_SOURCE := --layout $(LAYOUT_DIR)
+EQUIV_RENAME :=
+EQUIV_BAD_ARGS :=
+endif
 
 # Design sources
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -291,7 +313,7 @@ equivalence-test: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Equivalence on netlists with one gate changed, which must fail"
 	@$(CACHED_RUN) --inputs $(EQUIVALENCE_INPUTS) tests/cases/checks/equivalence_bad.py $(LAYOUT_DIR)/final/erinite.v -- \
 	  python3 tests/cases/checks/equivalence_bad.py --netlist $(LAYOUT_DIR)/final/erinite.v --synthesis $(EQUIV_SYNTH) \
-	  --prover "$(EQUIV_RUN)" --out build/checks/equivalence_bad --budget 600
+	  --prover "$(EQUIV_RUN) $(EQUIV_RENAME)" --out build/checks/equivalence_bad --budget 600 $(EQUIV_BAD_ARGS)
 
 checks-bad-cases: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Project checks on bad inputs"
@@ -312,12 +334,31 @@ SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane
   handoff-sdc-reference-test handoff-sdc-per-corner-check handoff-sdc-per-corner-test \
   spare-list-test timing-summary timing-summary-test
 
-# Sign off the layout
+# The same checks on the release 1.3 layout, where they read the patched copy
+# The unit benches and RTL proofs of modules that the patch leaves alone run once, on the frozen RTL.
+# The floorplan and spare checks read the placed stage of release 1.2, which the ECO layout keeps, and
+# the ECO layout's final DEF with its list of used spares.
+ECO_SIGNOFF_CONFIG := signoff/erinite_eco.toml
+ECO_SIGNOFF_CHECKS := model-check four-state eco-bench-frozen-rtl check-floorplan-eco check-spares-eco-test \
+  check-slack scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases \
+  equivalence equivalence-test views handoff-sdc-check handoff-sdc-test handoff-sdc-reference-test \
+  handoff-sdc-per-corner-check handoff-sdc-per-corner-test spare-list-test timing-summary timing-summary-test
+
+# Sign off release 1.2 and then release 1.3
+# The two sign-offs run one after the other, since both at once would need nearly all the memory.
 .PHONY: signoff
-signoff: eco
+signoff: eco metal-eco
 	@echo "Sign-off: every project check and the full sign-off on $(LAYOUT_DIR)"
 	@python3 scripts/run_signoff.py --layout $(LAYOUT_DIR) --logs $(LAYOUT_DIR)/signoff_checks \
-	  --signoff "signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS)
+	  --signoff "signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS); \
+	  released=$$?; \
+	  echo "Sign-off: every project check and the full sign-off on $(ECO_LAYOUT)"; \
+	  python3 scripts/run_signoff.py --layout $(ECO_LAYOUT) --logs $(ECO_LAYOUT)/signoff_checks \
+	  --signoff "signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS)" $(ECO_SIGNOFF_CHECKS); \
+	  eco=$$?; \
+	  echo "Sign-off: release 1.2 $$([ $$released = 0 ] && echo passed || echo FAILED)," \
+	    "release 1.3 $$([ $$eco = 0 ] && echo passed || echo FAILED)"; \
+	  exit $$((released | eco))
 
 # Continuous integration
 # Three groups run side by side, each into its own log in build/ci, and the run ends with each

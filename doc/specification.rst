@@ -949,6 +949,94 @@ bounding box of the clk_in registers, at the west edge) are on clk_in, all
 others on clk_core. A metal-only ECO then never needs to touch a clock
 net.
 
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 holds a ``SCAN_PITCH`` write in a pending register until the
+next frame-start beat (*Erinite-MRC interface*, section *Scan pitch*). It is
+made as a metal-only ECO with the spares of release 1.2. The equivalence
+diagnosis of the changed RTL against the frozen netlist gives the registers
+whose next state changes: the eight bits of the pitch in force. The pending
+pitch is eight new register bits, which the spare flops of eight clusters
+give. Those are on the clk_core tree already, as the registers are.
+
+With b the bit, p the pending bit, s the bit in force, d the data bit of the
+beat, we and he the existing write and hold enables of ``SCAN_PITCH`` (both
+already 0 in reset), and fs the frame-start beat (valid, header bit 14 set,
+header bit 15 clear), the new next states are
+
+* p' = (we & d) | (he & p), which is one AO22x1, with p taken from the spare
+  flop's QN through an INVx1, and
+* s' = (f & p) | (g & s) with f = fs & ~reset and g = ~fs & ~reset, which
+  is one OAI22x1 on the inverted inputs: ~f, QN of the pending flop, ~g and
+  QN of the register in force.
+
+The spare flop has only QN and no enable or reset, so the hold and the
+reset of the pending bit come from the AO22x1 and the enables, and the
+pending flop keeps the RTL's polarity (D is p'). The decode of fs is shared
+by all eight bits. The header flops give the inverse of valid, bit 14 and
+bit 15 on QN, and a net of the core reset's buffer tree gives the released
+reset r = ~reset, so that
+
+* v14 = NOR2(~valid, ~bit14),
+* ~fs = NAND2(v14, ~bit15), fs = INV(~fs),
+* ~g = NAND2(~fs, r) and ~f = NAND2(fs, r).
+
+The change therefore takes the spares below. The mix of release 1.2 gives
+each of SDFHx1, AO22x1 and OAI22x1 once per cluster, so the eight bits need
+eight clusters, and the decode fits in one of them beside its bit.
+
+==========  =============================  =========  ====================
+Spare type  Use                            Needed     In the 8 clusters
+==========  =============================  =========  ====================
+SDFHx1      pending bits                   8          8
+AO22x1      pending next state             8          8
+OAI22x1     next state of the bit in force 8          8
+INVx1       pending bit true, fs           9          32
+NAND2x1     ~fs, ~g, ~f                    3          24
+NOR2x1      v14                            1          16
+==========  =============================  =========  ====================
+
+The ECO stage chooses the clusters by a fixed rule. A bit's target is the
+midpoint of its register in force and the driver of its data bit. Of the
+clusters whose flop is on clk_core and whose SDFHx1, AO22x1, OAI22x1 and
+first INVx1 are free, the pair of bit and cluster nearest each other is
+taken first, then the next, until every bit has one. The decode then takes
+the cluster nearest the midpoint of the header flops and the bit clusters
+that has its NOR2x1, three NAND2x1 and last INVx1 free, and the reset net
+of the tree whose driver is nearest to it. On the layout of release 1.2 the
+rule gives:
+
+=====  ==========  ============  =====  ==========  ============
+Bit    Cluster     From target   Bit    Cluster     From target
+=====  ==========  ============  =====  ==========  ============
+0      spare_c068  36.0 um       4      spare_c089  33.7 um
+1      spare_c087  15.4 um       5      spare_c109  25.2 um
+2      spare_c067  31.0 um       6      spare_c107  1.4 um
+3      spare_c108  4.3 um        7      spare_c088  17.9 um
+=====  ==========  ============  =====  ==========  ============
+
+The decode takes spare_c087 as well, 8.0 um from its target, and the reset
+from a buffer 8.7 um from it. Register 3 in force stands 40 um east of the
+others, so its bit's target lies between it and its data flop.
+
+The change connects 37 spare cells and adds none. It creates 37 nets on
+spare outputs, adds a spare input to 22 existing nets (three header flop
+outputs, the reset net, both enables, eight data bits and the eight
+registers in force), and takes the eight registers in force off their old
+next-state nets, whose AO32 and AO22 gates are left in place without loads.
+At most 27 tie nets, three in each of the nine cluster uses, lose a pin.
+Those 94 nets at most have their wires removed and are routed again. Every
+other net, the fill and the clock nets stay as they are.
+
+The new paths are short against the 709 ps clock. The longest runs from a
+header flop through five spare gates and about 60 um of wire into a
+register in force, about 200 ps at SS. Hold is the risk, since a pending
+flop's QN reaches its register in force through one OAI22x1 and the two
+flops sit on different leaves of the tree. A new path that misses the
+release 1.2 margins is mended with other spares (a nearer cluster, or spare
+BUFx2 threaded into the path as delay), never with a new cell.
+
 Power grid
 ----------
 

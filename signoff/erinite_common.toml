@@ -1,4 +1,4 @@
-# Erinite-MRC sign-off settings: modes, RAM model, scan ports, allowances and crossings
+# Erinite-MRC sign-off settings shared by the release 1.2 and the release 1.3 configuration
 
 [[mode]]
 name = "func"
