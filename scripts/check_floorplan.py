@@ -9,6 +9,7 @@ import re
 import sys
 
 from write_pin_order import pin_rows, read_order
+from write_spare_list import read_used_spares, used_spare_faults
 
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 RAIL_LAYERS = {"M1", "M2"}
@@ -43,6 +44,8 @@ SPARE_SHARE = (1.0, 2.0)
 SAMPLE_STEP = 1.0
 SPARE_ITEMS = ("spare clusters", "spare mix", "spare inputs", "spare outputs", "spare chains", "spare clocks",
                "spare distance", "spare area")
+USED_ITEM = "spare use"
+TIE_PREFIX = "TIE"
 
 
 def read_settings(path):
@@ -449,7 +452,7 @@ def spare_faults(faults, word="faults"):
 
 
 class SpareCheck:
-    def __init__(self, args, settings, cells, placed, final):
+    def __init__(self, args, settings, cells, placed, final, used_entries=None):
         self.args = args
         self.settings = settings
         self.cells = cells
@@ -499,6 +502,21 @@ class SpareCheck:
                 taken.add(index)
         self.full = []
 
+        # Take the pins of the used spares
+        # An entry that names no spare, another cell or a pin that the ECO cannot connect fails the use
+        # item, and its pins are then held to release 1.2 like those of an unused spare.
+        self.used = None
+        self.use_faults = []
+        if used_entries is not None:
+            masters = {name: final["components"][name]["master"] for name in self.spares}
+            self.use_faults = used_spare_faults(used_entries, masters, self.connectable)
+            self.used = {}
+            for entry in used_entries:
+                name = entry["instance"]
+                if masters.get(name) == entry["cell"]:
+                    pins = [pin for pin in entry["pins"] if pin in self.connectable(entry["cell"])]
+                    self.used.setdefault(name, set()).update(pins)
+
     def um(self, value):
         return value / self.dbu
 
@@ -518,6 +536,26 @@ class SpareCheck:
             elif self.cells[self.final["components"][comp]["master"]]["pins"].get(pin) == "OUTPUT":
                 found.append((comp, pin))
         return found
+
+    def loads(self, net):
+        found = []
+        for comp, pin in self.final["nets"][net]:
+            if comp == "PIN":
+                if self.final["ports"].get(pin) == "OUTPUT":
+                    found.append((comp, pin))
+            elif self.cells[self.final["components"][comp]["master"]]["pins"].get(pin) == "INPUT":
+                found.append((comp, pin))
+        return found
+
+    def is_tie(self, source):
+        return source[0] != "PIN" and self.final["components"][source[0]]["master"].startswith(TIE_PREFIX)
+
+    def connectable(self, master):
+        return {pin for pin, way in self.cells[master]["pins"].items()
+                if way == "OUTPUT" or (way == "INPUT" and not (master == self.flop and pin == "CLK"))}
+
+    def listed(self, name):
+        return self.used.get(name, set()) if self.used else set()
 
     def pins_of(self, name, direction):
         return [pin for pin, way in self.cells[self.final["components"][name]["master"]]["pins"].items()
@@ -560,17 +598,33 @@ class SpareCheck:
         loads = {}
         tied = 0
         inputs = 0
+        listed = 0
+        connected = 0
         for name in self.spares:
             number = self.cluster_of(name)
             for pin in self.pins_of(name, "INPUT"):
                 if self.final["components"][name]["master"] == self.flop and pin == "CLK":
                     continue
-                inputs += 1
                 net = self.final["pin_net"].get((name, pin))
+                sources = self.drivers(net) if net is not None else []
+
+                # Hold a listed input to one driver that is not a tie
+                if pin in self.listed(name):
+                    listed += 1
+                    if net is None:
+                        faults.append(f"{name} {pin} is listed but floats")
+                    elif len(sources) == 1 and self.is_tie(sources[0]):
+                        faults.append(f"{name} {pin} is listed but stays on the tie net {net}")
+                    elif len(sources) != 1:
+                        faults.append(f"{name} {pin} is listed, on {net} driven by {listed_pins(sources)}")
+                    else:
+                        connected += 1
+                    continue
+
+                inputs += 1
                 if net is None:
                     faults.append(f"{name} {pin} floats")
                     continue
-                sources = self.drivers(net)
                 tie = sources[0][0] if len(sources) == 1 else "PIN"
                 if (tie == "PIN" or self.final["components"][tie]["master"] not in self.ties
                         or self.cluster_of(tie) != number):
@@ -584,24 +638,52 @@ class SpareCheck:
         fanout = int(self.settings.get("spare_tie_fanout", 0))
         if fanout and heaviest > fanout:
             faults.append(f"a tie drives {heaviest} pins, over {fanout}")
+        used = "" if self.used is None else f", {connected} of {listed} listed inputs of used spares on signal nets"
         return (inputs > 0 and not faults,
                 f"{tied} of {inputs} spare inputs on {len(loads)} tie nets of their own cluster, up to {heaviest} loads "
-                f"a tie" + spare_faults(faults))
+                f"a tie" + used + spare_faults(faults))
 
     def outputs_item(self):
+        connected = []
         faults = []
         outputs = 0
+        listed = 0
+        driving = 0
         for name in self.spares:
-            if self.final["components"][name]["master"] in self.ties:
-                continue
+            number = self.cluster_of(name)
+            tie = self.final["components"][name]["master"] in self.ties
             for pin in self.pins_of(name, "OUTPUT"):
-                outputs += 1
                 net = self.final["pin_net"].get((name, pin))
+
+                # Hold a listed output to a net of its own with a load
+                if pin in self.listed(name):
+                    listed += 1
+                    sources = self.drivers(net) if net is not None else []
+                    if net is None:
+                        faults.append(f"{name} {pin} is listed but open")
+                    elif sources != [(name, pin)]:
+                        faults.append(f"{name} {pin} is listed, on {net} driven by {listed_pins(sources)}")
+                    elif not self.loads(net):
+                        faults.append(f"{name} {pin} is listed, on {net} without a load")
+                    else:
+                        driving += 1
+                    continue
+
+                # Keep an unlisted tie on its own cluster's spare inputs
+                if tie:
+                    strangers = [(comp, load) for comp, load in self.loads(net) if self.cluster_of(comp) != number] \
+                        if net is not None else []
+                    if strangers:
+                        faults.append(f"{name} {pin} drives {listed_pins(strangers[:2])} outside its cluster")
+                    continue
+
+                outputs += 1
                 if net is not None:
-                    faults.append(f"{name} {pin} on {net}")
-        return (outputs > 0 and not faults,
-                f"{outputs - len(faults)} of {outputs} outputs of spare gates and flops left open"
-                + spare_faults(faults, "connected"))
+                    connected.append(f"{name} {pin} on {net}")
+        used = "" if self.used is None else f", {driving} of {listed} listed outputs of used spares driving loads"
+        return (outputs > 0 and not connected and not faults,
+                f"{outputs - len(connected)} of {outputs} outputs of spare gates and flops left open" + used
+                + spare_faults(connected, "connected") + spare_faults(faults))
 
     def chains_item(self):
         chains = read_chains(self.args.chains)
@@ -625,6 +707,8 @@ class SpareCheck:
         faults = [f"{name} in the chains file" for name in self.spare_flops if name.replace("\\", "") in listed]
         faults += [f"{name} SI on chain net {self.final['pin_net'][(name, 'SI')]}" for name in self.spare_flops
                    if self.final["pin_net"].get((name, "SI")) in chain_nets]
+        faults += [f"{name} {pin} on chain net {self.final['pin_net'][(name, pin)]}" for name in self.spare_flops
+                   for pin in self.pins_of(name, "OUTPUT") if self.final["pin_net"].get((name, pin)) in chain_nets]
         if absent:
             faults.append(f"{len(absent)} chained flops not in the layout, such as {absent[0]}")
         return (bool(self.spare_flops) and not faults,
@@ -685,6 +769,21 @@ class SpareCheck:
                 f"at most {self.um(distance):.2f} um from a full cluster over {len(samples)} row points every "
                 f"{SAMPLE_STEP:g} um, at {self.at(point)} to spare_c{centres[centre]}, limit {limit:g} um")
 
+    def use_item(self):
+        counts = {}
+        for name in self.used:
+            master = short_master(self.final["components"][name]["master"])
+            counts[master] = counts.get(master, 0) + 1
+        clusters = sorted({self.cluster_of(name) for name in self.used})
+        faults = list(self.use_faults)
+        if not self.used and not faults:
+            faults.append(f"{self.args.used_spares} names no spare")
+        tally = ", ".join(f"{master} {counts[master]}" for master in sorted(counts)) or "none"
+        return (bool(self.used) and not faults,
+                f"{len(self.used)} used spares in {len(clusters)} cluster{'s' if len(clusters) != 1 else ''} "
+                f"({', '.join('spare_c' + number for number in clusters[:6]) or 'none'}), by cell: {tally}, "
+                f"{sum(len(pins) for pins in self.used.values())} listed pins" + spare_faults(faults))
+
     def area_item(self):
         spare_area = standard = used = 0.0
         for name, component in self.final["components"].items():
@@ -730,9 +829,15 @@ def layout_problem(layout, cells):
 
 
 def check_spares(report, args, settings, lefs):
-    # Read the layouts and the spare settings
+    items = SPARE_ITEMS + ((USED_ITEM,) if args.used_spares else ())
+
+    # Read the layouts, the spare settings and the used spares
     try:
         cells = read_lef_cells(lefs)
+        used_entries = None
+        if args.used_spares:
+            print(f"Spares: reading {args.used_spares}", flush=True)
+            used_entries = read_used_spares(args.used_spares)
         print(f"Spares: reading {args.def_file}", flush=True)
         placed = read_layout(args.def_file)
         print(f"Spares: reading {args.spares}", flush=True)
@@ -740,20 +845,20 @@ def check_spares(report, args, settings, lefs):
         problem = layout_problem(placed, cells) or layout_problem(final, cells)
         if not problem and placed["dbu"] != final["dbu"]:
             problem = f"the placed DEF has {placed['dbu']} units a micron and the final DEF {final['dbu']}"
-        spares = None if problem else SpareCheck(args, settings, cells, placed, final)
+        spares = None if problem else SpareCheck(args, settings, cells, placed, final, used_entries)
         if spares and any(master not in cells for master in spares.mix):
             problem = f"no LEF macro for the spare masters {', '.join(m for m in spares.mix if m not in cells)}"
     except (OSError, KeyError, ValueError) as error:
         problem = f"cannot read the inputs, {error.__class__.__name__} {error}"
     if problem:
-        for name in SPARE_ITEMS:
+        for name in items:
             report.item(False, name, problem)
         return
 
     # Run each item and fail the one that cannot run
     steps = (spares.clusters_item, spares.mix_item, spares.inputs_item, spares.outputs_item, spares.chains_item,
-             spares.clocks_item, spares.distance_item, spares.area_item)
-    for name, step in zip(SPARE_ITEMS, steps):
+             spares.clocks_item, spares.distance_item, spares.area_item, spares.use_item)
+    for name, step in zip(items, steps):
         try:
             ok, detail = step()
         except (OSError, KeyError, ValueError, IndexError) as error:
@@ -794,9 +899,12 @@ def main():
     parser.add_argument("--pin-order", help="committed pin-order file that every signal pin must match")
     parser.add_argument("--spares", metavar="FINAL_DEF", help="final DEF whose spare cells are held to the spare settings")
     parser.add_argument("--chains", metavar="CHAINS_FILE", help="scan chain file that the spare flops must stay out of")
+    parser.add_argument("--used-spares", metavar="LIST", help="the ECO's list of used spares and their connected pins")
     args = parser.parse_args()
     if args.spares and not args.chains:
         parser.error("--spares needs --chains")
+    if args.used_spares and not args.spares:
+        parser.error("--used-spares needs --spares")
 
     settings = read_settings(args.settings)
     design = read_def(args.def_file)

@@ -13,6 +13,7 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)")
 PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 DOMAIN_PORTS = ("clk_in", "clk_core")
 HEADER = ("instance", "cell", "x_um", "y_um", "orient", "cluster", "clock")
+USED_HEADER = ("instance", "cell", "pins", "role")
 
 
 class SpareListError(Exception):
@@ -243,6 +244,55 @@ def trace_clock(design, masters, instance, clock_pin):
     return ports, ends
 
 
+def read_used_spares(path):
+    # Read the ECO's list of used spares
+    # The role is the last column and may hold spaces.
+    entries = []
+    header = False
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split(None, 3)
+            if not header:
+                if tuple(words) != USED_HEADER:
+                    raise ValueError(f"{path}:{number}: the header is not '{' '.join(USED_HEADER)}'")
+                header = True
+                continue
+            if len(words) < len(USED_HEADER):
+                raise ValueError(f"{path}:{number}: fewer than {len(USED_HEADER)} columns: {text[:80]}")
+            pins = words[2].split(",")
+            if "" in pins or len(set(pins)) != len(pins):
+                raise ValueError(f"{path}:{number}: empty or repeated pin in {words[2]}")
+            entries.append({"line": number, "instance": words[0], "cell": words[1], "pins": pins, "role": words[3]})
+    if not header:
+        raise ValueError(f"{path}: no header line")
+    return entries
+
+
+def used_spare_faults(entries, spare_masters, connectable):
+    # Hold each entry to a spare of the layout, its cell and the pins that an ECO can connect
+    faults = []
+    seen = set()
+    for entry in entries:
+        name, cell = entry["instance"], entry["cell"]
+        where = f"line {entry['line']}"
+        if name in seen:
+            faults.append(f"{where}: {name} is listed twice")
+        seen.add(name)
+        master = spare_masters.get(name)
+        if master is None:
+            faults.append(f"{where}: {name} is no spare cell of the layout")
+        elif master != cell:
+            faults.append(f"{where}: {name} is {master}, not {cell}")
+        else:
+            lacking = [pin for pin in entry["pins"] if pin not in connectable(master)]
+            if lacking:
+                faults.append(f"{where}: {cell} has no pin {', '.join(lacking)} that the ECO can connect")
+    return faults
+
+
 def spare_rows(design, masters):
     rows = []
     for name, (master_name, placement) in design.components.items():
@@ -264,6 +314,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files, every one of which is read")
+    parser.add_argument("--used-spares", metavar="LIST", help="the ECO's list of used spares, which adds a column used")
     args = parser.parse_args()
     start = time.time()
 
@@ -314,15 +365,40 @@ def main():
         counts = ", ".join(f"{sum(1 for d in domains.values() if d == port)} on {port}" for port in DOMAIN_PORTS)
         report(f"{len(domains)} spare flops traced to their clock ports: {counts}")
 
+        # Mark the used spares
+        header = HEADER
+        roles = None
+        if args.used_spares:
+            try:
+                entries = read_used_spares(args.used_spares)
+            except ValueError as error:
+                raise SpareListError(str(error))
+            spare_masters = {name: master_name for _, name, master_name, _, _ in spares}
+
+            def connectable(master_name):
+                master = masters[master_name]
+                return set(master.outputs) | (set(master.inputs) - set(master.clock_inputs))
+
+            faults = used_spare_faults(entries, spare_masters, connectable)
+            for fault in faults:
+                report(f"{args.used_spares} {fault}")
+            if faults:
+                raise SpareListError(f"{len(faults)} faults in the used spares of {args.used_spares}")
+            roles = {entry["instance"]: entry["role"] for entry in entries}
+            header = HEADER + ("used",)
+            report(f"{len(roles)} used spares marked from {args.used_spares}")
+
         # Write the table
+        # The role of a used spare may hold spaces, so it goes last.
         lines = []
         for _, name, master_name, (x, y, orient), cluster in spares:
-            lines.append((name, master_name, f"{x / design.units:.3f}", f"{y / design.units:.3f}", orient, cluster,
-                          domains.get(name, "-")))
-        widths = [max(len(row[index]) for row in lines + [HEADER]) for index in range(len(HEADER))]
+            row = (name, master_name, f"{x / design.units:.3f}", f"{y / design.units:.3f}", orient, cluster,
+                   domains.get(name, "-"))
+            lines.append(row if roles is None else row + (roles.get(name, "-"),))
+        widths = [max(len(row[index]) for row in lines + [header]) for index in range(len(header))]
         temporary = args.out + ".new"
         with open(temporary, "w") as out:
-            for row in [HEADER] + lines:
+            for row in [header] + lines:
                 out.write("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip() + "\n")
         os.replace(temporary, args.out)
     except (SpareListError, OSError) as error:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Equivalence on layout netlists with one AND2 turned into an OR2
+# Equivalence on layout netlists with one gate changed
 
 import argparse
 import os
@@ -38,6 +38,25 @@ def mutate(text, match):
     return text[:start] + match.group(1).replace("AND2x2", "OR2x2") + text[match.end(1):]
 
 
+def swap_data(text, used_spares):
+    """Swaps the data nets (A2) of the first two spare AO22 gates of an ECO's used list."""
+    names = [line.split()[0] for line in open(used_spares)
+             if not line.startswith("#") and len(line.split()) > 1 and line.split()[1].startswith("AO22x1")]
+    if len(names) < 2:
+        return None, None
+    bodies = []
+    for name in names[:2]:
+        match = re.search(r"^ AO22x1_ASAP7_75t_R " + re.escape(name) + r"\s+\((.*?)\);", text, re.M | re.S)
+        if match is None:
+            return None, None
+        bodies.append(match)
+    nets = [dict(PIN.findall(match.group(1)))["A2"] for match in bodies]
+    for match, net in reversed(list(zip(bodies, reversed(nets)))):
+        body = re.sub(r"\.A2\([^()]*\)", f".A2({net})", match.group(1))
+        text = text[:match.start(1)] + body + text[match.end(1):]
+    return text, f"{names[0]} and {names[1]}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Runs the equivalence check on two netlists that differ from the "
                                                  "layout netlist in one gate, and passes only if the check fails both.")
@@ -46,6 +65,7 @@ def main():
     parser.add_argument("--prover", required=True, help="equivalence command")
     parser.add_argument("--out", required=True)
     parser.add_argument("--budget", type=int, default=600)
+    parser.add_argument("--used-spares", help="an ECO's list of used spares, for a third copy with two data nets swapped")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as handle:
@@ -57,17 +77,25 @@ def main():
          "the first AND2 before a flop's D input, which the check must find not equivalent"),
     ]
     failed = []
+    copies = {name: (mutate(text, match) if match else None, f"{match.group(2)} turned into an OR2, {what}"
+                     if match else "no such AND2") for name, match, expected, what in cases}
+    if arguments.used_spares:
+        swapped, pair = swap_data(text, arguments.used_spares)
+        cases.append(("swapped_data", swapped, re.compile(r"exit 1 \(not equivalent\)"), ""))
+        copies["swapped_data"] = (swapped, f"data nets of {pair} swapped, which the check must find not equivalent"
+                                  if swapped else "no two spare AO22 gates in the list")
     for name, match, expected, what in cases:
-        if match is None:
-            print(f"equivalence_bad: {name}: no such AND2 in {arguments.netlist}")
+        copy, description = copies[name]
+        if copy is None:
+            print(f"equivalence_bad: {name}: {description} in {arguments.netlist}")
             failed.append(name)
             continue
         folder = os.path.join(arguments.out, name)
         os.makedirs(folder, exist_ok=True)
         netlist = os.path.join(folder, "erinite.v")
         with open(netlist, "w") as handle:
-            handle.write(mutate(text, match))
-        print(f"equivalence_bad: {name}: {match.group(2)} turned into an OR2, {what}")
+            handle.write(copy)
+        print(f"equivalence_bad: {name}: {description}")
         started = time.time()
         command = shlex.split(arguments.prover) + ["--netlist", netlist, "--synthesis", arguments.synthesis,
                                                   "--out", os.path.join(folder, "run"), "--threads", "4",
@@ -87,7 +115,7 @@ def main():
     if failed:
         print(f"equivalence_bad: FAIL in {', '.join(failed)}")
         return 1
-    print("equivalence_bad: PASS, the check failed both changed netlists")
+    print(f"equivalence_bad: PASS, the check failed all {len(cases)} changed netlists")
     return 0
 
 
