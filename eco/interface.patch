@@ -29,7 +29,7 @@
  0x02        ``CODER_LIMITS``     32, 32          bits 5:0 ``LIMIT``, bits 13:8 ``RESET``
  0x40+b      ``ORIGIN[b]``        0, 0            bits 15:0 ``ORIGIN_X[b]``, bits 31:16 ``ORIGIN_Y[b]``, b = 0 to 60
  ==========  ===================  ==============  ===============================================
-@@ -149,6 +151,60 @@
+@@ -149,6 +151,69 @@
  release notes*, section *Release 1.1*). Writes to other addresses, and to
  0x7D to 0x7F, are ignored. Registers cannot be read back.
  
@@ -41,13 +41,20 @@
 +position*). A configuration beat to address 0x01 writes bits 7:0 of
 +``pix_data`` into the pending pitch and leaves the pitch in force as it is.
 +At every frame-start beat that the core handles, the pitch in force takes
-+the value that the pending pitch holds at that beat, that is, the value of
-+the last ``SCAN_PITCH`` write ahead of the beat in the stream. Every beat
-+behind the frame-start beat, up to and including the next frame-start beat,
-+is handled with that pitch. A frame-start beat starts its group's tiles at
++the value that the pending pitch holds at that beat. That is the value of
++the last ``SCAN_PITCH`` write that the core took ahead of the beat and after
++the last ``rst_core_n`` reset, or 0 if there was none. The beats behind the
++frame-start beat are handled with that pitch until the next frame-start
++beat or ``rst_core_n`` reset. A frame-start beat starts its group's tiles at
 +column 0 and row 0 whatever the pitch, so the pitch first counts at each
 +group's second tile of the frame. Both registers reset to 0 (256 tiles a
-+row) with ``rst_core_n``; ``rst_in_n`` alone changes neither.
++row) with ``rst_core_n``. ``rst_in_n`` alone changes neither.
++
++A write is taken once its beat has passed the ingress FIFO. When
++``rst_in_n`` falls, a write sampled on the pixel bus 2 ``clk_in`` cycles
++plus 4 ``clk_core`` cycles or more before the fall has been taken, and one
++sampled at the last ``clk_in`` edge before the fall or later is discarded.
++A write sampled in between may be either.
 +
 +Releases up to 1.2 wrote ``SCAN_PITCH`` straight into the pitch in force, so
 +a write during a frame changed the column wrap of the frame's later tiles.
@@ -69,22 +76,24 @@
 +start                                            takes 0 (256 tiles a row) and A is lost.
 +Write A, ``rst_in_n`` reset alone, then a frame  The pending pitch keeps A and the pitch in force
 +start                                            keeps P through the reset; the first frame start
-+                                                 after it takes A. A write still in the ingress
-+                                                 FIFO when the reset starts is discarded with its
-+                                                 beat and leaves the pending pitch as it was.
++                                                 after it takes A. A write that the reset
++                                                 discards (see above) leaves the pending pitch as
++                                                 it was.
 +First frame start after ``rst_core_n`` (alone    The pending pitch is 0 unless a write came after
 +or with ``rst_in_n``)                            the reset; the frame start takes it, which ends
 +                                                 the wait for a frame start (*Resets*).
 +First frame start after ``rst_in_n`` alone       It takes the pending pitch as any frame start
 +                                                 does, and ends the wait for a frame start.
-+``SCAN_PITCH`` write as the first beat after a   The write is taken (the first beat that the
-+reset ends (edge R1 + 2 of the domain that was   domain takes, *Resets*) and goes into the pending
-+reset)                                           pitch; the next frame start takes it. After
-+                                                 ``rst_in_n`` alone it replaces the value that the
-+                                                 pending pitch kept through the reset.
-+Frame start as the first beat after a reset      It takes the pending pitch: 0 after
-+ends                                             ``rst_core_n``, the kept value after ``rst_in_n``
++``SCAN_PITCH`` write as the first beat after a   The write is taken and goes into the pending
++reset, at edge R1 + 2 of ``clk_in`` (R1 being    pitch; the next frame start takes it. After
++the first ``clk_in`` edge that sees the          ``rst_in_n`` alone it replaces the value that the
++released pin high, for either reset)             pending pitch kept through the reset. A write
++                                                 sampled before that edge is lost.
++Frame start as the first beat after a reset, at  It takes the pending pitch: 0 after
++edge R1 + 2 of ``clk_in``                        ``rst_core_n``, the kept value after ``rst_in_n``
 +                                                 alone.
++Both resets together                             Both registers return to 0, as after
++                                                 ``rst_core_n``.
 +===============================================  ===============================================
 +
  Code stream
