@@ -376,32 +376,51 @@ CI_MAKE = $(MAKE) --no-print-directory
 CI_LAYOUT_SETTINGS := LAYOUT_THREADS=4 ROUTE_THREADS=8 EARLY_CORES=4 SCAN_EN_THREADS=2 SCAN_EN_JOBS=2
 
 # Checks of each group
+# The release 1.3 copy is written before the groups start, and its synthesis is made in the RTL group
+# alone, so that no two groups build the same file. The ECO layout is built in a third lane of the
+# layout group once the RTL group has ended, and checked there; its goals are judged in make signoff,
+# since they need figures of the whole sign-off.
 CI_LAYOUT_FLOW := synth floorplan pdn scan place eco
 CI_LAYOUT_PROOFS := equivalence equivalence-test
 CI_LAYOUT_CHECKS := early check-pin-order-test check-floorplan check-spares-test check-slack check-slack-test \
   scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt
+CI_ECO_CHECKS := check-floorplan-eco check-spares-eco-test
+CI_ECO_LAYOUT_CHECKS := equivalence check-slack
 CI_RTL_CHECKS := check-floorplan-test model-check controller-sim controller-sim-test four-state lane-bench \
   lane-mutant-test latency-test latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test \
-  ingress-bench ingress-bench-test
+  ingress-bench ingress-bench-test eco-bench-frozen-rtl eco-synth
 
 ci-signoff: CI_STEPS = $(CI_MAKE) ci-signoff-checks
 ci-layout: CI_STEPS = $(CI_MAKE) $(CI_LAYOUT_SETTINGS) ci-layout-flow && \
-  $(CI_MAKE) $(CI_LAYOUT_SETTINGS) -k -j 2 --output-sync=target ci-layout-proofs ci-layout-checks
-ci-rtl: CI_STEPS = $(CI_MAKE) -k ci-rtl-checks
+  $(CI_MAKE) $(CI_LAYOUT_SETTINGS) -k -j 3 --output-sync=target ci-layout-proofs ci-layout-checks ci-eco-layout
+ci-rtl: CI_STEPS = $(CI_MAKE) -k ci-rtl-checks && $(CI_MAKE) LAYOUT_DIR=$(ECO_LAYOUT) model-check
 
-.PHONY: ci $(CI_GROUPS) ci-signoff-checks ci-layout-flow ci-layout-proofs ci-layout-checks ci-rtl-checks
+.PHONY: ci $(CI_GROUPS) ci-signoff-checks ci-layout-flow ci-layout-proofs ci-layout-checks ci-rtl-checks \
+  ci-eco-layout ci-eco-checks
 
 # Run each list in its order, one target at a time
 # The groups share one job server, so a list would otherwise take the slot of a group that has ended.
-.NOTPARALLEL: ci-layout-flow ci-layout-proofs ci-layout-checks ci-rtl-checks
+.NOTPARALLEL: ci-layout-flow ci-layout-proofs ci-layout-checks ci-rtl-checks ci-eco-checks
 ci-layout-flow: $(CI_LAYOUT_FLOW)
 ci-layout-proofs: $(CI_LAYOUT_PROOFS)
 ci-layout-checks: $(CI_LAYOUT_CHECKS)
 ci-rtl-checks: $(CI_RTL_CHECKS)
+ci-eco-checks: $(CI_ECO_CHECKS)
 
-# Sign-off's function checks
+# Build and check the ECO layout once the RTL group has synthesized the copy
+ci-eco-layout:
+	@until [ -f $(CI_LOGS)/ci-rtl.status ]; do sleep 10; done
+	@read status seconds < $(CI_LOGS)/ci-rtl.status; [ "$$status" = 0 ] || \
+	  { echo "CI: the RTL group failed, so the ECO layout is not built"; exit 1; }
+	$(CI_MAKE) metal-eco
+	$(CI_MAKE) -k ci-eco-checks
+	$(CI_MAKE) -k LAYOUT_DIR=$(ECO_LAYOUT) $(CI_ECO_LAYOUT_CHECKS)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen -j 2 --out build/signoff/ci_eco_frozen
+
+# Sign-off's function checks, on both configurations
 ci-signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
 
 # Run one group into its log and keep its exit status and time
 $(CI_GROUPS):
@@ -414,6 +433,7 @@ $(CI_GROUPS):
 # The verdict is read from the groups' status files, so a group without one has failed.
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/started
+	@$(CI_MAKE) eco-tree
 	@echo "CI: $(CI_GROUPS) side by side"
 	+@$(CI_MAKE) -k -j 3 $(CI_GROUPS) || echo "CI: a group failed"
 	@failed=""; \
