@@ -473,7 +473,7 @@ def main():
             entries.append((key, f"{labels[key]} ({notes[key]})"))
         elif key not in WIRE_KINDS.values():
             entries.append((key, labels[key]))
-    summary = f"{len(used)} spares connected in {clusters}, {len(design.nets)} nets changed"
+    summary = [f"{len(used)} spares connected in {clusters}", f"{len(design.nets)} nets changed"]
 
     # Draw the legend beside the die
     line_step = 26 * PIXEL
@@ -481,9 +481,13 @@ def main():
     legend_x = (side + die_width + 40) * PIXEL
     legend_y = (height - side - title_height - 10) * PIXEL
     add_label(texts, args.title, legend_x, legend_y)
-    add_label(texts, summary, legend_x, legend_y - line_step)
-    add_label(texts, f"used: {tally}", legend_x, legend_y - 2 * line_step)
-    legend_y -= 4 * line_step
+    # Wrap the tally three cell types a line, so that it stays inside the picture
+    kinds = tally.split(", ")
+    lines = summary + ["used: " + ", ".join(kinds[:3])] + ["      " + ", ".join(kinds[index:index + 3])
+                                                             for index in range(3, len(kinds), 3)]
+    for number, line in enumerate(lines, 1):
+        add_label(texts, line, legend_x, legend_y - number * line_step)
+    legend_y -= (len(lines) + 2) * line_step
     solid = {key for key, *_, hollow in KINDS if not hollow}
     for key, text in entries:
         box = db.Box(legend_x, legend_y - swatch // 2, legend_x + swatch, legend_y + swatch // 2)
