@@ -4,8 +4,11 @@ Erinite-MRC design review
 The table lists each fault that the design reviews showed with a concrete
 case, the fix as it is built and the test or run that covers it. Rows R1 to
 R13 come from the review of the first plan, rows S1 to S6 from the
-review of the plan with those fixes, and rows T1 and T2 from the review of
-the constraints and hand-off views of release 1.0. A row is fixed when its fix is in the
+review of the plan with those fixes, rows T1 and T2 from the review of
+the constraints and hand-off views of release 1.0, and rows U1 to U9 from the
+review of the release 1.3 change (the interface rule for ``SCAN_PITCH`` and
+the plan of the metal-only ECO), read against the requirements by a reviewer
+who had no part in the change. A row is fixed when its fix is in the
 RTL, the constraints or the flow, and open otherwise, with the reason. The
 fixes are described in *Erinite-MRC specification*.
 
@@ -123,9 +126,11 @@ fixes are described in *Erinite-MRC specification*.
      - An insertion budget per domain and mode, LVT and SLVT clock buffers,
        the clk_core controller at the die centre and trees built from the
        pins. clk_scan stays beside clk_core, because shift met its budget.
-     - the skew and insertion script on the clock tree (run route_01)
-     - open, met only on placement estimates and a sample of flops, routed
-       tree not yet measured
+     - the project's clock check on the routed layout with extracted wires
+       (``make check-clock-tree``, run signoff_07): insertion at SS 235.7 ps
+       for clk_core in func and capture, 233.3 ps in shift, 141.8 ps for
+       clk_in in func and capture and 223.0 ps in shift, against 380 ps
+     - fixed
    * - R12
      - The read crossbar, 32 x 12 x 64 AND terms with two register stages,
        needs about 16,000 cells and 2,800 flops, not 9,000 cells, which
@@ -248,4 +253,104 @@ fixes are described in *Erinite-MRC specification*.
        ``make handoff-sdc-test`` (a band removed or raised too far fails),
        runs handoff_sdc_01 and release_102
      - fixed
-
+   * - U1
+     - The ECO stage reads the changed registers from the equivalence
+       diagnosis, but release 1.1's form of that job (the changed RTL's
+       reference against the frozen netlist, registers free) ended without
+       an answer and named no register, in seven runs of 230 to 514 s. The
+       new pending registers had no partner, and a difference needs a
+       configuration beat through the ingress FIFO before a frame start.
+     - serious
+     - The diagnosis compares the changed and the frozen synthesized
+       netlists with registers paired by name, after adding each new
+       register to the frozen copy as a flop that holds 0. It names the
+       eight bits of the pitch in force in 7 s. The proof of the ECO netlist
+       names the spare flops after their registers (``register_names.txt``
+       of the ECO stage), and passes in 30 s.
+     - ``make eco-changed``, ``make equivalence`` on the ECO layout, the
+       copy with two data nets swapped in ``make equivalence-test``
+     - fixed
+   * - U2
+     - Run scan_pitch writes only pitches 0 to 3, so a pitch bit 2 to 7
+       that cannot load a 1, or data bits swapped among them, passes the
+       testbench on the RTL and on the netlists.
+     - serious
+     - Frames of one group alone at pitches 5, 17, 8, 33, 65, 129 and 0.
+       40 of the 46 single-bit faults of the 16 pitch flops (each bit
+       stuck at 0 or 1, adjacent data bits swapped) fail the run. Swaps of
+       bits 4 and 5, 5 and 6, and 6 and 7 do not, because they need 17 to 65
+       tiles of one group in a frame, about 27,000 more beats than the
+       bench's time allows. The equivalence proofs cover them.
+     - scan_pitch, ``make eco-bench-frozen-rtl``, the proofs of U1
+     - fixed, three swaps covered by the proofs only
+   * - U3
+     - After ``rst_core_n`` alone the pixel bus takes beats again from edge
+       R1 + 2 of ``clk_in``, not of ``clk_core``. A write sampled between the
+       two was called taken by the first interface text and is lost.
+     - serious
+     - The interface counts the first beat after either reset from edge
+       R1 + 2 of ``clk_in``, and a write sampled before it is lost.
+     - scan_pitch (writes at R1, R1 + 1 and R1 + 2 after each reset)
+     - fixed
+   * - U4
+     - The first interface text said that a write still in the ingress FIFO
+       when ``rst_in_n`` falls is discarded, with no window that a
+       testbench can check.
+     - serious
+     - The interface gives the window: a write sampled 2 ``clk_in`` plus 4
+       ``clk_core`` cycles or more before the fall is kept, one sampled at
+       the last ``clk_in`` edge before it or later is discarded, and one in
+       between may be either.
+     - scan_pitch (kept 9.5 ns before the fall), reset_in (discarded at the
+       last edge)
+     - fixed, the window's inner edges are not tested
+   * - U5
+     - The first text said that a frame start takes the last write ahead of
+       it, and that its pitch holds up to the next frame start. Neither holds
+       across ``rst_core_n``, which clears both registers.
+     - minor
+     - The rule names the last write taken since the last ``rst_core_n``
+       reset, else 0, and ends the pitch at the next frame start or
+       ``rst_core_n`` reset. Both resets together are a case of the table.
+     - scan_pitch (frames 9, 10 and 17)
+     - fixed
+   * - U6
+     - The eight pending flops are spare flops off the scan chains, so the
+       loss of scan coverage must be stated, and in a capture with a
+       frame-start beat the pitch registers take an unscanned value.
+     - minor
+     - The loss is stated in the specification (section *Spare cells*) and
+       in the integration notes, as 8 flops of 29,965.
+     - scan shift simulation through every chain of the ECO netlist
+     - fixed
+   * - U7
+     - The plan put the longest new path at 60 um of wire. It runs about
+       90 um, and may start at the core reset tree. The decode's two
+       NAND2x1 each drive eight OAI22x1 inputs spread over 30 um.
+     - serious
+     - The first ECO layouts (runs eco_13_03 and eco_13_04) met timing but
+       gave 0.37 ns of slew at SS on the OAI22x1 inputs and 25.6 fF on the
+       hold enable's AOI21. The two decode nets and the write and hold
+       enables now reach the eight bits through four spare BUFx4f, each the
+       free one nearest its loads. Run eco_13_05 has +93 ps of setup at SS
+       and +34 ps of hold at FF on the new paths, with no slew or
+       capacitance over its limit, by the flow's timer.
+     - runs eco_13_03 to eco_13_05, sign-off of the ECO layout
+     - fixed
+   * - U8
+     - The old next-state gates of the eight pitch bits are left driving
+       nothing, as a metal-only ECO must leave them.
+     - minor
+     - Left in place on purpose. Sign-off's structure check and LVS accept
+       them.
+     - sign-off of the ECO layout (structure, LVS)
+     - fixed
+   * - U9
+     - The plan counted nine cluster uses and 27 tie nets, though the
+       decode shares its cluster with bit 1, and the interface cited a
+       release-note section that did not exist yet.
+     - minor
+     - The specification counts eight clusters, 24 tie nets at most and 91
+       changed nets. The release notes have a section *Release 1.3*.
+     - documents
+     - fixed

@@ -995,7 +995,16 @@ OAI22x1     next state of the bit in force 8          8
 INVx1       pending bit true, fs           9          32
 NAND2x1     ~fs, ~g, ~f                    3          24
 NOR2x1      v14                            1          16
+BUFx4f      ~f, ~g, we and he to the bits  4          8
 ==========  =============================  =========  ====================
+
+Four nets reach all eight bits: ~f and ~g from the decode's NAND2x1, and we
+and he, whose existing drivers also still carry the eight old next-state
+gates. Each of them drives the eight bits through a spare BUFx4f, so that no
+NAND2x1 drives eight inputs spread over 30 um and the hold enable's AOI21
+keeps its load. The plan first left them unbuffered, and the first ECO
+layouts (runs eco_13_03 and eco_13_04) gave 0.37 ns of slew at SS on the
+OAI22x1 inputs, against 0.32 ns, and 25.6 fF on the AOI21, against 23.0 fF.
 
 The ECO stage chooses the clusters by a fixed rule. A bit's target is the
 midpoint of its register in force and the driver of its data bit. Of the
@@ -1004,7 +1013,8 @@ first INVx1 are free, the pair of bit and cluster nearest each other is
 taken first, then the next, until every bit has one. The decode then takes
 the cluster nearest the midpoint of the header flops and the bit clusters
 that has its NOR2x1, three NAND2x1 and last INVx1 free, and the reset net
-of the tree whose driver is nearest to it. On the layout of release 1.2 the
+of the tree whose driver is nearest to it. Each of the four wide nets takes
+the free BUFx4f nearest the centroid of its eight loads. On the layout of release 1.2 the
 rule gives:
 
 =====  ==========  ============  =====  ==========  ============
@@ -1017,25 +1027,37 @@ Bit    Cluster     From target   Bit    Cluster     From target
 =====  ==========  ============  =====  ==========  ============
 
 The decode takes spare_c087 as well, 8.0 um from its target, and the reset
-from a buffer 8.7 um from it. Register 3 in force stands 40 um east of the
+from a buffer 8.7 um from it. The buffers of ~f, ~g, we and he are those of
+spare_c088, spare_c087, spare_c108 and spare_c068, 3.0 to 16.6 um from the
+centroids of their loads. Register 3 in force stands 40 um east of the
 others, so its bit's target lies between it and its data flop.
 
-The change connects 37 spare cells and adds none. It creates 37 nets on
-spare outputs, adds a spare input to 22 existing nets (three header flop
-outputs, the reset net, both enables, eight data bits and the eight
-registers in force), and takes the eight registers in force off their old
-next-state nets, whose AO32 and AO22 gates are left in place without loads.
-At most 27 tie nets, three in each of the nine cluster uses, lose a pin.
-Those 94 nets at most have their wires removed and are routed again. Every
+The change connects 41 spare cells in eight clusters and adds none. It
+creates 41 nets on spare outputs, adds a spare input to 22 existing nets
+(three header flop outputs, the reset net, both enables, eight data bits and
+the eight registers in force), and takes the eight registers in force off
+their old next-state nets, whose AO32 and AO22 gates are left in place
+without loads. At most 24 tie nets, the three of each cluster, lose a pin.
+Those 95 nets at most have their wires removed and are routed again. Every
 other net, the fill and the clock nets stay as they are.
 
 The new paths are short against the 709 ps clock. The longest runs from a
-header flop through five spare gates and about 60 um of wire into a
-register in force, about 200 ps at SS. Hold is the risk, since a pending
-flop's QN reaches its register in force through one OAI22x1 and the two
-flops sit on different leaves of the tree. A new path that misses the
-release 1.2 margins is mended with other spares (a nearer cluster, or spare
-BUFx2 threaded into the path as delay), never with a new cell.
+header flop or the reset tree through five spare gates and up to about
+90 um of wire into a register in force, about 200 ps at SS. Hold is the
+risk, since a pending flop's QN reaches its register in force through one
+OAI22x1 and the two flops sit on different leaves of the tree. A new path
+that misses the release 1.2 margins is mended with other spares (a nearer
+cluster, or spare BUFx2 threaded into the path as delay), never with a new
+cell. With the four buffers (run eco_13_05) the flow's timer gives the new
+paths +93 ps of setup at SS and +34 ps of hold at FF, with no slew or
+capacitance over its limit.
+
+The eight pending flops are functional registers off the scan chains. The
+chains keep their 29,957 flops, so scan reaches 29,957 of the 29,965
+functional flops of release 1.3 and loses 8 (0.027%). In a capture whose
+last beat is a frame start, the pitch in force takes the unscanned pending
+value. The patched testbench adds run scan_pitch and folds saturate into
+drop, so that it keeps twelve runs.
 
 Power grid
 ----------

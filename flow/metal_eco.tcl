@@ -435,6 +435,49 @@ dict for {bit c} $bit_clusters {
   $iterm connect $pitch_next
   lappend relinked [$register getName]
 }
+
+# Buffer the nets that fan out to every bit
+# The decode's two NAND2x1 each drive the eight OAI22x1, and the existing write and hold enables gain
+# the eight AO22x1; unbuffered, runs eco_13_03 and eco_13_04 gave 0.37 ns of slew at SS against 0.32 ns,
+# and 25.6 fF against 23.0 fF on the hold enable's AOI21. Each such net's new loads move behind a spare
+# BUFx4f, the free one nearest their centroid, whose input is the net itself.
+proc spare_pins {net} {
+  lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::used [[$iterm getInst] getName]]} {set iterm} else continue}
+}
+
+set buffers {}
+foreach {net signal} [list $load_n pitch_load_n $hold_n pitch_hold_n $write_net write_enable $hold_net hold_enable] {
+  set loads [spare_pins $net]
+  set centroid [mean [lmap iterm $loads {centre [$iterm getInst]}]]
+  set buffer ""
+  foreach {name entry} $spares {
+    if {[dict get $entry cell] ne "BUFx4f_ASAP7_75t_R" || [dict exists $used $name] || ![spare_free $name]} {
+      continue
+    }
+    set gap [distance $centroid [centre [instance $name]]]
+    if {$buffer eq "" || $gap < $buffer_gap} {
+      set buffer $name
+      set buffer_gap $gap
+    }
+  }
+  if {$buffer eq ""} {
+    error "ECO: no free BUFx4f left for $signal"
+  }
+  set role "$signal to the eight bits"
+  set buffered [drive $buffer Y ${signal}_buffered $role]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $buffered
+    $inst setDoNotTouch 1
+  }
+  take $buffer A $net $role
+  lappend buffers $buffer
+  puts [format "ECO: %s buffered by %s, %.1f um from its %d loads' centroid" $signal $buffer $buffer_gap \
+    [llength $loads]]
+}
 puts "ECO: [dict size $used] spares connected, [dict size $new_nets] new nets, [llength $relinked] registers moved\
   to their new next state"
 

@@ -20,7 +20,8 @@ reason = "metal-only ECO on the release 1.2 layout: spare cells are connected by
 
 # ECO targets
 # Set from the size of the change before the first ECO layout run (specification, section Spare
-# cells, Release 1.3 change). The change connects 37 spare cells and adds no cell.
+# cells, Release 1.3 change). The change connects 37 spare cells and adds no cell; four spare
+# BUFx4f were added to it after the first ECO layouts, which changes none of the figures below.
 
 # No cell is added, removed, moved or resized: the spares and the fill stay in place
 [[goal]]
@@ -42,7 +43,8 @@ max = 0
 # 37 new nets on spare outputs, 22 existing nets that gain a spare input, the 8 old next-state nets
 # of the pitch bits that lose their flop, and at most 27 tie nets of the 9 clusters used (94 nets),
 # with an allowance of 56, about half that, for neighbours that the router moves to clear its own
-# markers
+# markers. The plan counted the decode's cluster twice: 8 clusters have 24 tie nets, and the four
+# buffers add 4 nets, so the change touches 95 nets at most.
 [[goal]]
 figure = "nets_rerouted"
 max = 150
