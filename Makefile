@@ -141,9 +141,11 @@ lane-mutant-test:
 	  python3 tests/cases/checks/lane_mutant_held.py --simulator "$(SIM)" --out build/checks/mutant12
 
 # Ingress unit bench
-INGRESS_BENCH_FILES := tb/unit/ingress_tiles_tb.sv rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v \
-  rtl/ingress_write.v rtl/ingress_read.v rtl/config_registers.v rtl/address_generator.v rtl/scatter.v \
-  rtl/tile_tracker.v rtl/dispatcher.v rtl/ram_1r1w_128x64.v
+# On the release 1.3 layout the bench and its RTL come from the patched copy.
+INGRESS_ROOT := $(if $(filter $(ECO_LAYOUT),$(LAYOUT_DIR)),$(ECO_TREE)/,)
+INGRESS_BENCH_FILES := $(addprefix $(INGRESS_ROOT),tb/unit/ingress_tiles_tb.sv rtl/synchronizer.v \
+  rtl/reset_synchronizer.v rtl/clock_gate.v rtl/ingress_write.v rtl/ingress_read.v rtl/config_registers.v \
+  rtl/address_generator.v rtl/scatter.v rtl/tile_tracker.v rtl/dispatcher.v rtl/ram_1r1w_128x64.v)
 INGRESS_BENCH_MODELS := tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_R.v
 INGRESS_BENCH_LOG := build/unit_ingress/ingress_tiles_tb.log
 
@@ -339,7 +341,7 @@ SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane
 # The floorplan and spare checks read the placed stage of release 1.2, which the ECO layout keeps, and
 # the ECO layout's final DEF with its list of used spares.
 ECO_SIGNOFF_CONFIG := signoff/erinite_eco.toml
-ECO_SIGNOFF_CHECKS := model-check four-state eco-bench-frozen-rtl check-floorplan-eco check-spares-eco-test \
+ECO_SIGNOFF_CHECKS := model-check four-state eco-bench-frozen-rtl ingress-bench check-floorplan-eco check-spares-eco-test \
   check-slack scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases \
   equivalence equivalence-test views handoff-sdc-check handoff-sdc-test handoff-sdc-reference-test \
   handoff-sdc-per-corner-check handoff-sdc-per-corner-test spare-list-test timing-summary timing-summary-test

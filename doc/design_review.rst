@@ -320,7 +320,8 @@ fixes are described in *Erinite-MRC specification*.
        frame-start beat the pitch registers take an unscanned value.
      - minor
      - The loss is stated in the specification (section *Spare cells*) and
-       in the integration notes, as 8 flops of 29,965.
+       in the integration notes: 8 of the 30,001 functional flops, so scan
+       reaches 99.85% of them against 99.88% in release 1.2.
      - scan shift simulation through every chain of the ECO netlist
      - fixed
    * - U7

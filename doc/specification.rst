@@ -1053,8 +1053,11 @@ paths +93 ps of setup at SS and +34 ps of hold at FF, with no slew or
 capacitance over its limit.
 
 The eight pending flops are functional registers off the scan chains. The
-chains keep their 29,957 flops, so scan reaches 29,957 of the 29,965
-functional flops of release 1.3 and loses 8 (0.027%). In a capture whose
+chains keep their 29,957 flops, and release 1.2 already left 36 flops of
+the synchronizers, reset synchronizers and clock controllers unscanned, so
+scan reaches 29,957 of the 30,001 functional flops of release 1.3 (99.85%)
+against 29,957 of 29,993 in release 1.2 (99.88%). The change loses 8 flops,
+0.027% of them. In a capture whose
 last beat is a frame start, the pitch in force takes the unscanned pending
 value. The patched testbench adds run scan_pitch and folds saturate into
 drop, so that it keeps twelve runs.
