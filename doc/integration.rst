@@ -719,6 +719,59 @@ reads up to 11.06 ps more slack at ``scan_out[6]``. The check of the files
 (``make handoff-sdc-check``) passed on those of release 1.1, as on those of
 release 1.0.2 (run release_11).
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only ECO on the routed layout of release 1.2. It
+brings in the rule by which a ``SCAN_PITCH`` write goes into a pending
+register and comes into force at the next frame-start beat (*Erinite-MRC
+interface*, section *Scan pitch*). No port, budget, pin, cell, fill or
+clock net changes. Every cell stands where release 1.2 put it, and only
+wires and vias differ.
+
+The change takes 41 spare cells in eight clusters. Eight ``SDFHx1`` spare
+flops on the ``clk_core`` tree become the pending pitch
+(``u_config_registers.scan_pitch_pending[7:0]``), and 33 spare gates build
+the pending bits' next state, the frame-start decode and the new next state
+of the eight bits of the pitch in force, which stay in their own flops. The
+old next-state gates of those eight bits are left in place without loads.
+``spare_cells.txt`` of the release 1.3 views has a last column ``used``
+that gives the role of each used spare (``-`` for the others), and
+``register_names.txt`` of the ECO layout names the register that each used
+spare flop stands for. The specification (section *Spare cells*) gives the
+logic and the choice of clusters.
+
+The pending flops are not scanned, since the spare flops lie on no chain.
+Scan reaches 29,957 of the 30,001 functional flops of release 1.3 (99.85%),
+against 29,957 of 29,993 in release 1.2 (99.88%). The chains, their order
+and ``scan_chains.txt`` are those of release 1.2. In a capture whose last
+beat is a frame start the pitch in force takes the unscanned pending value,
+so a test pattern that reaches the pitch bits must allow for an unknown
+there.
+
+Compared with the views of release 1.2:
+
+============================  ==============================================================
+View                          Release 1.3
+============================  ==============================================================
+GDS, netlist, DEF, SPEF       differ by the ECO's connections and the wires of its 95 nets
+Liberty, SS and FF            rewritten from the ECO layout; 35 and 26 table lines moved, by
+                              0.07 ps at most, and the area is unchanged
+SDC per mode                  the same commands, with guard bands derived again on the ECO
+                              layout: 2.3 to 2.5 ps on the code outputs and ``code_ready`` in
+                              func and capture (0.5 to 0.7 ps in release 1.2), and 7.8 ps on
+                              ``scan_out`` in shift (10.4 ps)
+SDC per mode and corner       other reference registers, each the flop nearest the mean
+                              arrival, which moved by hundredths of a ps
+Spare list                    the ``used`` column
+LEF, pin order, scan chains   unchanged
+============================  ==============================================================
+
+The guard bands moved because the working constraints of the ECO layout took
+other reference registers at each corner, as the per-corner files show. The
+hand-off check (``make handoff-sdc-check``) passes on the files of release
+1.3.
+
 Power
 -----
 

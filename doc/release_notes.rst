@@ -12,6 +12,91 @@ To rebuild a release, check out its commit and run the same command there.
 The make targets and files named under a release are those of its commit,
 and some of them are no longer in the current tree.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only ECO with the spare cells of release 1.2. A
+``SCAN_PITCH`` write now goes into a pending register, and the pitch in
+force takes the pending value at the next frame-start beat, so the next
+frame's pitch can be written at any time during the current frame
+(*Erinite-MRC interface*, section *Scan pitch*, in the patched copy). Every
+other register keeps its rule.
+
+The frozen design stays as release 1.2 left it: ``rtl/``, ``tb/``,
+``model/``, the constraints and the layout stages are unchanged, and make
+rebuilds the release 1.2 database byte for byte. The change is four patches
+in ``eco/`` (RTL, interface, model, bench), which make applies to a copy
+under ``build/erinite_eco/tree``. The patched bench adds run scan_pitch,
+with every case of the interface's table and a sustained run with a
+mid-frame write, and folds saturate into drop to keep twelve runs. It
+passes on the patched RTL and on the ECO netlist (sign-off's gate
+simulations), and fails on the release 1.2 RTL in scan_pitch,
+config_midstream and random_ready (``make eco-bench-frozen-rtl``).
+
+The ECO stage (``make metal-eco``, ``flow/metal_eco.tcl``) runs on the
+routed database of release 1.2. It takes the changed registers, the eight
+bits of the pitch in force, from the equivalence diagnosis (``make
+eco-changed``), finds the logic to change by query and builds the new logic
+from 41 spares of the spare list in eight clusters, chosen by the rule that
+the specification (section *Spare cells*) gives. Eight ``clk_core`` spare
+flops become the pending pitch. It adds, removes, moves and resizes no cell,
+touches no clock net, leaves every spare it does not use tied and the old
+next-state gates in place, and routes the 95 changed nets again. The first
+ECO layouts left slew and capacitance misses on four nets that reach all
+eight bits, which four spare ``BUFx4f`` mended (``runs/eco_13_pending_pitch.rst``).
+
+``signoff/erinite_eco.toml`` holds the locked limits, a ``[frozen]`` table
+that keeps base layers, ports, pins, pin order, outline, clock tree and
+placement against the release 1.2 DEF, and goals of 0 cells added, removed,
+moved and resized and at most 150 nets rerouted. Run signoff_08 gave
+SIGNOFF PASS with:
+
+===============================================  ==================  ==================
+Figure                                           Release 1.2         Release 1.3
+===============================================  ==================  ==================
+Setup at SS, hold at FF, every mode              +26.6 ps, +11.7 ps  +23.7 ps, +11.7 ps
+Clock slew at TT                                 33.2 ps             33.2 ps
+clk_core skew and insertion (func)               46.4, 235.7 ps      46.4, 235.7 ps
+SLVT share, IR drop                              12.3%, 1.84%        12.3%, 1.84%
+Cells added, removed, moved, resized             --                  0, 0, 0, 0
+Nets rerouted                                    --                  99
+Registers, scanned share                         29,993, 99.88%      30,001, 99.85%
+===============================================  ==================  ==================
+
+The ECO netlist is proved equal to the patched RTL by sign-off's
+equivalence check and by the project's own proof, which names the spare
+flops after their registers (``make equivalence`` on the ECO layout). The
+scan shift simulation passes through every chain of the ECO netlist. The
+eight pending flops are not scanned, so scan reaches 29,957 of the 30,001
+functional flops (99.85%, against 99.88% in release 1.2). The
+floorplan and spare checks run on the ECO layout with its list of used
+spares (``make check-floorplan-eco``), and fail on a copy with an unlisted
+spare connected and on one with a used spare's input still tied (``make
+check-spares-eco-test``). The hand-off views of the ECO layout are made by
+``make views LAYOUT_DIR=build/erinite_eco``; the integration notes (section
+*Release 1.3*) say which differ. ``doc/eco_1_3.png`` shows the ECO on the
+routed layout (``make eco-picture``).
+
+``make signoff`` signs off both configurations, release 1.2 and then
+release 1.3, with every project check on each layout. CI builds the ECO
+layout in a lane of its own and runs its floorplan, spare and equivalence
+checks and sign-off's frozen check on it.
+
+The review of the change and its plan gave rows U1 to U9 of the design
+review. Open points of release 1.3:
+
+* The bench tells apart every single-bit fault of the 16 pitch flops but
+  the swaps of data bits 4 and 5, 5 and 6, and 6 and 7, which need 17 to
+  65 tiles of one group in a frame. The equivalence proofs cover them.
+* The equivalence checker does not prove the ECO netlist with two data nets
+  swapped different within its budget. The check fails that copy as
+  undecided.
+* The interface's window for a write when ``rst_in_n`` falls is tested at
+  its outer edges only.
+* The changed-register diagnosis stops at the first differences it finds, so
+  its list is not a proof that no other register changed. The proof of the
+  ECO netlist shows that the list was complete.
+
 Release 1.2
 -----------
 

@@ -57,3 +57,9 @@ route_36,2026-12-22,7f418f9,eco,11.9,0.0,215.7,12.3,21,0,121782,19804,route_35 w
 route_37,2026-12-22,4296aad,eco,20.1,0.0,215.9,12.3,21,0,122672,19881,route_35 with the ECO's setup repair at a 20 ps margin (1492 cells added; 9562 nets routed again; 0 router violations); code_ready +17.0 ps; no SS slew over 0.32 ns on the flow's extraction (worst hold cell 275 ps); clk_core skew 46.4 ps and insertion 235.7 ps
 signoff_07,2026-12-23,4296aad,signoff,26.6,0.0,,11.7,,0,118986,19773,make signoff SIGNOFF_ARGS=--record on the route_37 layout; SIGNOFF PASS (28 checks; record written); clock slew 33.2 ps at TT; SLVT 12.3%; IR 1.84%; power 440.5 mW; 34 of 37 project checks pass (scan-en-timing and its test counted the spare flops and missed an inverter pair; the equivalence case on the first AND2 ended undecided) and all three pass after commit 3530d5d
 release_12,2026-12-23,c5cb1ce,signoff,26.6,0.0,,11.7,,0,118986,19773,release run of 1.2: make signoff --release on a fresh clone; SIGNOFF PASS (28 checks; record 19 of 19 against runs/signoff.csv) and all 37 project checks pass; final DEF equal to signoff_07's; 64.6 minutes
+eco_13_01,2026-12-23,uncommitted,eco,,,,,,,,,release 1.3 ECO stage in plan-only mode on a hand-written register list; stopped in the cone query: bit 3's next state is an AO22 and bits 4 and 6 have their terms swapped
+eco_13_02,2026-12-23,uncommitted,eco,,,,,,,,,release 1.3 ECO stage with the query by structure; in plan-only mode it gave the clusters of the specification; the whole stage then stopped at the first connection (ODB-0369: spare cells are dont_touch)
+eco_13_03,2026-12-23,uncommitted,eco,20.1,0.0,215.9,12.3,,0,122672,19881,release 1.3 ECO with spares and tie nets released for each edit; 37 spares in 8 clusters; 91 nets routed again; new paths +61.5 ps setup and +33.1 ps hold; 16 slew misses up to 375.7 ps and 25.6 fF on the hold enable (flow's timer); scratch folder at 6 threads
+eco_13_04,2026-12-23,fe760b7,eco,20.1,0.0,215.9,12.3,,0,122672,19881,make metal-eco with the diagnosis's eight registers at 8 threads; DEF equal to eco_13_03's; the same slew and capacitance misses
+eco_13_05,2026-12-23,c0b4677,eco,20.1,0.0,215.9,12.3,,0,122672,19881,the four nets that reach all eight bits behind spare BUFx4f; 41 spares; 95 nets routed again; 0 router violations; new paths +93.0 ps setup and +33.9 ps hold; no slew or capacitance miss (flow's timer)
+signoff_08,2026-12-23,c0b4677,signoff,23.7,0.0,,11.7,,0,118986,19773,release 1.3 half of make signoff with --record on the eco_13_05 layout; SIGNOFF PASS on erinite_eco (29 checks; frozen 7 of 7 with 0 changes; goals 0 added/removed/moved/resized and 99 nets rerouted); clock slew 33.2 ps; IR 1.84%; 23 of 24 project checks pass (the swapped-data equivalence copy ended undecided, which the case now expects)

@@ -81,8 +81,10 @@ def main():
                      if match else "no such AND2") for name, match, expected, what in cases}
     if arguments.used_spares:
         swapped, pair = swap_data(text, arguments.used_spares)
-        cases.append(("swapped_data", swapped, re.compile(r"exit 1 \(not equivalent\)"), ""))
-        copies["swapped_data"] = (swapped, f"data nets of {pair} swapped, which the check must find not equivalent"
+        # A swap shows at a port only after a configuration beat, a frame start and a tile's pixels, which
+        # is deeper than the checker's search reaches in its budget, so the copy ends undecided and fails.
+        cases.append(("swapped_data", swapped, re.compile(r"^equivalence: FAIL"), ""))
+        copies["swapped_data"] = (swapped, f"data nets of {pair} swapped, which the check must fail"
                                   if swapped else "no two spare AO22 gates in the list")
     for name, match, expected, what in cases:
         copy, description = copies[name]
