@@ -856,6 +856,8 @@ y_um       y of the cell's lower-left corner in um
 orient     placed orientation, as the DEF gives it
 cluster    cluster name, ``spare_cNNN``
 clock      ``clk_in`` or ``clk_core`` for the flop, ``-`` for the other cells
+used       on the release 1.3 layout only: the role that the ECO gave the spare,
+           or ``-`` for a spare that it left unused
 =========  ===================================================================
 
 The clock of a spare flop is found in the netlist, not from its place. The

@@ -955,8 +955,9 @@ Release 1.3 change
 Release 1.3 holds a ``SCAN_PITCH`` write in a pending register until the
 next frame-start beat (*Erinite-MRC interface*, section *Scan pitch*). It is
 made as a metal-only ECO with the spares of release 1.2. The equivalence
-diagnosis of the changed RTL against the frozen netlist gives the registers
-whose next state changes: the eight bits of the pitch in force. The pending
+diagnosis of the changed RTL's synthesized netlist against the frozen one
+gives the registers whose next state changes: the eight bits of the pitch
+in force. The pending
 pitch is eight new register bits, which the spare flops of eight clusters
 give. Those are on the clk_core tree already, as the registers are.
 
@@ -1014,8 +1015,8 @@ taken first, then the next, until every bit has one. The decode then takes
 the cluster nearest the midpoint of the header flops and the bit clusters
 that has its NOR2x1, three NAND2x1 and last INVx1 free, and the reset net
 of the tree whose driver is nearest to it. Each of the four wide nets takes
-the free BUFx4f nearest the centroid of its eight loads. On the layout of release 1.2 the
-rule gives:
+the free BUFx4f nearest the centroid of its eight loads. On the layout of
+release 1.2 the rule gives:
 
 =====  ==========  ============  =====  ==========  ============
 Bit    Cluster     From target   Bit    Cluster     From target
@@ -1041,9 +1042,12 @@ without loads. At most 24 tie nets, the three of each cluster, lose a pin.
 Those 95 nets at most have their wires removed and are routed again. Every
 other net, the fill and the clock nets stay as they are.
 
-The new paths are short against the 709 ps clock. The longest runs from a
-header flop or the reset tree through five spare gates and up to about
-90 um of wire into a register in force, about 200 ps at SS. Hold is the
+The new paths are short against the 709 ps clock. The plan put the longest
+at about 200 ps at SS, from a header flop through five spare gates and up
+to about 90 um of wire into a register in force. On the layout the longest
+runs from the core reset synchronizer through the reset buffers, the write
+enable and a spare BUFx4f into a pending flop, 535 ps from the
+synchronizer's clock pin. Hold is the
 risk, since a pending flop's QN reaches its register in force through one
 OAI22x1 and the two flops sit on different leaves of the tree. A new path
 that misses the release 1.2 margins is mended with other spares (a nearer
@@ -1057,9 +1061,8 @@ chains keep their 29,957 flops, and release 1.2 already left 36 flops of
 the synchronizers, reset synchronizers and clock controllers unscanned, so
 scan reaches 29,957 of the 30,001 functional flops of release 1.3 (99.85%)
 against 29,957 of 29,993 in release 1.2 (99.88%). The change loses 8 flops,
-0.027% of them. In a capture whose
-last beat is a frame start, the pitch in force takes the unscanned pending
-value. The patched testbench adds run scan_pitch and folds saturate into
+0.027% of them. In a capture whose last beat is a frame start, the pitch in
+force takes the unscanned pending value. The patched testbench adds run scan_pitch and folds saturate into
 drop, so that it keeps twelve runs.
 
 Power grid
