@@ -342,6 +342,7 @@ SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane
 # the ECO layout's final DEF with its list of used spares.
 ECO_SIGNOFF_CONFIG := signoff/erinite_eco.toml
 ECO_SIGNOFF_CHECKS := model-check four-state eco-bench-frozen-rtl ingress-bench check-floorplan-eco check-spares-eco-test \
+  check-eco-wiring check-eco-wiring-test \
   check-slack scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases \
   equivalence equivalence-test views handoff-sdc-check handoff-sdc-test handoff-sdc-reference-test \
   handoff-sdc-per-corner-check handoff-sdc-per-corner-test spare-list-test timing-summary timing-summary-test
@@ -386,7 +387,7 @@ CI_LAYOUT_FLOW := synth floorplan pdn scan place eco
 CI_LAYOUT_PROOFS := equivalence equivalence-test
 CI_LAYOUT_CHECKS := early check-pin-order-test check-floorplan check-spares-test check-slack check-slack-test \
   scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt
-CI_ECO_CHECKS := check-floorplan-eco check-spares-eco-test
+CI_ECO_CHECKS := check-floorplan-eco check-spares-eco-test check-eco-wiring check-eco-wiring-test
 CI_ECO_LAYOUT_CHECKS := equivalence check-slack
 CI_RTL_CHECKS := check-floorplan-test model-check controller-sim controller-sim-test four-state lane-bench \
   lane-mutant-test latency-test latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test \

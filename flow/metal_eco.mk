@@ -119,3 +119,26 @@ eco-bench-frozen-rtl: $(ECO_DESIGN)
 	@$(CACHED_RUN) --inputs tests/cases/checks/eco_bench_frozen_rtl.py design.json rtl tb/models $(ECO_TREE) \
 	  tools/tools.mk -- python3 tests/cases/checks/eco_bench_frozen_rtl.py --simulator "$(SIM)" --design design.json \
 	  --eco-design $(ECO_DESIGN) --out build/checks/eco_bench_frozen_rtl
+
+# Hold the wiring of every other net
+# The allowance is that of the nets_rerouted goal in signoff/erinite_eco.toml: 150 nets less the 95
+# that the ECO changes.
+ECO_WIRING_ALLOWANCE := 55
+ECO_WIRING_INPUTS := scripts/check_eco_wiring.py $(ECO_RELEASED)/final/erinite.def $(ECO_LAYOUT)/final/erinite.def \
+  $(ECO_LAYOUT)/final/changed_nets.txt
+
+.PHONY: check-eco-wiring check-eco-wiring-test
+
+check-eco-wiring: $(ECO_LAYOUT)/final/erinite.odb
+	@echo "Wiring of the ECO layout against release 1.2"
+	@$(CACHED_RUN) --inputs $(ECO_WIRING_INPUTS) -- python3 scripts/check_eco_wiring.py \
+	  --start $(ECO_RELEASED)/final/erinite.def --eco $(ECO_LAYOUT)/final/erinite.def \
+	  --changed $(ECO_LAYOUT)/final/changed_nets.txt --allowance $(ECO_WIRING_ALLOWANCE)
+
+# The same check on a copy with one clock wire moved, which must fail
+check-eco-wiring-test: $(ECO_LAYOUT)/final/erinite.odb
+	@echo "Wiring check on a copy of the ECO layout with one clock wire moved, which must fail"
+	@$(CACHED_RUN) --inputs tests/cases/checks/eco_wiring_damaged.py $(ECO_WIRING_INPUTS) -- \
+	  python3 tests/cases/checks/eco_wiring_damaged.py --start $(ECO_RELEASED)/final/erinite.def \
+	  --eco $(ECO_LAYOUT)/final/erinite.def --changed $(ECO_LAYOUT)/final/changed_nets.txt \
+	  --allowance $(ECO_WIRING_ALLOWANCE) --out $(ECO_LAYOUT)/checks/eco_wiring

@@ -39,7 +39,12 @@ Mutants caught, all and control              28/30, 20/20    28/30, 20/20
 The frozen check found 0 changes in each of base_layers, ports, pins,
 pin_order, outline, clock_tree and placement against the release 1.2 DEF.
 Of the 99 rerouted nets, 95 are those the ECO changed and 4 are neighbours
-that the router moved. Sign-off's equivalence check proved the ECO netlist
+that the router moved (``_008942_``, ``_044950_``, ``_045089_`` and
+``net10417``). The router also wrote one clock net, ``clknet_0__032584_``, again
+with the same geometry: two of its VIA45 near spare_c068 lost the TAPER
+keyword in the DEF, which a via's shape does not depend on. ``make check-eco-wiring``, added after this run, holds
+that every clock net keeps its geometry and that only the changed nets and
+at most 55 neighbours have new wiring, and it passes on this layout. Sign-off's equivalence check proved the ECO netlist
 equal to the patched synthesis with the spare flops under their spare names,
 its RTL check passed against the patched copy, and the gate simulations of
 the patched bench passed on the patched synthesis and on the ECO netlist.
