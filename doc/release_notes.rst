@@ -83,7 +83,18 @@ layout in a lane of its own and runs its floorplan, spare and equivalence
 checks and sign-off's frozen check on it.
 
 The review of the change and its plan gave rows U1 to U9 of the design
-review. Open points of release 1.3:
+review.
+
+Not run on release 1.3: the unit benches and module proofs of the modules
+that the change leaves alone, the lane and latency cases, the controller
+simulation and the placed-stage floorplan and pin-order tests, which run on
+release 1.2 alone since the ECO keeps its RTL, placement and pins; the
+ingress bench's case with a broken limit clamp, which needs the frozen file
+names; and an ECO that takes M1 for routing, since the ECO's nets route on
+M2 to M7 like every signal net of the block. ``make check-eco-wiring`` was
+added after run signoff_08 and run by hand on its layout.
+
+Open points of release 1.3:
 
 * The bench tells apart every single-bit fault of the 16 pitch flops but
   the swaps of data bits 4 and 5, 5 and 6, and 6 and 7, which need 17 to
@@ -96,6 +107,10 @@ review. Open points of release 1.3:
 * The changed-register diagnosis stops at the first differences it finds, so
   its list is not a proof that no other register changed. The proof of the
   ECO netlist shows that the list was complete.
+* The router moved 4 signal nets beside the ECO's own, within the
+  allowance of the goal, and wrote one clock net again with the same
+  geometry (two via statements lost a TAPER keyword). A route that holds
+  every other net as special wiring was not tried.
 
 Release 1.2
 -----------
