@@ -74,6 +74,8 @@ Open, or resting on estimates:
   ([tests/cases/checks/README.rst](tests/cases/checks/README.rst)).
 - The bench misses swaps of pitch data bits 4 to 7 with their neighbours,
   which the proofs cover.
+- The ECO's router moved 4 signal nets beside the changed ones and wrote one
+  clock net again with the same geometry (`make check-eco-wiring`).
 - The open points of earlier releases are in the release notes.
 
 ## Building and testing
