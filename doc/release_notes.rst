@@ -15,7 +15,10 @@ and some of them are no longer in the current tree.
 Release 1.3
 -----------
 
-Release 1.3 is a metal-only ECO with the spare cells of release 1.2. A
+Release 1.3 is commit 145800b, signed off by run release_13 on both
+configurations with all 37 and all 25 project checks passed
+(``runs/release_13.rst``). It is a metal-only ECO with the spare cells of
+release 1.2. A
 ``SCAN_PITCH`` write now goes into a pending register, and the pitch in
 force takes the pending value at the next frame-start beat, so the next
 frame's pitch can be written at any time during the current frame

@@ -63,3 +63,4 @@ eco_13_03,2026-12-23,uncommitted,eco,20.1,0.0,215.9,12.3,,0,122672,19881,release
 eco_13_04,2026-12-23,fe760b7,eco,20.1,0.0,215.9,12.3,,0,122672,19881,make metal-eco with the diagnosis's eight registers at 8 threads; DEF equal to eco_13_03's; the same slew and capacitance misses
 eco_13_05,2026-12-23,c0b4677,eco,20.1,0.0,215.9,12.3,,0,122672,19881,the four nets that reach all eight bits behind spare BUFx4f; 41 spares; 95 nets routed again; 0 router violations; new paths +93.0 ps setup and +33.9 ps hold; no slew or capacitance miss (flow's timer)
 signoff_08,2026-12-23,c0b4677,signoff,23.7,0.0,,11.7,,0,118986,19773,release 1.3 half of make signoff with --record on the eco_13_05 layout; SIGNOFF PASS on erinite_eco (29 checks; frozen 7 of 7 with 0 changes; goals 0 added/removed/moved/resized and 99 nets rerouted); clock slew 33.2 ps; IR 1.84%; 23 of 24 project checks pass (the swapped-data equivalence copy ended undecided, which the case now expects)
+release_13,2026-12-23,145800b,signoff,23.7,0.0,,11.7,,0,118986,19773,release run of 1.3: make signoff --release on a fresh clone; SIGNOFF PASS on erinite (28 checks; record 19 of 19) and on erinite_eco (29 checks; frozen and goals pass; record 19 of 19); all 37 and all 25 project checks pass; both final DEFs equal those of signoff_07 and signoff_08; 146 minutes

@@ -45,15 +45,18 @@ them.
 
 ## Status
 
-Release 1.3 is signed off on its ECO layout: run signoff_08 gave **SIGNOFF
-PASS** on the release 1.3 configuration, and release 1.2 (commit c5cb1ce,
-run release_12) stays signed off beside it. Release 1.3 holds a
+Release 1.3 (commit 145800b, run release_13) is signed off: **SIGNOFF
+PASS** under the release bars on a fresh clone for both configurations,
+release 1.2 and the release 1.3 ECO layout, with all 37 and all 25 project
+checks passed. Release 1.3 holds a
 `SCAN_PITCH` write until the next frame start. It is made as a metal-only
 ECO on the routed layout of release 1.2 with 41 of its spare cells, as
 patches in `eco/` and the stage `make metal-eco`, while the sources and
 stages of release 1.2 are unchanged and rebuild its layout byte for byte.
-The figures above come from run signoff_08 (commit c0b4677), and
+The figures above come from run signoff_08 (commit c0b4677), whose layout
+the release run rebuilt byte for byte, and
 [runs/signoff_08.rst](runs/signoff_08.rst) compares them with release 1.2.
+Later commits add the ECO wiring check and change only docs and records.
 Every margin of release 1.2 holds. The eight pending flops are not scanned,
 so scan reaches 29,957 of 30,001 functional flops (99.85%). Power on the
 workload is 440.5 mW at TT (an estimate), coverage is 99.4% of lines and
@@ -139,7 +142,7 @@ The [release notes](doc/release_notes.rst) describe each release.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
-| 1.3 | (this release's commit) | release_13 | `SCAN_PITCH` held until the next frame start, as a metal-only ECO with 41 spare cells of 1.2 |
+| 1.3 | 145800b | release_13 | `SCAN_PITCH` held until the next frame start, as a metal-only ECO with 41 spare cells of 1.2 |
 | 1.2 | c5cb1ce | release_12 | Base revision: the 1.1 clamp in the sources, 132 spare-cell clusters, split clock leaves, setup repaired to 20 ps |
 | 1.1 | d923289 | release_11 | `CODER_LIMITS` fields below their range stored as the lower bound, by a functional ECO on the layout of 1.0.x |
 | 1.0.2 | 120cf17 | release_102 | One hand-off SDC per mode for both corners, with guard bands, and rebuilds by content |
