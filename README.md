@@ -101,8 +101,9 @@ floorplan, spare and equivalence checks and sign-off's frozen check; and
 the RTL-level checks, unit benches, the patched bench on the frozen RTL and
 the synthesis of the patched copy. Every check that has bad inputs is also
 seen failing on them. CI runs it through `.ci/run`. On a clean clone of
-commit c0b4677, with the environment and `HOME` emptied and a sign-off run
-beside it, it passed in 32 min 49 s, nearly all of it in the layout group.
+commit 83290ba, with the environment and `HOME` emptied and nothing else
+running, it passed in 26 min 35 s, nearly all of it in the layout group, so
+building the ECO layout kept CI within its time of release 1.2 (28 min).
 
 `make signoff` builds the whole flow and the ECO, then runs the full
 sign-off of release 1.2 beside its 37 project checks and that of release
