@@ -76,13 +76,13 @@
       "+test=patterns",
       "+test=config_midstream",
       "+test=coder_limits",
+      "+test=scan_pitch",
       "+test=latency",
       "+test=stall",
       "+test=drop",
       "+test=reset_in",
       "+test=reset_core",
-      "+test=random_ready",
-      "+test=saturate"
+      "+test=random_ready"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,10 +20,10 @@ module erinite_tb;
   localparam int MAX_CHUNKS = 64;
 
   // Bench capacities
-  localparam int MAX_TILES = 1024;
-  localparam int MAX_BEAT_LINES = 16384;
-  localparam int MAX_TILE_LINES = 8192;
-  localparam int MAX_MODEL_TILES = 512;
+  localparam int MAX_TILES = 2048;
+  localparam int MAX_BEAT_LINES = 49152;
+  localparam int MAX_TILE_LINES = 12288;
+  localparam int MAX_MODEL_TILES = 1024;
   localparam int MAX_HEADERS = 2048;
 
   // Expected tile states
@@ -34,13 +34,16 @@ module erinite_tb;
   localparam int LOST = 4;
 
   // Actions before a clk_in cycle's beat
-  localparam logic [7:0] ASSERT_IN = 8'd1;
-  localparam logic [7:0] RELEASE_IN = 8'd2;
-  localparam logic [7:0] REQUEST_CORE_RESET = 8'd4;
-  localparam logic [7:0] RELEASE_CORE = 8'd8;
-  localparam logic [7:0] SET_READY = 8'd16;
-  localparam logic [7:0] SYNTHETIC = 8'd32;
-  localparam logic [7:0] MUST_DELIVER = 8'd64;
+  localparam logic [15:0] ASSERT_IN = 16'd1;
+  localparam logic [15:0] RELEASE_IN = 16'd2;
+  localparam logic [15:0] REQUEST_CORE_RESET = 16'd4;
+  localparam logic [15:0] RELEASE_CORE = 16'd8;
+  localparam logic [15:0] SET_READY = 16'd16;
+  localparam logic [15:0] SYNTHETIC = 16'd32;
+  localparam logic [15:0] MUST_DELIVER = 16'd64;
+  localparam logic [15:0] ASSERT_CORE = 16'd128;
+  localparam logic [15:0] DISCARDED = 16'd256;
+  localparam logic [15:0] ASSERT_BOTH = 16'd512;
 
   // Receiver behaviour
   localparam int READY_ALWAYS = 0;
@@ -119,7 +122,7 @@ module erinite_tb;
 
   // Stimulus, one command per clk_in cycle
   typedef struct packed {
-    logic [7:0] action;
+    logic [15:0] action;
     logic valid;
     logic [15:0] header;
     logic [63:0] data;
@@ -144,6 +147,7 @@ module erinite_tb;
   bit model_used [MAX_MODEL_TILES];
   bit strict_model = 1'b0;
   int model_matches = 0;
+  int model_lost = 0;
 
   // Ingress model
   bit waiting_for_frame = 1'b1;
@@ -153,6 +157,7 @@ module erinite_tb;
   int epoch = 0;
   logic [60:0] beamlet_enable;
   int scan_pitch;
+  int pending_pitch;
   int coder_limit;
   int coder_reset;
   int origin_x [BEAMLETS];
@@ -221,6 +226,8 @@ module erinite_tb;
   int core_low_edges = 0;
   int core_high_edges = 0;
   bit core_reset_request = 1'b0;
+  bit core_reset_anywhere = 1'b0;
+  bit core_reset_with_in = 1'b0;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -484,6 +491,7 @@ module erinite_tb;
   function automatic void reset_configuration();
     beamlet_enable = {61{1'b1}};
     scan_pitch = 0;
+    pending_pitch = 0;
     coder_limit = 32;
     coder_reset = 32;
     for (int b = 0; b < BEAMLETS; b++) begin
@@ -520,7 +528,7 @@ module erinite_tb;
     if (address == 8'h00) begin
       beamlet_enable = value[60:0];
     end else if (address == 8'h01) begin
-      scan_pitch = int'(value[7:0]);
+      pending_pitch = int'(value[7:0]);
     end else if (address == 8'h02) begin
       limit = int'(value[5:0]);
       reset_value = int'(value[13:8]);
@@ -593,10 +601,11 @@ module erinite_tb;
       return;
     end
 
-    // Start a frame
+    // Start a frame, which takes the pending pitch
     if (header[14]) begin
       waiting_for_frame = 1'b0;
       frame_number++;
+      scan_pitch = pending_pitch;
       reset_groups();
       abandon_filling();
     end
@@ -643,8 +652,10 @@ module erinite_tb;
     reset_groups();
     abandon_filling();
     for (int t = 0; t < tile_count; t++) begin
-      if (tile_state[t] == COMPLETE)
+      if (tile_state[t] == COMPLETE) begin
         tile_state[t] = LOST;
+        tile_must_deliver[t] = 1'b0;
+      end
     end
     for (int s = 0; s < SLOTS; s++)
       tag_open[s] = 1'b0;
@@ -665,7 +676,7 @@ module erinite_tb;
   endtask
 
   // Queue one clk_in cycle
-  function automatic void push(logic [7:0] action, bit valid, logic [15:0] header, logic [63:0] data);
+  function automatic void push(logic [15:0] action, bit valid, logic [15:0] header, logic [63:0] data);
     command_t command;
     command.action = action;
     command.valid = valid;
@@ -685,7 +696,7 @@ module erinite_tb;
       push(0, 1'b0, 16'h0000, 64'h0);
   endfunction
 
-  function automatic void push_mark(logic [7:0] action);
+  function automatic void push_mark(logic [15:0] action);
     push(action, 1'b0, 16'h0000, 64'h0);
   endfunction
 
@@ -695,8 +706,43 @@ module erinite_tb;
 
   // Queue lines of the loaded case
   function automatic void push_case(int first, int last);
-    for (int line = first; line < last && line < case_beat_count; line++)
-      push(0, case_beats[line][80], case_beats[line][79:64], case_beats[line][63:0]);
+    for (int line = first; line < last && line < case_beat_count; line++) begin
+      if (!case_beats[line][80] && case_beats[line][79:64] != 16'h0000)
+        push_reset(case_beats[line][65:64], case_beats[line][7:0]);
+      else
+        push(0, case_beats[line][80], case_beats[line][79:64], case_beats[line][63:0]);
+    end
+  endfunction
+
+  // Queue the reset that a case line marks, once every beat above it has been taken
+  // The beats sent while the reset is on and at R1 and R1 + 1 are SCAN_PITCH writes of the
+  // marker's value and one frame start, all of which must be lost. The last case beat above
+  // the line is sampled some nine cycles before the reset falls, so it must be kept.
+  function automatic void push_reset(logic [1:0] domains, logic [7:0] lost_pitch);
+    logic [15:0] pitch_header;
+    pitch_header = 16'h8001;
+    push_idle(8);
+    case (domains)
+      // Send a write that the FIFO still holds when rst_in_n falls, which the core must discard
+      2'b01: begin
+        push(DISCARDED, 1'b1, pitch_header, 64'(lost_pitch));
+        push(ASSERT_IN, 1'b1, pitch_header, 64'(lost_pitch));
+      end
+      2'b10: push(ASSERT_CORE, 1'b1, pitch_header, 64'(lost_pitch));
+      2'b11: push(ASSERT_BOTH, 1'b1, pitch_header, 64'(lost_pitch));
+      default: begin
+        fail($sformatf("case %s: a reset marker names no domain", case_name));
+        return;
+      end
+    endcase
+    for (int i = 0; i < 7; i++) begin
+      if (i == 3)
+        push(0, 1'b1, 16'h4000, 64'h0);
+      else
+        push(0, 1'b1, pitch_header, 64'(lost_pitch));
+    end
+    push((domains[0] ? RELEASE_IN : 16'd0) | (domains[1] ? RELEASE_CORE : 16'd0), 1'b1, pitch_header, 64'(lost_pitch));
+    push(0, 1'b1, pitch_header, 64'(lost_pitch));
   endfunction
 
   // Queue a bench-made beat, whose pixels the driver fills in
@@ -745,6 +791,11 @@ module erinite_tb;
     end
     if ((command.action & REQUEST_CORE_RESET) != 0)
       core_reset_request = 1'b1;
+    if ((command.action & (ASSERT_CORE | ASSERT_BOTH)) != 0) begin
+      core_reset_request = 1'b1;
+      core_reset_anywhere = 1'b1;
+      core_reset_with_in = (command.action & ASSERT_BOTH) != 0;
+    end
     if ((command.action & SET_READY) != 0) begin
       ready_policy = int'(command.data[7:0]);
       ready_percent = int'(command.data[15:8]);
@@ -770,9 +821,12 @@ module erinite_tb;
     pix_header = command.header;
     pix_data = command.valid ? command.data : 64'h0;
     sample_time = next_in_edge();
+
+    // Count a discarded beat too, because the FIFO's write pointer moves on it
     if (command.valid && sample_time >= beats_taken_from) begin
       beats_taken++;
-      model_beat(command.header, command.data, sample_time);
+      if ((command.action & DISCARDED) == 0)
+        model_beat(command.header, command.data, sample_time);
     end
   end
 
@@ -896,12 +950,19 @@ module erinite_tb;
 
     // Assert the core reset here, with ready low, so that no beat moves on the next edge.
     // Wait for a point late in the clk_in cycle, after this cycle's beat has been sampled,
-    // and for a write pointer of 9 to 11 (Gray 1101, 1111 or 1110).
+    // and for a write pointer of 9 to 11 (Gray 1101, 1111 or 1110) unless any pointer will do.
     if (core_reset_request && $realtime - $floor($realtime) > 0.55 && $realtime - $floor($realtime) < 0.95
-        && beats_taken % 32 >= 9 && beats_taken % 32 <= 11) begin
+        && (core_reset_anywhere || (beats_taken % 32 >= 9 && beats_taken % 32 <= 11))) begin
       core_reset_request = 1'b0;
+      core_reset_anywhere = 1'b0;
       rst_core_n = 1'b0;
-      $display("bench: rst_core_n low at %0.1f ns, write pointer at beat %0d", $realtime, beats_taken);
+      if (core_reset_with_in) begin
+        core_reset_with_in = 1'b0;
+        rst_in_n = 1'b0;
+        $display("bench: rst_in_n and rst_core_n low at %0.1f ns, write pointer at beat %0d", $realtime, beats_taken);
+      end else begin
+        $display("bench: rst_core_n low at %0.1f ns, write pointer at beat %0d", $realtime, beats_taken);
+      end
       core_low_edges = 0;
       model_core_reset();
     end
@@ -1106,12 +1167,14 @@ module erinite_tb;
       end
     end
     if (found < 0) begin
-      if (twice >= 0)
+      if (twice >= 0) begin
         fail($sformatf("%s delivered twice", tile_name(header)));
-      else if (named >= 0)
-        report_pixel_difference(header, named);
-      else
-        fail($sformatf("%s: no such tile was sent or it was lost", tile_name(header)));
+      end else if (!report_position(header)) begin
+        if (named >= 0)
+          report_pixel_difference(header, named);
+        else
+          fail($sformatf("%s: no such tile was sent or it was lost", tile_name(header)));
+      end
       return;
     end
 
@@ -1139,6 +1202,18 @@ module erinite_tb;
         return;
       end
     end
+  endfunction
+
+  // Report a tile that was sent with these pixels at another column or row
+  function automatic bit report_position(logic [127:0] header);
+    for (int t = 0; t < tile_count; t++) begin
+      if (tile_state[t] == COMPLETE && int'(header[13:8]) == tile_beamlet[t]
+          && int'(header[31:16]) == tile_index[t] % 65536 && pixels_equal(t)) begin
+        fail($sformatf("%s: expected at x %0d y %0d by the pitch in force", tile_name(header), tile_x[t], tile_y[t]));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   function automatic bit model_pixels_equal(int m, int t);
@@ -1254,11 +1329,14 @@ module erinite_tb;
              tile_count, delivered_tiles, dropped, lost, abandoned);
   endfunction
 
-  // Check that every model tile from the first given arrived, or was dropped where the run allows it
+  // Check that every model tile from the first given arrived, was lost to a core reset, or was
+  // dropped where the run allows it
   function automatic void check_model_coverage(int first, bit allow_drops);
     int dropped;
+    int lost;
     int matched;
     dropped = 0;
+    lost = 0;
     matched = 0;
     for (int m = first; m < model_tile_count; m++) begin
       if (model_used[m]) begin
@@ -1267,17 +1345,23 @@ module erinite_tb;
         int sent;
         sent = -1;
         for (int t = 0; t < tile_count && sent < 0; t++) begin
-          if (tile_state[t] == COMPLETE && header_names(model_header[m], t) && model_pixels_equal(m, t))
+          if ((tile_state[t] == COMPLETE || tile_state[t] == LOST) && header_names(model_header[m], t)
+              && model_pixels_equal(m, t))
             sent = t;
         end
-        if (sent < 0 || !allow_drops) begin
+        if (sent >= 0 && tile_state[sent] == LOST) begin
+          lost++;
+        end else if (sent < 0 || !allow_drops) begin
           fail($sformatf("model tile %0d of case %s (%s) was not delivered", m, case_name, tile_name(model_header[m])));
           return;
+        end else begin
+          dropped++;
         end
-        dropped++;
       end
     end
-    $display("bench: %0d model tiles of case %s matched bit for bit, %0d dropped", matched, case_name, dropped);
+    $display("bench: %0d model tiles of case %s matched bit for bit, %0d dropped, %0d lost to a core reset", matched,
+             case_name, dropped, lost);
+    model_lost = lost;
     if (matched == 0)
       fail($sformatf("no model tile of case %s was delivered", case_name));
   endfunction
@@ -1505,14 +1589,18 @@ module erinite_tb;
   task automatic run_reset_in();
     int line;
     line = reset_point(10);
-    push_case(0, line);
+
+    // The beat at the last edge before the fall is discarded. The few before it may be taken or
+    // not, which changes nothing, since they are pixels of tiles that the next frame start abandons.
+    push_case(0, line - 1);
+    push(DISCARDED, case_beats[line - 1][80], case_beats[line - 1][79:64], case_beats[line - 1][63:0]);
+    push(ASSERT_IN, case_beats[line][80], case_beats[line][79:64], case_beats[line][63:0]);
+    push_case(line + 1, line + 6);
     wait_queue();
 
     // The first round's tiles are pending or being coded, and the core keeps them
     for (int t = 0; t < tile_count; t++)
       tile_must_deliver[t] = tile_state[t] == COMPLETE || tile_state[t] == DELIVERED;
-    push(ASSERT_IN, case_beats[line][80], case_beats[line][79:64], case_beats[line][63:0]);
-    push_case(line + 1, line + 6);
 
     // Release with beats at R1 and R1+1 that must be ignored, then CODER_LIMITS at R1+2 and a
     // frame start. The new frame's first tiles may find their slots still held by the kept tiles.
@@ -1598,8 +1686,8 @@ module erinite_tb;
     case (test_name)
       "workload", "noise", "patterns", "config_midstream", "coder_limits": watchdog_ns = 20000.0;
       "latency": watchdog_ns = 5000.0;
-      "drop": watchdog_ns = 10000.0;
-      "saturate": watchdog_ns = 90000.0;
+      "scan_pitch": watchdog_ns = 60000.0;
+      "drop": watchdog_ns = 100000.0;
       default: watchdog_ns = 30000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
@@ -1610,7 +1698,7 @@ module erinite_tb;
     push_idle(3);
     queued_beats = 0;
     case (test_name)
-      "workload", "noise", "patterns", "config_midstream", "coder_limits": load_case(test_name);
+      "workload", "noise", "patterns", "config_midstream", "coder_limits", "scan_pitch": load_case(test_name);
       "random_ready": load_case("config_midstream");
       "latency": load_case("single_beamlet");
       "stall", "reset_in", "reset_core": load_case("stream");
@@ -1625,11 +1713,25 @@ module erinite_tb;
       // which leaves fewer than seven lanes too little time to free every slot
       "config_midstream": run_case(1'b1);
       "coder_limits": run_case(1'b0);
+
+      // The reset markers of scan_pitch are sent as resets. Each frame leaves its tiles time to
+      // leave before a core reset, so a tile lost to one would hide a check of the pitch. After
+      // a failed check the count also holds tiles that arrived at the wrong place.
+      "scan_pitch": begin
+        run_case(1'b0);
+        if (failures == 0 && model_lost > 0)
+          fail($sformatf("%0d model tiles of case scan_pitch were lost to a core reset", model_lost));
+      end
       "latency": run_latency();
       "random_ready": run_random_ready();
       "stall": run_stall();
-      "drop": run_drop();
-      "saturate": run_saturate();
+
+      // The drop part ends with the queue empty, so no tile of the saturation part is bound to arrive
+      "drop": begin
+        run_drop();
+        tiles_must_deliver = 1'b0;
+        run_saturate();
+      end
       "reset_in": run_reset_in();
       "reset_core": run_reset_core();
       default: fail($sformatf("unknown run %s", test_name));

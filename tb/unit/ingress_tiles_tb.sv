@@ -235,6 +235,7 @@ module ingress_tiles_tb;
 
   logic [60:0] model_enable;
   logic [7:0] model_pitch;
+  logic [7:0] model_pending_pitch;
   logic [5:0] model_limit;
   logic [5:0] model_reset;
   logic [15:0] model_origin_x [0:BEAMLETS-1];
@@ -287,6 +288,7 @@ module ingress_tiles_tb;
   task automatic model_reset_all;
     model_enable = {BEAMLETS{1'b1}};
     model_pitch = 0;
+    model_pending_pitch = 0;
     model_limit = 32;
     model_reset = 32;
     for (int b = 0; b < BEAMLETS; b++) begin
@@ -318,7 +320,7 @@ module ingress_tiles_tb;
     if (address == 8'h00)
       model_enable = value[60:0];
     else if (address == 8'h01)
-      model_pitch = value[7:0];
+      model_pending_pitch = value[7:0];
     else if (address == 8'h02) begin
       model_limit = (value[5:0] < 16) ? 6'd16 : (value[5:0] > 32) ? 6'd32 : value[5:0];
       model_reset = (value[13:8] < 4) ? 6'd4 : (value[13:8] > 32) ? 6'd32 : value[13:8];
@@ -389,6 +391,7 @@ module ingress_tiles_tb;
       return;
     if (frame) begin
       model_waiting = 1'b0;
+      model_pitch = model_pending_pitch;
       for (int h = 0; h < 8; h++) begin
         model_position[h] = 0;
         model_pingpong[h] = 1'b1;
