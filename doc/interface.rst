@@ -74,11 +74,16 @@ each tile start the group's ping/pong bit p toggles, and beamlet b fills
 slot s = 2b + p. The bit belongs to the group, so it toggles whether or not
 a beamlet's tile is taken.
 
-A frame-start beat (bit 14 set) first sets every group's position to 0, its
-ping/pong bit to 1 and its tile counter to the start of the frame, and
-frees every slot that is still filling (a partial tile is abandoned). It is
-then handled as an ordinary pixel beat, so it starts a tile for its own
-group with p = 0. The other groups start theirs at their next beat.
+A frame-start beat (bit 14 set) first sets every group's position to 0 and
+its tile counter to the start of the frame, and frees every slot that is
+still filling (a partial tile is abandoned). It is then handled as an
+ordinary pixel beat, so it starts a tile for its own group, and the other
+groups start theirs at their next beat. The ping/pong bit stays with the
+group. A group whose last tile was complete toggles it at this start, as at
+any tile start, and a group that was in mid-tile keeps it, so that its first
+tile of the frame takes the slot of the tile that it abandoned. The first
+tile of a frame therefore never goes to the slot of the group's last
+complete tile. After a core reset every group starts with p = 0.
 
 Whether a beamlet takes part is decided at its group's tile start, from the
 ``BEAMLET_ENABLE`` bit in force then. A disabled beamlet's pixels are

@@ -83,12 +83,16 @@ module address_generator (
   assign group = beat_header[2:0];
 
   // Take the group position
-  // A frame-start beat sees every group at position 0 with ping/pong 1.
-  // A flag per group marks position 0, to keep a compare off the path to
-  // the drop decision.
+  // A frame-start beat sees every group at position 0. A group whose last
+  // tile is complete toggles its ping/pong bit at its next tile start, as at
+  // any tile start; a group in mid-tile starts again in the slot of the
+  // partial tile that the frame start abandons. The first tile of a frame
+  // thus never goes to the slot of the group's last complete tile. A flag
+  // per group marks position 0, to keep a compare off the path to the drop
+  // decision.
   assign position_now = frame ? 8'd0 : position[group];
   assign start = frame | position_zero[group];
-  assign pingpong_now = (frame | pingpong[group]) ^ start;
+  assign pingpong_now = pingpong[group] ^ position_zero[group];
   assign fresh_now = frame | fresh[group];
 
   // Step the tile coordinates
@@ -154,7 +158,7 @@ module address_generator (
         for (g = 0; g < GROUPS; g = g + 1) begin
           position[g] <= 8'd0;
           position_zero[g] <= 1'b1;
-          pingpong[g] <= 1'b1;
+          pingpong[g] <= pingpong[g] ^ ~position_zero[g];
           fresh[g] <= 1'b1;
         end
       end
