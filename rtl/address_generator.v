@@ -167,12 +167,19 @@ module address_generator (
       position_zero[group] <= position_now == 8'd255;
       pingpong[group] <= pingpong_now;
 
-      if (start) begin
+      if (start)
         fresh[group] <= 1'b0;
-        tile_index[group] <= index_start;
-        column[group] <= column_start;
-        row[group] <= row_start;
-      end
+    end
+  end
+
+  // Keep the tile coordinates
+  // They are not cleared by the reset, which sets fresh instead, so they
+  // take no reset term: the reset reaches only flops that it clears.
+  always @(posedge clk) begin
+    if (handled & start) begin
+      tile_index[group] <= index_start;
+      column[group] <= column_start;
+      row[group] <= row_start;
     end
   end
 

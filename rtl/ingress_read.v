@@ -13,6 +13,7 @@ module ingress_read (
 
   localparam WORD = 74;
 
+  reg         reset_seen;
   reg  [3:0]  read_pointer;
   reg  [9:0]  header_bits;
 
@@ -40,14 +41,20 @@ module ingress_read (
   assign not_empty = read_pointer != write_pointer_synchronized;
   assign read_word = fifo_words[WORD*read_pointer[2:0] +: WORD];
 
-  // Pop one beat per cycle
-  // With one domain in reset the pointer follows the synchronized write
-  // pointer, which discards every beat that was in the FIFO.
+  // Register the resets for the pointer
+  // The pointer is not cleared by a reset, so it sees the resets only
+  // through this flop, which is set from the first edge at which either is
+  // asserted: every pointer flop then sees a reset on the same edge.
   always @(posedge clk) begin
-    if (reset_core & reset_in) begin
-      read_pointer <= 4'd0;
-      beat_valid <= 1'b0;
-    end else if (reset_core | reset_in) begin
+    reset_seen <= reset_core | reset_in;
+  end
+
+  // Pop one beat per cycle
+  // While either domain is in reset the pointer follows the synchronized
+  // write pointer, which discards every beat that was in the FIFO, and
+  // leaves it equal to the write pointer when both pointers were cleared.
+  always @(posedge clk) begin
+    if (reset_seen) begin
       read_pointer <= write_pointer_synchronized;
       beat_valid <= 1'b0;
     end else begin
