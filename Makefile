@@ -27,38 +27,16 @@ CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_SDC := constraints /opt/signoff/sdc.tcl
 CHECK_SIM_SOURCES := design.json rtl tb tests/cases tools/tools.mk
 # Layout stages
-# The release 1.3 layout is made by the metal-only ECO on the release 1.2 one, so with LAYOUT_DIR
-# set to it the checks find its files there and the stages of the release 1.2 layout stay out.
-ECO_LAYOUT := build/erinite_eco
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 -include flow/layout.mk
 -include flow/route.mk
-else
-PIN_ORDER := doc/pin_order.txt
-endif
--include flow/metal_eco.mk
--include flow/spare_checks.mk
 -include flow/timing_summary.mk
 -include flow/handoff.mk
 
 # Sources that the checks read
-# On the release 1.3 layout the checks read the patched copy, its model and its synthesis.
-ifeq ($(LAYOUT_DIR),$(ECO_LAYOUT))
-CHECK_DESIGN := $(ECO_DESIGN)
-CHECK_MODEL := $(ECO_TREE)/model
-CHECK_SIM_SOURCES += $(ECO_TREE)
-EQUIV_SYNTH := $(ECO_SYNTH)/run
-EQUIV_RENAME := --rename $(LAYOUT_DIR)/final/register_names.txt
-EQUIV_BAD_ARGS := --used-spares $(LAYOUT_DIR)/final/used_spares.txt
-EQUIV_SOURCE := --netlist $(LAYOUT_DIR)/final/erinite.v $(EQUIV_RENAME)
-else
 CHECK_DESIGN := design.json
 CHECK_MODEL := model
 EQUIV_SYNTH := $(BUILD)/synth/run
 EQUIV_SOURCE := --layout $(LAYOUT_DIR)
-EQUIV_RENAME :=
-EQUIV_BAD_ARGS :=
-endif
 
 # Design sources
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -141,11 +119,9 @@ lane-mutant-test:
 	  python3 tests/cases/checks/lane_mutant_held.py --simulator "$(SIM)" --out build/checks/mutant12
 
 # Ingress unit bench
-# On the release 1.3 layout the bench and its RTL come from the patched copy.
-INGRESS_ROOT := $(if $(filter $(ECO_LAYOUT),$(LAYOUT_DIR)),$(ECO_TREE)/,)
-INGRESS_BENCH_FILES := $(addprefix $(INGRESS_ROOT),tb/unit/ingress_tiles_tb.sv rtl/synchronizer.v \
-  rtl/reset_synchronizer.v rtl/clock_gate.v rtl/ingress_write.v rtl/ingress_read.v rtl/config_registers.v \
-  rtl/address_generator.v rtl/scatter.v rtl/tile_tracker.v rtl/dispatcher.v rtl/ram_1r1w_128x64.v)
+INGRESS_BENCH_FILES := tb/unit/ingress_tiles_tb.sv rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v \
+  rtl/ingress_write.v rtl/ingress_read.v rtl/config_registers.v rtl/address_generator.v rtl/scatter.v \
+  rtl/tile_tracker.v rtl/dispatcher.v rtl/ram_1r1w_128x64.v
 INGRESS_BENCH_MODELS := tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_R.v
 INGRESS_BENCH_LOG := build/unit_ingress/ingress_tiles_tb.log
 
@@ -216,6 +192,30 @@ lane-error-proof-test:
 model-check:
 	@echo "Model self-test"
 	@$(CACHED_RUN) --inputs $(CHECK_MODEL) tools/tools.mk -- python3 $(CHECK_MODEL)/erinite_model.py selftest
+
+# Asynchronously asserted resets reach only flops that they clear
+.PHONY: check-reset-reach check-reset-reach-test
+RESET_REACH_INPUTS := scripts/check_reset_reach.py design.json rtl tb/models
+RESET_REACH_RELEASE_13 := $(foreach file,ingress_write ingress_read address_generator,\
+  --replace rtl/$(file).v=tests/cases/checks/reset_reach/$(file)_release_13.v)
+
+check-reset-reach:
+	@echo "Reset reach"
+	@$(CACHED_RUN) --inputs $(RESET_REACH_INPUTS) -- python3 scripts/check_reset_reach.py
+
+# The same check on the ingress FIFO and address generator of release 1.3, which must fail on the
+# pointers, the FIFO words and the tile coordinates
+check-reset-reach-test:
+	@echo "Reset reach on the ingress FIFO and address generator of release 1.3, which must fail"
+	@mkdir -p build/checks/reset_reach
+	@$(CACHED_RUN) --inputs $(RESET_REACH_INPUTS) tests/cases/checks/reset_reach -- $(CHECK_SHELL) ' \
+	  { python3 scripts/check_reset_reach.py $(RESET_REACH_RELEASE_13) | tee build/checks/reset_reach/release_13.log; \
+	    status=$${PIPESTATUS[0]}; }; \
+	  [ "$$status" = 1 ] || { echo "Reset reach: the release 1.3 copy gave exit $$status, not a failure"; exit 1; }; \
+	  for name in u_ingress_write.write_pointer u_ingress_read.read_pointer fifo_words u_address_generator.tile_index; do \
+	    grep -q "not held: flop $$name" build/checks/reset_reach/release_13.log || \
+	      { echo "Reset reach: $$name was not named on the release 1.3 copy"; exit 1; }; done; \
+	  echo "Reset reach failed the release 1.3 copy on the FIFO pointers, words and tile coordinates, as it must"'
 
 # Early sign-off on the placed layout
 # Sign-off takes every core unless EARLY_CORES sets a count.
@@ -315,7 +315,7 @@ equivalence-test: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Equivalence on netlists with one gate changed, which must fail"
 	@$(CACHED_RUN) --inputs $(EQUIVALENCE_INPUTS) tests/cases/checks/equivalence_bad.py $(LAYOUT_DIR)/final/erinite.v -- \
 	  python3 tests/cases/checks/equivalence_bad.py --netlist $(LAYOUT_DIR)/final/erinite.v --synthesis $(EQUIV_SYNTH) \
-	  --prover "$(EQUIV_RUN) $(EQUIV_RENAME)" --out build/checks/equivalence_bad --budget 600 $(EQUIV_BAD_ARGS)
+	  --prover "$(EQUIV_RUN)" --out build/checks/equivalence_bad --budget 600
 
 checks-bad-cases: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Project checks on bad inputs"
@@ -329,39 +329,19 @@ checks-bad-cases: $(LAYOUT_DIR)/final/erinite.odb
 # Full sign-off from a clean checkout, outside CI
 # The sign-off runs in the background while every project check runs on the final layout, each
 # into a log of its own, and the run ends with one line per check and the verdict.
-SIGNOFF_CHECKS := model-check controller-sim controller-sim-test four-state lane-bench lane-mutant-test ingress-bench \
+SIGNOFF_CHECKS := model-check check-reset-reach check-reset-reach-test controller-sim controller-sim-test four-state lane-bench lane-mutant-test ingress-bench \
   ingress-bench-test latency-test latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test \
   check-floorplan check-floorplan-test check-spares-test check-pin-order-test check-slack check-slack-test scan-shift scan-shift-test \
   scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases equivalence equivalence-test views handoff-sdc-check handoff-sdc-test \
   handoff-sdc-reference-test handoff-sdc-per-corner-check handoff-sdc-per-corner-test \
   spare-list-test timing-summary timing-summary-test
 
-# The same checks on the release 1.3 layout, where they read the patched copy
-# The unit benches and RTL proofs of modules that the patch leaves alone run once, on the frozen RTL.
-# The floorplan and spare checks read the placed stage of release 1.2, which the ECO layout keeps, and
-# the ECO layout's final DEF with its list of used spares.
-ECO_SIGNOFF_CONFIG := signoff/erinite_eco.toml
-ECO_SIGNOFF_CHECKS := model-check four-state eco-bench-frozen-rtl ingress-bench check-floorplan-eco check-spares-eco-test \
-  check-eco-wiring check-eco-wiring-test \
-  check-slack scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases \
-  equivalence equivalence-test views handoff-sdc-check handoff-sdc-test handoff-sdc-reference-test \
-  handoff-sdc-per-corner-check handoff-sdc-per-corner-test spare-list-test timing-summary timing-summary-test
-
-# Sign off release 1.2 and then release 1.3
-# The two sign-offs run one after the other, since both at once would need nearly all the memory.
+# Sign off the layout
 .PHONY: signoff
-signoff: eco metal-eco
+signoff: eco
 	@echo "Sign-off: every project check and the full sign-off on $(LAYOUT_DIR)"
 	@python3 scripts/run_signoff.py --layout $(LAYOUT_DIR) --logs $(LAYOUT_DIR)/signoff_checks \
-	  --signoff "signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS); \
-	  released=$$?; \
-	  echo "Sign-off: every project check and the full sign-off on $(ECO_LAYOUT)"; \
-	  python3 scripts/run_signoff.py --layout $(ECO_LAYOUT) --logs $(ECO_LAYOUT)/signoff_checks \
-	  --signoff "signoff run $(ECO_SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS)" $(ECO_SIGNOFF_CHECKS); \
-	  eco=$$?; \
-	  echo "Sign-off: release 1.2 $$([ $$released = 0 ] && echo passed || echo FAILED)," \
-	    "release 1.3 $$([ $$eco = 0 ] && echo passed || echo FAILED)"; \
-	  exit $$((released | eco))
+	  --signoff "signoff run $(SIGNOFF_CONFIG) -D layout=$(LAYOUT_DIR) -j 4 $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS)
 
 # Continuous integration
 # Three groups run side by side, each into its own log in build/ci, and the run ends with each
@@ -379,51 +359,32 @@ CI_MAKE = $(MAKE) --no-print-directory
 CI_LAYOUT_SETTINGS := LAYOUT_THREADS=4 ROUTE_THREADS=8 EARLY_CORES=4 SCAN_EN_THREADS=2 SCAN_EN_JOBS=2
 
 # Checks of each group
-# The release 1.3 copy is written before the groups start, and its synthesis is made in the RTL group
-# alone, so that no two groups build the same file. The ECO layout is built in a third lane of the
-# layout group once the RTL group has ended, and checked there; its goals are judged in make signoff,
-# since they need figures of the whole sign-off.
 CI_LAYOUT_FLOW := synth floorplan pdn scan place eco
 CI_LAYOUT_PROOFS := equivalence equivalence-test
 CI_LAYOUT_CHECKS := early check-pin-order-test check-floorplan check-spares-test check-slack check-slack-test \
   scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt
-CI_ECO_CHECKS := check-floorplan-eco check-spares-eco-test check-eco-wiring check-eco-wiring-test
-CI_ECO_LAYOUT_CHECKS := equivalence check-slack
-CI_RTL_CHECKS := check-floorplan-test model-check controller-sim controller-sim-test four-state lane-bench \
+CI_RTL_CHECKS := check-floorplan-test model-check check-reset-reach check-reset-reach-test controller-sim controller-sim-test four-state lane-bench \
   lane-mutant-test latency-test latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test \
-  ingress-bench ingress-bench-test eco-bench-frozen-rtl eco-synth
+  ingress-bench ingress-bench-test
 
 ci-signoff: CI_STEPS = $(CI_MAKE) ci-signoff-checks
 ci-layout: CI_STEPS = $(CI_MAKE) $(CI_LAYOUT_SETTINGS) ci-layout-flow && \
-  $(CI_MAKE) $(CI_LAYOUT_SETTINGS) -k -j 3 --output-sync=target ci-layout-proofs ci-layout-checks ci-eco-layout
-ci-rtl: CI_STEPS = $(CI_MAKE) -k ci-rtl-checks && $(CI_MAKE) LAYOUT_DIR=$(ECO_LAYOUT) model-check
+  $(CI_MAKE) $(CI_LAYOUT_SETTINGS) -k -j 2 --output-sync=target ci-layout-proofs ci-layout-checks
+ci-rtl: CI_STEPS = $(CI_MAKE) -k ci-rtl-checks
 
-.PHONY: ci $(CI_GROUPS) ci-signoff-checks ci-layout-flow ci-layout-proofs ci-layout-checks ci-rtl-checks \
-  ci-eco-layout ci-eco-checks
+.PHONY: ci $(CI_GROUPS) ci-signoff-checks ci-layout-flow ci-layout-proofs ci-layout-checks ci-rtl-checks
 
 # Run each list in its order, one target at a time
 # The groups share one job server, so a list would otherwise take the slot of a group that has ended.
-.NOTPARALLEL: ci-layout-flow ci-layout-proofs ci-layout-checks ci-rtl-checks ci-eco-checks
+.NOTPARALLEL: ci-layout-flow ci-layout-proofs ci-layout-checks ci-rtl-checks
 ci-layout-flow: $(CI_LAYOUT_FLOW)
 ci-layout-proofs: $(CI_LAYOUT_PROOFS)
 ci-layout-checks: $(CI_LAYOUT_CHECKS)
 ci-rtl-checks: $(CI_RTL_CHECKS)
-ci-eco-checks: $(CI_ECO_CHECKS)
 
-# Build and check the ECO layout once the RTL group has synthesized the copy
-ci-eco-layout:
-	@until [ -f $(CI_LOGS)/ci-rtl.status ]; do sleep 10; done
-	@read status seconds < $(CI_LOGS)/ci-rtl.status; [ "$$status" = 0 ] || \
-	  { echo "CI: the RTL group failed, so the ECO layout is not built"; exit 1; }
-	$(CI_MAKE) metal-eco
-	$(CI_MAKE) -k ci-eco-checks
-	$(CI_MAKE) -k LAYOUT_DIR=$(ECO_LAYOUT) $(CI_ECO_LAYOUT_CHECKS)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen -j 2 --out build/signoff/ci_eco_frozen
-
-# Sign-off's function checks, on both configurations
+# Sign-off's function checks
 ci-signoff-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_eco
 
 # Run one group into its log and keep its exit status and time
 $(CI_GROUPS):
@@ -436,7 +397,6 @@ $(CI_GROUPS):
 # The verdict is read from the groups' status files, so a group without one has failed.
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS) && date +%s > $(CI_LOGS)/started
-	@$(CI_MAKE) eco-tree
 	@echo "CI: $(CI_GROUPS) side by side"
 	+@$(CI_MAKE) -k -j 3 $(CI_GROUPS) || echo "CI: a group failed"
 	@failed=""; \

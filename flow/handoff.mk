@@ -190,20 +190,12 @@ $(VIEW_DIR)/pin_order.txt: $(VIEW_DIR)/pin_order.sha256
 # List the spare cells of the last layout
 # Each spare flop takes the domain of the clock port that its clock pin reaches back through the tree.
 SPARE_LIST_INPUTS := $(LAYOUT_DIR)/final/erinite.def scripts/write_spare_list.py $(HANDOFF_KIT)/lef
-SPARE_LIST_USED :=
-
-# Mark the spares that the release 1.3 ECO uses
-ifeq ($(LAYOUT_DIR),$(ECO_LAYOUT))
-SPARE_LIST_INPUTS += $(LAYOUT_DIR)/final/used_spares.txt
-SPARE_LIST_USED := --used-spares $(LAYOUT_DIR)/final/used_spares.txt
-endif
 
 $(VIEW_DIR)/spare_cells.sha256: $(HANDOFF_FINAL) FORCE
 	+@$(HANDOFF_STAMP) $@ $(SPARE_LIST_INPUTS)
 
 $(VIEW_DIR)/spare_cells.txt: $(VIEW_DIR)/spare_cells.sha256
-	@python3 scripts/write_spare_list.py --def $(LAYOUT_DIR)/final/erinite.def --lef-dir $(HANDOFF_KIT)/lef \
-	  $(SPARE_LIST_USED) --out $@
+	@python3 scripts/write_spare_list.py --def $(LAYOUT_DIR)/final/erinite.def --lef-dir $(HANDOFF_KIT)/lef --out $@
 
 # The spare list on copies of the final DEF with a spare flop's clock pin off its net or in the other domain,
 # and with no spare, of which the first and the last must fail
