@@ -93,18 +93,25 @@ fixes are described in *Erinite-MRC specification*.
        old tile is coded twice and one slot is not released.
      - serious
      - The ping/pong bit belongs to the group and toggles at every tile
-       start, dropped or not.
+       start, dropped or not (a frame start in mid-tile keeps it).
      - drop, tile unit bench
      - fixed
    * - R9
      - Both FIFO pointers are at 5 (Gray 0111) when ``rst_in_n`` falls. The
        write pointer jumps to 0000, the core's synchronizer can see 13
-       entries or 1, and stale beats are popped.
+       entries or 1, and stale beats are popped. A reset of one domain that
+       reaches the pointer flops inside the spread of the write enable's
+       arrival steps some pointer bits and not others, and the Gray pointer
+       later moves by several bits at once.
      - serious
      - Pointers are cleared only while both domains are in reset. A reset
        of one side stops writes and sets the read pointer to the
-       synchronized write pointer.
-     - reset_in, reset_core
+       synchronized write pointer. The resets reach the pointers and FIFO
+       words only through flops of their clock (the write side's capture
+       flop and registered copies of the resets), so every pointer flop
+       sees a reset on the same edge.
+     - reset_in, reset_core, ``make check-reset-reach`` and its test on the
+       FIFO of release 1.3
      - fixed
    * - R10
      - A frame-start beat arrives in the two cycles in which the synchronizer

@@ -12,7 +12,7 @@ Ports
 ========================  =====  ======  ===========  =========================================
 Port                      Dir    Width   Clock        Use
 ========================  =====  ======  ===========  =========================================
-``clk_in``                in     1       --           pixel bus clock, 1.0 GHz, west
+``clk_in``                in     1       --           pixel bus clock, 1.0 GHz at most, west
 ``rst_in_n``              in     1       async        clk_in domain reset, active low
 ``pix_valid``             in     1       clk_in       a beat is present
 ``pix_header``            in     16      clk_in       beat header
@@ -70,9 +70,10 @@ usual stream interleaves the groups 0, 1, ..., 7, 0, 1, and so on, and a
 round of 61 tiles then takes 2,048 beats.
 
 A beat at position 0 starts a tile for all eight beamlets of its group. At
-each tile start the group's ping/pong bit p toggles, and beamlet b fills
-slot s = 2b + p. The bit belongs to the group, so it toggles whether or not
-a beamlet's tile is taken.
+each tile start the group's ping/pong bit p toggles (a frame start in
+mid-tile, below, is the one exception), and beamlet b fills slot
+s = 2b + p. The bit belongs to the group, so it toggles whether or not a
+beamlet's tile is taken.
 
 A frame-start beat (bit 14 set) first sets every group's position to 0 and
 its tile counter to the start of the frame, and frees every slot that is
@@ -123,9 +124,8 @@ Configuration registers
 -----------------------
 
 A configuration beat takes effect for every beat behind it in the stream
-and for none ahead of it, with one exception from release 1.3: a
-``SCAN_PITCH`` write is held until the next frame start (see *Scan pitch*
-below). Pixel and configuration beats are handled in stream order.
+and for none ahead of it, with one exception: a ``SCAN_PITCH`` write is
+held until the next frame start (see *Scan pitch* below). Pixel and configuration beats are handled in stream order.
 
 ==========  ===================  ==============  ===============================================
 Address     Register             Reset value     Fields
@@ -136,7 +136,8 @@ Address     Register             Reset value     Fields
 0x40+b      ``ORIGIN[b]``        0, 0            bits 15:0 ``ORIGIN_X[b]``, bits 31:16 ``ORIGIN_Y[b]``, b = 0 to 60
 ==========  ===================  ==============  ===============================================
 
-``LIMIT`` must lie in 16 to 32 and ``RESET`` in 4 to 32. A field in its
+Bits of a value outside its fields are ignored. ``LIMIT`` must lie in 16
+to 32 and ``RESET`` in 4 to 32. A field in its
 range is stored as written. A field below its range is stored as its lower
 bound, and a field above its range as 32:
 
@@ -173,16 +174,12 @@ column 0 and row 0 whatever the pitch, so the pitch first counts at each
 group's second tile of the frame. Both registers reset to 0 (256 tiles a
 row) with ``rst_core_n``. ``rst_in_n`` alone changes neither.
 
-A write is taken once its beat has passed the ingress FIFO. When
-``rst_in_n`` falls, a write sampled on the pixel bus 2 ``clk_in`` cycles
-plus 4 ``clk_core`` cycles or more before the fall has been taken, and one
-sampled at the last ``clk_in`` edge before the fall or later is discarded.
-A write sampled in between may be either.
+A write is taken once its beat has passed the ingress FIFO. Which writes
+survive a fall of ``rst_in_n`` is given, for every beat, in *Resets*.
 
 Releases up to 1.2 wrote ``SCAN_PITCH`` straight into the pitch in force, so
-a write during a frame changed the column wrap of the frame's later tiles.
-Release 1.3 makes the change as a metal-only ECO with the spare cells of
-release 1.2 (*Erinite-MRC release notes*, section *Release 1.3*).
+a write during a frame changed the column wrap of the frame's later tiles
+(*Erinite-MRC release notes*, section *Release 1.3*).
 
 The outcome in each case, where P is the pitch in force before the case:
 
@@ -304,15 +301,21 @@ Resets
 Each domain has its own active-low reset, asserted asynchronously. A
 domain leaves reset on its own clock: if edge R1 is the first rising edge at
 which the reset pin is seen high, the domain's logic runs from edge R1 + 2.
-A beat on the pixel bus is taken at R1 + 2 and later, never before, and
-``code_valid`` stays 0 up to edge R1 + 2 of ``clk_core``. Hold a reset low
-for at least four cycles of both clocks.
+A beat on the pixel bus is taken at R1 + 2 and later, never before. A beat
+offered on the east port when ``rst_core_n`` falls may still move at the
+next ``clk_core`` edge, and ``code_valid`` is 0 from the edge after that up
+to edge R1 + 2 of ``clk_core``. Hold a reset low for at least four cycles of
+both clocks.
 
 * Both resets: everything returns to its reset value, the ingress FIFO's
   pointers are cleared, and the core waits for a frame-start beat.
-* ``rst_in_n`` alone: beats in the ingress FIFO are discarded. The core
-  keeps its configuration, its pending tiles and the tiles being coded,
-  and goes on sending them.
+* ``rst_in_n`` alone: beats in the ingress FIFO are discarded. A beat
+  sampled on the pixel bus 2 ``clk_in`` cycles plus 4 ``clk_core`` cycles
+  or more before the fall has been taken by the core, and one sampled at
+  the last ``clk_in`` edge before the fall or later is discarded. A beat
+  sampled in between may be either. The core keeps its configuration, its
+  drop counts, its pending tiles and the tiles being coded, and goes on
+  sending them.
 * ``rst_core_n`` alone: beats in the ingress FIFO are discarded and every
   beat that arrives while the core is in reset is lost. All tile state
   (slots, counts, lanes, the output buffer) and the configuration return to
@@ -356,6 +359,12 @@ so it shows that change at the strobe one shift period after you drive it,
 never at the strobe of the same period. Keep ``test_mode`` at 1 from before
 the first shift until the test ends.
 
+The ``clk_scan`` gate is enabled straight from the pins, while the fast gate
+opens two or three fast cycles after ``test_mode`` falls, and every flop
+holds scan data after a test. To leave test mode, lower ``scan_en``, lower
+``test_mode`` at a later drive point at least 30 ns after, and reset both
+domains before functional use.
+
 Latency and rate
 ----------------
 
@@ -366,7 +375,10 @@ header is valid on the east port, at most 10 core cycles pass when no other
 tile is pending, a lane is free and the east port is idle.
 
 Each lane codes one pixel per core cycle. With ``code_ready`` held at 1 and
-LANES lanes busy, the block codes LANES x 1.41 Gpixel/s.
+LANES lanes busy, the block codes LANES x 1.41 Gpixel/s. The east port moves
+one beat per core cycle, so the block keeps up with peak input while a
+round's tiles average at most 46 chunks (about 23 bits a pixel). Beyond
+that, tiles are dropped as their slots fill.
 
 Where requests meet
 -------------------
@@ -392,5 +404,8 @@ East port                                   Pending headers go before chunks. Ch
                                             tiles is free.
 Configuration against pixel beats           Stream order.
 Slot reuse                                  A slot is refilled only after its last chunk has entered
-                                            the output buffer; otherwise the new tile is dropped.
+                                            the output buffer; otherwise the new tile is dropped. A
+                                            tile start is taken when it reaches the address
+                                            generator three or more core cycles after that chunk
+                                            entered the output buffer, and dropped otherwise.
 ==========================================  =======================================================

@@ -87,7 +87,9 @@ its eight bytes (positions 61 to 63 are empty). All beamlets scan in
 lockstep, so one position counter per group gives the in-tile row and column
 of all eight pixels of a beat. Beamlet b fills slot s = 2b + p, where p is
 the ping/pong bit of its group. The bit belongs to the group and toggles at
-every tile start whether or not a tile is dropped. This keeps the eight
+every tile start whether or not a tile is dropped, except that a frame start
+in mid-tile keeps it, so that the group's first tile of the frame reuses the
+slot of the tile it abandons. This keeps the eight
 beamlets of a group in the same half (ping or pong), so the tracker can
 decode a beat's increments from g and p alone. A beamlet fills one slot
 while its other slot is pending or being coded. The rules for frame start,
@@ -205,9 +207,12 @@ Total                                     8
 
 The limit holds without contention, which means that no other tile is
 pending, a lane is free and the east port is idle. The eight tiles of one
-group fill on the same beat and one header leaves per cycle, so the k-th of
-them (k from 0 to 7) leaves about k cycles after the first. The latency run
-of the testbench therefore enables a single beamlet.
+group fill on the same beat and one header leaves per cycle, so with a free
+lane for each the k-th of them (k from 0 to LANES - 1) leaves about k cycles
+after the first. With fewer than eight lanes the rest wait for a lane to be
+free, about one tile time: at LANES = 7 the eighth header leaves about 249
+core cycles after the first. The latency run of the testbench therefore
+enables a single beamlet.
 
 Read crossbar
 -------------
@@ -365,6 +370,12 @@ overhead of a tile (dispatch, the header, the last chunk and any wait at the
 east port), and a slot would not be free when its beamlet needs it again.
 LANES is therefore not set below 7. The workload run of the testbench
 measures 9.87 Gpixel/s at seven lanes, and the noise run the same.
+
+The east port moves one beat per core cycle, about 2,888 in a round of
+2,048 input beats. A round's 61 tiles therefore fit only while they average
+at most 46 chunks and a header, about 23 bits a pixel. Codes may reach 32
+bits a pixel, and a stream of such tiles at peak input drops tiles as their
+slots fill, whatever the lane count.
 
 Merger and east port
 --------------------
@@ -591,9 +602,19 @@ logic behind it is in reset.
 The FIFO pointers are cleared only while both domains are in reset. While
 either domain alone is in reset, the write side stops writing and the read
 side sets its pointer to the synchronized write pointer, which empties the
-FIFO. The Gray pointer thus moves by one step at a time, and the core sees
-no false count. What each reset does to the tiles is given in *Erinite-MRC
-interface*, section *Resets*.
+FIFO. The pointers and the FIFO words are not cleared by a reset of one
+domain, so the resets reach them only through flops of their own clock, and
+every one of them sees a reset on the same edge. The write side writes on
+its capture flop, which either reset clears, and clears its pointers from
+registered copies of both resets. The read side follows the write pointer
+from the first core edge after a reset is asserted, through a registered
+copy of both resets. A beat captured at the last ``clk_in`` edge before a
+reset asserts is therefore still written, and the read side, which is then
+in reset, discards it. The Gray pointer moves by one step at a time, or to 0
+while both domains are in reset and the read side follows it, and the core
+sees no false count. Everywhere else an asynchronously asserted reset reaches
+only flops that it clears (``make check-reset-reach``). What each reset does
+to the tiles is given in *Erinite-MRC interface*, section *Resets*.
 
 Clock trees
 -----------
