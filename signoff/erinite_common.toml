@@ -1,4 +1,4 @@
-# Erinite-MRC sign-off settings shared by the release 1.2 and the release 1.3 configuration
+# Erinite-MRC sign-off settings shared by the configurations
 
 [[mode]]
 name = "func"
@@ -51,7 +51,8 @@ reason = "the controller flops are cleared by their own domain's pin; in func mo
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_in_n"]
-reason = "each reset pin is synchronized into both domains by a two-flop reset synchronizer"
+to = ["u_reset_core_sync.*", "u_reset_core_at_in.*", "u_reset_in_sync.*", "u_reset_in_at_core.*"]
+reason = "each reset pin is synchronized into both domains by a two-flop reset synchronizer, whose flops it clears; beyond them a reset reaches only flops that it holds at a fixed value, as make check-reset-reach shows"
 
 [[crossing]]
 scheme = "synchroniser"
