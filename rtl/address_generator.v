@@ -121,22 +121,19 @@ module address_generator (
   endgenerate
 
   // Decide each beamlet of the group
-  // A tile that completed on the previous beat is not yet counted by the
-  // tracker, so its slot is taken as held here.
+  // A tile start always takes the other slot than a tile that completed on
+  // the previous beat, which the tracker does not count yet.
   genvar i;
   generate
     for (i = 0; i < 8; i = i + 1) begin : gen_place
       localparam [2:0] PLACE = i;
-      wire completing;
       wire held_ping;
       wire held_pong;
 
-      assign completing = pixel_write[i] & (pixel_position == 8'd255)
-                        & (pixel_group == group) & (pixel_pingpong == pingpong_now);
       assign enabled[i] = enable_padded[8*group + i];
       assign held_ping = slot_held[{group, PLACE, 1'b0}];
       assign held_pong = slot_held[{group, PLACE, 1'b1}];
-      assign held[i] = (pingpong_now ? held_pong : held_ping) | completing;
+      assign held[i] = pingpong_now ? held_pong : held_ping;
       assign take[i] = enabled[i] & ~held[i];
       assign drop[i] = start & enabled[i] & held[i];
       assign write[i] = start ? take[i] : active_padded[8*group + i];

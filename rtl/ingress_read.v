@@ -53,6 +53,9 @@ module ingress_read (
   // While either domain is in reset the pointer follows the synchronized
   // write pointer, which discards every beat that was in the FIFO, and
   // leaves it equal to the write pointer when both pointers were cleared.
+  // The beat flag, which the resets clear, also takes them unregistered, so
+  // that no beat reaches the core after the first edge of a reset; a beat
+  // popped on that edge is discarded.
   always @(posedge clk) begin
     if (reset_seen) begin
       read_pointer <= write_pointer_synchronized;
@@ -60,7 +63,7 @@ module ingress_read (
     end else begin
       if (not_empty)
         read_pointer <= read_pointer + 4'd1;
-      beat_valid <= not_empty;
+      beat_valid <= not_empty & ~reset_core & ~reset_in;
     end
   end
 
