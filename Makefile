@@ -118,6 +118,35 @@ lane-mutant-test:
 	@$(CACHED_RUN) --inputs rtl tb model tests/cases/checks tools/tools.mk -- \
 	  python3 tests/cases/checks/lane_mutant_held.py --simulator "$(SIM)" --out build/checks/mutant12
 
+# Ingress FIFO unit bench
+INGRESS_FIFO_FILES := tb/unit/ingress_fifo_tb.sv rtl/ingress_write.v rtl/ingress_read.v rtl/synchronizer.v \
+  rtl/reset_synchronizer.v
+INGRESS_FIFO_LATE := tests/cases/checks/ingress_fifo/ingress_read_late_stop.v
+
+.PHONY: ingress-fifo-bench ingress-fifo-bench-test
+
+ingress-fifo-bench:
+	@echo "Ingress FIFO unit bench"
+	@mkdir -p build/unit_fifo
+	@$(CACHED_RUN) --inputs $(INGRESS_FIFO_FILES) tools/tools.mk -- $(CHECK_SHELL) ' \
+	  $(SIM) $(INGRESS_FIFO_FILES) --top ingress_fifo_tb 2>&1 | tee build/unit_fifo/ingress_fifo_tb.log \
+	    | grep -E "^(ingress FIFO|worst|ERROR|PASS|FAIL)"; \
+	  tail -1 build/unit_fifo/ingress_fifo_tb.log | grep -qx "PASS ingress_fifo_tb" || \
+	    { echo "Ingress FIFO unit bench: FAIL"; exit 1; }; echo "Ingress FIFO unit bench: PASS"'
+
+# The FIFO bench on a read side whose beat flag takes the resets one edge late, which must fail
+ingress-fifo-bench-test:
+	@echo "Ingress FIFO unit bench on a read side that stops one edge late, which must fail"
+	@mkdir -p build/unit_fifo
+	@$(CACHED_RUN) --inputs $(INGRESS_FIFO_FILES) $(INGRESS_FIFO_LATE) tools/tools.mk -- $(CHECK_SHELL) ' \
+	  $(SIM) $(subst rtl/ingress_read.v,$(INGRESS_FIFO_LATE),$(INGRESS_FIFO_FILES)) --top ingress_fifo_tb \
+	    > build/unit_fifo/late_stop.log 2>&1; \
+	  if tail -1 build/unit_fifo/late_stop.log | grep -qx "PASS ingress_fifo_tb"; then \
+	    echo "Ingress FIFO unit bench passed the late copy"; exit 1; fi; \
+	  grep -q "^ERROR beat popped during a reset" build/unit_fifo/late_stop.log || \
+	    { tail -5 build/unit_fifo/late_stop.log; echo "Ingress FIFO unit bench: the late copy failed for another reason"; exit 1; }; \
+	  echo "Ingress FIFO unit bench failed the late copy on $$(grep -c ^ERROR build/unit_fifo/late_stop.log) errors, as it must"'
+
 # Ingress unit bench
 INGRESS_BENCH_FILES := tb/unit/ingress_tiles_tb.sv rtl/synchronizer.v rtl/reset_synchronizer.v rtl/clock_gate.v \
   rtl/ingress_write.v rtl/ingress_read.v rtl/config_registers.v rtl/address_generator.v rtl/scatter.v \
@@ -329,7 +358,7 @@ checks-bad-cases: $(LAYOUT_DIR)/final/erinite.odb
 # Full sign-off from a clean checkout, outside CI
 # The sign-off runs in the background while every project check runs on the final layout, each
 # into a log of its own, and the run ends with one line per check and the verdict.
-SIGNOFF_CHECKS := model-check check-reset-reach check-reset-reach-test controller-sim controller-sim-test four-state lane-bench lane-mutant-test ingress-bench \
+SIGNOFF_CHECKS := model-check check-reset-reach check-reset-reach-test ingress-fifo-bench ingress-fifo-bench-test controller-sim controller-sim-test four-state lane-bench lane-mutant-test ingress-bench \
   ingress-bench-test latency-test latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test \
   check-floorplan check-floorplan-test check-spares-test check-pin-order-test check-slack check-slack-test scan-shift scan-shift-test \
   scan-en-timing scan-en-timing-test check-clock-tree check-vt checks-bad-cases equivalence equivalence-test views handoff-sdc-check handoff-sdc-test \
@@ -363,7 +392,8 @@ CI_LAYOUT_FLOW := synth floorplan pdn scan place eco
 CI_LAYOUT_PROOFS := equivalence equivalence-test
 CI_LAYOUT_CHECKS := early check-pin-order-test check-floorplan check-spares-test check-slack check-slack-test \
   scan-shift scan-shift-test scan-en-timing scan-en-timing-test check-clock-tree check-vt
-CI_RTL_CHECKS := check-floorplan-test model-check check-reset-reach check-reset-reach-test controller-sim controller-sim-test four-state lane-bench \
+CI_RTL_CHECKS := check-floorplan-test model-check check-reset-reach check-reset-reach-test ingress-fifo-bench \
+  ingress-fifo-bench-test controller-sim controller-sim-test four-state lane-bench \
   lane-mutant-test latency-test latency-fifo latency-fifo-test lane-error-proof lane-error-proof-test \
   ingress-bench ingress-bench-test
 

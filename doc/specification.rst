@@ -606,8 +606,9 @@ FIFO. The pointers and the FIFO words are not cleared by a reset of one
 domain, so the resets reach them only through flops of their own clock, and
 every one of them sees a reset on the same edge. The write side writes on
 its capture flop, which either reset clears, and clears its pointers from
-registered copies of both resets. The read side follows the write pointer
-from the first core edge after a reset is asserted, through a registered
+registered copies of both resets. The read side delivers no beat from the
+first core edge of a reset, since the resets clear its beat flag, and its
+pointer follows the write pointer from the next edge, through a registered
 copy of both resets. A beat captured at the last ``clk_in`` edge before a
 reset asserts is therefore still written, and the read side, which is then
 in reset, discards it. The Gray pointer moves by one step at a time, or to 0
@@ -1083,8 +1084,8 @@ the synchronizers, reset synchronizers and clock controllers unscanned, so
 scan reaches 29,957 of the 30,001 functional flops of release 1.3 (99.85%)
 against 29,957 of 29,993 in release 1.2 (99.88%). The change loses 8 flops,
 0.027% of them. In a capture whose last beat is a frame start, the pitch in
-force takes the unscanned pending value. The patched testbench adds run scan_pitch and folds saturate into
-drop, so that it keeps twelve runs.
+force takes the unscanned pending value. Run scan_pitch of the testbench
+covers the rule.
 
 Power grid
 ----------
@@ -1206,12 +1207,21 @@ its thresholds.
    * - config_midstream
      - configuration beats while tiles are pending and being coded, a
        ``LIMIT`` of 8 among them, which is stored as 16, and a second frame
-       whose first tiles may find their slots busy and be dropped and
-       reported
-   * - coder_limits
-     - three rounds with twelve ``CODER_LIMITS`` writes in mid-traffic,
-       with fields below, inside and above their ranges, every tile
-       compared bit for bit with the model
+       that starts while the groups are in mid-tile; then, after a reset of
+       both domains, the coder_limits case: three rounds with twelve
+       ``CODER_LIMITS`` writes in mid-traffic, with fields below, inside and
+       above their ranges, every tile compared bit for bit with the model
+   * - scan_pitch
+     - every case of the interface's *Scan pitch* table, a sustained
+       61-beamlet run with a mid-frame write, and one-group frames at
+       several pitches
+   * - back_to_back
+     - frame starts on the cycle after the previous frame's last beat at
+       the full rate with ``code_ready`` at 1: three frames of one round
+       (183 tiles), three of three rounds (549) and two of two rounds (244),
+       each of which must be delivered whole with drop count 0, then frame
+       starts that abandon partial tiles (215 tiles), whose groups must
+       reuse the abandoned slots
    * - latency
      - one enabled beamlet, fails if a header comes later than 2 clk_in
        cycles plus 14 core cycles after the tile's last beat at the pins
@@ -1222,7 +1232,9 @@ its thresholds.
    * - drop
      - one beamlet drops a tile while its group goes on, checking that
        exactly that tile is dropped and reported, and none is coded twice or
-       from stale data
+       from stale data; then the saturate case, in which one beamlet drops
+       260 tiles in a row while ``code_ready`` is low and its next header
+       must report 255
    * - reset_in, reset_core
      - each reset alone in mid-traffic, at FIFO write pointer 10 and 8
        (modulo 32), beats at R1 and R1 + 1 that must be ignored, then a
@@ -1235,9 +1247,6 @@ its thresholds.
    * - random_ready
      - the config_midstream stream with ``code_ready`` at 35%, every
        delivered tile compared bit for bit with the model
-   * - saturate
-     - one beamlet drops 260 tiles in a row while ``code_ready`` is low,
-       and its next header must report 255
 
 The units have their own testbenches:
 
@@ -1251,7 +1260,11 @@ Testbench                              What it covers
                                        merger and a reset in mid-tile (``make lane-bench``)
 ``tb/unit/lane_update_tb.sv``          the statistics update, error and count step against the
                                        coding steps over 2.1 million cases
-``tb/unit/ingress_fifo_tb.sv``         the FIFO across each reset
+``tb/unit/ingress_fifo_tb.sv``         the FIFO across each reset, that no beat is delivered
+                                       twice, lost away from a reset, or delivered more than
+                                       one core cycle after a reset that followed it, and that
+                                       the Gray pointer moves one bit at a time
+                                       (``make ingress-fifo-bench``)
 ``tb/unit/ingress_tiles_tb.sv``        tiles, records, drops and every dispatch pick against a
                                        model, an origin written on the beat before its
                                        group's tile start, and a mid-stream write of LIMIT 15
@@ -1263,8 +1276,9 @@ Testbench                              What it covers
                                        east port
 =====================================  ========================================================
 
-The runs coder_limits, reset_in, reset_core, config_midstream and
-random_ready depend on how ``CODER_LIMITS`` stores a field outside its range.
+The coder_limits case and the runs reset_in, reset_core, config_midstream
+and random_ready depend on how ``CODER_LIMITS`` stores a field outside its
+range.
 On the RTL of release 1.0.x, which stored such a field as 32, these five
 fail on a tile's ``LIMIT`` and ``RESET`` and the other seven pass (run
 eco_01), so the bench tells the two rules apart.
