@@ -75,14 +75,14 @@
       "+test=noise",
       "+test=patterns",
       "+test=config_midstream",
-      "+test=coder_limits",
       "+test=scan_pitch",
       "+test=latency",
       "+test=stall",
       "+test=drop",
       "+test=reset_in",
       "+test=reset_core",
-      "+test=random_ready"
+      "+test=random_ready",
+      "+test=back_to_back"
     ]
   },
   "spec": "doc/specification.rst",

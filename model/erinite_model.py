@@ -390,12 +390,22 @@ class Tile:
 
 
 class GroupState:
+    # The ping/pong bit resets to 1, so that the first tile start after a core reset gives p = 0
     def __init__(self):
         self.position = 0
         self.pingpong = 1
         self.index = None
         self.column = 0
         self.row = 0
+
+    # Return to position 0 at a frame start. A group in mid-tile takes back its last toggle, so
+    # that its next tile start gives it the slot of the tile that it abandons; a group at a tile
+    # boundary keeps its bit and toggles at that start as at any other.
+    def restart(self):
+        if self.position:
+            self.pingpong ^= 1
+        self.position = 0
+        self.index = None
 
     def advance(self, pitch):
         if self.index is None:
@@ -441,8 +451,9 @@ class StreamModel:
         self.filling = [None] * BEAMLETS
         self.waiting = True
 
-    # rst_in_n alone keeps the configuration, both pitch registers, the counts and the slots.
-    # The tiles still filling are abandoned by the next frame start.
+    # rst_in_n alone keeps the configuration, both pitch registers, the counts, the slots and each
+    # group's position and ping/pong bit. The tiles still filling are abandoned by the next frame
+    # start.
     def reset_in_domain(self):
         self.waiting = True
 
@@ -485,9 +496,7 @@ class StreamModel:
         self.waiting = False
         self.pitch = self.pending_pitch
         for group in self.groups:
-            group.position = 0
-            group.pingpong = 1
-            group.index = None
+            group.restart()
 
         # Abandon partial tiles
         for beamlet, tile in enumerate(self.filling):
@@ -875,6 +884,112 @@ def check_scan_pitch(generator):
     return failed
 
 
+# Frame-start slots
+
+# Give the slot of every tile start of beamlet 0, with the rule written out apart from the stream
+# model: a group's tile starts alternate between its two slots, the first after a core reset takes
+# slot 0, and the first start behind a frame start that found the group in mid-tile takes the slot
+# of the tile that it abandoned. A beats event is that many beats of group 0.
+def expected_slots(events):
+    slot = None
+    position = 0
+    waiting = True
+    slots = []
+    for event in events:
+        if event[0] == "reset":
+            waiting = True
+            if event[1] & RESET_CORE:
+                slot = None
+                position = 0
+            continue
+        frame_start, length = event[1], event[2]
+        for beat in range(length):
+            resumed = False
+            if frame_start and beat == 0:
+                waiting = False
+                resumed = position != 0
+                position = 0
+            if waiting:
+                continue
+            if position == 0:
+                if slot is None:
+                    slot = 0
+                elif not resumed:
+                    slot ^= 1
+                slots.append(slot)
+            position = (position + 1) % TILE_PIXELS
+    return slots
+
+
+def slot_beats(events):
+    beats = []
+    for event in events:
+        if event[0] == "reset":
+            beats.append(Reset(event[1], 0))
+        elif event[2]:
+            beats.append((0x4000 if event[1] else 0, 0))
+            beats.extend([(0, 0)] * (event[2] - 1))
+    return beats
+
+
+def random_slot_events(generator):
+    events = [("beats", True, generator.choice((256, 512, 300)))]
+    for _ in range(generator.randint(4, 12)):
+        if generator.random() < 0.12:
+            events.append(("reset", generator.choice((RESET_IN, RESET_CORE, RESET_IN | RESET_CORE))))
+        else:
+            length = generator.choice((1, 2, 255, 256, 256, 257, 511, 512, 768, generator.randint(1, 800)))
+            events.append(("beats", generator.random() < 0.6, length))
+    return events
+
+
+# The cases of the interface with their slots of beamlet 0, in the order of the tile starts
+NAMED_SLOT_CASES = (
+    ("three frames of one tile", [("beats", True, 256)] * 3, [0, 1, 0]),
+    ("three frames of three tiles", [("beats", True, 768)] * 3, [0, 1, 0, 1, 0, 1, 0, 1, 0]),
+    ("a frame start in mid-tile", [("beats", True, 256), ("beats", False, 100), ("beats", True, 512)],
+     [0, 1, 1, 0]),
+    ("frame starts one beat apart", [("beats", True, 256), ("beats", True, 1), ("beats", True, 256)],
+     [0, 1, 1]),
+    ("a frame start just after a tile completes", [("beats", True, 255), ("beats", False, 1), ("beats", True, 256)],
+     [0, 1]),
+    ("rst_in_n alone in mid-tile", [("beats", True, 300), ("reset", RESET_IN), ("beats", True, 256)], [0, 1, 1]),
+    ("rst_in_n alone at a tile boundary", [("beats", True, 512), ("reset", RESET_IN), ("beats", True, 256)],
+     [0, 1, 0]),
+    ("rst_core_n in mid-tile", [("beats", True, 300), ("reset", RESET_CORE), ("beats", True, 256)], [0, 1, 0]),
+    ("both resets after one tile", [("beats", True, 256), ("reset", RESET_IN | RESET_CORE), ("beats", True, 256)],
+     [0, 0]),
+    ("pixel beats before the first frame start", [("beats", False, 300), ("beats", True, 256)], [0]),
+)
+
+
+def check_frame_slots(generator):
+    cases = list(NAMED_SLOT_CASES)
+    cases += [("random sequence", events, None)
+              for events in (random_slot_events(generator) for _ in range(400))]
+
+    failed = 0
+    starts = 0
+    for name, events, stated in cases:
+        expected = expected_slots(events)
+        model = run_stream(slot_beats(events))
+        started = model.taken + model.abandoned_tiles + model.lost_tiles
+        started += [tile for tile in model.filling if tile is not None]
+        found = [tile.slot for tile in sorted(started, key=lambda tile: tile.first_beat) if tile.beamlet == 0]
+        starts += len(found)
+        problem = None
+        if stated is not None and expected != stated:
+            problem = "the written-out rule gives %s, the interface %s" % (expected, stated)
+        elif found != expected:
+            problem = "slots %s, expected %s" % (found, expected)
+        if problem:
+            failed += 1
+            if failed <= 3:
+                print("FAIL frame-start slots, %s: %s" % (name, problem))
+    print("frame-start slots: %d sequences, %d tile starts, %d failed" % (len(cases), starts, failed))
+    return failed
+
+
 def run_selftest(seed, tiles_per_kind, corrupt):
     generator = random.Random(seed)
     passed = 0
@@ -903,7 +1018,8 @@ def run_selftest(seed, tiles_per_kind, corrupt):
     print("%d passed, %d failed" % (passed, failed))
     limit_failures = check_stored_limits(generator)
     pitch_failures = check_scan_pitch(generator)
-    return failed == 0 and limit_failures == 0 and pitch_failures == 0
+    slot_failures = check_frame_slots(generator)
+    return failed == 0 and limit_failures == 0 and pitch_failures == 0 and slot_failures == 0
 
 
 # Command line

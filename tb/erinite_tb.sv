@@ -21,9 +21,9 @@ module erinite_tb;
 
   // Bench capacities
   localparam int MAX_TILES = 2048;
-  localparam int MAX_BEAT_LINES = 49152;
+  localparam int MAX_BEAT_LINES = 65536;
   localparam int MAX_TILE_LINES = 12288;
-  localparam int MAX_MODEL_TILES = 1024;
+  localparam int MAX_MODEL_TILES = 2048;
   localparam int MAX_HEADERS = 2048;
 
   // Expected tile states
@@ -49,6 +49,17 @@ module erinite_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+
+  // Parts of back_to_back: frames of one, three and two rounds back to back, then frame starts
+  // that abandon partial tiles
+  localparam int PARTS = 4;
+  localparam int PART_TILES [PARTS] = '{183, 549, 244, 215};
+  localparam int PART_LAST_FRAME [PARTS] = '{2, 5, 7, 10};
+  localparam int FRAMES_BACK_TO_BACK = 7;
+
+  // First tiles of frames 1 to 10: all 61 of frame 9 and 29 of frame 10 follow an abandoned tile
+  localparam int FIRST_TILES_RESUMED = 90;
+  localparam int FIRST_TILES_ALTERNATED = 520;
 
   // Specification bounds
   localparam real LATENCY_BOUND_NS = 2 * IN_PERIOD + 14 * CORE_PERIOD;
@@ -145,6 +156,8 @@ module erinite_tb;
   int model_chunk_count [MAX_MODEL_TILES];
   int model_last_bits [MAX_MODEL_TILES];
   bit model_used [MAX_MODEL_TILES];
+  logic [127:0] model_received [MAX_MODEL_TILES];
+  int model_sent_tile [MAX_MODEL_TILES];
   bit strict_model = 1'b0;
   int model_matches = 0;
   int model_lost = 0;
@@ -171,6 +184,8 @@ module erinite_tb;
   int filling_tile [BEAMLETS];
   int round_number = -1;
   real last_completion_time = -1.0e6;
+  real last_pixel_time = -1.0e6;
+  int frames_back_to_back = 0;
   bit tiles_must_deliver = 1'b0;
 
   // Expected tiles
@@ -187,6 +202,7 @@ module erinite_tb;
   int tile_state [MAX_TILES];
   int tile_round [MAX_TILES];
   int tile_drops [MAX_TILES];
+  int tile_received_slot [MAX_TILES];
   bit tile_must_deliver [MAX_TILES];
   real tile_complete_time [MAX_TILES];
   real tile_header_time [MAX_TILES];
@@ -512,6 +528,18 @@ module erinite_tb;
     end
   endfunction
 
+  // Return every group to position 0 at a frame start
+  // A group in mid-tile takes back its last toggle, so that its next tile start gives it the slot
+  // of the tile that it abandons. A group at a tile boundary toggles at that start as at any other.
+  function automatic void restart_groups();
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_position[g] != 0)
+        group_pingpong[g] = 1 - group_pingpong[g];
+      group_position[g] = 0;
+      group_fresh[g] = 1'b1;
+    end
+  endfunction
+
   // Free the beamlets' filling tiles
   function automatic void abandon_filling();
     for (int b = 0; b < BEAMLETS; b++) begin
@@ -583,6 +611,7 @@ module erinite_tb;
           tile_state[t] = FILLING;
           tile_round[t] = -1;
           tile_drops[t] = -1;
+          tile_received_slot[t] = -1;
           tile_must_deliver[t] = tiles_must_deliver;
           tile_complete_time[t] = 0.0;
           tile_header_time[t] = 0.0;
@@ -603,12 +632,15 @@ module erinite_tb;
 
     // Start a frame, which takes the pending pitch
     if (header[14]) begin
+      if (sample_time - last_pixel_time < IN_PERIOD + 0.001)
+        frames_back_to_back++;
       waiting_for_frame = 1'b0;
       frame_number++;
       scan_pitch = pending_pitch;
-      reset_groups();
+      restart_groups();
       abandon_filling();
     end
+    last_pixel_time = sample_time;
     if (waiting_for_frame)
       return;
 
@@ -1186,6 +1218,7 @@ module erinite_tb;
                      tile_limit[found], tile_reset[found]));
     tile_state[found] = DELIVERED;
     tile_drops[found] = int'(header[71:64]);
+    tile_received_slot[found] = int'(header[6:0]);
     delivered_tiles++;
     delivered_bits += longint'(total_bits);
     if (delivered_tiles % 50 == 0)
@@ -1242,6 +1275,8 @@ module erinite_tb;
       return;
     end
     model_used[m] = 1'b1;
+    model_received[m] = header;
+    model_sent_tile[m] = t;
     model_matches++;
 
     // Header and code bits, drop count aside
@@ -1407,6 +1442,15 @@ module erinite_tb;
       worst = 0.0;
     return worst;
   endfunction
+
+  // Reset both domains between two cases of one run, with the east port idle
+  task automatic restart_block();
+    push(ASSERT_BOTH, 1'b0, 16'h0000, 64'h0);
+    push_idle(8);
+    push(RELEASE_IN | RELEASE_CORE, 1'b0, 16'h0000, 64'h0);
+    push_idle(3);
+    wait_queue();
+  endtask
 
   // Run a case at the full rate with ready held at 1
   task automatic run_case(bit allow_drops);
@@ -1636,6 +1680,120 @@ module erinite_tb;
     check_model_coverage(case_first_tile, 1'b0);
   endtask
 
+  // Part of back_to_back that a frame belongs to
+  function automatic int part_of_frame(int frame);
+    for (int p = 0; p < PARTS; p++) begin
+      if (frame <= PART_LAST_FRAME[p])
+        return p;
+    end
+    return PARTS - 1;
+  endfunction
+
+  // Count each part's tiles at the east port
+  // Every tile of a part must arrive with the model's header, slot and drop count 0 included,
+  // so a dropped tile shows as one short of the part's count.
+  function automatic void count_parts();
+    int sent [PARTS];
+    int matched [PARTS];
+    int in_slot [PARTS];
+    int without_drops [PARTS];
+    int expected_total;
+    expected_total = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      sent[p] = 0;
+      matched[p] = 0;
+      in_slot[p] = 0;
+      without_drops[p] = 0;
+      expected_total += PART_TILES[p];
+    end
+    if (model_tile_count != expected_total)
+      fail($sformatf("case %s holds %0d tiles, the run expects %0d", case_name, model_tile_count, expected_total));
+    if (frame_number != PART_LAST_FRAME[PARTS - 1])
+      fail($sformatf("%0d frames started, expected %0d", frame_number + 1, PART_LAST_FRAME[PARTS - 1] + 1));
+
+    // Tiles that the bench saw complete, and model tiles that arrived
+    for (int t = 0; t < tile_count; t++) begin
+      if (tile_state[t] == COMPLETE || tile_state[t] == DELIVERED)
+        sent[part_of_frame(tile_frame[t])]++;
+    end
+    for (int m = 0; m < model_tile_count; m++) begin
+      if (model_used[m]) begin
+        int p;
+        p = part_of_frame(tile_frame[model_sent_tile[m]]);
+        matched[p]++;
+        if (model_received[m][6:0] == model_header[m][6:0])
+          in_slot[p]++;
+        if (model_received[m][71:64] == 8'd0)
+          without_drops[p]++;
+      end
+    end
+
+    for (int p = 0; p < PARTS; p++) begin
+      $display("bench: part %0d, %0d tiles expected, %0d sent, %0d arrived, %0d in the model's slot, %0d with drop count 0",
+               p + 1, PART_TILES[p], sent[p], matched[p], in_slot[p], without_drops[p]);
+      if (sent[p] != PART_TILES[p] || matched[p] != PART_TILES[p] || in_slot[p] != PART_TILES[p]
+          || without_drops[p] != PART_TILES[p])
+        fail($sformatf("part %0d: %0d of %0d tiles arrived, %0d in the model's slot, %0d with drop count 0", p + 1,
+                       matched[p], PART_TILES[p], in_slot[p], without_drops[p]));
+    end
+  endfunction
+
+  // Check each beamlet's first tile of a frame against the tiles before it
+  // It must never take the slot of the beamlet's last complete tile, and after a tile that the
+  // frame start abandoned it must take that tile's slot.
+  function automatic void check_first_slots();
+    int previous [BEAMLETS];
+    int last_complete [BEAMLETS];
+    int resumed;
+    int alternated;
+    resumed = 0;
+    alternated = 0;
+    for (int b = 0; b < BEAMLETS; b++) begin
+      previous[b] = -1;
+      last_complete[b] = -1;
+    end
+    for (int t = 0; t < tile_count; t++) begin
+      int b;
+      b = tile_beamlet[t];
+      if (previous[b] >= 0 && tile_frame[previous[b]] != tile_frame[t] && tile_state[t] == DELIVERED) begin
+        if (last_complete[b] >= 0 && tile_received_slot[t] == tile_received_slot[last_complete[b]]) begin
+          fail($sformatf("beamlet %0d frame %0d: first tile in slot %0d, that of its last complete tile", b,
+                         tile_frame[t], tile_received_slot[t]));
+        end else if (tile_state[previous[b]] == ABANDONED) begin
+          if (tile_received_slot[t] != tile_slot[previous[b]])
+            fail($sformatf("beamlet %0d frame %0d: first tile in slot %0d, its abandoned tile was in %0d", b,
+                           tile_frame[t], tile_received_slot[t], tile_slot[previous[b]]));
+          else
+            resumed++;
+        end else begin
+          alternated++;
+        end
+      end
+      previous[b] = t;
+      if (tile_state[t] == DELIVERED)
+        last_complete[b] = t;
+    end
+    $display("bench: %0d first tiles of a frame took the slot of their abandoned tile, %0d the other slot than their last complete tile",
+             resumed, alternated);
+    if (resumed != FIRST_TILES_RESUMED || alternated != FIRST_TILES_ALTERNATED)
+      fail($sformatf("%0d and %0d first tiles checked, expected %0d and %0d", resumed, alternated,
+                     FIRST_TILES_RESUMED, FIRST_TILES_ALTERNATED));
+  endfunction
+
+  // Frames back to back at the full rate with ready held at 1, every tile to arrive
+  task automatic run_back_to_back();
+    strict_model = 1'b1;
+    push_mark(MUST_DELIVER);
+    push_case(0, case_beat_count);
+    wait_idle(20000.0);
+    $display("bench: %0d frame starts on the cycle after the last beat of the frame before", frames_back_to_back);
+    if (frames_back_to_back != FRAMES_BACK_TO_BACK)
+      fail($sformatf("%0d frame starts back to back, expected %0d", frames_back_to_back, FRAMES_BACK_TO_BACK));
+    count_parts();
+    check_first_slots();
+    check_model_coverage(0, 1'b0);
+  endtask
+
   // End the run with its verdict
   task automatic finish_run();
     account_for_tiles();
@@ -1684,9 +1842,10 @@ module erinite_tb;
     void'($value$plusargs("max_failures=%d", max_failures));
     $display("bench: run %s", test_name);
     case (test_name)
-      "workload", "noise", "patterns", "config_midstream", "coder_limits": watchdog_ns = 20000.0;
+      "workload", "noise", "patterns", "coder_limits": watchdog_ns = 20000.0;
       "latency": watchdog_ns = 5000.0;
       "scan_pitch": watchdog_ns = 60000.0;
+      "back_to_back": watchdog_ns = 80000.0;
       "drop": watchdog_ns = 100000.0;
       default: watchdog_ns = 30000.0;
     endcase
@@ -1698,7 +1857,8 @@ module erinite_tb;
     push_idle(3);
     queued_beats = 0;
     case (test_name)
-      "workload", "noise", "patterns", "config_midstream", "coder_limits", "scan_pitch": load_case(test_name);
+      "workload", "noise", "patterns", "config_midstream", "coder_limits", "scan_pitch", "back_to_back":
+        load_case(test_name);
       "random_ready": load_case("config_midstream");
       "latency": load_case("single_beamlet");
       "stall", "reset_in", "reset_core": load_case("stream");
@@ -1710,8 +1870,15 @@ module erinite_tb;
       "patterns": run_case(1'b0);
 
       // The second frame starts 1,200 beats after the first frame's last full round,
-      // which leaves fewer than seven lanes too little time to free every slot
-      "config_midstream": run_case(1'b1);
+      // which leaves fewer than seven lanes too little time to free every slot.
+      // The coder_limits case follows from reset, so that the bench keeps twelve runs.
+      "config_midstream": begin
+        run_case(1'b1);
+        $display("bench: both resets, then case coder_limits");
+        restart_block();
+        load_case("coder_limits");
+        run_case(1'b0);
+      end
       "coder_limits": run_case(1'b0);
 
       // The reset markers of scan_pitch are sent as resets. Each frame leaves its tiles time to
@@ -1734,6 +1901,7 @@ module erinite_tb;
       end
       "reset_in": run_reset_in();
       "reset_core": run_reset_core();
+      "back_to_back": run_back_to_back();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

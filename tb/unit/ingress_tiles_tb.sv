@@ -272,6 +272,7 @@ module ingress_tiles_tb;
   int tiles_checked = 0;
   int worst_latency = 0;
   int bypass_hits = 0;
+  int starts_after_fill = 0;
   int origin_hits = 0;
   longint origin_edge = -10;
   int origin_group = -1;
@@ -389,12 +390,17 @@ module ingress_tiles_tb;
     g = header[2:0];
     if (model_waiting && !frame)
       return;
+
+    // Start a frame
+    // A group in mid-tile takes back its last toggle, so that its next tile start gives it the
+    // slot of the tile that it abandons. A group at a tile boundary toggles at that start as usual.
     if (frame) begin
       model_waiting = 1'b0;
       model_pitch = model_pending_pitch;
       for (int h = 0; h < 8; h++) begin
+        if (model_position[h] != 0)
+          model_pingpong[h] = ~model_pingpong[h];
         model_position[h] = 0;
-        model_pingpong[h] = 1'b1;
         model_fresh[h] = 1'b1;
       end
       for (int s = 0; s < 128; s++)
@@ -432,6 +438,8 @@ module ingress_tiles_tb;
         int s;
         b = 8 * g + i;
         s = 2 * b + model_pingpong[g];
+        if (b < BEAMLETS && model_enable[b] && slot_complete[s ^ 1] && slot_complete_edge[s ^ 1] == edge_count - 1)
+          starts_after_fill++;
         if (b >= BEAMLETS || !model_enable[b]) begin
           decision_expected[i] = -1;
           model_active[b] = 1'b0;
@@ -781,9 +789,16 @@ module ingress_tiles_tb;
         push_pixels(2, 1'b0);
     end
     wait_queue_empty();
-    $display("tiles: %0d tile starts met a tile filled on the edge before", bypass_hits);
-    if (bypass_hits == 0)
+
+    // Check that each tile start after a fill took the beamlet's other slot
+    // A group at a tile boundary toggles its bit at a frame start, so no tile start can meet the
+    // tile that filled on the edge before in its own slot.
+    $display("tiles: %0d tile starts came on the edge after a tile filled in the other slot, %0d in their own slot",
+             starts_after_fill, bypass_hits);
+    if (starts_after_fill == 0)
       fail("no tile start followed a full tile on the next edge");
+    if (bypass_hits != 0)
+      fail("a tile start took the slot of the tile that filled on the edge before");
     release_delay_max = 600;
     read_delay_max = 200;
 

@@ -43,6 +43,7 @@ class Stream:
         self.lines = []
         self.limit_writes = []
         self.frame_pitches = []
+        self.frame_slots = []
 
     def idle(self, cycles):
         self.lines.extend([(0, 0, 0)] * cycles)
@@ -67,6 +68,11 @@ class Stream:
     # some of its tiles elsewhere
     def expect_frame(self, pitch, differs):
         self.frame_pitches.append((pitch, differs))
+
+    # Note the tiles that the next frame must take, and whether the rule of release 1.3 sends some
+    # of its first tiles to the slot of their beamlet's last complete tile
+    def expect_slots(self, tiles, clash):
+        self.frame_slots.append((tiles, clash))
 
     def beats(self):
         beats = []
@@ -440,11 +446,20 @@ def coder_limits(generator):
 
 # The bench sends these cases from their CODER_LIMITS beat on, as the first beat after a
 # reset. Lines ahead of that beat give the model the configuration that the core keeps.
+# reset_in_limits also leaves every group in mid-tile with p = 1, as the run reset_in leaves it in
+# the second round of stream, since rst_in_n alone keeps each group's bit. Its beamlets are
+# disabled meanwhile, so that the lines take no tile.
 def reset_in_limits(generator):
     stream = Stream()
     stream.configure(ADDRESS_PITCH, STREAM_PITCH)
     for beamlet, value in STREAM_ORIGINS.items():
         stream.configure(ADDRESS_ORIGIN + beamlet, value)
+    blank = {beamlet: [0] * TILE_PIXELS for beamlet in range(BEAMLETS)}
+    stream.configure(ADDRESS_ENABLE, 0)
+    send_round(stream, blank, frame_start=True)
+    send_round(stream, blank, stop=(1, 0))
+    stream.configure(ADDRESS_ENABLE, ALL_BEAMLETS)
+    stream.reset(RESET_IN, 0)
     stream.write_limits(12, 2, (16, 4), other_bits=0xC0C0)
     send_round(stream, limits_round(generator, 0), frame_start=True, spare=generator)
     return stream
@@ -561,6 +576,63 @@ def scan_pitch(generator):
     return stream
 
 
+# Parts of back_to_back: frames, full rounds a frame, and whether the rule of release 1.3 sends
+# first tiles to the slot of their beamlet's last complete tile in each frame after the first
+BACK_TO_BACK_PARTS = (
+    (3, 1, True),
+    (3, 3, True),
+    (2, 2, False),
+)
+
+# Idle lines after each part, in which the lanes code every tile of its last round, so that each
+# part starts with empty slots under either rule
+BACK_TO_BACK_DRAIN = 2000
+
+
+# Frames back to back at the full rate with every beamlet enabled and the reset values, then
+# frame starts that abandon partial tiles
+def back_to_back(generator):
+    stream = Stream()
+    scenes = [Scene(generator) for _ in range(BEAMLETS)]
+    serial = 0
+
+    # Take a noisy gradient where the scene saturates, so that a beamlet's tiles all differ
+    def round_tiles():
+        nonlocal serial
+        tiles = {}
+        for beamlet in range(BEAMLETS):
+            pixels = scenes[beamlet].tile(serial % 8, serial // 8)
+            tiles[beamlet] = pixels if len(set(pixels)) >= 32 else gradient_tile(generator)
+        serial += 1
+        return tiles
+
+    # Send each part's frames with no idle cycle between them
+    for frames, rounds, clash in BACK_TO_BACK_PARTS:
+        for frame in range(frames):
+            stream.expect_slots(rounds * BEAMLETS, clash if frame else None)
+            for index in range(rounds):
+                send_round(stream, round_tiles(), frame_start=index == 0, spare=generator)
+        stream.idle(BACK_TO_BACK_DRAIN)
+
+    # Stop the second round at position 100 of group 3, with every group in mid-tile
+    stream.expect_slots(BEAMLETS, False)
+    send_round(stream, round_tiles(), frame_start=True, spare=generator)
+    send_round(stream, round_tiles(), stop=(100, 3), spare=generator)
+
+    # Abandon those tiles with a frame start on group 3, then stop at the last pixel of group 7,
+    # with groups 3 to 6 complete
+    order = [3, 4, 5, 6, 7, 0, 1, 2]
+    stream.expect_slots(BEAMLETS + 32, True)
+    send_round(stream, round_tiles(), order=order, frame_start=True, spare=generator)
+    send_round(stream, round_tiles(), order=order, stop=(255, 7), spare=generator)
+
+    # Abandon the tiles of groups 7, 0, 1 and 2 with a frame start on group 6, whose tile
+    # completed on the beat before
+    stream.expect_slots(BEAMLETS, True)
+    send_round(stream, round_tiles(), order=[6, 7, 0, 1, 2, 3, 4, 5], frame_start=True, spare=generator)
+    return stream
+
+
 CASES = (
     ("workload", workload),
     ("noise", noise),
@@ -572,6 +644,7 @@ CASES = (
     ("reset_in_limits", reset_in_limits),
     ("reset_core_limits", reset_core_limits),
     ("scan_pitch", scan_pitch),
+    ("back_to_back", back_to_back),
 )
 
 
@@ -655,6 +728,69 @@ def check_frame_pitches(name, beats, result, frame_pitches):
                                  % (name, moved, frame, "some" if differs else "none"))
         print("%-17s frame %2d pitch %3d, %3d tiles up to index %d, %3d placed elsewhere by the release "
               "1.2 rule" % (name, frame, pitch, len(frame_tiles), max(tile.index for tile in frame_tiles), moved))
+
+
+# The rule of release 1.3, which set every group's ping/pong bit to 1 at a frame start
+class Release13FrameModel(model.StreamModel):
+    def start_frame(self):
+        super().start_frame()
+        for group in self.groups:
+            group.pingpong = 1
+
+
+# Check each frame's tile count and the slot of every beamlet's first tile of a frame: that of
+# the partial tile that the frame start abandoned, or else the other slot than the beamlet's last
+# complete tile. Then confirm where the rule of release 1.3 sends first tiles to the slot of the
+# last complete tile, which the block drops while that tile waits or is being coded.
+def check_frame_slots(name, beats, result, frame_slots):
+    if result.frame + 1 != len(frame_slots):
+        raise AssertionError("%s: %d frames, %d noted" % (name, result.frame + 1, len(frame_slots)))
+    old = Release13FrameModel()
+    for item in beats:
+        if isinstance(item, model.Reset):
+            old.apply_reset(item.domains)
+        else:
+            old.beat(*item)
+
+    tiles = result.tiles()
+    if len({(tile.beamlet, tuple(tile.pixels)) for tile in tiles}) != len(tiles):
+        raise AssertionError("%s: two tiles of one beamlet have the same pixels" % name)
+    for frame, (expected, clash) in enumerate(frame_slots):
+        counts = {"resumed": 0, "alternated": 0, "clashing": 0}
+        for rule, stream_model in (("new", result), ("old", old)):
+            abandoned = set(map(id, stream_model.abandoned_tiles))
+            started = sorted(stream_model.taken + stream_model.abandoned_tiles, key=lambda tile: tile.first_beat)
+            last = {}
+            complete = {}
+            for tile in started:
+                before = last.get(tile.beamlet)
+                finished = complete.get(tile.beamlet)
+                last[tile.beamlet] = tile
+                if id(tile) not in abandoned:
+                    complete[tile.beamlet] = tile
+                if tile.frame != frame or before is None or before.frame == frame:
+                    continue
+                resumed = id(before) in abandoned
+                if rule == "old":
+                    counts["clashing"] += finished is not None and tile.slot == finished.slot
+                elif resumed and tile.slot != before.slot:
+                    raise AssertionError("%s: frame %d beamlet %d takes slot %d, not that of its abandoned tile"
+                                         % (name, frame, tile.beamlet, tile.slot))
+                elif finished is not None and tile.slot == finished.slot:
+                    raise AssertionError("%s: frame %d beamlet %d takes slot %d of its last complete tile"
+                                         % (name, frame, tile.beamlet, tile.slot))
+                else:
+                    counts["resumed" if resumed else "alternated"] += 1
+        taken = sum(1 for tile in tiles if tile.frame == frame)
+        if taken != expected:
+            raise AssertionError("%s: frame %d takes %d tiles, expected %d" % (name, frame, taken, expected))
+        if clash is not None and bool(counts["clashing"]) != clash:
+            raise AssertionError("%s: the release 1.3 rule sends %d first tiles of frame %d to the slot of their "
+                                 "last complete tile, expected %s"
+                                 % (name, counts["clashing"], frame, "some" if clash else "none"))
+        print("%-17s frame %2d %3d tiles, first tiles: %2d in the slot of their abandoned tile, %2d in the other "
+              "slot, %2d in that of their last complete tile by the release 1.3 rule"
+              % (name, frame, taken, counts["resumed"], counts["alternated"], counts["clashing"]))
 
 
 # Single-bit faults of the pending pitch and the pitch in force: a flop stuck at 0 or 1, or two
@@ -771,6 +907,8 @@ def generate(name, build, seed):
     if stream.frame_pitches:
         check_frame_pitches(name, beats, result, stream.frame_pitches)
         check_pitch_faults(name, beats, result)
+    if stream.frame_slots:
+        check_frame_slots(name, beats, result, stream.frame_slots)
 
     size += write_lines(os.path.join(CASES_DIRECTORY, name + ".tiles"),
                         model.tile_lines(tiles), True)
