@@ -27,10 +27,36 @@ puts "Route: $markers router violations"
 # Route the nets in violation again
 # The router can stall on one net: in run route_34 a net into eight data pins of a RAM kept 11
 # markers against the RAM's supply pins through the last six passes. Each signal net named in a
-# marker is taken up and routed again with every other net in place, for at most two rounds.
+# marker is taken up and routed again with every other net in place, for at most three rounds.
+# From the second round the signal nets of the cells within 2 um of each marker are taken up too,
+# because a marker that survives a round is a spot with more nets than tracks (run route_40 kept
+# one open pin on M1 after rerouting its net alone).
 set block [ord::get_db_block]
 set round 0
-while {$markers > 0 && $round < 2} {
+proc nets_near_markers {block report margin} {
+  set found {}
+  set boxes [regexp -all -inline {bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \)} $report]
+  foreach {match x1 y1 x2 y2} $boxes {
+    set left [ord::microns_to_dbu [expr {$x1 - $margin}]]
+    set bottom [ord::microns_to_dbu [expr {$y1 - $margin}]]
+    set right [ord::microns_to_dbu [expr {$x2 + $margin}]]
+    set top [ord::microns_to_dbu [expr {$y2 + $margin}]]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+          dict set found [$net getName] $net
+        }
+      }
+    }
+  }
+  return $found
+}
+while {$markers > 0 && $round < 3} {
   incr round
   set nets {}
   foreach {match name} [regexp -all -inline {net:(\S+)} [read_markers $drc_report]] {
@@ -38,6 +64,9 @@ while {$markers > 0 && $round < 2} {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets $name $net
     }
+  }
+  if {$round > 1} {
+    set nets [dict merge $nets [nets_near_markers $block [read_markers $drc_report] 2.0]]
   }
   if {![dict size $nets]} {
     break
