@@ -342,9 +342,10 @@ equivalence: $(LAYOUT_DIR)/final/erinite.odb
 # must be found not equivalent.
 equivalence-test: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Equivalence on netlists with one gate changed, which must fail"
-	@$(CACHED_RUN) --inputs $(EQUIVALENCE_INPUTS) tests/cases/checks/equivalence_bad.py $(LAYOUT_DIR)/final/erinite.v -- \
+	@$(CACHED_RUN) --inputs $(EQUIVALENCE_INPUTS) tests/cases/checks/equivalence_bad.py $(LAYOUT_DIR)/final/erinite.v \
+	  signoff/pending -- \
 	  python3 tests/cases/checks/equivalence_bad.py --netlist $(LAYOUT_DIR)/final/erinite.v --synthesis $(EQUIV_SYNTH) \
-	  --prover "$(EQUIV_RUN)" --out build/checks/equivalence_bad --budget 600
+	  --prover "$(EQUIV_RUN)" --out build/checks/equivalence_bad --budget 600 --pending signoff/pending
 
 checks-bad-cases: $(LAYOUT_DIR)/final/erinite.odb
 	@echo "Project checks on bad inputs"

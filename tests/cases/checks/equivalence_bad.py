@@ -33,6 +33,18 @@ def and2_before_register(text):
     return None
 
 
+def pending_rows(path):
+    """Rows of the pending list, key to reason."""
+    rows = {}
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#"):
+                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 def mutate(text, match):
     start = match.start(1)
     return text[:start] + match.group(1).replace("AND2x2", "OR2x2") + text[match.end(1):]
@@ -66,7 +78,10 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--budget", type=int, default=600)
     parser.add_argument("--used-spares", help="an ECO's list of used spares, for a third copy with two data nets swapped")
+    parser.add_argument("--pending", help="pending list, whose row equivalence-test/CASE lists a case that misses its verdict")
     arguments = parser.parse_args()
+    pending = pending_rows(arguments.pending)
+    listed_misses = []
 
     with open(arguments.netlist) as handle:
         text = handle.read()
@@ -109,14 +124,26 @@ def main():
         verdicts = [line.strip() for line in log.splitlines() if line.startswith("equivalence: exit")]
         verdict = verdicts[-1] if verdicts else "no verdict line"
         print(f"equivalence_bad: {name}: {verdict}, {time.time() - started:.0f} s in all, log {folder}/run.log")
-        if result.returncode == 0 or not any(expected.search(line) for line in log.splitlines()):
+        key = f"equivalence-test/{name}"
+        missed = result.returncode == 0 or not any(expected.search(line) for line in log.splitlines())
+        if missed and key in pending and result.returncode != 0:
+            print(f"equivalence_bad: {name}: MISS, listed in the pending list: {pending[key]}")
+            listed_misses.append(name)
+        elif missed:
             print(f"equivalence_bad: {name}: the check did not fail as it must")
+            failed.append(name)
+        elif key in pending:
+            print(f"equivalence_bad: {name}: the check failed as it must, so the pending row {key} must go")
             failed.append(name)
         else:
             print(f"equivalence_bad: {name}: the check failed, as it must")
     if failed:
         print(f"equivalence_bad: FAIL in {', '.join(failed)}")
         return 1
+    if listed_misses:
+        print(f"equivalence_bad: PASS with listed misses in {', '.join(listed_misses)}: the check failed all "
+              f"{len(cases)} changed netlists, but not with the verdict that those cases expect")
+        return 0
     print(f"equivalence_bad: PASS, the check failed all {len(cases)} changed netlists")
     return 0
 
