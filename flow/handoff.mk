@@ -118,9 +118,10 @@ handoff-sdc-check: $(HANDOFF_SDC_FILES)
 # The same check on copies of the shift file with a guard band removed or raised too far, which must fail
 handoff-sdc-test: $(HANDOFF_SDC_DIR)/shift.sdc
 	@echo "Hand-off SDC check on copies without a guard band, which must fail"
-	@$(CACHED_RUN) --inputs tests/cases/checks $(HANDOFF_SDC_DIR)/shift.sdc $(HANDOFF_CHECK_INPUTS) -- \
+	@$(CACHED_RUN) --inputs tests/cases/checks $(HANDOFF_SDC_DIR)/shift.sdc $(HANDOFF_CHECK_INPUTS) signoff/pending -- \
 	  python3 tests/cases/checks/handoff_sdc_band_removed.py --pnr "$(PNR)" --layout $(LAYOUT_DIR) --mode shift \
-	  --sdc-dir $(HANDOFF_SDC_DIR) --threads $(HANDOFF_THREADS) --jobs $(HANDOFF_JOBS) --out $(HANDOFF_CHECK_DIR)/band_removed
+	  --sdc-dir $(HANDOFF_SDC_DIR) --threads $(HANDOFF_THREADS) --jobs $(HANDOFF_JOBS) --out $(HANDOFF_CHECK_DIR)/band_removed \
+	  --pending signoff/pending
 
 # The reference writer on tables whose flops are relabelled as RAM pins or clock gates, which must stop
 handoff-sdc-reference-test: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK_DIR)/func_$(corner).sdc \

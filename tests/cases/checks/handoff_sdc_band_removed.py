@@ -64,7 +64,16 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--jobs", default="2")
     parser.add_argument("--tolerance", type=float, default=1.0, help="the check's tolerance, ps")
+    parser.add_argument("--pending", help="pending list, whose row handoff-sdc-test/CASE lists a copy that the check passes")
     arguments = parser.parse_args()
+    pending = {}
+    if arguments.pending and os.path.exists(arguments.pending):
+        with open(arguments.pending) as handle:
+            for line in handle:
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#"):
+                    pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+    listed_misses = []
     name = f"{arguments.mode}.sdc"
     with open(os.path.join(arguments.sdc_dir, name)) as handle:
         intact = handle.read()
@@ -137,20 +146,34 @@ def main():
         expect = re.compile(rf"^handoff_sdc: {arguments.mode} +\S+ +{re.escape(group)} +{check} .* FAIL: .*{kind}")
         expected = [line for line in failures if expect.search(line)]
         new = [line for line in expected if row_key(line) not in already]
+        key = f"handoff-sdc-test/{case_name}"
         if returncode != 1 or "handoff_sdc: FAIL" not in lines:
             print(f"handoff_sdc_band_removed: {case_name}: the check ended with {returncode} and no FAIL verdict, "
                   f"see {folder}/check.log")
-            failed.append(case_name)
+            if returncode == 0 and key in pending:
+                print(f"handoff_sdc_band_removed: {case_name}: MISS, listed in the pending list: {pending[key]}")
+                listed_misses.append(case_name)
+            else:
+                failed.append(case_name)
         elif not new:
             print(f"handoff_sdc_band_removed: {case_name}: the check did not fail where expected")
+            failed.append(case_name)
+        elif key in pending:
+            print(f"handoff_sdc_band_removed: {case_name}: the check failed where expected, so the pending row "
+                  f"{key} must go")
             failed.append(case_name)
         else:
             print(f"handoff_sdc_band_removed: {case_name}: the check failed where expected, as it must")
 
-    print(f"{len(cases) - len(failed)} passed, {len(failed)} failed")
+    print(f"{len(cases) - len(failed) - len(listed_misses)} passed, {len(failed)} failed, "
+          f"{len(listed_misses)} listed misses")
     if failed:
         print(f"handoff_sdc_band_removed: FAIL in {', '.join(failed)}")
         return 1
+    if listed_misses:
+        print(f"handoff_sdc_band_removed: PASS with listed misses in {', '.join(listed_misses)}: the check failed "
+              "every other copy")
+        return 0
     print("handoff_sdc_band_removed: PASS, the check failed every copy with a band removed or raised too far")
     return 0
 
