@@ -2,20 +2,20 @@ name,figure,value
 erinite,bench_coded_gpixel_per_s,9.87
 erinite,bench_header_latency_cycles,12
 erinite,bench_noise_coded_gpixel_per_s,9.87
-erinite,cell_area_um2,19773.2
+erinite,cell_area_um2,19752.3
 erinite,core_area_um2,48370.6
 erinite,die_area_um2,50409.5
 erinite,excepted_endpoints,564
 erinite,exceptions,25
-erinite,hold_slack_ns,0.011666
+erinite,hold_slack_ns,0.012288
 erinite,max_delays_ns,10.709
 erinite,multicycles,3
 erinite,period_ns,0.709
-erinite,power_mw,440.508
-erinite,setup_slack_ns,0.026568
-erinite,synth_cells,97182
-erinite,timed_endpoints,227892
-erinite,wire_length_um,1.01076e+06
+erinite,power_mw,441.16
+erinite,setup_slack_ns,0.017958
+erinite,synth_cells,95006
+erinite,timed_endpoints,227969
+erinite,wire_length_um,1.02458e+06
 erinite_eco,bench_coded_gpixel_per_s,9.87
 erinite_eco,bench_header_latency_cycles,12
 erinite_eco,bench_noise_coded_gpixel_per_s,9.87
