@@ -161,7 +161,7 @@ fixes are described in *Erinite-MRC specification*.
      - serious
      - A lane is free only when its request for word 31 has been granted
        and its tile's header has entered the output buffer.
-     - stall, random_ready, saturate
+     - stall, random_ready, drop (its saturate case)
      - fixed
    * - S2
      - Slot 6 is released when its lane reads word 31, while chunks of the
@@ -203,7 +203,8 @@ fixes are described in *Erinite-MRC specification*.
        ``LIMIT``, ``RESET``) from its tile's first beat, written through a
        clock gate per slot. A record per group would be overwritten while
        an older tile of one beamlet still waits.
-     - config_midstream, random_ready, coder_limits, tile unit bench
+     - config_midstream (with its coder_limits case), random_ready, tile unit
+       bench
      - fixed
    * - S6
      - With a write register one edge after U's output register, the read

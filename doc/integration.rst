@@ -772,6 +772,22 @@ other reference registers at each corner, as the per-corner files show. The
 hand-off check (``make handoff-sdc-check``) passes on the files of release
 1.3.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new layout from the sources, which hold the release 1.3
+rule for ``SCAN_PITCH`` and two mends. A frame start keeps each group's
+ping/pong alternation, so that frames sent back to back at the full rate
+lose no tile (*Erinite-MRC interface*, section *Pixel order and tiles*),
+and a reset of one domain reaches the ingress FIFO's pointers only through
+flops of their own clock (*Erinite-MRC specification*, section *Resets*).
+The ports, their budgets, the outline, the pin order and the supply pins are
+those of the earlier releases, and the rules of *Resets* above stand as
+they are. Every other view is written again from the new layout, and the
+spare list has no ``used`` column. The eight pending ``SCAN_PITCH`` flops
+are ordinary scanned flops now, so a capture pattern no longer meets an
+unscanned value there.
+
 Power
 -----
 
@@ -792,8 +808,8 @@ signoff_06).
 Spare cells
 -----------
 
-The release 1.2 layout carries 132 clusters of spare cells, so that a later
-fix can be made by a metal-only ECO. The clusters stand on a grid of 15 um
+The layout carries 132 clusters of spare cells, so that a later fix can be
+made by a metal-only ECO. The clusters stand on a grid of 15 um
 pitch over the core, each in a box 6.48 um wide and three rows high around
 its grid point. Of the grid's 20 by 10 points, the 68 that fall on a RAM
 with its halo, a placement blockage or a gap in the rows hold no cluster.
@@ -834,10 +850,12 @@ gates and their tie nets are dont_touch, so the flow's repair neither
 resizes nor removes them. The D, SI and SE pins of the spare flop are tied
 low, so the flop lies on no scan chain and ``scan_chains.txt`` does not list
 it. Its CLK pin is a sink of its domain's clock tree, like those of the
-block's own flops. The six clusters at the west edge, from about 72 um to
-147 um above the south edge, lie inside the region of the ``clk_in``
-registers, and their flops are clocked by ``clk_in``. The flops of the other
-126 clusters are clocked by ``clk_core``.
+block's own flops. The clusters inside the box of the ``clk_in`` registers
+have their flops clocked by ``clk_in``, and the others by ``clk_core``. In
+the release 1.4 layout that box runs from the west edge to x = 101.7 um,
+because the synchronizer of ``rst_core_n`` into ``clk_in`` stands near the
+south pins, so 25 clusters are on ``clk_in`` and 107 on ``clk_core``
+(6 and 126 in releases 1.2 and 1.3).
 
 The spare list
 ~~~~~~~~~~~~~~

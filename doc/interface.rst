@@ -314,8 +314,8 @@ both clocks.
   or more before the fall has been taken by the core, and one sampled at
   the last ``clk_in`` edge before the fall or later is discarded. A beat
   sampled in between may be either. The core keeps its configuration, its
-  drop counts, its pending tiles and the tiles being coded, and goes on
-  sending them.
+  drop counts, each group's position and ping/pong bit, its pending tiles
+  and the tiles being coded, and goes on sending them.
 * ``rst_core_n`` alone: beats in the ingress FIFO are discarded and every
   beat that arrives while the core is in reset is lost. All tile state
   (slots, counts, lanes, the output buffer) and the configuration return to

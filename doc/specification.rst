@@ -967,8 +967,10 @@ leaves them alone. Their outputs are left open. The spare flops are left
 free, because the tree builder stops at a dont_touch sink, and their clock
 pins are put on the domain root before the trees are built, so each is a
 sink of its domain's tree. Flops of clusters inside the ingress region (the
-bounding box of the clk_in registers, at the west edge) are on clk_in, all
-others on clk_core. A metal-only ECO then never needs to touch a clock
+bounding box of the clk_in registers) are on clk_in, all others on
+clk_core. In the release 1.4 layout the region reaches x = 101.7 um, where
+the synchronizer of ``rst_core_n`` into clk_in stands, and holds 25
+clusters. A metal-only ECO then never needs to touch a clock
 net.
 
 Release 1.3 change
