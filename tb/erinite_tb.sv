@@ -1900,7 +1900,18 @@ module erinite_tb;
         run_saturate();
       end
       "reset_in": run_reset_in();
-      "reset_core": run_reset_core();
+
+      // The reset_both_limits case follows from reset, so that the bench keeps twelve runs. Its
+      // first frame's tiles must leave before its reset, since they show that its write acts.
+      "reset_core": begin
+        run_reset_core();
+        $display("bench: both resets, then case reset_both_limits");
+        restart_block();
+        load_case("reset_both_limits");
+        run_case(1'b0);
+        if (failures == 0 && model_lost > 0)
+          fail($sformatf("%0d model tiles of case reset_both_limits were lost to its reset", model_lost));
+      end
       "back_to_back": run_back_to_back();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

@@ -44,6 +44,7 @@ class Stream:
         self.limit_writes = []
         self.frame_pitches = []
         self.frame_slots = []
+        self.stale_entries_seen = False
 
     def idle(self, cycles):
         self.lines.extend([(0, 0, 0)] * cycles)
@@ -73,6 +74,11 @@ class Stream:
     # of its first tiles to the slot of their beamlet's last complete tile
     def expect_slots(self, tiles, clash):
         self.frame_slots.append((tiles, clash))
+
+    # Note that a write pointer cleared to any FIFO entry but 0 at a reset of both domains must
+    # change a tile after the reset
+    def expect_stale_entries_seen(self):
+        self.stale_entries_seen = True
 
     def beats(self):
         beats = []
@@ -472,6 +478,47 @@ def reset_core_limits(generator):
     return stream
 
 
+# Ingress FIFO entries
+FIFO_DEPTH = 8
+
+# LIMIT and RESET of reset_both_limits before its reset of both domains, and the lines that let
+# the eight tiles of the frame before it leave first
+BOTH_RESET_LIMITS = (20, 10)
+BOTH_RESET_DRAIN = 500
+
+
+# One frame of group 0 at 20/10, then the same CODER_LIMITS write in every entry of the ingress
+# FIFO when both resets fall, then one frame of group 0 that must code at the reset values. The
+# bench sends the case from a reset of both domains, so the FIFO's write pointer counts its beats.
+def reset_both_limits(generator):
+    stream = Stream()
+    group = range(8)
+
+    # Frame at 20/10
+    stream.configure(ADDRESS_LIMITS, limits(*BOTH_RESET_LIMITS))
+    tiles = limits_round(generator, 0)
+    send_round(stream, {beamlet: tiles[beamlet] for beamlet in group}, order=[0], frame_start=True,
+               spare=generator)
+    stream.idle(BOTH_RESET_DRAIN)
+
+    # Fill the FIFO with the write
+    # The case's beats place the last write in entry 0 and the bench's beats at the fall of the
+    # reset in entries 1 to 3, so that entry 0 and at least four others hold CODER_LIMITS beats.
+    for _ in range(FIFO_DEPTH):
+        stream.configure(ADDRESS_LIMITS, limits(*BOTH_RESET_LIMITS))
+    written = sum(valid for valid, _, _ in stream.lines)
+    if (written - 1) % FIFO_DEPTH != 0:
+        raise AssertionError("reset_both_limits: the last write goes to FIFO entry %d" % ((written - 1) % FIFO_DEPTH))
+    stream.reset(RESET_IN | RESET_CORE, 0)
+    stream.expect_stale_entries_seen()
+
+    # Frame at the reset values
+    tiles = limits_round(generator, 1)
+    send_round(stream, {beamlet: tiles[beamlet] for beamlet in group}, order=[0], frame_start=True,
+               spare=generator)
+    return stream
+
+
 # Groups of the frames after the full-rate ones, which keep the file short
 PITCH_GROUPS = [1, 4, 6]
 
@@ -645,6 +692,7 @@ CASES = (
     ("reset_core_limits", reset_core_limits),
     ("scan_pitch", scan_pitch),
     ("back_to_back", back_to_back),
+    ("reset_both_limits", reset_both_limits),
 )
 
 
@@ -871,6 +919,55 @@ def check_pitch_faults(name, beats, result):
     print("%-17s %d of %d pitch flop faults place a tile elsewhere" % (name, seen, faults))
 
 
+# Beats that the bench sends as a reset of both domains begins, of which the FIFO writes the
+# first one to three, by the phase of the clocks at the fall, before its pointers clear
+RESET_BEATS_WRITTEN = (1, 2, 3)
+
+
+# Check that a write pointer cleared to entry c, 1 to 7, at a reset of both domains changes a tile
+# after the reset. The read pointer follows the Gray pointer, which is cleared to 0, so such a
+# fault replays the stale entries 0 to c - 1 ahead of the first beat after the reset. The case
+# starts after a reset of both domains, so its first beat goes to entry 0.
+def check_stale_entries(name, beats, result):
+    expected = [(tile.header(), tile.code()) for tile in result.tiles()]
+    written = []
+    resets = 0
+    for place, item in enumerate(beats):
+        if not isinstance(item, model.Reset):
+            written.append(item)
+            continue
+        if item.domains != RESET_IN | RESET_CORE:
+            raise AssertionError("%s: the FIFO check takes resets of both domains only" % name)
+        resets += 1
+        for clear in range(1, FIFO_DEPTH):
+            changes = []
+            for count in RESET_BEATS_WRITTEN:
+                entries = [None] * FIFO_DEPTH
+                lost = [(0x8000 | ADDRESS_PITCH, item.lost_pitch)] * count
+                for number, beat in enumerate(written + lost):
+                    entries[(clear + number) % FIFO_DEPTH] = beat
+                replayed = entries[:clear]
+                if None in replayed:
+                    raise AssertionError("%s: FIFO entry %d was never written before reset %d"
+                                         % (name, replayed.index(None), resets))
+
+                # Run the beats with the stale entries ahead of the first beat after the reset
+                faulty = model.run_stream(beats[:place + 1] + replayed + beats[place + 1:])
+                tiles = [(tile.header(), tile.code()) for tile in faulty.tiles()]
+                changed = sum(1 for pair in zip(expected, tiles) if pair[0] != pair[1])
+                changed += abs(len(expected) - len(tiles))
+                if not changed:
+                    raise AssertionError("%s: a write pointer cleared to %d with %d reset beat%s written "
+                                         "changes no tile" % (name, clear, count, "" if count == 1 else "s"))
+                changes.append(changed)
+            print("%-17s reset %d, write pointer cleared to %d: %d stale entr%s replayed, %s tiles change "
+                  "with 1, 2 or 3 reset beats written"
+                  % (name, resets, clear, clear, "y" if clear == 1 else "ies", "/".join(map(str, changes))))
+        written = []
+    if not resets:
+        raise AssertionError("%s: no reset of both domains" % name)
+
+
 # Files
 
 def write_lines(path, lines, banner):
@@ -909,6 +1006,8 @@ def generate(name, build, seed):
         check_pitch_faults(name, beats, result)
     if stream.frame_slots:
         check_frame_slots(name, beats, result, stream.frame_slots)
+    if stream.stale_entries_seen:
+        check_stale_entries(name, beats, result)
 
     size += write_lines(os.path.join(CASES_DIRECTORY, name + ".tiles"),
                         model.tile_lines(tiles), True)
