@@ -12,6 +12,82 @@ To rebuild a release, check out its commit and run the same command there.
 The make targets and files named under a release are those of its commit,
 and some of them are no longer in the current tree.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 519f375, signed off by run release_14
+(``runs/release_14.rst``). It is a new layout from the sources, which now
+hold the release 1.3 rule for ``SCAN_PITCH`` (commit 25fe427), and it
+mends two faults of release 1.3 in the RTL.
+
+* Frame starts back to back. A frame-start beat set every group's ping/pong
+  bit to 1, so the first tile of each group went to slot 2b + 0, where the
+  previous frame's last tile could still be pending or being coded. At the
+  usual rate with ``code_ready`` at 1, frames of one round then delivered
+  122 of 183 tiles and frames of three rounds 427 of 549. A frame start now
+  keeps each group's alternation: a group at a tile boundary toggles the
+  bit as at any tile start, and a group in mid-tile reuses the slot of the
+  tile that it abandons (*Erinite-MRC interface*, section *Pixel order and
+  tiles*). New run back_to_back delivers every tile; on the release 1.3
+  address generator it fails with the counts above.
+* Resets of one domain and the ingress FIFO. The write enable took the
+  asynchronously asserted resets straight to the D pins of the pointer
+  flops and the FIFO words, which a reset of one domain does not clear, so
+  a reset inside the spread of the enable's arrival could step some
+  pointer bits and not others. The resets now reach the pointers and words
+  only through flops of their clock (*Erinite-MRC specification*, section
+  *Resets*), and the address generator's tile coordinates, which the core
+  reset does not clear either, no longer take it. ``make
+  check-reset-reach`` elaborates the RTL and fails on any flop, clock-gate
+  enable or RAM input that an asynchronously asserted reset reaches
+  without holding it at a fixed value; it fails on the release 1.3 FIFO
+  and address generator. ``make ingress-fifo-bench`` runs the FIFO's unit
+  bench, which no target ran before, and the sign-off waiver for the reset
+  crossings names the four reset synchronizers.
+
+The interface's rules at the ports are those of release 1.3 apart from the
+frame-start rule. The interface and specification also state nine rules
+that a reader could not find before: the latency of the tiles of one beat,
+``code_valid`` at the edge after ``rst_core_n`` falls, when a tile start
+sees its slot free, the window for beats against a fall of ``rst_in_n``,
+ignored value bits, the east port's bandwidth at peak input, ``clk_in`` at
+most 1.0 GHz, drop counts kept through ``rst_in_n`` alone, and how to
+leave test mode.
+
+The bench keeps twelve runs, the limit of sign-off: coder_limits is a case
+of config_midstream now. Run signoff_09 (``--record``) gave SIGNOFF PASS:
+
+===============================================  ==================  ==================
+Figure                                           Release 1.2         Release 1.4
+===============================================  ==================  ==================
+Setup at SS, hold at FF, every mode              +26.6 ps, +11.7 ps  +18.0 ps, +12.3 ps
+Clock slew at TT                                 33.2 ps             27.4 ps
+clk_core skew and insertion (func)               46.4, 235.7 ps      54.0, 241.1 ps
+clk_in skew and insertion (func)                 5.6, 141.8 ps       17.5, 141.8 ps
+SLVT share, IR drop                              12.3%, 1.84%        10.5%, 1.84%
+Synthesized and placed cells                     97,182, 118,986     95,006, 118,076
+Registers, mutants caught                        29,993, 28 of 30    30,004, 27 of 30
+===============================================  ==================  ==================
+
+The route stage needed one change: a marker that survives a round of
+rerouting its own net now takes up the nets of the cells within 2 um too
+(``runs/route_38_release_14.rst``). The ``rst_core_n`` synchronizer into
+clk_in now stands near the south pins, so 25 spare clusters are on clk_in.
+
+Not run, or open:
+
+* ``signoff/pending`` lists three bad-input copies of two project checks
+  that miss the verdict they expect on this layout, although each check
+  fails the copy: an equivalence copy ends undecided instead of not
+  equivalent, and two hand-off SDC copies without the ``scan_en`` band
+  pass because the ``scan_out`` band covers the same path.
+* The release commit's bench let survivor 15 of signoff_09 live, a FIFO
+  clear that sets the binary pointer to 1. Commit be5e64b, after the
+  release, adds a case to run reset_core that catches it; sign-off's
+  function checks on that commit caught 28 of 30 mutants.
+* The release 1.3 ECO's stages, patches and configuration are not built;
+  commit 8caa69d rebuilds releases 1.2 and 1.3.
+
 Release 1.3
 -----------
 

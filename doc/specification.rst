@@ -1245,7 +1245,10 @@ its thresholds.
        ``rst_core_n``), a frame start and a round compared bit for bit with
        the model. The beat at R1 + 1 writes an origin, because a
        ``CODER_LIMITS`` beat there that was wrongly taken would be hidden by
-       the write at R1 + 2.
+       the write at R1 + 2. reset_core then fills every FIFO entry with a
+       ``CODER_LIMITS`` write of 20 and 10, resets both domains and requires
+       the next frame's tiles at 32 and 32, so that no entry from before the
+       reset may reach the core.
    * - random_ready
      - the config_midstream stream with ``code_ready`` at 35%, every
        delivered tile compared bit for bit with the model

@@ -14,44 +14,42 @@ is an estimate.
 Sign-off figures
 ----------------
 
-These figures are sign-off's own, from run signoff_07 on the final layout
-of release 1.2 (commit 4296aad).
+These figures are sign-off's own, from run signoff_09 on the final layout
+of release 1.4 (commit 12941e8).
 
 ======== ======== ================= =================
 Mode     Corner   Worst setup (ns)  Worst hold (ns)
 ======== ======== ================= =================
-func     SS       +0.0266           +0.0298
-func     TT       +0.1307           +0.0191
-func     FF       +0.1833           +0.0117
-shift    SS       +0.1738           +0.0298
-shift    TT       +0.3437           +0.0191
-shift    FF       +0.4402           +0.0117
-capture  SS       +0.0266           +0.0298
-capture  TT       +0.1307           +0.0191
-capture  FF       +0.1833           +0.0117
+func     SS       +0.0180           +0.0309
+func     TT       +0.1189           +0.0188
+func     FF       +0.1757           +0.0123
+shift    SS       +0.1581           +0.0309
+shift    TT       +0.3324           +0.0188
+shift    FF       +0.4323           +0.0123
+capture  SS       +0.0180           +0.0309
+capture  TT       +0.1189           +0.0188
+capture  FF       +0.1757           +0.0123
 ======== ======== ================= =================
 
 Setup is met at 0.709 ns on clk_core and 1.0 ns on clk_in in func and
-capture, and at 10 ns on clk_scan in shift. The worst setup path at SS runs
-in lane 2 from the statistics RAM's read data into ``update_magnitude[1]``,
-so it rests on the RAM's view. The worst setup path in shift is the clk_core
-controller's synchronized ``scan_en`` into its wait counter, on the raw core
-clock. The worst hold path at FF runs in the read crossbar from
-``read_second[2]`` to the scan input of ``bank_half[92]``. Clock slew at the
-registers is at most 33.2 ps at TT, against 60 ps (58 ps asked for release
-1.2).
+capture, and at 10 ns on clk_scan in shift. The worst setup path at SS is
+the ``code_ready`` input budget into ``u_merger.u_output_buffer.out_valid``.
+The worst setup path in shift is the clk_core controller's wait counter,
+on the raw core clock. The worst hold path at FF runs in lane 4 from
+``update_error[0]`` to ``update_error[4]``. Clock slew at the registers is
+at most 27.4 ps at TT, against 60 ps (58 ps asked for release 1.2).
 
 Clock trees
 -----------
 
 The clock check of the project (``make check-clock-tree``) gives, on the
-final layout and on extracted wires at SS with the late derate, 46.4 ps of
-skew and 235.7 ps of insertion for clk_core in func and capture (29,490
-sinks, RAM clock pins and the 126 clk_core spare flops included; flops
-189.4 to 235.7 ps, RAMs 192.7 to 219.6 ps), 5.6 ps and 141.8 ps for clk_in
-(685 sinks with its 6 spare flops), and 46.3 ps and 233.3 ps for the
-clk_core domain through clk_scan in shift (run signoff_07). The limits are
-60 ps and 380 ps.
+final layout and on extracted wires at SS with the late derate, 54.0 ps of
+skew and 241.1 ps of insertion for clk_core in func and capture (29,480
+sinks, RAM clock pins and the 107 clk_core spare flops included; flops
+187.1 to 241.1 ps, RAMs 187.2 to 221.4 ps), 17.5 ps and 141.8 ps for clk_in
+(706 sinks with its 25 spare flops, the earliest a spare flop far from the
+ingress), and 54.0 ps and 238.8 ps for the clk_core domain through
+clk_scan in shift (run signoff_09). The limits are 60 ps and 380 ps.
 
 Figures by path group
 ---------------------
@@ -61,7 +59,7 @@ in a session of its own with the three modes' working constraints, on wires
 extracted with the kit's rules, and writes the tables below into
 ``build/erinite/timing/``. A record names its run::
 
-    make timing-summary TIMING_RUN=signoff_07
+    make timing-summary TIMING_RUN=signoff_09
 
 Each ``.tsv`` file there holds one line per mode, group and check, and each
 ``.rpt`` file the worst path of every group in full.
@@ -70,12 +68,12 @@ a line is missing or cannot be read, if an empty group carries a slack, or
 if the groups do not add up to the design's endpoints, worst slack and TNS,
 and ``make timing-summary-test`` shows it failing on damaged copies.
 
-The tables below come from the final layout of run signoff_07 (commit
-4296aad). They are the flow's timer's figures, which read lower than
+The tables below come from the final layout of run signoff_09 (commit
+12941e8). They are the flow's timer's figures, which read lower than
 sign-off's in places (see *Summary and sign-off*). Slacks are in ps, and
 "none" marks an empty group.
 
-.. Written by scripts/write_timing_summary.py from the timing tables of run signoff_07; do not edit.
+.. Written by scripts/write_timing_summary.py from the timing tables of run signoff_09; do not edit.
 .. Tables: build/erinite/final/erinite.odb, SS corner, parasitics extracted with the kit's rcx_patterns.rules; build/erinite/final/erinite.odb, FF corner, parasitics extracted with the kit's rcx_patterns.rules
 
 .. table:: func mode, slack in ps
@@ -83,41 +81,41 @@ sign-off's in places (see *Summary and sign-off*). Slacks are in ps, and
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | Group                             | Corner | Setup WNS | TNS  | Endpoints | Hold WNS | TNS  | Endpoints | Estimate |
    +===================================+========+===========+======+===========+==========+======+===========+==========+
-   | clk_core registers                | SS     | +20.1     | 0.0  | 64049     | +30.4    | 0.0  | 64110     | yes      |
+   | clk_core registers                | SS     | +20.1     | 0.0  | 64096     | +30.9    | 0.0  | 64144     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +196.9    | 0.0  | 64028     | +12.3    | 0.0  | 64119     | yes      |
+   |                                   | FF     | +201.2    | 0.0  | 64046     | +12.5    | 0.0  | 64140     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_in registers                  | SS     | +215.9    | 0.0  | 1287      | +52.8    | 0.0  | 1287      | no       |
+   | clk_in registers                  | SS     | +243.5    | 0.0  | 1292      | +53.5    | 0.0  | 1291      | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +592.0    | 0.0  | 1287      | +19.4    | 0.0  | 1287      | no       |
+   |                                   | FF     | +603.4    | 0.0  | 1291      | +17.5    | 0.0  | 1291      | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | clk_scan registers                | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | FIFO crossing, clk_in to clk_core | SS     | +504.5    | 0.0  | 4         | none     | none | 0         | no       |
+   | FIFO crossing, clk_in to clk_core | SS     | +485.5    | 0.0  | 4         | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +611.7    | 0.0  | 4         | none     | none | 0         | no       |
+   |                                   | FF     | +604.9    | 0.0  | 4         | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Clock gate enables                | SS     | +107.4    | 0.0  | 185       | +106.2   | 0.0  | 185       | no       |
+   | Clock gate enables                | SS     | +109.8    | 0.0  | 185       | +108.8   | 0.0  | 185       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +400.7    | 0.0  | 185       | +45.0    | 0.0  | 185       | no       |
+   |                                   | FF     | +405.5    | 0.0  | 185       | +46.3    | 0.0  | 185       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Pixel bus inputs (pix_*)          | SS     | +305.0    | 0.0  | 75        | +120.4   | 0.0  | 75        | no       |
+   | Pixel bus inputs (pix_*)          | SS     | +299.9    | 0.0  | 74        | +121.6   | 0.0  | 75        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +475.4    | 0.0  | 75        | +50.3    | 0.0  | 75        | no       |
+   |                                   | FF     | +472.9    | 0.0  | 75        | +50.0    | 0.0  | 75        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Code outputs (code_*)             | SS     | +154.1    | 0.0  | 145       | +91.0    | 0.0  | 145       | no       |
+   | Code outputs (code_*)             | SS     | +154.3    | 0.0  | 145       | +102.4   | 0.0  | 145       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +280.9    | 0.0  | 145       | +50.6    | 0.0  | 145       | no       |
+   |                                   | FF     | +279.0    | 0.0  | 145       | +54.4    | 0.0  | 145       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | code_ready input                  | SS     | +17.0     | 0.0  | 125       | +78.0    | 0.0  | 64        | no       |
+   | code_ready input                  | SS     | +10.0     | 0.0  | 96        | +85.4    | 0.0  | 48        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +179.9    | 0.0  | 146       | +35.1    | 0.0  | 55        | no       |
+   |                                   | FF     | +172.4    | 0.0  | 146       | +37.5    | 0.0  | 52        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_in                           | SS     | +453.6    | 0.0  | 16        | none     | none | 0         | no       |
+   | scan_in                           | SS     | +396.6    | 0.0  | 16        | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +588.4    | 0.0  | 16        | none     | none | 0         | no       |
+   |                                   | FF     | +564.7    | 0.0  | 16        | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | scan_out                          | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
@@ -135,139 +133,140 @@ sign-off's in places (see *Summary and sign-off*). Slacks are in ps, and
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Resets (rst_in_n, rst_core_n)     | SS     | +288.3    | 0.0  | 24        | none     | none | 0         | no       |
+   | Resets (rst_in_n, rst_core_n)     | SS     | +522.9    | 0.0  | 24        | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +504.8    | 0.0  | 24        | none     | none | 0         | no       |
+   |                                   | FF     | +624.2    | 0.0  | 24        | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | In no group                       | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | All endpoints                     | SS     | +17.0     | 0.0  | 65910     | +30.4    | 0.0  | 65866     | yes      |
+   | All endpoints                     | SS     | +10.0     | 0.0  | 65932     | +30.9    | 0.0  | 65888     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +179.9    | 0.0  | 65910     | +12.3    | 0.0  | 65866     | yes      |
+   |                                   | FF     | +172.4    | 0.0  | 65932     | +12.5    | 0.0  | 65888     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
 
 Paths of these groups also end at endpoints that are counted elsewhere, because a worse path of another group ends there too:
 
-- FIFO crossing, clk_in to clk_core: setup at SS 78 endpoints, worst +345.6 ps; setup at FF 78 endpoints, worst +533.5 ps
-- code_ready input: setup at SS 146 endpoints, worst +17.0 ps; hold at SS 146 endpoints, worst +78.0 ps; hold at FF 146 endpoints, worst +35.1 ps
+- FIFO crossing, clk_in to clk_core: setup at SS 78 endpoints, worst +308.0 ps; setup at FF 78 endpoints, worst +518.8 ps
+- Pixel bus inputs (pix_*): setup at SS 75 endpoints, worst +299.9 ps
+- code_ready input: setup at SS 146 endpoints, worst +10.0 ps; hold at SS 146 endpoints, worst +85.4 ps; hold at FF 146 endpoints, worst +37.5 ps
 
 .. table:: shift mode, slack in ps
 
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | Group                             | Corner | Setup WNS | TNS  | Endpoints | Hold WNS | TNS  | Endpoints | Estimate |
    +===================================+========+===========+======+===========+==========+======+===========+==========+
-   | clk_core registers                | SS     | +164.4    | 0.0  | 11        | +56.5    | 0.0  | 11        | no       |
+   | clk_core registers                | SS     | +141.9    | 0.0  | 11        | +52.5    | 0.0  | 11        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +435.7    | 0.0  | 11        | +20.4    | 0.0  | 11        | no       |
+   |                                   | FF     | +425.2    | 0.0  | 11        | +19.2    | 0.0  | 11        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_in registers                  | SS     | +229.7    | 0.0  | 11        | +52.8    | 0.0  | 11        | no       |
+   | clk_in registers                  | SS     | +259.2    | 0.0  | 11        | +53.5    | 0.0  | 11        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +598.9    | 0.0  | 11        | +19.4    | 0.0  | 11        | no       |
+   |                                   | FF     | +621.7    | 0.0  | 11        | +19.5    | 0.0  | 11        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_scan registers                | SS     | +9032.1   | 0.0  | 65297     | +30.4    | 0.0  | 65398     | yes      |
+   | clk_scan registers                | SS     | +8974.9   | 0.0  | 65319     | +30.9    | 0.0  | 65427     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +9208.9   | 0.0  | 65297     | +12.3    | 0.0  | 65394     | yes      |
+   |                                   | FF     | +9213.2   | 0.0  | 65319     | +12.5    | 0.0  | 65419     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | FIFO crossing, clk_in to clk_core | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Clock gate enables                | SS     | +9119.4   | 0.0  | 183       | +231.6   | 0.0  | 183       | no       |
+   | Clock gate enables                | SS     | +9121.8   | 0.0  | 183       | +214.3   | 0.0  | 183       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +9412.7   | 0.0  | 183       | +111.0   | 0.0  | 183       | no       |
+   |                                   | FF     | +9417.5   | 0.0  | 183       | +103.0   | 0.0  | 183       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Pixel bus inputs (pix_*)          | SS     | +4248.9   | 0.0  | 75        | +210.6   | 0.0  | 75        | no       |
+   | Pixel bus inputs (pix_*)          | SS     | +4239.8   | 0.0  | 75        | +216.8   | 0.0  | 75        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4495.7   | 0.0  | 75        | +83.9    | 0.0  | 75        | no       |
+   |                                   | FF     | +4491.3   | 0.0  | 75        | +87.2    | 0.0  | 75        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Code outputs (code_*)             | SS     | +4452.2   | 0.0  | 145       | +97.2    | 0.0  | 145       | no       |
+   | Code outputs (code_*)             | SS     | +4441.6   | 0.0  | 145       | +97.5    | 0.0  | 145       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4571.5   | 0.0  | 145       | +48.9    | 0.0  | 145       | no       |
+   |                                   | FF     | +4564.0   | 0.0  | 145       | +47.0    | 0.0  | 145       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | code_ready input                  | SS     | +4354.9   | 0.0  | 146       | +86.1    | 0.0  | 45        | no       |
+   | code_ready input                  | SS     | +4346.4   | 0.0  | 146       | +95.7    | 0.0  | 38        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4512.0   | 0.0  | 146       | +35.5    | 0.0  | 49        | no       |
+   |                                   | FF     | +4505.3   | 0.0  | 146       | +38.8    | 0.0  | 46        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_in                           | SS     | +4396.1   | 0.0  | 16        | +80.0    | 0.0  | 16        | no       |
+   | scan_in                           | SS     | +4334.2   | 0.0  | 16        | +108.9   | 0.0  | 16        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4557.4   | 0.0  | 16        | +25.9    | 0.0  | 16        | no       |
+   |                                   | FF     | +4528.4   | 0.0  | 16        | +39.1    | 0.0  | 16        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_out                          | SS     | +4246.6   | 0.0  | 16        | +122.4   | 0.0  | 15        | no       |
+   | scan_out                          | SS     | +4263.2   | 0.0  | 16        | +140.6   | 0.0  | 15        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4484.2   | 0.0  | 16        | +54.3    | 0.0  | 15        | no       |
+   |                                   | FF     | +4483.8   | 0.0  | 16        | +58.6    | 0.0  | 15        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_en                           | SS     | +3546.7   | 0.0  | 30144     | +88.7    | 0.0  | 30143     | no       |
+   | scan_en                           | SS     | +3533.4   | 0.0  | 30155     | +76.4    | 0.0  | 30154     | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4051.9   | 0.0  | 30144     | +36.9    | 0.0  | 30143     | no       |
+   |                                   | FF     | +4097.9   | 0.0  | 30155     | +28.9    | 0.0  | 30154     | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | test_mode                         | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | test_capture_sel                  | SS     | +376.6    | 0.0  | 2         | none     | none | 0         | no       |
+   | test_capture_sel                  | SS     | +406.1    | 0.0  | 2         | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +541.6    | 0.0  | 2         | none     | none | 0         | no       |
+   |                                   | FF     | +553.4    | 0.0  | 2         | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Resets (rst_in_n, rst_core_n)     | SS     | +288.3    | 0.0  | 24        | none     | none | 0         | no       |
+   | Resets (rst_in_n, rst_core_n)     | SS     | +522.9    | 0.0  | 24        | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +504.8    | 0.0  | 24        | none     | none | 0         | no       |
+   |                                   | FF     | +624.2    | 0.0  | 24        | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | In no group                       | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | All endpoints                     | SS     | +164.4    | 0.0  | 96070     | +30.4    | 0.0  | 96042     | yes      |
+   | All endpoints                     | SS     | +141.9    | 0.0  | 96103     | +30.9    | 0.0  | 96075     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +435.7    | 0.0  | 96070     | +12.3    | 0.0  | 96042     | yes      |
+   |                                   | FF     | +425.2    | 0.0  | 96103     | +12.5    | 0.0  | 96075     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
 
 Paths of these groups also end at endpoints that are counted elsewhere, because a worse path of another group ends there too:
 
-- code_ready input: hold at SS 146 endpoints, worst +83.9 ps; hold at FF 146 endpoints, worst +35.5 ps
-- scan_en: setup at SS 30160 endpoints, worst +3546.7 ps; setup at FF 30160 endpoints, worst +4051.9 ps; hold at SS 30158 endpoints, worst +88.7 ps; hold at FF 30158 endpoints, worst +36.9 ps
+- code_ready input: hold at SS 146 endpoints, worst +90.1 ps; hold at FF 146 endpoints, worst +38.8 ps
+- scan_en: setup at SS 30171 endpoints, worst +3533.4 ps; setup at FF 30171 endpoints, worst +4097.9 ps; hold at SS 30169 endpoints, worst +76.4 ps; hold at FF 30169 endpoints, worst +28.9 ps
 
 .. table:: capture mode, slack in ps
 
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | Group                             | Corner | Setup WNS | TNS  | Endpoints | Hold WNS | TNS  | Endpoints | Estimate |
    +===================================+========+===========+======+===========+==========+======+===========+==========+
-   | clk_core registers                | SS     | +20.1     | 0.0  | 64049     | +30.4    | 0.0  | 64110     | yes      |
+   | clk_core registers                | SS     | +20.1     | 0.0  | 64096     | +30.9    | 0.0  | 64144     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +196.9    | 0.0  | 64028     | +12.3    | 0.0  | 64119     | yes      |
+   |                                   | FF     | +201.2    | 0.0  | 64046     | +12.5    | 0.0  | 64140     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_in registers                  | SS     | +224.6    | 0.0  | 1287      | +52.8    | 0.0  | 1287      | no       |
+   | clk_in registers                  | SS     | +244.9    | 0.0  | 1292      | +53.5    | 0.0  | 1291      | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +596.6    | 0.0  | 1287      | +19.4    | 0.0  | 1287      | no       |
+   |                                   | FF     | +603.4    | 0.0  | 1291      | +17.5    | 0.0  | 1291      | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | clk_scan registers                | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | FIFO crossing, clk_in to clk_core | SS     | +504.5    | 0.0  | 4         | none     | none | 0         | no       |
+   | FIFO crossing, clk_in to clk_core | SS     | +485.5    | 0.0  | 4         | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +611.7    | 0.0  | 4         | none     | none | 0         | no       |
+   |                                   | FF     | +604.9    | 0.0  | 4         | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Clock gate enables                | SS     | +107.4    | 0.0  | 185       | +106.2   | 0.0  | 185       | no       |
+   | Clock gate enables                | SS     | +109.8    | 0.0  | 185       | +108.8   | 0.0  | 185       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +400.7    | 0.0  | 185       | +45.0    | 0.0  | 185       | no       |
+   |                                   | FF     | +405.5    | 0.0  | 185       | +46.3    | 0.0  | 185       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Pixel bus inputs (pix_*)          | SS     | +305.0    | 0.0  | 75        | +120.4   | 0.0  | 75        | no       |
+   | Pixel bus inputs (pix_*)          | SS     | +299.9    | 0.0  | 74        | +121.6   | 0.0  | 75        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +475.4    | 0.0  | 75        | +50.3    | 0.0  | 75        | no       |
+   |                                   | FF     | +472.9    | 0.0  | 75        | +50.0    | 0.0  | 75        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Code outputs (code_*)             | SS     | +154.1    | 0.0  | 145       | +91.0    | 0.0  | 145       | no       |
+   | Code outputs (code_*)             | SS     | +154.3    | 0.0  | 145       | +102.4   | 0.0  | 145       | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +280.9    | 0.0  | 145       | +50.6    | 0.0  | 145       | no       |
+   |                                   | FF     | +279.0    | 0.0  | 145       | +54.4    | 0.0  | 145       | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | code_ready input                  | SS     | +17.0     | 0.0  | 125       | +78.0    | 0.0  | 64        | no       |
+   | code_ready input                  | SS     | +10.0     | 0.0  | 96        | +85.4    | 0.0  | 48        | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +179.9    | 0.0  | 146       | +35.1    | 0.0  | 55        | no       |
+   |                                   | FF     | +172.4    | 0.0  | 146       | +37.5    | 0.0  | 52        | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_in                           | SS     | +453.6    | 0.0  | 16        | none     | none | 0         | no       |
+   | scan_in                           | SS     | +396.6    | 0.0  | 16        | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +588.4    | 0.0  | 16        | none     | none | 0         | no       |
+   |                                   | FF     | +564.7    | 0.0  | 16        | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | scan_out                          | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
@@ -281,183 +280,28 @@ Paths of these groups also end at endpoints that are counted elsewhere, because 
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | test_capture_sel                  | SS     | +376.6    | 0.0  | 2         | none     | none | 0         | no       |
+   | test_capture_sel                  | SS     | +406.1    | 0.0  | 2         | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +541.6    | 0.0  | 2         | none     | none | 0         | no       |
+   |                                   | FF     | +553.4    | 0.0  | 2         | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Resets (rst_in_n, rst_core_n)     | SS     | +288.3    | 0.0  | 24        | none     | none | 0         | no       |
+   | Resets (rst_in_n, rst_core_n)     | SS     | +522.9    | 0.0  | 24        | none     | none | 0         | no       |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +504.8    | 0.0  | 24        | none     | none | 0         | no       |
+   |                                   | FF     | +624.2    | 0.0  | 24        | none     | none | 0         | no       |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
    | In no group                       | SS     | none      | none | 0         | none     | none | 0         |          |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
    |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | All endpoints                     | SS     | +17.0     | 0.0  | 65912     | +30.4    | 0.0  | 65866     | yes      |
+   | All endpoints                     | SS     | +10.0     | 0.0  | 65934     | +30.9    | 0.0  | 65888     | yes      |
    |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +179.9    | 0.0  | 65912     | +12.3    | 0.0  | 65866     | yes      |
+   |                                   | FF     | +172.4    | 0.0  | 65934     | +12.5    | 0.0  | 65888     | yes      |
    +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
 
 Paths of these groups also end at endpoints that are counted elsewhere, because a worse path of another group ends there too:
 
-- FIFO crossing, clk_in to clk_core: setup at SS 78 endpoints, worst +345.6 ps; setup at FF 78 endpoints, worst +533.5 ps
-- code_ready input: setup at SS 146 endpoints, worst +17.0 ps; hold at SS 146 endpoints, worst +78.0 ps; hold at FF 146 endpoints, worst +35.1 ps
-
-Paths of these groups also end at endpoints that are counted elsewhere, because a worse path of another group ends there too:
-
-- FIFO crossing, clk_in to clk_core: setup at SS 78 endpoints, worst +275.6 ps; setup at FF 78 endpoints, worst +498.6 ps
-- code_ready input: setup at SS 146 endpoints, worst +24.5 ps; hold at SS 146 endpoints, worst +70.3 ps; hold at FF 146 endpoints, worst +33.9 ps
-
-.. table:: shift mode, slack in ps
-
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Group                             | Corner | Setup WNS | TNS  | Endpoints | Hold WNS | TNS  | Endpoints | Estimate |
-   +===================================+========+===========+======+===========+==========+======+===========+==========+
-   | clk_core registers                | SS     | +101.2    | 0.0  | 11        | +53.2    | 0.0  | 11        | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +406.1    | 0.0  | 11        | +19.5    | 0.0  | 11        | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_in registers                  | SS     | +274.0    | 0.0  | 11        | +54.4    | 0.0  | 11        | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +634.8    | 0.0  | 11        | +19.9    | 0.0  | 11        | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_scan registers                | SS     | +9023.7   | 0.0  | 65297     | +30.8    | 0.0  | 65351     | yes      |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +9215.4   | 0.0  | 65297     | +12.5    | 0.0  | 65436     | yes      |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | FIFO crossing, clk_in to clk_core | SS     | none      | none | 0         | none     | none | 0         |          |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Clock gate enables                | SS     | +9123.0   | 0.0  | 183       | +210.5   | 0.0  | 183       | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +9411.2   | 0.0  | 183       | +99.8    | 0.0  | 183       | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Pixel bus inputs (pix_*)          | SS     | +4278.4   | 0.0  | 75        | +175.1   | 0.0  | 74        | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4512.1   | 0.0  | 75        | +66.2    | 0.0  | 75        | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Code outputs (code_*)             | SS     | +4455.5   | 0.0  | 145       | +95.2    | 0.0  | 145       | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4579.5   | 0.0  | 145       | +42.1    | 0.0  | 145       | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | code_ready input                  | SS     | +4357.5   | 0.0  | 146       | +71.8    | 0.0  | 93        | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4513.0   | 0.0  | 146       | +35.7    | 0.0  | 7         | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_in                           | SS     | +4373.8   | 0.0  | 16        | +83.6    | 0.0  | 16        | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4548.9   | 0.0  | 16        | +30.4    | 0.0  | 16        | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_out                          | SS     | +4234.6   | 0.0  | 16        | +153.3   | 0.0  | 13        | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4488.3   | 0.0  | 16        | +62.4    | 0.0  | 13        | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_en                           | SS     | +3560.0   | 0.0  | 30144     | +108.9   | 0.0  | 30145     | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +4088.3   | 0.0  | 30144     | +50.0    | 0.0  | 30145     | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | test_mode                         | SS     | none      | none | 0         | none     | none | 0         |          |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | test_capture_sel                  | SS     | +532.8    | 0.0  | 2         | none     | none | 0         | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +589.1    | 0.0  | 2         | none     | none | 0         | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Resets (rst_in_n, rst_core_n)     | SS     | +280.5    | 0.0  | 24        | none     | none | 0         | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +497.8    | 0.0  | 24        | none     | none | 0         | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | In no group                       | SS     | none      | none | 0         | none     | none | 0         |          |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | All endpoints                     | SS     | +101.2    | 0.0  | 96070     | +30.8    | 0.0  | 96042     | yes      |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +406.1    | 0.0  | 96070     | +12.5    | 0.0  | 96042     | yes      |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-
-Paths of these groups also end at endpoints that are counted elsewhere, because a worse path of another group ends there too:
-
-- Pixel bus inputs (pix_*): hold at SS 75 endpoints, worst +175.1 ps
-- code_ready input: hold at SS 146 endpoints, worst +71.8 ps; hold at FF 146 endpoints, worst +35.7 ps
-- scan_en: setup at SS 30160 endpoints, worst +3560.0 ps; setup at FF 30160 endpoints, worst +4088.3 ps; hold at SS 30158 endpoints, worst +108.9 ps; hold at FF 30158 endpoints, worst +50.0 ps
-
-.. table:: capture mode, slack in ps
-
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Group                             | Corner | Setup WNS | TNS  | Endpoints | Hold WNS | TNS  | Endpoints | Estimate |
-   +===================================+========+===========+======+===========+==========+======+===========+==========+
-   | clk_core registers                | SS     | +11.7     | 0.0  | 64054     | +30.8    | 0.0  | 64077     | yes      |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +203.4    | 0.0  | 64028     | +12.5    | 0.0  | 64162     | yes      |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_in registers                  | SS     | +261.6    | 0.0  | 1287      | +54.4    | 0.0  | 1287      | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +630.1    | 0.0  | 1287      | +18.1    | 0.0  | 1287      | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | clk_scan registers                | SS     | none      | none | 0         | none     | none | 0         |          |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | FIFO crossing, clk_in to clk_core | SS     | +465.4    | 0.0  | 4         | none     | none | 0         | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +594.0    | 0.0  | 4         | none     | none | 0         | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Clock gate enables                | SS     | +111.0    | 0.0  | 185       | +107.7   | 0.0  | 185       | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +399.2    | 0.0  | 185       | +46.1    | 0.0  | 185       | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Pixel bus inputs (pix_*)          | SS     | +326.4    | 0.0  | 75        | +101.4   | 0.0  | 75        | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +484.0    | 0.0  | 75        | +41.4    | 0.0  | 75        | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Code outputs (code_*)             | SS     | +165.2    | 0.0  | 145       | +97.5    | 0.0  | 145       | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +287.2    | 0.0  | 145       | +42.4    | 0.0  | 145       | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | code_ready input                  | SS     | +24.5     | 0.0  | 120       | +70.3    | 0.0  | 97        | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +179.8    | 0.0  | 146       | +33.9    | 0.0  | 12        | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_in                           | SS     | +420.5    | 0.0  | 16        | none     | none | 0         | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +573.6    | 0.0  | 16        | none     | none | 0         | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_out                          | SS     | none      | none | 0         | none     | none | 0         |          |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | scan_en                           | SS     | none      | none | 0         | none     | none | 0         |          |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | test_mode                         | SS     | none      | none | 0         | none     | none | 0         |          |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | test_capture_sel                  | SS     | +532.8    | 0.0  | 2         | none     | none | 0         | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +589.1    | 0.0  | 2         | none     | none | 0         | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | Resets (rst_in_n, rst_core_n)     | SS     | +280.5    | 0.0  | 24        | none     | none | 0         | no       |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +497.8    | 0.0  | 24        | none     | none | 0         | no       |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | In no group                       | SS     | none      | none | 0         | none     | none | 0         |          |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | none      | none | 0         | none     | none | 0         |          |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-   | All endpoints                     | SS     | +11.7     | 0.0  | 65912     | +30.8    | 0.0  | 65866     | yes      |
-   |                                   +--------+-----------+------+-----------+----------+------+-----------+----------+
-   |                                   | FF     | +179.8    | 0.0  | 65912     | +12.5    | 0.0  | 65866     | yes      |
-   +-----------------------------------+--------+-----------+------+-----------+----------+------+-----------+----------+
-
-Paths of these groups also end at endpoints that are counted elsewhere, because a worse path of another group ends there too:
-
-- FIFO crossing, clk_in to clk_core: setup at SS 78 endpoints, worst +275.6 ps; setup at FF 78 endpoints, worst +498.6 ps
-- code_ready input: setup at SS 146 endpoints, worst +24.5 ps; hold at SS 146 endpoints, worst +70.3 ps; hold at FF 146 endpoints, worst +33.9 ps
+- FIFO crossing, clk_in to clk_core: setup at SS 78 endpoints, worst +308.0 ps; setup at FF 78 endpoints, worst +518.8 ps
+- Pixel bus inputs (pix_*): setup at SS 75 endpoints, worst +299.9 ps
+- code_ready input: setup at SS 146 endpoints, worst +10.0 ps; hold at SS 146 endpoints, worst +85.4 ps; hold at FF 146 endpoints, worst +37.5 ps
 
 Groups
 ~~~~~~
@@ -511,7 +355,7 @@ Summary and sign-off
 ~~~~~~~~~~~~~~~~~~~~
 
 The summary reads lower than sign-off. On the final layout its worst setup
-at SS in func is +17.0 ps against sign-off's +26.6 ps (run signoff_07). The differences were
+at SS in func is +10.0 ps against sign-off's +18.0 ps (run signoff_09). The differences were
 studied on the layout of route_20 (run signoff_03), where the summary read
 2.6 ps lower on the worst setup at SS in func and capture, 28.6 ps in shift
 and about 40 ps on the code outputs, while the worst hold agreed within

@@ -64,3 +64,10 @@ eco_13_04,2026-12-23,fe760b7,eco,20.1,0.0,215.9,12.3,,0,122672,19881,make metal-
 eco_13_05,2026-12-23,c0b4677,eco,20.1,0.0,215.9,12.3,,0,122672,19881,the four nets that reach all eight bits behind spare BUFx4f; 41 spares; 95 nets routed again; 0 router violations; new paths +93.0 ps setup and +33.9 ps hold; no slew or capacitance miss (flow's timer)
 signoff_08,2026-12-23,c0b4677,signoff,23.7,0.0,,11.7,,0,118986,19773,release 1.3 half of make signoff with --record on the eco_13_05 layout; SIGNOFF PASS on erinite_eco (29 checks; frozen 7 of 7 with 0 changes; goals 0 added/removed/moved/resized and 99 nets rerouted); clock slew 33.2 ps; IR 1.84%; 23 of 24 project checks pass (the swapped-data equivalence copy ended undecided, which the case now expects)
 release_13,2026-12-23,145800b,signoff,23.7,0.0,,11.7,,0,118986,19773,release run of 1.3: make signoff --release on a fresh clone; SIGNOFF PASS on erinite (28 checks; record 19 of 19) and on erinite_eco (29 checks; frozen and goals pass; record 19 of 19); all 37 and all 25 project checks pass; both final DEFs equal those of signoff_07 and signoff_08; 146 minutes
+route_38,2026-12-23,3d48695,eco,21.8,0.0,319.5,12.6,10,0,120280,19814,release 1.4 sources (frame start keeps each group's alternation; FIFO resets only through flops); make eco from synthesis; 0 router violations; flow's timer
+s14_01,2026-12-23,3d48695,signoff,,,,,,,,,partial sign-off of route_38: crossings placement grid lvs equiv rtl power ir parasitics electrical slack corners routing pass; bench gatesim coverage fail on the old frame-start rule of the model and bench; stopped before drc clocks mutants for an RTL change
+route_39,2026-12-23,e579b9e,synthesis,,,,,,,,,stopped in synthesis: the FIFO unit bench failed on the read side's beat flag
+route_40,2026-12-23,db6c22d,route,2.8,0.0,295.5,,10,1,121058,19818,one open pin on M1 at (184.06 138.49) um after two marker rounds (net7189; more nets than tracks)
+route_41,2026-12-23,12941e8,eco,20.1,0.0,243.5,12.5,10,0,121762,19860,route_40 with the marker rounds taking up the nets of cells within 2 um from round 2 (99 nets); 0 router violations; flow's timer
+signoff_09,2026-12-23,12941e8,signoff,18.0,0.0,,12.3,,0,118076,19752,make signoff --record on route_41; SIGNOFF PASS (28 checks); clock slew 27.4 ps; clk_core skew 54.0 ps; SLVT 10.5%; IR 1.84%; power 441.2 mW; 27 of 30 mutants (survivor 15 new in ingress_write); 39 of 41 project checks (equivalence-test and handoff-sdc-test, later listed misses)
+bench_be5e64b,2026-12-23,be5e64b,signoff,,,,,,,,,signoff run --only lock design bench coverage mutants on the bench with case reset_both_limits; all pass; 28 of 30 mutants (survivor 15 of signoff_09 now caught; 11 and 27 remain)
