@@ -71,3 +71,4 @@ route_40,2026-12-23,db6c22d,route,2.8,0.0,295.5,,10,1,121058,19818,one open pin 
 route_41,2026-12-23,12941e8,eco,20.1,0.0,243.5,12.5,10,0,121762,19860,route_40 with the marker rounds taking up the nets of cells within 2 um from round 2 (99 nets); 0 router violations; flow's timer
 signoff_09,2026-12-23,12941e8,signoff,18.0,0.0,,12.3,,0,118076,19752,make signoff --record on route_41; SIGNOFF PASS (28 checks); clock slew 27.4 ps; clk_core skew 54.0 ps; SLVT 10.5%; IR 1.84%; power 441.2 mW; 27 of 30 mutants (survivor 15 new in ingress_write); 39 of 41 project checks (equivalence-test and handoff-sdc-test, later listed misses)
 bench_be5e64b,2026-12-23,be5e64b,signoff,,,,,,,,,signoff run --only lock design bench coverage mutants on the bench with case reset_both_limits; all pass; 28 of 30 mutants (survivor 15 of signoff_09 now caught; 11 and 27 remain)
+release_14,2026-12-23,519f375,signoff,18.0,0.0,,12.3,,0,118076,19752,release run of 1.4: make signoff --release on a clone of 519f375 (layout built at 12941e8 with the same stage inputs); SIGNOFF PASS (28 checks; record 19 of 19); all 41 project checks pass (equivalence-test and handoff-sdc-test with listed misses); final DEF equal to signoff_09's

@@ -45,7 +45,11 @@ layout of release 1.2.
 
 ## Status
 
-RELEASE_STATUS
+Release 1.4 (commit 519f375, run release_14) is signed off: **SIGNOFF
+PASS** under the release bars on a clone of that commit built from an empty
+folder, with all 41 project checks passed, two of them with misses that
+`signoff/pending` lists (see below). Later commits add a bench case and
+change only docs and records.
 
 Release 1.4 mends two faults of release 1.3 in the RTL and is a new layout
 from the sources, which now hold the release 1.3 rule for `SCAN_PITCH` too.
@@ -106,7 +110,11 @@ and spare checks, the routed-layout checks and the netlist proofs in two
 lanes; and the RTL-level checks, among them the reset reach check and the
 unit benches. Every check that has bad inputs is also seen failing on them,
 and a case that misses its verdict fails unless `signoff/pending` lists it.
-CI runs it through `.ci/run`. CI_TIME
+CI runs it through `.ci/run`. On a clean clone of
+commit 519f375, with the environment and `HOME` emptied, it passed in
+50 min 3 s beside the release run and another sign-off run; it took 26 to
+28 minutes alone in earlier releases, and the run alone on the last commit
+is CI_LAST.
 
 `make signoff` builds the whole flow, then runs the full sign-off beside
 the 41 project checks, each logged under `build/erinite/signoff_checks/`,
@@ -146,6 +154,7 @@ The [release notes](doc/release_notes.rst) describe each release.
 
 | Release | Commit | Run | What changed |
 |---|---|---|---|
+| 1.4 | 519f375 | release_14 | Frame starts keep each group's ping/pong alternation, resets reach the FIFO pointers only through flops, a new layout from the sources |
 | 1.3 | 145800b | release_13 | `SCAN_PITCH` held until the next frame start, as a metal-only ECO with 41 spare cells of 1.2 |
 | 1.2 | c5cb1ce | release_12 | Base revision: the 1.1 clamp in the sources, 132 spare-cell clusters, split clock leaves, setup repaired to 20 ps |
 | 1.1 | d923289 | release_11 | `CODER_LIMITS` fields below their range stored as the lower bound, by a functional ECO on the layout of 1.0.x |
