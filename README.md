@@ -113,8 +113,10 @@ and a case that misses its verdict fails unless `signoff/pending` lists it.
 CI runs it through `.ci/run`. On a clean clone of
 commit 519f375, with the environment and `HOME` emptied, it passed in
 50 min 3 s beside the release run and another sign-off run; it took 26 to
-28 minutes alone in earlier releases, and the run alone on the last commit
-is CI_LAST.
+28 minutes alone in earlier releases. On a clean clone of commit 445d312
+with nothing else running it passed in 35 min 28 s, over the 30 minutes
+aimed at: the route stage now takes two marker rounds, and the equivalence
+cases take about 18 minutes after the flow.
 
 `make signoff` builds the whole flow, then runs the full sign-off beside
 the 41 project checks, each logged under `build/erinite/signoff_checks/`,
